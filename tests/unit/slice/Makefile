@@ -1,0 +1,23 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/slice
+THREADS ?= 3
+TESTS := single chain fp rate error host stall bias random reset bist
+
+include $(ROOT)/tools/tools.mk
+
+.PHONY: sim verilator
+
+sim:
+	mkdir -p $(BUILD)
+	cd $(ROOT) && $(SIM_CMD) -f tests/unit/slice/slice.f --top slice_tb --threads $(THREADS) --seed 1 > $(BUILD)/sim.log 2>&1; \
+	  status=$$?; tail -n 5 $(BUILD)/sim.log; grep -q "BENCH PASS" $(BUILD)/sim.log && test $$status -eq 0
+
+verilator:
+	mkdir -p $(BUILD)/verilator
+	cd $(ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module slice_tb \
+	  -j $(THREADS) -Mdir $(BUILD)/verilator -f tests/unit/slice/slice.f > $(BUILD)/verilator_build.log 2>&1
+	cd $(ROOT) && for test in $(TESTS); do \
+	  $(BUILD)/verilator/Vslice_tb +test=$$test > $(BUILD)/verilator_$$test.log 2>&1; \
+	  grep -h "FIGURE\|BENCH\|ERROR" $(BUILD)/verilator_$$test.log | head -n 8; \
+	  grep -q "BENCH PASS" $(BUILD)/verilator_$$test.log || exit 1; \
+	done
