@@ -1,0 +1,355 @@
+Floorplan
+=========
+
+The unit is laid out in two levels. The slice ``aou_slice`` is hardened once
+and placed four times in the top ``aou``, in two mirrored pairs on either side
+of a north-south spine of top logic. The master is drawn as the north-west
+copy, with every pin on its east edge, which faces the spine. All sizes are in
+um and every outline, macro and pin is placed by the scripts in ``flow/`` from
+queries on the netlist, so that a new netlist moves them by the rules below.
+
+.. figure:: aou_placed.png
+
+   The top after placement, north up.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The three stream-queue macros stand in one column on the west edge, so the
+core height is set by that column: three times 33.6 um, plus two rows above
+it, gives 102.6 um (380 rows of 0.27 um). The core margin is 2.16 um on every
+side, a whole number of rows and of M4 tracks, so that macros flush with the
+core sit with their pins on track. The core width follows from the
+utilization of 54% (standard cells with their scan flops, plus macros, over
+the core) and is rounded up to 0.432 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, scan flops counted
+     - 3,560 um2 (20,820 cells)
+   * - macros
+     - 1,779 um2
+   * - core
+     - 96.768 x 102.600 um
+   * - die
+     - 101.088 x 106.920 um
+   * - utilization after placement
+     - 55.2%
+
+Macros
+~~~~~~
+
+Every macro has its pins on one long edge (M4). The queue column faces east
+into the issue channel, where issue and the ALU are placed. The target store
+stands on the north edge across that channel with its pins facing west, so
+the queue read data and the target word meet in the channel. The bias table
+stands beside it with its pins facing east, toward ingress and the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - lower left
+     - orientation
+     - pins face
+   * - ``u_queues.u_compare_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 2.160, 2.160
+     - MY
+     - east
+   * - ``u_queues.u_header_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 2.160, 35.760
+     - MY
+     - east
+   * - ``u_queues.u_operand_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 2.160, 69.360
+     - MY
+     - east
+   * - ``u_target_store.u_ram.u_macro``
+     - ``fakeregfile_64x64``
+     - 28.520, 76.752
+     - R0
+     - west
+   * - ``u_bias.u_ram.u_macro``
+     - ``fakeram_256x64``
+     - 36.880, 62.736
+     - MY
+     - east
+
+The issue channel between the queue column and the target store is 18 um
+wide. Each macro keeps rows 1.08 um away, and a soft placement blockage 5 um
+deep runs along each pin edge, so that logic is placed elsewhere and the hold
+buffers added later find room beside the inputs. A queue macro has about 80
+inputs, and five BUFx2 cells an input take about 41 um2 of the 168 um2 in its
+band. Macros are placed on the 0.048 um track grid in y, which is also on the
+manufacturing grid.
+
+Rows that a macro cuts to less than 14 um are removed, because they would get
+no tap. Taps are placed every 25 um in each row, with a tap at each row end.
+
+Pins
+~~~~
+
+All 772 pins sit on the east edge on M4 and M6, at every second track, which
+gives 18.2 pins per um. The groups are stacked from the south end, which
+after mirroring is the end nearest the centre of the die in every copy, so
+the densest groups meet the crossbar and the response steering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - stretch (um from the south edge)
+     - pins
+     - pins per um
+   * - clock
+     - ``clk``, ``rst_n``
+     - 2.2 to 3.2
+     - 2
+     - 2.0
+   * - cache
+     - ``llc_*``
+     - 3.2 to 15.2
+     - 201
+     - 16.8
+   * - request
+     - ``req_*``
+     - 15.2 to 27.2
+     - 194
+     - 16.2
+   * - reply
+     - ``rsp_*``
+     - 27.2 to 33.7
+     - 98
+     - 15.1
+   * - host
+     - ``host_*``
+     - 33.7 to 45.7
+     - 195
+     - 16.3
+   * - control
+     - window, bias update, init, idle, BIST
+     - 45.7 to 60.0
+     - 48
+     - 3.4
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 60.0 to 75.0
+     - 34
+     - 2.3
+
+Power grid
+~~~~~~~~~~
+
+The rails run on M1 and M2. Straps run on M5 (0.12 um) and M6 (0.288 um), a
+VDD and VSS pair every 5.4 um, and stop at the core edge so that they keep
+clear of the signal pins. The M6 straps are the supply pins of the slice. Each
+macro's M4 supply bars are joined to the M5 straps that cross it. The slice
+is routed on M1 to M6. Of the static drop limit of 3%, 1.0% is given to the
+slice and 2.0% to the top, and neither is analysed before routing.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The die is a rectangle with a notch in the middle of its south edge. Its size
+follows from the slice: two slices and the spine across, two slices and the
+channel high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derived from
+   * - spine
+     - 86.4 um wide
+     - 1,458 north-edge pins need 80.0 um at 18.2 pins per um. 86.4 um leaves 7% of the places free
+   * - channel between north and south slices
+     - 4.32 um
+     - no pins face it, so it only separates the copies (at most 12 um)
+   * - notch
+     - 20.0 x 24.0 um
+     - 227 link pins on its three sides
+   * - legs either side of the notch
+     - 33.2 um
+     - 402 cache pins each, at 12.1 pins per um
+   * - die
+     - 288.576 x 218.160 um
+     - 2 x 101.088 + 86.4 across, 2 x 106.920 + 4.32 high
+
+The core is the die polygon itself, without a margin, because the slices
+stand in the corners of the die. Rows in the channel are lower than the
+rows kept by the tap rule and are removed, so no logic is placed there.
+
+Slices and macros
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower left
+     - DEF orientation
+     - pins face
+   * - ``u_slice_nw``
+     - 0.000, 111.240
+     - N
+     - east
+   * - ``u_slice_sw``
+     - 0.000, 0.000
+     - FS
+     - east
+   * - ``u_slice_ne``
+     - 187.488, 111.240
+     - FN
+     - west
+   * - ``u_slice_se``
+     - 187.488, 0.000
+     - S
+     - west
+   * - ``u_host_forward.u_header_ram.u_macro``
+     - 135.992, 33.984
+     - N
+     - west
+   * - ``u_host_forward.u_operand_ram.u_macro``
+     - 144.352, 33.984
+     - FN
+     - east
+   * - ``u_host_forward.u_compare_ram.u_macro``
+     - 135.992, 61.984
+     - N
+     - west
+
+The host-forward macros stand over the notch, 10 um above it to leave room
+for the D2H output registers. The header and operand macros are placed back to
+back on the notch's centre line, and the compare macro stands on the header.
+
+Pins
+~~~~
+
+The outer edges take pins on the vertical layers M5 and M7, and the sides of
+the notch on the horizontal layers M4 and M6, each at every second track.
+Each group on the north edge and on a leg gets a stretch of its edge in
+proportion to its pin count. The notch pins are placed in bus order, spread
+evenly over their side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, west to east or south to north
+     - length
+     - pins
+     - pins per um
+     - places per um
+   * - spine, north
+     - ``fab0``, ``fab1``, AHB-Lite with clocks, resets and test, ``fab2``, ``fab3``
+     - 86.4
+     - 1,458
+     - 16.9
+     - 18.2
+   * - legs, south
+     - ``llc0``, ``llc1`` west of the notch, ``llc2``, ``llc3`` east of it
+     - 66.4
+     - 804
+     - 12.1
+     - 18.2
+   * - notch, west side
+     - ``d2h_req_valid``, ``d2h_req_credit``, ``d2h_req_data[63:0]``
+     - 24.0
+     - 66
+     - 2.8
+     - 18.2
+   * - notch, north side
+     - ``d2h_req_data[127:64]``
+     - 20.0
+     - 64
+     - 3.2
+     - 18.2
+   * - notch, east side
+     - ``h2d_rsp_valid``, ``h2d_rsp_data``
+     - 24.0
+     - 97
+     - 4.0
+     - 18.2
+
+Power grid
+~~~~~~~~~~
+
+The spine has rails on M1 and M2 and M5 straps as in the slice. A mesh of
+1.6 um straps on M8 and M9, a pair every 21.6 um, covers the whole die and
+carries the supply pins. Over each slice, M7 straps of 0.544 um every 10.8 um
+join the slice's M6 supply pins to the M8 straps. The M6 to M7 vias use a
+cut pitch of 0.34 by 0.08 um and the stacked vias to M8 and M9 a pitch of
+0.114 um, because the default via arrays break the cut spacing there. Signals
+route on M1 to M7.
+
+Scan
+----
+
+After the floorplan, every ``DFFHQNx*`` flop is replaced by the ``SDFHx*``
+flop of the same drive and threshold voltage, with the same instance name.
+Flops whose instance name contains ``sync`` are synchronizer stages and stay
+as they are. After global placement the flops of each clock domain are
+ordered along rows of 2.16 um, alternating in direction, and cut into the
+chains of that domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - chain ports
+     - chains
+     - flops
+     - longest chain
+   * - ``aou_slice``
+     - ``clk``
+     - ``scan_in[15:0]``
+     - 16
+     - 5,696
+     - 356
+   * - ``aou``
+     - ``clk``
+     - ``scan_in[87:64]``
+     - 24
+     - 13,418
+     - 560
+   * - ``aou``
+     - ``hclk``
+     - ``scan_in[88]``
+     - 1
+     - 75
+     - 75
+
+The top's ``clk`` chains break the limit of 400 flops. At least 34 chains are
+needed, and 40 keep 15% in hand.
+
+Checks
+------
+
+The flow stops when a constraint matches nothing, when the constraints leave
+an endpoint unconstrained, when a macro is unfixed, off the manufacturing
+grid, outside the die or overlapping another, and when a supply pin is not
+connected or a supply net is split. ``make check-floorplan`` then holds the
+placed slice, and ``make check-floorplan-aou`` the placed top, to this
+document: utilization, macro orientation and keep-out, row length, the side
+and layer of every pin and the pins per um of each edge, the supply pin layer,
+the routing layers of the settings, the scan flop swap and the length and
+clock of every chain. ``tests/cases/floorplan_bad_slice.def`` is a slice that
+breaks most of these rules, and the check must fail on it.
+``tests/cases/unmatched_slice.sdc`` adds a line that names a missing port to
+the slice's constraints, and the placement stage must stop on it.

@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+# one corner a session, from constraints without the driving cell, so that no view carries
+# the slow clock-to-output or the clock port's driver
+read_db $out/place.odb
+read_sdc $::env(VIEW_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name aou_slice_$corner $out/aou_slice_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/aou_slice.lef
+}

@@ -1,0 +1,37 @@
+set sram_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
+
+# floorplan
+set target_utilization 0.54
+set core_height 102.6
+set core_margin 2.16
+set macro_halo 1.08
+set issue_channel 18.0
+set hold_band 5.0
+set tap_distance 25
+
+# pins on the spine edge, from the end nearest the die's centre; each group gets a stretch in um
+set pin_edge right
+set pin_layers {M4 M6}
+set pin_track_step 2
+set pin_groups {
+  clock   2.2  3.2  {clk rst_n}
+  cache   3.2  15.2 {llc_req_valid llc_req_data* llc_req_credit llc_ret_valid llc_ret_data*}
+  request 15.2 27.2 {req_valid req_data* req_credit}
+  reply   27.2 33.7 {rsp_valid rsp_data* rsp_credit}
+  host    33.7 45.7 {host_valid host_data* host_stage_credit host_credit}
+  control 45.7 60.0 {window_base* bias_wr_* init_start init_done idle bist_*}
+  test    60.0 75.0 {test_mode scan_en scan_in* scan_out*}
+}
+
+# scan chains by clock port: first scan_in bit and count
+set scan_chains {clk {0 16}}
+set scan_chain_limit 400
+
+# power grid
+set supply_pin_layer M6
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+set placement_density 0.62

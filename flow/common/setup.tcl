@@ -1,0 +1,48 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set out $::env(OUT)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+set block_lefs [expr {[info exists ::env(BLOCK_LEF)] ? $::env(BLOCK_LEF) : ""}]
+set block_libs [expr {[info exists ::env(BLOCK_LIB)] ? $::env(BLOCK_LIB) : ""}]
+
+source [file join [file dirname [info script]] .. $level settings.tcl]
+
+# physical views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs {}
+foreach master $sram_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+}
+
+# timing views of the corner
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_@_211120.lib.gz INVBUF_@_220122.lib.gz OA_@_211120.lib.gz SIMPLE_@_211120.lib.gz SEQ_@_220123.lib} {
+    set name [string map [list @ ${vt}_${corner_tag}_nldm] $group]
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
+  }
+}
+foreach master $sram_masters {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+foreach lib $block_libs {
+  read_liberty $lib
+}
+
+# cells kept out of the netlist
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* *ASRH*}
+
+proc load_stage {stage} {
+  read_db $::out/$stage.odb
+  read_sdc $::env(SDC)
+  source $::platform/setRC.tcl
+}
+
+proc save_stage {stage} {
+  write_db $::out/$stage.odb
+  write_def $::out/$stage.def
+}

@@ -1,0 +1,83 @@
+SLICE_DIR := build/aou_slice
+TOP_DIR := build/aou
+
+SLICE_SDC := constraints/aou_slice_func.sdc
+SLICE_SDC_FILES := $(SLICE_SDC) constraints/aou_slice.sdc
+TOP_SDC := constraints/aou_func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/aou.sdc
+
+SLICE_PLACED_DEF := $(SLICE_DIR)/place.def
+SLICE_PLACED_NETLIST := $(SLICE_DIR)/place.v
+TOP_PLACED_DEF := $(TOP_DIR)/place.def
+SLICE_LEF := $(SLICE_DIR)/aou_slice.lef
+SLICE_VIEWS := $(foreach corner,slow typical fast,$(SLICE_DIR)/aou_slice_$(corner).lib)
+
+FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl
+
+SLICE_ENV = LEVEL=aou_slice OUT=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
+TOP_ENV = LEVEL=aou OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+  BLOCK_LEF=$(SLICE_LEF) BLOCK_LIB=$(SLICE_DIR)/aou_slice_slow.lib
+
+# $(call flow_stage,LEVEL,STAGE,SCRIPT,INPUTS,ENVIRONMENT)
+# a stage reruns when the content of its script, settings or inputs changes
+define flow_stage
+$(eval $(call content_stamp,build/$(1)/$(2).sha256,$(3) $(4) $(FLOW_COMMON) flow/$(1)/settings.tcl,$(PNR)))
+build/$(1)/$(2).sha256: $(4)
+build/$(1)/$(2).def: build/$(1)/$(2).sha256
+	$(5) $(PNR) $(3) > build/$(1)/$(2).log 2>&1 || { tail -30 build/$(1)/$(2).log; exit 1; }
+endef
+
+$(eval $(call flow_stage,aou_slice,floorplan,flow/aou_slice/floorplan.tcl,$(SLICE_NETLIST) $(SLICE_SDC_FILES),$(SLICE_ENV)))
+$(eval $(call flow_stage,aou_slice,scan,flow/common/scan_swap.tcl,$(SLICE_DIR)/floorplan.def,$(SLICE_ENV)))
+$(eval $(call flow_stage,aou_slice,pdn,flow/aou_slice/pdn.tcl,$(SLICE_DIR)/scan.def,$(SLICE_ENV)))
+$(eval $(call flow_stage,aou_slice,place,flow/aou_slice/place.tcl,$(SLICE_DIR)/pdn.def flow/common/scan_stitch.tcl,$(SLICE_ENV)))
+
+$(SLICE_PLACED_NETLIST): $(SLICE_PLACED_DEF)
+
+# timing views are written from constraints without the driving cell, one corner a session
+$(SLICE_DIR)/views/aou_slice_func.sdc: $(SLICE_SDC_FILES)
+	@mkdir -p $(@D)
+	for file in $(SLICE_SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(eval $(call content_stamp,$(SLICE_DIR)/abstract.sha256,flow/aou_slice/abstract.tcl $(SLICE_PLACED_DEF) $(SLICE_DIR)/views/aou_slice_func.sdc $(FLOW_COMMON),$(PNR)))
+$(SLICE_DIR)/abstract.sha256: $(SLICE_PLACED_DEF) $(SLICE_DIR)/views/aou_slice_func.sdc
+
+$(SLICE_DIR)/aou_slice_%.lib: $(SLICE_DIR)/abstract.sha256
+	$(SLICE_ENV) CORNER=$* VIEW_SDC=$(SLICE_DIR)/views/aou_slice_func.sdc \
+	  $(PNR) flow/aou_slice/abstract.tcl > $(SLICE_DIR)/abstract_$*.log 2>&1 || { tail -30 $(SLICE_DIR)/abstract_$*.log; exit 1; }
+
+$(SLICE_LEF): $(SLICE_DIR)/aou_slice_slow.lib
+
+$(eval $(call flow_stage,aou,floorplan,flow/aou/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC_FILES) $(SLICE_LEF) $(SLICE_VIEWS),$(TOP_ENV)))
+$(eval $(call flow_stage,aou,scan,flow/common/scan_swap.tcl,$(TOP_DIR)/floorplan.def,$(TOP_ENV)))
+$(eval $(call flow_stage,aou,pdn,flow/aou/pdn.tcl,$(TOP_DIR)/scan.def,$(TOP_ENV)))
+$(eval $(call flow_stage,aou,place,flow/aou/place.tcl,$(TOP_DIR)/pdn.def flow/common/scan_stitch.tcl,$(TOP_ENV)))
+
+.PHONY: flow-aou_slice flow-aou abstract-aou_slice layout-aou_slice layout-aou \
+  check-floorplan check-floorplan-aou_slice check-floorplan-aou images
+
+flow-aou_slice: $(SLICE_PLACED_DEF)
+abstract-aou_slice: $(SLICE_LEF) $(SLICE_VIEWS)
+flow-aou: $(TOP_PLACED_DEF)
+
+# the clock tree, routing and finishing stages that make final.def and final.gds are not written yet
+layout-aou_slice layout-aou:
+	@echo "$@: the stages after placement are not written yet"; exit 1
+
+# floorplan and scan targets on the placed layouts
+check-floorplan: check-floorplan-aou_slice
+
+check-floorplan-aou_slice: $(SLICE_PLACED_DEF)
+	LEVEL=aou_slice DEF=$(SLICE_PLACED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-aou: $(TOP_PLACED_DEF)
+	LEVEL=aou DEF=$(TOP_PLACED_DEF) BLOCK_LEF=$(SLICE_LEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# small pictures of the placed levels for the documents
+images: doc/aou_slice_placed.png doc/aou_placed.png
+
+doc/aou_slice_placed.png: $(SLICE_PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -exit scripts/layout_image.tcl
+
+doc/aou_placed.png: $(TOP_PLACED_DEF) $(SLICE_LEF)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ BLOCK_LEF=$(SLICE_LEF) openroad -no_splash -exit scripts/layout_image.tcl
