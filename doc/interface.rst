@@ -456,7 +456,7 @@ Test pins
      - out
      - chain outputs
 
-Chain c of slice s is ``scan_in[16*s + c]`` to ``scan_out[16*s + c]``. The
+Chain c of slice s is ``scan_in[18*s + c]`` to ``scan_out[18*s + c]``. The
 top's own chains follow, ``hclk`` last.
 
 Bias and window
@@ -590,7 +590,7 @@ directions within one cycle.
      - in
      - as at the top
    * - ``scan_in``, ``scan_out``
-     - 16
+     - 18
      - in, out
      - the slice's chains
    * - ``window_base``

@@ -302,12 +302,12 @@ foreach net {VDD VSS} {
   }
 }
 
-# scan: every flop but the synchronizers' swapped, chains within limit and domain
+# scan: every flop but the reset synchronizers' swapped, chains within limit and domain
 set plain 0
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFFHQN* $master] && ![string match *sync* [$inst getName]]} {
+  if {[string match DFFHQN* $master] && ![regexp {sync_(meta|stable|delay|reset_n|open)} [$inst getName]]} {
     incr plain
   }
   if {[string match SDFH* $master]} {
@@ -315,7 +315,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$plain > 0} {
-  fail "scan: $plain flops outside the synchronizers are not scan flops"
+  fail "scan: $plain flops outside the reset synchronizers are not scan flops"
 } else {
   pass "scan: $scan_flops scan flops, none left unswapped"
 }

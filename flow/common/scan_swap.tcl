@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# every plain flop but the synchronizers' becomes its scan twin
+# every plain flop but the reset synchronizers' becomes its scan twin
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> drive vt]} {
     continue
   }
-  if {[string match *sync* $name]} {
+  if {[regexp {sync_(meta|stable|delay|reset_n|open)} $name]} {
     incr kept
     continue
   }
@@ -36,6 +36,6 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
-puts "scan: $swapped flops swapped, $kept synchronizer flops kept"
+puts "scan: $swapped flops swapped, $kept reset synchronizer flops kept"
 
 save_stage scan
