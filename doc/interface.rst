@@ -303,9 +303,10 @@ A host atomic is sent on the D2H request channel as two beats in consecutive
 cycles, the header beat first. Each beat uses one credit, and the unit starts
 a pair only when it holds two. Each cycle in which ``d2h_req_credit`` is high
 gives one credit. The credit counter restarts at zero at every core reset and
-counts up to 255. The link layer must not give the first credit earlier than
-8 ``clk`` cycles after ``rst_n`` is released, since the unit's reset
-synchronizer holds the counter in reset until then.
+saturates at 255, so a credit given while it holds 255 is lost. The link layer
+must not give the first credit earlier than 8 ``clk`` cycles after ``rst_n`` is
+released, since the unit's reset synchronizer holds the counter in reset for
+up to 5 ``clk`` edges after the release.
 
 .. list-table:: D2H header beat
    :header-rows: 1
@@ -402,13 +403,15 @@ they cross into ``clk``.
      - RW
      - clk
      - write: bits [15:0] page (window offset bits [27:12]), bit 31 new
-       bias (1 device, 0 host). Read: bit 31 is the bias of the page last
-       written, bits [15:0] that page
+       bias (1 device, 0 host). Read: bit 31 and bits [15:0] as last written,
+       0 after a core reset. The read returns this register, not the bias
+       table, so it does not follow the clear after MBIST
    * - 0x10
      - MBIST_CTRL
      - RW
      - clk
-     - write bit 0 as 1 to start MBIST; reads 0
+     - a write with bit 0 set starts MBIST, a write with bit 0 clear is
+       accepted and does nothing; reads 0
    * - 0x14
      - MBIST_FAIL
      - RO
@@ -425,9 +428,18 @@ Slice macros are numbered 0 header queue, 1 operand queue, 2 compare queue, 3
 target store and 4 bias table. Slice s is ``u_slice_nw``, ``u_slice_sw``,
 ``u_slice_ne``, ``u_slice_se`` for s = 0 to 3.
 
-A write to WINDOW, BIAS or MBIST_CTRL while STATUS bit 2 or bit 3 is set gets
-an ERROR response and changes nothing. A write to WINDOW or BIAS starts an
-update, and STATUS bit 2 stays set until it is applied.
+A write to WINDOW, BIAS or MBIST_CTRL while an update or MBIST run is busy
+gets an ERROR response and changes nothing. A write to WINDOW or BIAS starts
+an update, and STATUS bit 2 stays set until it is applied.
+
+STATUS bits 1 to 4 are sampled from the ``clk`` side through a two-stage
+synchronizer on ``hclk``, so a read shows a change in the core two to three
+``hclk`` cycles late. In particular the request ports can be ready before a
+read of STATUS shows bit 4 at the end of MBIST.
+
+A register write takes effect in the core at a single ``clk`` edge, which
+falls after its address phase and before its data phase completes. The
+ordering rules below refer to that edge.
 
 Test pins
 ---------
@@ -497,33 +509,44 @@ Cache write against a later read
     is sent on the same port, so a later cache read of the word returns it.
 
 Bias update
-    A write to BIAS closes the crossbar to the page's slice and waits until
-    every atomic passed to that slice has left its fabric response port and
-    the slice's cache request path holds no request. Only then is the bit
-    changed and the slice opened again. An atomic accepted before the write
-    completes (the AHB data phase) with the old bias runs with the old bias,
-    and an atomic accepted after the update is applied runs with the new one.
-    Atomics accepted between these points wait at the crossbar. Other slices
-    keep running.
+    A write to BIAS closes the crossbar to the page's slice at the edge at
+    which it takes effect. Atomics accepted by a request port up to and
+    including that edge run with the old bias, and pass the crossbar even
+    while it is closed. Atomics accepted later wait at the crossbar and run
+    with the new bias. The update waits until every atomic passed to that
+    slice has left its fabric response port and the slice's cache request
+    path holds no request. Only then is the bit changed and the slice opened
+    again. Seen from the ports, an atomic accepted before the write's address
+    phase runs with the old bias, one accepted after its data phase has
+    completed runs with the new bias, and one accepted in between runs with
+    either. Other slices keep running, but a request port whose oldest
+    atomic waits for the closed slice accepts at most one more atomic and
+    passes none until the slice opens.
 
 Window write
     A write to WINDOW closes and drains all four slices in the same way.
+    Atomics accepted up to and including the edge at which it takes effect
+    are steered with the old window, later ones with the new.
 
 Host responses against local ones
     A host response and a local response that are ready for the same fabric
     port in the same cycle leave in round-robin order. Their order is free.
 
 MBIST start
-    A write of 1 to MBIST_CTRL closes all four fabric request ports (ready
-    low from the next cycle), waits until every accepted atomic has left its
-    fabric response port and every cache request path is empty, then runs
-    March C- on all 23 macros. No atomic is accepted from the start write to
-    the end of the bias clear that follows the test.
+    A write of 1 to MBIST_CTRL closes all four fabric request ports. Ready is
+    low from the edge at which the write takes effect, so an atomic can still
+    be accepted at that edge. The unit waits until every accepted atomic has
+    left its fabric response port and every cache request path is empty,
+    then runs March C- on all 23 macros. No atomic is accepted after that
+    edge until the bias clear that follows the test has ended.
 
 MBIST end
-    The slices clear their bias tables to host bias, and the request ports
-    open when all four clears are done. STATUS bit 4 is set and MBIST_FAIL
-    holds the result until the next start or core reset.
+    The slices clear their bias tables to host bias. STATUS bit 3 falls and
+    bit 4 rises at the ``clk`` edge at which all four clears are done, and
+    the request ports are ready from the next edge. STATUS bit 4 and
+    MBIST_FAIL hold the result until the next start or core reset. The run
+    takes 7,336 ``clk`` cycles from the edge at which the start takes effect
+    to STATUS bit 4 when no atomic is in flight.
 
 Resets
 ------
@@ -543,23 +566,38 @@ Resets
      - the AHB-Lite target and the ``hclk`` half of the register crossing
 
 Each reset is synchronized in its own domain, and into the other domain.
-Outputs close one cycle before the synchronized reset takes effect: from that
-edge, every fabric ready and every valid output of the domain is low, so no
-transfer happens at the edge at which reset takes effect.
+Count edge 1 as the first rising edge of the domain's clock after the reset
+pin changes. From edge 3 after the pin falls, every fabric ready, every valid
+output and the AHB-Lite address decode of the domain are closed, and the
+logic is reset from edge 5, so no transfer happens at an edge at which reset
+takes effect. After the pin rises the logic runs from edge 5 and the outputs
+open at edge 5. Each of these edges is one later when the synchronizer's
+first stage resolves late.
 
 After ``rst_n`` is released, the request ports stay not ready until all four
-slices have cleared their 256 bias rows. The reset-to-ready latency is at most
-300 ``clk`` cycles. STATUS bit 1 rises at the same time.
+slices have cleared their 256 bias rows. Fabric request ready rises at edge 263
+(edge 264 when the first synchronizer stage resolves late), and never later
+than 300 ``clk`` cycles after the release. STATUS bit 1 rises at the same
+edge on the ``clk`` side.
 
 A core reset alone ends every atomic in flight without a response, clears the
-registers WINDOW, MBIST_FAIL and D2H_CREDITS and every bias. The cache ports
-and the link layer are reset with it, so no return or H2D response crosses
-it. During a core reset, and until the AHB-Lite side has seen its release,
-every access to a core-side register gets an ERROR response, while ID and
-STATUS answer normally.
+registers WINDOW, BIAS, MBIST_FAIL and D2H_CREDITS, STATUS bit 4 and every
+bias. The cache ports and the link layer are reset with it, so no return or
+H2D response crosses it. During a core reset, and until the AHB-Lite side has
+seen its release, every access to a core-side register gets an ERROR
+response, while ID and STATUS answer normally.
 
-A fabric reset alone ends the AHB-Lite transfer in progress. An update or
-MBIST run that it started goes on to its end, and atomics are not disturbed.
+A fabric reset alone ends the AHB-Lite transfer in progress without a
+response. A write of that transfer that had already taken effect in the core
+is kept, otherwise it is dropped, so its register must be read back. An update
+or MBIST run already started goes on to its end, and atomics are not
+disturbed.
+
+After ``hresetn`` is released the target takes no transfer whose address
+phase ends before edge 6 (edge 7 when the first synchronizer stage resolves
+late). Such a transfer completes with OKAY and has no effect, and a read of it
+returns 0. An AHB-Lite master must not start a transfer earlier than 8
+``hclk`` cycles after ``hresetn`` is released.
 
 Slice partition pins
 --------------------
@@ -633,7 +671,8 @@ directions within one cycle.
    * - ``llc_req_credit``
      - 1
      - in
-     - one cache port buffer entry freed
+     - one place in the top's cache request path (port buffer or port
+       register) freed
    * - ``llc_ret_valid``, ``llc_ret_data``
      - 1, 72
      - in
@@ -657,7 +696,8 @@ directions within one cycle.
    * - ``idle``
      - 1
      - out
-     - no atomic, cache request or table entry is held in the slice
+     - registered: no atomic, cache request, hazard entry or write buffer
+       entry is held in the slice
    * - ``bist_mode``
      - 1
      - in

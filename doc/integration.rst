@@ -1,0 +1,329 @@
+Integration of the atomic and ordering unit
+===========================================
+
+The atomic and ordering unit ``aou`` is one hard block for each x16 CXL port
+of the accelerator, so the chip holds two instances of the same views. The
+block contains four placed copies of the hardened slice ``aou_slice``, which
+the chip never sees on its own. Ports, fields, registers and ordering are
+specified in the interface document (Interface of the atomic and ordering
+unit). How the unit is built, with its latencies, resets and test sequences,
+is given in the specification (Atomic and ordering unit), and the layout in
+the floorplan document (Floorplan).
+
+Hand-off views
+--------------
+
+Every view is built by make from a clean checkout and the installed tools.
+Outputs are written under ``build/``, which is not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - make target
+     - state
+   * - RTL and file list
+     - both
+     - none (sources, listed in the design description)
+     - ready
+   * - synthesized netlist
+     - ``aou_slice``, ``aou``
+     - ``synth-aou_slice``, ``synth-aou``
+     - built. The top's netlist holds the slice as a black box
+   * - placed DEF and netlist
+     - ``aou_slice``
+     - ``flow-aou_slice``
+     - built, scan chains stitched
+   * - LEF and Liberty (slow, typical, fast)
+     - ``aou_slice``
+     - ``abstract-aou_slice``
+     - built from the placed slice, for the top's flow only
+   * - placed DEF
+     - ``aou``
+     - ``flow-aou``
+     - built, scan chains stitched
+   * - SDC for ``func``, ``shift`` and ``mbist``
+     - both
+     - none (sources in ``constraints/``)
+     - ready, described in the timing constraints document
+   * - clock tree, routed DEF, GDS, SPEF, routed netlist
+     - both
+     - ``layout-aou_slice``, ``layout-aou``
+     - not built. The targets stop with a message that the stages after
+       placement are not written yet
+   * - LEF and Liberty of the unit
+     - ``aou``
+     - none
+     - not built
+
+The chip team therefore cannot yet take a GDS, a SPEF, a routed netlist or a
+unit-level LEF or Liberty from this repository. The placed top and its
+netlist show the outline, pins and cell count that those views will have.
+
+Outline and pins
+----------------
+
+The die is a rectangle of 288.576 x 218.160 um with a notch of 20.0 x 24.0 um
+in the middle of its south edge, where the neighbour's link layer sits. The
+block routes signals on M1 to M7 and carries its power mesh on M8 and M9.
+Pins on the outer edges are on M5 and M7, and pins on the notch's sides on M4
+and M6, each at every second track.
+
+.. list-table:: Pin sides, west to east on horizontal edges and south to north on vertical ones
+   :header-rows: 1
+
+   * - edge
+     - ports in order
+     - pins
+   * - north
+     - ``fab0_*``, ``fab1_*``, then ``clk``, ``rst_n``, ``hclk``, ``hresetn``,
+       ``ahb_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, then
+       ``fab2_*``, ``fab3_*``
+     - 1,506
+   * - south, west of the notch
+     - ``llc0_*``, ``llc1_*``
+     - 402
+   * - south, east of the notch
+     - ``llc2_*``, ``llc3_*``
+     - 402
+   * - notch, west side
+     - ``d2h_req_valid``, ``d2h_req_credit``, ``d2h_req_data[63:0]``
+     - 66
+   * - notch, north side
+     - ``d2h_req_data[127:64]``
+     - 64
+   * - notch, east side
+     - ``h2d_rsp_valid``, ``h2d_rsp_data``
+     - 97
+
+Each group on the north and south edges gets a stretch of its edge in
+proportion to its pin count. The notch pins are placed in bus order, spread
+evenly over their side. The coordinates of every pin are in the placed DEF.
+
+Port budgets
+------------
+
+Every top-level port is registered next to its pin. The budgets are input and
+output delays counted from the mean clock arrival at those port registers,
+with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max (ps)
+     - output delay, max (ps)
+   * - ``fab*``
+     - ``clk``
+     - 550
+     - 550
+   * - ``llc*``
+     - ``clk``
+     - 400
+     - 400
+   * - ``d2h_*``, ``h2d_*``
+     - ``clk``
+     - 350
+     - 350
+   * - ``ahb_*``
+     - ``hclk``
+     - 1250
+     - 1250
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, last chain ``hclk``
+     - 20% of the period
+     - 20% of the period
+
+Minimum delays are 0 on every port. The same budgets apply in the ``mbist``
+and ``shift`` modes.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - function
+     - period
+     - shift period
+   * - ``clk``
+     - core clock, the link rate over 512 bits
+     - 1.0 ns
+     - 5.0 ns
+   * - ``hclk``
+     - AHB-Lite clock, asynchronous to ``clk``
+     - 2.5 ns
+     - 5.0 ns
+   * - ``rst_n``
+     - core reset, active low
+     - at least 16 ``clk`` cycles
+     -
+   * - ``hresetn``
+     - fabric reset, active low
+     - at least 8 ``hclk`` cycles
+     -
+
+Both clocks have an uncertainty of 30 ps for setup and 8 ps for hold. Both
+resets may be asserted asynchronously. The chip must connect them as follows:
+
+* ``rst_n`` must be the same reset that resets the last-level cache ports and
+  the CXL link layer of the same port, so that no cache return or H2D
+  response crosses a core reset.
+* The link layer must give its first D2H credit no earlier than 8 ``clk``
+  cycles after ``rst_n`` is released. Earlier credits are lost.
+* An AHB-Lite master must start no transfer earlier than 8 ``hclk`` cycles
+  after ``hresetn`` is released. An earlier transfer completes with OKAY and
+  has no effect.
+* While the core is in reset, accesses to every register except ID and
+  STATUS get an ERROR response. STATUS bit 0 shows the core reset.
+
+The fabric request ports become ready 263 ``clk`` cycles after ``rst_n`` is
+released, when every slice has cleared its bias table. Every page is host bias
+after a core reset and after MBIST, so software must set the device-bias pages
+again through the BIAS register.
+
+MBIST
+-----
+
+MBIST runs March C- on all 23 macros of the block at 1.0 GHz, with the four
+slices and the top in parallel. It is controlled only through AHB-Lite.
+
+.. list-table:: Register sequence
+   :header-rows: 1
+
+   * - step
+     - access
+     - result
+   * - 1
+     - write ``0x00000001`` to MBIST_CTRL (0x10)
+     - OKAY. ERROR if an update or MBIST run is busy, and nothing starts
+   * - 2
+     - read STATUS (0x04) until bit 4 is set
+     - bit 3 is set while the run is busy
+   * - 3
+     - read MBIST_FAIL (0x14)
+     - one bit for each macro that failed, 0 when all pass
+
+The start closes the fabric request ports and drains the unit, so atomics in
+flight are answered first and no traffic has to be stopped by the chip. A run
+takes 7,336 ``clk`` cycles from the start to STATUS bit 4 in an idle unit
+(limit 20,000). The slice engine takes 7,060 cycles and the top engine 1,932.
+The request ports are ready again one cycle after STATUS bit 4 is set in the
+core, and a STATUS read shows the bit two to three ``hclk`` cycles later.
+STATUS bit 4 and MBIST_FAIL keep the result until the next start or core
+reset.
+
+.. list-table:: MBIST_FAIL bits and macro instances
+   :header-rows: 1
+
+   * - bits
+     - macro
+     - instance in the slice, or in the top
+   * - 0, 5, 10, 15
+     - stream queue header of slice 0 to 3
+     - ``u_queues.u_header_ram.u_macro``
+   * - 1, 6, 11, 16
+     - stream queue operand of slice 0 to 3
+     - ``u_queues.u_operand_ram.u_macro``
+   * - 2, 7, 12, 17
+     - stream queue compare of slice 0 to 3
+     - ``u_queues.u_compare_ram.u_macro``
+   * - 3, 8, 13, 18
+     - target store of slice 0 to 3
+     - ``u_target_store.u_ram.u_macro``
+   * - 4, 9, 14, 19
+     - bias table of slice 0 to 3
+     - ``u_bias.u_ram.u_macro``
+   * - 20
+     - host-forward header
+     - ``u_host_forward.u_header_ram.u_macro``
+   * - 21
+     - host-forward operand
+     - ``u_host_forward.u_operand_ram.u_macro``
+   * - 22
+     - host-forward compare
+     - ``u_host_forward.u_compare_ram.u_macro``
+
+Slices 0 to 3 are the instances ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne``
+and ``u_slice_se``, so the full path of a slice macro is, for example,
+``u_slice_ne.u_target_store.u_ram.u_macro`` for bit 13. The slice macros are
+``fakeregfile_128x64`` (queues), ``fakeregfile_64x64`` (target store) and
+``fakeram_256x64`` (bias table), and the host-forward macros are
+``fakeregfile_64x64``. The MBIST select is the ``QN`` pin of the flop
+``u_mbist_select/u_flop`` in the top. The ``mbist`` constraints set it to 1.
+
+Scan
+----
+
+Scan uses full-scan mux-D flops (``SDFHx*``) on every flop except the ten
+reset synchronizer flops, five on each clock (``sync_meta``, ``sync_stable``,
+``sync_delay``, ``sync_reset_n`` and ``sync_open`` in ``u_core_reset`` and
+``u_ahb_reset``). Chains are cut by clock domain, and no chain crosses a slice
+boundary.
+
+.. list-table:: Chain map
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - chains
+     - flops per chain
+   * - ``scan_in[18s+c]``, ``scan_out[18s+c]``, slice s, chain c (0 to 17)
+     - ``clk``
+     - 72
+     - about 317
+   * - ``scan_in[111:72]``, ``scan_out[111:72]``
+     - ``clk``
+     - 40
+     - about 335
+   * - ``scan_in[112]``, ``scan_out[112]``
+     - ``hclk``
+     - 1
+     - under 400
+
+The chain lengths follow from the first synthesis (about 5,700 flops in a
+slice and 13,400 on ``clk`` in the top) and are set again by each stitch,
+which reports the longest chain. The floorplan check fails any chain of more
+than 400 flops or of two clocks. Each
+flop's ``QN`` output drives the next flop's scan input, so a bit shifted
+through a chain is inverted at every flop, and a chain of odd length delivers
+its input inverted.
+
+.. list-table:: Scan modes
+   :header-rows: 1
+
+   * - signal
+     - shift
+     - capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk``, ``hclk``
+     - 5.0 ns (200 MHz)
+     - tester clock
+   * - ``rst_n``, ``hresetn``
+     - 1
+     - tester controlled, reaching every flop directly
+
+In test mode each reset synchronizer passes its pin straight through, and
+every clock gate is held open by ``scan_en`` during shift. The ``hclk`` chain
+shifts on ``hclk``, so both clocks must pulse during shift.
+
+What is not yet built
+---------------------
+
+* The clock tree, routing, GDS, parasitic extraction and the unit-level
+  abstract views are not written, so none of the views after placement
+  exists.
+* No level has a sign-off result in any mode, so the port budgets and the
+  at-speed MBIST mode are not yet shown to close in the four placed contexts.
+* The RTL does not yet meet every target of the specification. The cache
+  return to fabric response latency of an FP32 add is 10 cycles against a
+  limit of 9, and the unit sustains about 2,600 atomics per kcycle on distinct
+  words against 3,960. The specification gives the causes.
