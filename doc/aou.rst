@@ -901,7 +901,10 @@ core reset, and until the AHB-Lite side has seen its release, core-side
 register accesses get ERROR and STATUS bit 0 is set.
 
 A fabric reset alone resets the AHB-Lite target and ends the transfer in
-progress without a response. A register write that had already reached the
+progress without a response. The target's bus interface is reset by
+``hresetn`` itself, which is released in step with ``hclk``, so it takes a
+transfer from the first cycle after the release and holds it with wait states
+until the rest of the ``hclk`` logic has left its synchronized reset. A register write that had already reached the
 core side is carried out, and an update or MBIST run that it started goes on
 to its end. Atomics are not disturbed.
 

@@ -174,9 +174,9 @@ resets may be asserted asynchronously. The chip must connect them as follows:
   response crosses a core reset.
 * The link layer must give its first D2H credit no earlier than 8 ``clk``
   cycles after ``rst_n`` is released. Earlier credits are lost.
-* An AHB-Lite master must start no transfer earlier than 8 ``hclk`` cycles
-  after ``hresetn`` is released. An earlier transfer completes with OKAY and
-  has no effect.
+* ``hresetn`` must be released in step with ``hclk``, as the AHB-Lite bus
+  reset is. A transfer may start in the first cycle after the release, and
+  the target holds it with wait states until its logic has left reset.
 * While the core is in reset, accesses to every register except ID and
   STATUS get an ERROR response. STATUS bit 0 shows the core reset.
 

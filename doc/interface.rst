@@ -42,7 +42,8 @@ Clocks and resets
      - fabric clock for the AHB-Lite target, 400 MHz, asynchronous to ``clk``
    * - ``hresetn``
      - in
-     - fabric reset, active low, asynchronous assertion
+     - fabric reset, active low, asserted at any time and released in step
+       with ``hclk``, as the AHB-Lite bus reset is
 
 Fabric request ports
 --------------------
@@ -593,11 +594,12 @@ is kept, otherwise it is dropped, so its register must be read back. An update
 or MBIST run already started goes on to its end, and atomics are not
 disturbed.
 
-After ``hresetn`` is released the target takes no transfer whose address
-phase ends before edge 6 (edge 7 when the first synchronizer stage resolves
-late). Such a transfer completes with OKAY and has no effect, and a read of it
-returns 0. An AHB-Lite master must not start a transfer earlier than 8
-``hclk`` cycles after ``hresetn`` is released.
+The AHB-Lite target leaves reset at the first ``hclk`` edge at which
+``hresetn`` is high, so a transfer may start in the first cycle after the
+release. Until the rest of the ``hclk`` logic has left its synchronized reset
+(edge 5, or 6 when the first synchronizer stage resolves late), the target
+holds such a transfer with ``ahb_hreadyout`` low and then completes it as
+usual.
 
 Slice partition pins
 --------------------

@@ -359,6 +359,7 @@ module aou
   // registers
   aou_ahb_regs u_ahb_regs (
     .hclk(hclk),
+    .front_rst_n(hresetn),
     .rst_n(ahb_rst_n),
     .port_open(ahb_port_open),
     .ahb_hsel(ahb_hsel),

@@ -2,6 +2,7 @@ module aou_ahb_regs
   import aou_pkg::*;
 (
   input  logic hclk,
+  input  logic front_rst_n,
   input  logic rst_n,
   input  logic port_open,
 
@@ -45,7 +46,7 @@ module aou_ahb_regs
   logic core_side;
 
   // address phase
-  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && port_open;
+  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
 
   always_ff @(posedge hclk) begin
     if (address_phase) begin
@@ -61,21 +62,17 @@ module aou_ahb_regs
                      || address == REG_D2H_CREDITS;
   assign core_side = !(address == REG_ID || address == REG_STATUS);
 
-  // every access takes at least one wait state, and an ERROR takes two cycles
+  // every access takes at least one wait state, and an ERROR takes two cycles.
+  // the bus interface leaves reset with hresetn itself, which AHB-Lite releases
+  // in step with hclk, and holds a transfer in wait states until the rest of
+  // the hclk logic has left its synchronized reset
   always_ff @(posedge hclk) begin
-    if (!rst_n) begin
+    if (!front_rst_n) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
-      request_toggle <= 1'b0;
-      request_write <= 1'b0;
-      request_index <= '0;
-      request_wdata <= '0;
     end else begin
-      if (!core_up) begin
-        request_toggle <= 1'b0;
-      end
       case (state)
         IDLE: begin
           ahb_hresp <= 1'b0;
@@ -86,7 +83,9 @@ module aou_ahb_regs
         end
 
         DECODE: begin
-          if (size != 3'd2 || !register_exists || (write && read_only) || (core_side && !core_up)) begin
+          if (!port_open) begin
+            state <= DECODE;
+          end else if (size != 3'd2 || !register_exists || (write && read_only) || (core_side && !core_up)) begin
             ahb_hresp <= 1'b1;
             state <= ERROR;
           end else if (!core_side) begin
@@ -94,9 +93,6 @@ module aou_ahb_regs
             ahb_hreadyout <= 1'b1;
             state <= IDLE;
           end else begin
-            request_write <= write;
-            request_index <= address[4:2];
-            request_wdata <= {ahb_hwdata[31], ahb_hwdata[19:0]};
             state <= REQUEST;
           end
         end
@@ -106,7 +102,6 @@ module aou_ahb_regs
             ahb_hresp <= 1'b1;
             state <= ERROR;
           end else begin
-            request_toggle <= !request_toggle;
             state <= WAIT;
           end
         end
@@ -134,6 +129,24 @@ module aou_ahb_regs
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // request to the core, on the synchronized reset that the crossing shares
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      request_toggle <= 1'b0;
+      request_write <= 1'b0;
+      request_index <= '0;
+      request_wdata <= '0;
+    end else if (!core_up) begin
+      request_toggle <= 1'b0;
+    end else if (state == DECODE && port_open && core_side) begin
+      request_write <= write;
+      request_index <= address[4:2];
+      request_wdata <= {ahb_hwdata[31], ahb_hwdata[19:0]};
+    end else if (state == REQUEST) begin
+      request_toggle <= !request_toggle;
     end
   end
 
