@@ -1,0 +1,347 @@
+Verification of the atomic and ordering unit
+============================================
+
+The unit is verified at its ports by the self-checking testbench ``aou_tb``,
+which instantiates the unit as ``dut``. The bench was written from the
+interface specification and the implementation plan and does not look inside
+the unit. Every run starts from reset, drives the ports from models of the
+fabric, the last-level cache, the CXL link and an AHB-Lite master, and checks
+every response against a reference model. A run ends with ``BENCH PASS`` or
+``BENCH FAIL`` as its last line.
+
+Testbench
+---------
+
+The core clock runs at the period given by ``+period_ns`` (1.0 ns) and
+``hclk`` at 2.5 times that period, with a phase offset that the reset run
+changes between its steps. Inputs are driven 10% of a period after the rising
+edge and outputs are sampled 10% of a period before it. Every model is updated
+once per cycle in a fixed order, so a run is repeatable for a given seed.
+
+.. list-table:: Bench files
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/aou_tb.sv``
+     - top module, port connections, fabric masters, runs
+   * - ``tb/aou_ref_pkg.sv``
+     - reference model: opcode results including binary32 addition, page
+       hash, window and bias steering, ordering rules
+   * - ``tb/aou_tb_pkg.sv``
+     - shared memory and scoreboard
+   * - ``tb/aou_tb_cache.sv``
+     - cache port model
+   * - ``tb/aou_tb_host.sv``
+     - link model (host)
+   * - ``tb/aou_tb_ahb.sv``
+     - AHB-Lite master on ``hclk``
+   * - ``tb/aou_tb_faults.sv``
+     - stuck-at faults for the macro models
+   * - ``tb/aou_tb_ref_check.sv``
+     - check of the reference model against ``tests/cases/fadd_vectors.hex``
+
+Models
+~~~~~~
+
+One memory is shared by the four cache port models and the host model, so a
+word has one value whether the unit or the host executes on it. A word that
+no atomic has touched holds a fixed hash of its address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - behaviour
+   * - fabric master k
+     - Sends queued requests on ``fab{k}`` and keeps valid and data until
+       the transfer. A request may wait some idle cycles first. Response
+       ready is high, random, or held low by the run.
+   * - cache port k
+     - Ready is high, random, or held low. Writes are applied in order at the
+       transfer. A read returns the value after the writes accepted before it
+       and in the same request, 16 cycles later, or after a random latency in
+       any order. The error bit is set on the next return or on every return
+       of chosen words.
+   * - host
+     - Gives one credit per cycle up to a limit, the first exactly 8 cycles
+       after ``rst_n`` is released. Takes header and data beats against those
+       credits and executes each atomic at its data beat, which keeps header
+       order. Answers after a random delay in any order, at most one response
+       per cycle, with a bad status for chosen words.
+   * - AHB-Lite master
+     - Single transfers, with ``ahb_hready`` tied to ``ahb_hreadyout``. A
+       transfer ends when ``hresetn`` is asserted.
+
+The cache port and host models, and the link credits, are reset with the core
+reset, so no return or H2D response crosses it. The fabric masters are not:
+a request offered before a reset stays offered, so the first request after
+each reset is offered in the first cycle in which a port is ready.
+
+Checks
+~~~~~~
+
+Each accepted request is entered in the scoreboard under its port and
+identifier. Request identifiers are never reused on a port while a request is
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - check
+   * - one response
+     - Every accepted request gets exactly one response, on the response port
+       of its number, with its id, stream and opcode and with reserved bits
+       0.
+   * - request errors
+     - A misaligned address or a reserved opcode gets REQUEST_ERROR with data
+       0, and makes no cache read and no D2H atomic.
+   * - data errors
+     - DATA_ERROR comes only on a word that had an error return or a host
+       error, with data 0 and no write. Every error return gives at least one
+       DATA_ERROR.
+   * - order
+     - The responses on each word form one chain in which each atomic returns
+       the value written by the one before it. Atomics of one stream and port
+       on one word keep their acceptance order. Words of one line are separate
+       chains.
+   * - memory
+     - A word with no atomic open has a complete chain. At the end of a run
+       memory equals the end of every chain.
+   * - steering
+     - A cache request on port k names only words of slice k, and a cache
+       read needs an open atomic on its word. A device-bias atomic never
+       reaches D2H and a host-bias atomic always does.
+   * - cache port
+     - At most ``HAZ_ENTRIES`` reads are open and no tag is open twice.
+       Reserved bits are 0, and valid and data hold until the transfer.
+   * - link
+     - No beat is sent without a credit, and the data beat follows its header
+       in the next cycle. No tag is open twice, reserved bits are 0 and the
+       address is aligned.
+   * - reset
+     - From 6 cycles after ``rst_n`` falls until its release, every request
+       ready and every valid output is low. The ports are ready within 300
+       cycles of the release.
+   * - registers
+     - Values and OKAY or ERROR responses are as the interface specification
+       gives them.
+
+STATUS is read on the ``hclk`` side behind a synchronizer, so a request
+accepted up to three ``hclk`` cycles before the first STATUS read that shows
+MBIST done is not counted as accepted during MBIST.
+
+During a bias, window or MBIST update the bench accepts either path for an
+atomic accepted between the start of the AHB write and the read of STATUS
+that shows the update applied. Atomics accepted earlier must take the old
+path and later ones the new path. The order rule still holds across the
+update, which is what the drain protects.
+
+A no-change atomic (a missed compare-and-swap, a minimum that keeps the
+value) can take any place at which the word held its returned value, later
+than the previous atomic of its stream and port. The bench avoids AND and OR
+on words shared by several streams, because they can bring a word back to an
+earlier value and make the chain ambiguous.
+
+After a core reset the reference takes each word from memory, because atomics
+in flight end without a response and may or may not have written. An answered
+result that is missing from memory at that point is reported as a note.
+
+Runs
+----
+
+The sign-off command runs each entry below in Verilator with ``+period_ns=1``
+added. Every run also makes the checks above. The last column names the cases
+of the design review, first (R) and second (S), that the run covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks beyond the common ones
+     - covers
+   * - ``+test=workload``
+     - Sets 16 device pages. Each port then sends 2,000 atomics of all
+       streams and opcodes to distinct words of its own slice, 1,300 integer
+       atomics to one word of its slice, and 1,200 atomics to random device
+       pages.
+     - the figures below
+     - R1, throughput, activity for power
+   * - ``+test=latency``
+     - One atomic at a time from each port, integer and FP32, to its own and
+       to another slice.
+     - request and return latency
+     - latency targets
+   * - ``+test=mbist``
+     - MBIST with stuck bits in 12 macros, then in the other 11, then clean
+       while every port offers traffic.
+     - MBIST_FAIL equals the faulted set. STATUS shows busy and done, and
+       writes of WINDOW, BIAS and MBIST_CTRL are refused while busy. No
+       request is accepted from the start write to done, every atomic
+       accepted before the start is answered, and requests after MBIST take
+       the host path.
+     - R8
+   * - ``+test=hazard``
+     - Words revisited within the round trip at full rate, the eight words of
+       one line, a 40-cycle cache, random latency of 1 to 60 cycles in any
+       order, responses held off for 300 cycles and cache ready for 100.
+     - order and memory under joins, entry pressure and stalls
+     - R1, R2, S1, S4
+   * - ``+test=backpressure``
+     - Cross-slice traffic on device and host pages with response ready held
+       low in 150-cycle stretches. Host atomics from all four slices with one
+       credit every 6 cycles and at most 4 held, then at full rate.
+     - no loss or duplicate under back-pressure and starved credits
+     - R3, S5
+   * - ``+test=bias``
+     - Eight bias flips of one page while four ports send to eight of its
+       words, four window writes with traffic in both windows, and a bias
+       update while a cache write waits behind a low ready.
+     - The update is applied only after the held ready is released.
+     - R4, S3
+   * - ``+test=fadd``
+     - Every opcode on integer bounds, with CAS hit and miss. FP32 on zeros,
+       subnormals, infinities, NaN and ties, on device and host words. FP32
+       and integer atomics on shared and distinct words. An FP32 add followed
+       by an atomic on its word after 0 to 40 cycles.
+     - opcode results through the order rule
+     - R5, S2, opcodes
+   * - ``+test=reset``
+     - Both resets at minimum length from the start, the core reset alone in
+       traffic, the core reset held 150 cycles with register accesses, the
+       fabric reset alone during a BIAS write, and both together in traffic.
+       Then the core reset started in each cycle of a WINDOW write, and the
+       fabric reset in each ``hclk`` cycle of it, with the ``hclk`` phase
+       moved each time.
+     - The first link credit comes exactly 8 cycles after release and
+       D2H_CREDITS reads 2, and 0 after a later reset. During a core reset
+       core-side registers answer ERROR while ID and STATUS answer OKAY. ID
+       reads correctly in the first cycle after a fabric reset. WINDOW reads
+       0 after a core reset, or the new value when the write completed OKAY.
+       Requests offered in the first ready cycle take the host path.
+     - R6, R7, R8, S6, resets
+   * - ``+test=errors``
+     - Misaligned and reserved-opcode requests, error returns once and on
+       every read of words with joined atomics, host error status, atomics
+       outside the window, and register accesses of every refused kind.
+     - REQUEST_ERROR and DATA_ERROR rules, and refused writes change nothing
+     - R9, register errors
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - All ports to device and host pages, random ready and latency on every
+       port, and bias flips.
+     - the common checks
+     - mixed
+
+Figures
+~~~~~~~
+
+Latencies are counted from the edge at which the fabric request or cache
+return is transferred to the first edge at which the resulting output is seen
+valid, which equals the number of register stages on the path. FP32 adds are
+included in the return latency. The rates count responses over a window in
+the middle of a phase, while every port has a request offered in every
+cycle. The workload and latency runs print the ports' stall counts and any
+limit that a figure misses as ``NOTE`` lines, and the limits themselves are
+judged from the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - meaning
+     - limit
+   * - ``atomics_per_kcycle``
+     - workload
+     - responses on all four ports per 1,000 cycles, distinct words
+     - at least 3,960
+   * - ``line_atomics_per_kcycle``
+     - workload
+     - responses per word per 1,000 cycles, one word per slice
+     - at least 990
+   * - ``random_page_atomics_per_kcycle``
+     - workload
+     - responses on all ports per 1,000 cycles, random device pages
+     - none
+   * - ``request_latency_cycles``
+     - latency
+     - fabric request to cache read, worst of 12
+     - at most 11
+   * - ``return_latency_cycles``
+     - latency
+     - cache return to fabric response, worst of 12
+     - at most 9
+   * - ``mbist_cycles``
+     - mbist
+     - ``clk`` cycles from the MBIST_CTRL write to STATUS bit 4
+     - below 20,000
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+The package ``aou_tb_faults`` lists macro instances by hierarchical name
+(``aou_tb.dut.u_slice_nw.u_queues.u_header_ram.u_macro`` and so on) and the
+bit that sticks at 1. The macro models look the list up whenever its
+generation count changes. The faults are removed before traffic resumes.
+
+Reference model check
+~~~~~~~~~~~~~~~~~~~~~
+
+``aou_tb_ref_check`` compares the reference binary32 addition with 7,400
+vectors made by ``tb/make_fadd_vectors.py`` from NumPy's single-precision
+addition, with NaN results taken as ``0x7fc00000``: all pairs of 30 special
+values, random operands, operands a few binades apart and exact ties. It also
+checks the integer opcodes at their bounds and the page hash. With
+``+corrupt=N`` it flips one expected bit and must fail.
+
+Running
+-------
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - run to execute
+   * - ``+seed=N``
+     - 1
+     - random seed
+   * - ``+period_ns=P``
+     - 1.0
+     - ``clk`` period, ``hclk`` is 2.5 times it
+   * - ``+watchdog_us=T``
+     - 400
+     - simulated time after which the run fails
+   * - ``+fadd_percent=N``
+     - 15
+     - share of FP32 adds in random opcodes
+   * - ``+cache_latency=N``
+     - 16
+     - cache return latency in cycles, for diagnosis
+   * - ``+ahb_trace``
+     - off
+     - prints every AHB-Lite transfer
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - action
+   * - ``make bench-verilator``
+     - builds the bench in Verilator and runs every run, with its wall time
+   * - ``make bench-sim``
+     - every run in the simulator
+   * - ``make bench-random``
+     - every run in the simulator from random start states
+   * - ``make bench-ref``
+     - the reference model check
+
+``BENCH_RUNS`` selects runs by name, for example
+``BENCH_RUNS="test=reset test=random,seed=2"``. The simulator command is set
+in ``tools/``. Logs are written to ``build/bench/``. Runs that fail on the
+current RTL are listed in ``tb/pending``.

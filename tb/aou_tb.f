@@ -1,0 +1,7 @@
+tb/aou_tb_faults.sv
+tb/aou_ref_pkg.sv
+tb/aou_tb_pkg.sv
+tb/aou_tb_cache.sv
+tb/aou_tb_host.sv
+tb/aou_tb_ahb.sv
+tb/aou_tb.sv
