@@ -233,6 +233,7 @@ module aou
       .scan_en(scan_en),
       .accept_enable(accept_enable),
       .mark_old(mark_old),
+      .slice_open(slice_open),
       .fab_req_valid(fab_req_valid[port]),
       .fab_req_ready(fab_req_ready[port]),
       .fab_req_data(fab_req_data[port]),

@@ -26,7 +26,6 @@ module aou_crossbar
   logic [SLICES-1:0][PORTS-1:0] request;
   logic [SLICES-1:0][PORTS-1:0] grant;
   logic [SLICES-1:0] granted;
-  logic [SLICES-1:0] granted_q;
   logic [SLICES-1:0][CREDIT_W-1:0] credits;
   logic [SLICES-1:0][CREDIT_W-1:0] credits_kept;
   logic [SLICES-1:0][CREDIT_W-1:0] credits_used;
@@ -98,8 +97,8 @@ module aou_crossbar
       end
     end
 
-    // atomics handed to the slice whose response has not yet left a fabric port; counted a
-    // cycle after the grant, which the drain's three quiet cycles cover
+    // atomics handed to the slice whose response has not yet left a fabric port. They are counted
+    // from the centre register a cycle after the grant, which the drain's three quiet cycles cover.
     always_comb begin
       leaving[slice] = '0;
       for (int port = 0; port < PORTS; port++) begin
@@ -109,11 +108,9 @@ module aou_crossbar
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        granted_q[slice] <= 1'b0;
         inflight[slice] <= '0;
       end else begin
-        granted_q[slice] <= granted[slice];
-        inflight[slice] <= inflight[slice] + INFLIGHT_W'(granted_q[slice]) - INFLIGHT_W'(leaving[slice]);
+        inflight[slice] <= inflight[slice] + INFLIGHT_W'(slice_req_valid[slice]) - INFLIGHT_W'(leaving[slice]);
       end
     end
 

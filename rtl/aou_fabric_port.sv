@@ -9,6 +9,7 @@ module aou_fabric_port
   input  logic scan_en,
   input  logic accept_enable,
   input  logic mark_old,
+  input  logic [SLICES-1:0] slice_open,
 
   input  logic fab_req_valid,
   output logic fab_req_ready,
@@ -30,24 +31,27 @@ module aou_fabric_port
   output logic [1:0] leave_slice
 );
 
+  localparam int DEPTH = 3;
+
   logic ready_q;
   logic accept;
-  logic main_valid;
-  logic main_valid_next;
-  logic main_load;
-  logic main_old;
-  logic main_old_next;
-  logic [FAB_REQ_W-1:0] main_data;
-  logic [1:0] main_slice;
-  logic [1:0] spare_slice;
-  logic [1:0] input_slice;
-  logic spare_valid;
-  logic spare_valid_next;
-  logic spare_load;
-  logic spare_old;
-  logic spare_old_next;
-  logic spare_clk;
-  logic [FAB_REQ_W-1:0] spare_data;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [DEPTH-1:0] read_select_next;
+  logic [DEPTH-1:0] filled;
+  logic [DEPTH-1:0] filled_next;
+  logic [DEPTH-1:0] hashed;
+  logic [DEPTH-1:0] old;
+  logic [DEPTH-1:0] old_next;
+  logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] pop;
+  logic [DEPTH-1:0] closed;
+  logic [DEPTH-1:0][FAB_REQ_W-1:0] request_data;
+  logic [DEPTH-1:0][1:0] request_hash;
+  logic [DEPTH-1:0][1:0] request_slice;
+  logic several_next;
+  logic head_closed_next;
+  logic [FAB_REQ_W-1:0] head_entry;
 
   logic out_valid;
   logic out_load;
@@ -57,87 +61,85 @@ module aou_fabric_port
   logic [1:0] waiting_load;
   logic [1:0][83:0] waiting_data;
 
-  // request skid
+  // request entries, written straight from the pins and read in order
   assign fab_req_ready = ready_q & port_open;
   assign accept = fab_req_valid & fab_req_ready;
-
-  always_comb begin
-    main_load = 1'b0;
-    spare_load = 1'b0;
-    main_valid_next = main_valid;
-    spare_valid_next = spare_valid;
-    if (!main_valid || head_pop) begin
-      main_load = spare_valid || accept;
-      main_valid_next = spare_valid || accept;
-      spare_load = spare_valid && accept;
-      spare_valid_next = spare_valid && accept;
-    end else if (accept) begin
-      spare_load = 1'b1;
-      spare_valid_next = 1'b1;
-    end
-  end
+  assign load = {DEPTH{accept}} & write_select;
+  assign pop = {DEPTH{head_pop}} & read_select;
+  assign filled_next = (filled & ~pop) | load;
+  assign read_select_next = head_pop ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
 
   // entries present when an update closes the crossbar keep the old bias
-  always_comb begin
-    if (mark_old) begin
-      main_old_next = main_valid_next;
-      spare_old_next = spare_valid_next;
-    end else begin
-      main_old_next = main_load ? (spare_valid && spare_old) : (main_valid_next && main_old);
-      spare_old_next = spare_load ? 1'b0 : (spare_valid_next && spare_old);
+  assign old_next = mark_old ? filled_next : old & filled_next;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    aou_clock_gate u_gate (
+      .clk(clk),
+      .enable(load[entry]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      request_data[entry] <= fab_req_data;
     end
+
+    // the page is hashed from the registered request, so an entry reaches the crossbar one
+    // cycle after its transfer
+    assign request_hash[entry] = page_slice(request_data[entry][FRQ_ADDR + 27:FRQ_ADDR + 12]);
+
+    always_ff @(posedge clk) begin
+      request_slice[entry] <= request_hash[entry];
+    end
+
+    assign closed[entry] = !slice_open[request_hash[entry]] && !old_next[entry];
   end
+
+  // ready holds for a stream of one atomic a cycle, but a head that waits for a closed slice lets
+  // only one more atomic in behind it
+  assign several_next = (filled_next[0] && filled_next[1]) || (filled_next[0] && filled_next[2])
+                        || (filled_next[1] && filled_next[2]);
+  assign head_closed_next = |(read_select_next & filled_next & closed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      main_valid <= 1'b0;
-      spare_valid <= 1'b0;
-      main_old <= 1'b0;
-      spare_old <= 1'b0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
+      filled <= '0;
+      hashed <= '0;
+      old <= '0;
     end else begin
-      ready_q <= accept_enable && !spare_valid_next;
-      main_valid <= main_valid_next;
-      spare_valid <= spare_valid_next;
-      main_old <= main_old_next;
-      spare_old <= spare_old_next;
+      ready_q <= accept_enable && (!several_next || (!(&filled_next) && !head_closed_next));
+      if (accept) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      read_select <= read_select_next;
+      filled <= filled_next;
+      hashed <= filled & ~pop;
+      old <= old_next;
     end
-  end
-
-  // the slice number is hashed on the way in, so that the crossbar starts from flops. The three
-  // XOR levels fit in the fabric input budget.
-  assign input_slice = page_slice(fab_req_data[FRQ_ADDR + 27:FRQ_ADDR + 12]);
-
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      main_data <= spare_valid ? spare_data : fab_req_data;
-      main_slice <= spare_valid ? spare_slice : input_slice;
-    end
-    if (spare_load) begin
-      spare_slice <= input_slice;
-    end
-  end
-
-  aou_clock_gate u_spare_gate (
-    .clk(clk),
-    .enable(spare_load),
-    .test_enable(scan_en),
-    .gated_clk(spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= fab_req_data;
   end
 
   // head towards the crossbar
-  assign head_valid = main_valid;
-  assign head_old = main_old;
-  assign head_slice = main_slice;
-  assign head_data = {main_data[FAB_REQ_W-1:SRQ_WORD], |main_data[FRQ_ADDR + 2:FRQ_ADDR], PORT,
-                      main_data[SRQ_PORT-1:0]};
-  assign holds_request = main_valid || spare_valid;
+  always_comb begin
+    head_entry = '0;
+    head_slice = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_entry = head_entry | ({FAB_REQ_W{read_select[entry]}} & request_data[entry]);
+      head_slice = head_slice | ({2{read_select[entry]}} & request_slice[entry]);
+    end
+  end
 
-  // response output register and two waiting entries behind it, filled on the centre stage's
+  assign head_valid = |(read_select & hashed);
+  assign head_old = |(read_select & old);
+  assign head_data = {head_entry[FAB_REQ_W-1:SRQ_WORD], |head_entry[FRQ_ADDR + 2:FRQ_ADDR], PORT,
+                      head_entry[SRQ_PORT-1:0]};
+  assign holds_request = |filled;
+
+  // response output register and two waiting entries behind it, filled on the steering's
   // credits. Ready only enables registers.
   assign take = out_valid && fab_rsp_ready && port_open;
   assign out_load = !out_valid || take;

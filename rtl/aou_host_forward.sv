@@ -104,7 +104,7 @@ module aou_host_forward
 
     for (genvar entry = 0; entry < STAGE_DEPTH; entry++) begin : g_entry
       logic entry_clk;
-      logic [SLICE_HOST_W-1:0] entry_data;
+      logic [SLICE_HOST_W-2:0] entry_data;
 
       aou_clock_gate u_gate (
         .clk(clk),
@@ -113,11 +113,14 @@ module aou_host_forward
         .gated_clk(entry_clk)
       );
 
+      // bit 18 of a host atomic is always zero and is not stored
       always_ff @(posedge entry_clk) begin
-        entry_data <= slice_host_data[slice];
+        entry_data <= {slice_host_data[slice][SLICE_HOST_W-1:SRQ_MISALIGNED + 1],
+                       slice_host_data[slice][SRQ_MISALIGNED-1:0]};
       end
 
-      assign stage_entries[slice][entry] = entry_data;
+      assign stage_entries[slice][entry] = {entry_data[SLICE_HOST_W-2:SRQ_MISALIGNED], 1'b0,
+                                            entry_data[SRQ_MISALIGNED-1:0]};
     end
 
     // a staged atomic always has a free entry, since the slice sent it on a host-forward credit
@@ -425,7 +428,7 @@ module aou_host_forward
 
     logic response_clk;
     logic [5:0] entry_index;
-    logic [83:0] response;
+    logic [FRS_PORT-1:0] response;
 
     aou_clock_gate u_gate (
       .clk(clk),
@@ -436,8 +439,7 @@ module aou_host_forward
 
     always_ff @(posedge response_clk) begin
       entry_index <= read_index2;
-      response <= {read_index2[5:4],
-                   read_error2 ? ST_DATA_ERROR : ST_OK,
+      response <= {read_error2 ? ST_DATA_ERROR : ST_OK,
                    header_row[SRQ_OPCODE +: 4],
                    header_row[SRQ_STREAM +: 3],
                    header_row[SRQ_ID +: 9],
@@ -445,7 +447,8 @@ module aou_host_forward
     end
 
     assign host_entry[port] = entry_index;
-    assign host_rsp_data[port] = response;
+    // the entry's slice goes with the response, for the in-flight count
+    assign host_rsp_data[port] = {entry_index[5:4], response};
     assign port_free[port] = !host_rsp_valid[port] && !host_pending[port];
     assign release_valid[port] = host_rsp_grant[port];
 

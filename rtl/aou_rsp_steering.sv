@@ -20,28 +20,27 @@ module aou_rsp_steering
 
   localparam int DEPTH = SLICE_RSP_CREDITS;
 
-  logic [SLICES-1:0][DEPTH-1:0][83:0] entries;
+  logic [SLICES-1:0][DEPTH-1:0][FRS_PORT-1:0] entries;
   logic [SLICES-1:0][DEPTH-1:0] write_select;
   logic [SLICES-1:0][DEPTH-1:0] read_select;
   logic [SLICES-1:0][DEPTH-1:0] occupied;
   logic [SLICES-1:0][DEPTH-1:0][PORTS-1:0] entry_port;
   logic [SLICES-1:0][PORTS-1:0] head_port;
-  logic [SLICES-1:0][83:0] head;
+  logic [SLICES-1:0][FRS_PORT-1:0] head;
   logic [SLICES-1:0] pop;
 
   logic [PORTS-1:0][SLICES:0] request;
   logic [PORTS-1:0][SLICES:0] grant;
-  logic [PORTS-1:0] load_ok;
-  logic [PORTS-1:0] centre_valid;
-  logic [PORTS-1:0][83:0] centre_data;
   logic [PORTS-1:0][1:0] port_credits;
+  logic [PORTS-1:0] port_place;
 
-  // response buffer of each slice
+  // response buffer of each slice. The fabric port is kept one-hot beside each entry instead of
+  // in it, because it only steers the response.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_buffer
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
       logic entry_clk;
-      logic [83:0] entry_data;
+      logic [FRS_PORT-1:0] entry_data;
       logic [PORTS-1:0] entry_code;
 
       aou_clock_gate u_gate (
@@ -52,7 +51,7 @@ module aou_rsp_steering
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_data <= slice_rsp_data[slice][83:0];
+        entry_data <= slice_rsp_data[slice][FRS_PORT-1:0];
         entry_code <= PORTS'(1) << slice_rsp_data[slice][FRS_PORT +: 2];
       end
 
@@ -79,18 +78,14 @@ module aou_rsp_steering
       end
     end
 
+    // one-hot pointers and an occupied bit for each entry keep adders off the pop path
     always_comb begin
       head_port[slice] = '0;
+      head[slice] = '0;
       for (int entry = 0; entry < DEPTH; entry++) begin
         head_port[slice] = head_port[slice]
                            | ({PORTS{occupied[slice][entry] && read_select[slice][entry]}} & entry_port[slice][entry]);
-      end
-    end
-    // one-hot pointers and an occupied bit for each entry keep adders off the pop path
-    always_comb begin
-      head[slice] = '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        head[slice] = head[slice] | ({84{read_select[slice][entry]}} & entries[slice][entry]);
+        head[slice] = head[slice] | ({FRS_PORT{read_select[slice][entry]}} & entries[slice][entry]);
       end
     end
 
@@ -103,7 +98,9 @@ module aou_rsp_steering
 
   end
 
-  // merge into a centre stage for each fabric port, host responses last in the ring
+  // each fabric port takes one response a cycle from the buffer heads and the host, host last in
+  // the ring. The buffers are the centre stage, so a response goes from its buffer entry straight
+  // into the port's output register or a waiting entry.
   for (genvar port = 0; port < PORTS; port++) begin : g_port
 
     // the port holds its output register and two waiting entries, which covers the credit loop
@@ -116,15 +113,13 @@ module aou_rsp_steering
       end
     end
 
-    assign push_valid[port] = centre_valid[port] && port_credits[port] != '0;
-    assign push_data[port] = centre_data[port];
-    assign load_ok[port] = !centre_valid[port] || port_credits[port] != '0;
+    assign port_place[port] = port_credits[port] != '0;
 
     always_comb begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        request[port][slice] = load_ok[port] && head_port[slice][port];
+        request[port][slice] = port_place[port] && head_port[slice][port];
       end
-      request[port][SLICES] = load_ok[port] && host_valid[port];
+      request[port][SLICES] = port_place[port] && host_valid[port];
     end
 
     aou_top_arbiter #(
@@ -138,25 +133,18 @@ module aou_rsp_steering
     );
 
     assign host_grant[port] = grant[port][SLICES];
+    assign push_valid[port] = |grant[port];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        centre_valid[port] <= 1'b0;
-      end else begin
-        centre_valid[port] <= (centre_valid[port] && !push_valid[port]) || |grant[port];
+    logic [83:0] selected;
+
+    always_comb begin
+      selected = {84{grant[port][SLICES]}} & host_data[port];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        selected = selected | ({84{grant[port][slice]}} & {2'(slice), head[slice]});
       end
     end
 
-    always_ff @(posedge clk) begin
-      logic [83:0] selected;
-      if (load_ok[port]) begin
-        selected = {84{grant[port][SLICES]}} & host_data[port];
-        for (int slice = 0; slice < SLICES; slice++) begin
-          selected = selected | ({84{grant[port][slice]}} & {2'(slice), head[slice][FRS_PORT-1:0]});
-        end
-        centre_data[port] <= selected;
-      end
-    end
+    assign push_data[port] = selected;
 
   end
 

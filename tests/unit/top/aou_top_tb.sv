@@ -159,6 +159,11 @@ module aou_top_tb;
   int unsigned next_id = 0;
   int unsigned responses = 0;
   int unsigned accepted = 0;
+  int unsigned port_accepted [PORTS];
+  longint unsigned accept_edges [PORTS][$];
+  longint unsigned response_edge [PORTS];
+  longint unsigned read_edge [SLICES];
+  longint unsigned return_edge [SLICES];
   bit device_page [logic [15:0]];
   bit window_valid = 1'b0;
   bit host_error_word [logic [44:0]];
@@ -196,6 +201,8 @@ module aou_top_tb;
     always @(posedge clk) begin
       if (fab_req_valid[port] && fab_req_ready[port]) begin
         accepted++;
+        port_accepted[port]++;
+        accept_edges[port].push_back(cycle);
       end
       if (!fab_req_valid[port] || fab_req_ready[port]) begin
         if (send_queue[port].size() != 0 && rst_n) begin
@@ -223,6 +230,7 @@ module aou_top_tb;
         held_data[port] <= fab_rsp_data[port];
         if (fab_rsp_valid[port] && fab_rsp_ready[port]) begin
           check_response(port, fab_rsp_data[port]);
+          response_edge[port] = cycle;
         end
       end else begin
         held_valid[port] <= 1'b0;
@@ -288,6 +296,7 @@ module aou_top_tb;
             cache_writes++;
           end
           if (llc_req_data[slice][LRQ_RD]) begin
+            read_edge[slice] = cycle;
             word = llc_req_data[slice][LRQ_RD_WORD +: 25];
             if (page_slice(word[24:9]) != slice) fail($sformatf("cache read of word %h on port %0d", word, slice));
             value = cache_memory.exists(word) ? cache_memory[word] : cache_initial(word);
@@ -296,6 +305,9 @@ module aou_top_tb;
             cache_returns[slice].push_back(item);
             cache_reads++;
           end
+        end
+        if (llc_ret_valid[slice]) begin
+          return_edge[slice] = cycle;
         end
         if (cache_returns[slice].size() != 0 && cache_returns[slice][0].due <= cycle) begin
           item = cache_returns[slice].pop_front();
@@ -475,28 +487,20 @@ module aou_top_tb;
     return page;
   endfunction
 
-  // request and return latency of one local atomic with nothing else running
-  task automatic measure_latency(input logic [15:0] page);
-    longint unsigned accept_cycle;
-    longint unsigned read_cycle;
-    longint unsigned return_cycle;
-    longint unsigned response_cycle;
+  // request and return latency of one local atomic with nothing else running, in edges from the
+  // transfer at the input to the transfer at the output
+  task automatic measure_latency(input logic [15:0] page, input logic [3:0] opcode, input logic [8:0] word);
     int slice;
+    longint unsigned request_cycles;
+    longint unsigned return_cycles;
     slice = page_slice(page);
-    send(0, OP_ADD, window_address(page, 9'd300), 64'd1);
-    while (!(fab_req_valid[0] && fab_req_ready[0])) @(posedge clk);
-    accept_cycle = cycle;
-    @(posedge clk);
-    while (!llc_req_valid[slice]) @(posedge clk);
-    read_cycle = cycle;
-    while (!llc_ret_valid[slice]) @(posedge clk);
-    return_cycle = cycle;
-    while (!fab_rsp_valid[0]) @(posedge clk);
-    response_cycle = cycle;
-    // each sample sees the value that the edge before it set
-    $display("FIGURE request_latency_cycles %0d", read_cycle - accept_cycle - 1);
-    $display("FIGURE return_latency_cycles %0d", response_cycle - return_cycle - 1);
+    send(0, opcode, window_address(page, word), opcode == OP_FADD ? 64'h3f80_0000 : 64'd1);
     wait_drained();
+    request_cycles = read_edge[slice] - accept_edges[0][$];
+    return_cycles = response_edge[0] - return_edge[slice];
+    $display("opcode %0d: request %0d cycles, return %0d cycles", opcode, request_cycles, return_cycles);
+    if (request_cycles > 11) fail($sformatf("request latency %0d cycles, limit 11", request_cycles));
+    if (return_cycles > 9) fail($sformatf("return latency %0d cycles of opcode %0d, limit 9", return_cycles, opcode));
   endtask
 
   initial begin
@@ -523,6 +527,7 @@ module aou_top_tb;
   int unsigned accepted_before;
   logic [15:0] device;
   logic [15:0] other;
+  logic [8:0] other_id;
 
   initial begin
     // reset both domains together
@@ -575,7 +580,21 @@ module aou_top_tb;
     device_page[device] = 1'b1;
     reg_read(REG_BIAS, value);
     if (value != {1'b1, 15'h0, device}) fail($sformatf("BIAS reads %h", value));
-    measure_latency(device);
+    measure_latency(device, OP_ADD, 9'd300);
+    measure_latency(device, OP_FADD, 9'd301);
+
+    // a port takes one atomic a cycle while its heads pass the crossbar
+    begin
+      int unsigned first;
+      first = port_accepted[3];
+      for (int index = 0; index < 12; index++) begin
+        send(3, OP_ADD, window_address(page_for_slice(index % SLICES, index + 200), 9'(index)), 64'd1);
+      end
+      wait_drained();
+      if (accept_edges[3][first + 11] - accept_edges[3][first] != 11) begin
+        fail($sformatf("port 3 took 12 atomics in %0d cycles", accept_edges[3][first + 11] - accept_edges[3][first] + 1));
+      end
+    end
     for (int port = 0; port < PORTS; port++) begin
       for (int index = 0; index < 10; index++) begin
         send(port, index % 2 == 0 ? OP_ADD : OP_XOR, window_address(device, 9'(port * 20 + index)),
@@ -599,13 +618,23 @@ module aou_top_tb;
     reg_read(REG_STATUS, value);
     if (!value[2]) fail("STATUS shows no update while the slice drains");
     reg_write(REG_WINDOW, {12'h0, WINDOW_BASE}, 1'b1);
+    accepted_before = port_accepted[1];
+    other_id = 9'(next_id);
     send(1, OP_ADD, window_address(other, 9'd401), 64'd9);
+    for (int index = 0; index < 3; index++) begin
+      send(1, OP_ADD, window_address(page_for_slice(2, 124 + index), 9'(402 + index)), 64'd9);
+    end
     repeat (60) @(posedge clk);
-    if (expected.size() != 2) fail("atomic passed a closed crossbar");
+    if (expected.size() != 5) fail("atomic passed a closed crossbar");
+
+    // a port whose head waits for the closed slice takes one more atomic and no further one
+    if (port_accepted[1] - accepted_before != 2) begin
+      fail($sformatf("port 1 took %0d atomics behind a closed slice", port_accepted[1] - accepted_before));
+    end
     hold_port0 = 1'b0;
     wait_status(2, 1'b0);
     device_page[other] = 1'b1;
-    expected[9'(next_id - 1)].local_path = 1'b1;
+    expected[other_id].local_path = 1'b1;
     wait_drained();
 
     // response ports stalled at random
@@ -706,8 +735,8 @@ module aou_top_tb;
     reg_read(REG_D2H_CREDITS, value);
 
     $display("%0d responses, %0d errors", responses, errors);
-    if (errors == 0) $display("PASS");
-    else $fatal(1, "FAIL");
+    if (errors == 0) $display("BENCH PASS");
+    else $fatal(1, "BENCH FAIL");
     $finish;
   end
 
