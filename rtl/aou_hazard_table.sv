@@ -25,7 +25,7 @@ module aou_hazard_table
 
   input  logic                    issue_release,
   input  logic [HAZ_ENTRIES-1:0]  issue_entry,
-  input  logic                    issue_fp,
+  input  logic                    issue_write,
 
   output logic [HAZ_ENTRIES-1:0]  entry_ready,
   output logic [HAZ_ENTRIES-1:0]  entry_error,
@@ -53,8 +53,9 @@ module aou_hazard_table
     assign filled = fill_valid && fill_row[ROW_W-1:1] == ENTRY_W'(entry);
     assign last = released && !joined && entry_holders[entry] == HOLDER_W'(1);
 
-    // an fp32 add that was the last holder keeps the entry for one more cycle
-    assign entry_freed[entry] = entry_valid[entry] && ((last && !issue_fp) || (entry_tail[entry] && !joined));
+    // a last holder that writes keeps the entry one more cycle, so that no new read of the word enters
+    // egress before its write
+    assign entry_freed[entry] = entry_valid[entry] && ((last && !issue_write) || (entry_tail[entry] && !joined));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -75,7 +76,7 @@ module aou_hazard_table
         if (entry_freed[entry]) begin
           entry_valid[entry] <= 1'b0;
         end
-        entry_tail[entry] <= last && issue_fp;
+        entry_tail[entry] <= last && issue_write;
         entry_holders[entry] <= entry_holders[entry] + HOLDER_W'(joined) - HOLDER_W'(released);
         if (filled) begin
           entry_ready[entry] <= 1'b1;

@@ -1,7 +1,7 @@
 package aou_pkg;
 
   // sizing
-  localparam int HAZ_ENTRIES = 24;
+  localparam int HAZ_ENTRIES = 32;
   localparam int STREAMS = 8;
   localparam int STREAM_DEPTH = 16;
   localparam int SLICES = 4;
@@ -9,8 +9,8 @@ package aou_pkg;
   localparam int HOST_ENTRIES_PER_SLICE = 16;
 
   // credits held across the slice boundary
-  localparam int SLICE_REQ_CREDITS = 6;
-  localparam int SLICE_RSP_CREDITS = 6;
+  localparam int SLICE_REQ_CREDITS = 7;
+  localparam int SLICE_RSP_CREDITS = 7;
   localparam int SLICE_LLC_CREDITS = 6;
   localparam int SLICE_HOST_STAGE_CREDITS = 3;
 

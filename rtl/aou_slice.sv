@@ -111,10 +111,7 @@ module aou_slice
   logic [OFFSET_W-1:0]       alloc_word;
   logic                      join_valid;
   logic [HAZ_ENTRIES-1:0]    join_entry;
-  logic                      llc_credit_available;
-  logic                      llc_credit_spare;
-  logic                      fp_write_now;
-  logic                      read_credit_used;
+  logic                      read_space;
   logic [STREAMS-1:0]        queue_full;
   logic                      accept_valid;
   logic [STREAM_W-1:0]       accept_stream;
@@ -151,9 +148,7 @@ module aou_slice
     .alloc_word(alloc_word),
     .join_valid(join_valid),
     .join_entry(join_entry),
-    .llc_credit_available(llc_credit_available),
-    .fp_write_now(fp_write_now),
-    .read_credit_used(read_credit_used),
+    .read_space(read_space),
     .queue_full(queue_full),
     .accept_valid(accept_valid),
     .accept_stream(accept_stream),
@@ -201,7 +196,7 @@ module aou_slice
   // hazard table
   logic                   issue_release;
   logic [HAZ_ENTRIES-1:0] issue_entry;
-  logic                   issue_fp;
+  logic                   issue_write;
   logic [HAZ_ENTRIES-1:0] entry_ready;
   logic [HAZ_ENTRIES-1:0] entry_error;
   logic [HAZ_ENTRIES-1:0] entry_held;
@@ -227,7 +222,7 @@ module aou_slice
     .fill_error(fill_error),
     .issue_release(issue_release),
     .issue_entry(issue_entry),
-    .issue_fp(issue_fp),
+    .issue_write(issue_write),
     .entry_ready(entry_ready),
     .entry_error(entry_error),
     .entry_held(entry_held),
@@ -330,12 +325,17 @@ module aou_slice
   logic [63:0]         response_value;
   logic [63:0]         response_header;
   logic [STREAM_W-1:0] response_stream;
+  logic                fp_response_valid;
+  logic [63:0]         fp_response_value;
+  logic [HDR_HOST-1:0] fp_response_header;
+  logic [STREAM_W-1:0] fp_response_stream;
   logic                host_issue_valid;
   logic [63:0]         host_issue_header;
   logic [63:0]         host_issue_operand;
   logic [63:0]         host_issue_compare;
   logic [STREAM_W-1:0] issue_stream;
-  logic                write_credit_used;
+  logic                write_reserve;
+  logic                write_space;
   logic                response_credit_used;
   logic                host_credit_used;
   logic                rsp_credit_available;
@@ -370,14 +370,11 @@ module aou_slice
     .entry_select(entry_select),
     .issue_release(issue_release),
     .issue_entry(issue_entry),
-    .issue_fp(issue_fp),
-    .cache_read_valid(cache_read_valid),
-    .fp_write_now(fp_write_now),
-    .llc_credit_available(llc_credit_available),
-    .llc_credit_spare(llc_credit_spare),
+    .issue_write(issue_write),
+    .write_space(write_space),
     .rsp_credit_available(rsp_credit_available),
     .host_credit_available(host_credit_available),
-    .write_credit_used(write_credit_used),
+    .write_reserve(write_reserve),
     .response_credit_used(response_credit_used),
     .host_credit_used(host_credit_used),
     .cache_write_valid(cache_write_valid),
@@ -388,6 +385,10 @@ module aou_slice
     .response_value(response_value),
     .response_header(response_header),
     .response_stream(response_stream),
+    .fp_response_valid(fp_response_valid),
+    .fp_response_value(fp_response_value),
+    .fp_response_header(fp_response_header),
+    .fp_response_stream(fp_response_stream),
     .host_issue_valid(host_issue_valid),
     .host_issue_header(host_issue_header),
     .host_issue_operand(host_issue_operand),
@@ -402,6 +403,7 @@ module aou_slice
   aou_slice_egress u_egress (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .read_valid(cache_read_valid),
     .read_row(cache_read_row),
     .read_word(cache_read_word),
@@ -412,22 +414,25 @@ module aou_slice
     .response_status(response_status),
     .response_value(response_value),
     .response_header(response_header),
+    .fp_response_valid(fp_response_valid),
+    .fp_response_value(fp_response_value),
+    .fp_response_header(fp_response_header),
+    .fp_response_stream(fp_response_stream),
     .host_issue_valid(host_issue_valid),
     .host_issue_header(host_issue_header),
     .host_issue_operand(host_issue_operand),
     .host_issue_compare(host_issue_compare),
     .issue_stream(issue_stream),
     .response_stream(response_stream),
+    .write_reserve(write_reserve),
+    .read_space(read_space),
+    .write_space(write_space),
     .llc_credit_returned(llc_credit_q),
     .rsp_credit_returned(rsp_credit_q),
     .host_stage_credit_returned(host_stage_credit_q),
     .host_credit_returned(host_credit_q),
-    .read_credit_used(read_credit_used),
-    .write_credit_used(write_credit_used),
     .response_credit_used(response_credit_used),
     .host_credit_used(host_credit_used),
-    .llc_credit_available(llc_credit_available),
-    .llc_credit_spare(llc_credit_spare),
     .rsp_credit_available(rsp_credit_available),
     .host_credit_available(host_credit_available),
     .llc_req_valid(llc_req_valid),

@@ -27,9 +27,7 @@ module aou_slice_ingress
   output logic                        join_valid,
   output logic [HAZ_ENTRIES-1:0]      join_entry,
 
-  input  logic                        llc_credit_available,
-  input  logic                        fp_write_now,
-  output logic                        read_credit_used,
+  input  logic                        read_space,
 
   input  logic [STREAMS-1:0]          queue_full,
   output logic                        accept_valid,
@@ -205,15 +203,14 @@ module aou_slice_ingress
   assign head_host = !head_request_error && !head_device;
   assign head_needs_entry = head_device && head_match == '0;
 
-  // stall only on a full queue, no free entry or no cache credit for the read
+  // stall only on a full queue, no free entry or no room for the cache read
   assign accept = head_valid && head_bias_known && !queue_full[head_stream] &&
-                  (!head_needs_entry || (alloc_ready && (llc_credit_available || fp_write_now)));
+                  (!head_needs_entry || (alloc_ready && read_space));
 
   assign alloc_valid = accept && head_needs_entry;
   assign alloc_word = head_data[SRQ_WORD +: OFFSET_W];
   assign join_valid = accept && head_device && !head_needs_entry;
   assign join_entry = head_match;
-  assign read_credit_used = alloc_valid && !fp_write_now;
   assign accept_valid = accept;
   assign accept_stream = head_stream;
   assign slot_freed = accept;
@@ -277,7 +274,7 @@ module aou_slice_ingress
     end
   end
 
-  // cache read of a new entry leaves with the next cache request
+  // cache read of a new entry, queued in egress
   assign read_valid = alloc_valid;
   assign read_row = alloc_row;
   assign read_word = alloc_word;

@@ -32,15 +32,12 @@ module aou_slice_issue
   input  logic [HAZ_ENTRIES-1:0]        entry_select,
   output logic                          issue_release,
   output logic [HAZ_ENTRIES-1:0]        issue_entry,
-  output logic                          issue_fp,
+  output logic                          issue_write,
 
-  input  logic                          cache_read_valid,
-  output logic                          fp_write_now,
-  input  logic                          llc_credit_available,
-  input  logic                          llc_credit_spare,
+  input  logic                          write_space,
   input  logic                          rsp_credit_available,
   input  logic                          host_credit_available,
-  output logic                          write_credit_used,
+  output logic                          write_reserve,
   output logic                          response_credit_used,
   output logic                          host_credit_used,
 
@@ -52,6 +49,10 @@ module aou_slice_issue
   output logic [63:0]                   response_value,
   output logic [63:0]                   response_header,
   output logic [STREAM_W-1:0]           response_stream,
+  output logic                          fp_response_valid,
+  output logic [63:0]                   fp_response_value,
+  output logic [HDR_HOST-1:0]           fp_response_header,
+  output logic [STREAM_W-1:0]           fp_response_stream,
   output logic                          host_issue_valid,
   output logic [63:0]                   host_issue_header,
   output logic [63:0]                   host_issue_operand,
@@ -194,7 +195,6 @@ module aou_slice_issue
   logic [63:0] result_value;
   logic [63:0] late_value;
   logic [63:0] new_value;
-  logic fp_slot_busy;
   logic buffer_ok;
   logic go_request_error;
   logic go_host;
@@ -228,16 +228,15 @@ module aou_slice_issue
   logic q2_valid;
   logic q2_fp;
 
-  assign fp_slot_busy = q2_valid && q2_fp;
   assign buffer_ok = 32'(buffer_used) + 32'(q1_valid) + 32'(q2_valid) < WB_DEPTH;
 
-  assign go_request_error = request_error && !fp_slot_busy && rsp_credit_available;
+  assign go_request_error = request_error && rsp_credit_available;
   assign go_host = host && host_credit_available;
-  assign go_data_error = device && d_ready && d_error && !fp_slot_busy && rsp_credit_available;
-  assign go_int = d_valid && device && d_ready && !d_error && !fp && !d_fp_busy && !fp_slot_busy &&
-                  rsp_credit_available && llc_credit_available && buffer_ok;
+  assign go_data_error = device && d_ready && d_error && rsp_credit_available;
+  assign go_int = d_valid && device && d_ready && !d_error && !fp && !d_fp_busy &&
+                  rsp_credit_available && write_space && buffer_ok;
   assign go_fp = d_valid && device && d_ready && !d_error && fp && !d_fp_busy &&
-                 rsp_credit_available && llc_credit_spare && buffer_ok;
+                 rsp_credit_available && write_space && buffer_ok;
 
   assign issue = d_valid && (go_request_error || go_host || go_data_error || go_int || go_fp);
   assign block = d_valid && !issue;
@@ -250,7 +249,7 @@ module aou_slice_issue
 
   assign issue_release = d_valid && (go_data_error || go_int || go_fp);
   assign issue_entry = d_entry;
-  assign issue_fp = go_fp;
+  assign issue_write = go_int || go_fp;
 
   // fp32 add, result two cycles after issue
   logic fp_out_valid;
@@ -311,7 +310,6 @@ module aou_slice_issue
   end
 
   assign late_value = q2_fp ? {q2_old[63:32], fp_sum} : q2_int_value;
-  assign fp_write_now = fp_slot_busy;
 
   // a result goes to the target store only while a later holder still needs it
   logic q2_held;
@@ -324,28 +322,31 @@ module aou_slice_issue
   assign push_row = q2_row;
   assign push_data = late_value;
 
-  // outputs towards egress
-  assign cache_write_valid = go_int || fp_write_now;
-  assign cache_write_word = fp_write_now ? q2_word : read_header[HDR_WORD +: OFFSET_W];
-  assign cache_write_data = fp_write_now ? late_value : new_value;
+  // every result is written through from the second stage, integer or fp32, so one write enters
+  // egress per cycle and writes stay in issue order
+  assign cache_write_valid = q2_valid;
+  assign cache_write_word = q2_word;
+  assign cache_write_data = late_value;
 
-  assign response_valid = (d_valid && (go_request_error || go_data_error)) || go_int || fp_write_now;
+  // responses at issue, and fp32 responses two cycles later
+  assign response_valid = (d_valid && (go_request_error || go_data_error)) || go_int;
+  assign response_value = old_value;
+  assign response_header = read_header;
+  assign response_stream = stream_index(d_stream);
 
   always_comb begin
     response_status = ST_OK;
-    response_value = old_value;
-    response_header = read_header;
-    response_stream = stream_index(d_stream);
-    if (fp_write_now) begin
-      response_value = q2_old;
-      response_header = 64'(q2_header);
-      response_stream = q2_stream;
-    end else if (request_error) begin
+    if (request_error) begin
       response_status = ST_REQUEST_ERROR;
     end else if (d_error) begin
       response_status = ST_DATA_ERROR;
     end
   end
+
+  assign fp_response_valid = q2_valid && q2_fp;
+  assign fp_response_value = q2_old;
+  assign fp_response_header = q2_header;
+  assign fp_response_stream = q2_stream;
 
   assign host_issue_valid = d_valid && go_host;
   assign host_issue_header = read_header;
@@ -353,8 +354,8 @@ module aou_slice_issue
   assign host_issue_compare = read_compare;
   assign issue_stream = stream_index(d_stream);
 
-  assign write_credit_used = (go_int && !cache_read_valid) || go_fp;
-  assign response_credit_used = (response_valid && !fp_write_now) || go_fp;
+  assign write_reserve = go_int || go_fp;
+  assign response_credit_used = response_valid || go_fp;
   assign host_credit_used = host_issue_valid;
 
   assign empty = !m_valid && !d_valid && !q1_valid && !q2_valid;

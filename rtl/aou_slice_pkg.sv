@@ -12,6 +12,10 @@ package aou_slice_pkg;
   // target store write buffer
   localparam int WB_DEPTH = 4;
 
+  // cache reads and result writes waiting for a cache request
+  localparam int CACHE_READ_DEPTH = 2;
+  localparam int CACHE_WRITE_DEPTH = 3;
+
   // holders of one hazard entry never exceed the queue slots plus the ingress buffer
   localparam int HOLDER_W = $clog2(STREAMS * STREAM_DEPTH + SLICE_REQ_CREDITS + 1);
 

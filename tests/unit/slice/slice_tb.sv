@@ -79,13 +79,17 @@ module slice_tb;
     .bist_fail(bist_fail)
   );
 
-  // cycles from an output to the credit that the top returns for it
-  int round_trip = 16;
+  // Cycles from an output to the credit that the top returns for it. The defaults give the loops of the
+  // top: 7 cycles for an ingress slot, 5 for a response and 6 for a cache request, and a fill 20 cycles
+  // after its read left the slice.
+  int round_trip = 19;
+  int req_credit_delay = 2;
   int llc_credit_delay = 2;
-  int rsp_credit_delay = 2;
+  int rsp_credit_delay = 1;
 
   initial begin
     void'($value$plusargs("round_trip=%d", round_trip));
+    void'($value$plusargs("req_delay=%d", req_credit_delay));
     void'($value$plusargs("llc_delay=%d", llc_credit_delay));
     void'($value$plusargs("rsp_delay=%d", rsp_credit_delay));
   end
@@ -241,12 +245,19 @@ module slice_tb;
     send_queue.push_back(request);
   endtask
 
+  longint unsigned req_due[$];
+
   always @(posedge clk) begin
     req_valid <= 1'b0;
     if (!rst_n) begin
       req_credits = SLICE_REQ_CREDITS;
+      req_due.delete();
     end else begin
       if (req_credit) begin
+        req_due.push_back(cycle + req_credit_delay);
+      end
+      if (req_due.size() != 0 && req_due[0] <= cycle) begin
+        void'(req_due.pop_front());
         req_credits++;
         if (req_credits > SLICE_REQ_CREDITS) begin
           fail("more ingress credits returned than taken");
@@ -414,6 +425,7 @@ module slice_tb;
   bit llc_stall = 1'b0;
   bit tag_busy [logic [6:0]];
   int reads_out = 0;
+  int reads_sent = 0;
 
   function automatic logic [63:0] memory_value(input logic [24:0] word);
     if (memory.exists(word)) begin
@@ -455,6 +467,7 @@ module slice_tb;
           end
           tag_busy[tag] = 1'b1;
           reads_out++;
+          reads_sent++;
           if (reads_out > HAZ_ENTRIES) begin
             fail("more reads outstanding than hazard entries");
           end
@@ -506,6 +519,13 @@ module slice_tb;
     end
   end
 
+  // a third response waiting behind the response register would be lost
+  always @(posedge clk) begin
+    if (rst_n && dut.u_egress.held_count == 2'd2 && dut.u_egress.fp_response_valid && dut.u_egress.response_valid) begin
+      fail("response lost behind two held responses");
+    end
+  end
+
   // internal events, to see that the random mix reaches them
   int event_push = 0;
   int event_late = 0;
@@ -515,6 +535,10 @@ module slice_tb;
   int event_bypass = 0;
   int event_woken = 0;
   int event_join_last = 0;
+  int event_held = 0;
+  int event_read_behind_write = 0;
+  int event_write_full = 0;
+  int event_read_full = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -527,6 +551,10 @@ module slice_tb;
       event_woken += $countones(dut.u_issue.woken);
       event_join_last += int'(dut.u_hazard.join_valid && dut.u_hazard.issue_release &&
                               (dut.u_hazard.join_entry & dut.u_hazard.issue_entry) != '0);
+      event_held += int'(dut.u_egress.held_count != '0);
+      event_read_behind_write += int'(dut.u_egress.read_queued && !dut.u_egress.read_head_free);
+      event_write_full += int'(dut.u_issue.d_valid && !dut.u_issue.write_space);
+      event_read_full += int'(!dut.u_egress.read_space);
     end
   end
 
@@ -534,6 +562,8 @@ module slice_tb;
     $display("events: push %0d late %0d forward %0d fp_busy %0d buffer_full %0d bypass %0d woken %0d join_last %0d",
              event_push, event_late, event_forward, event_fp_busy, event_buffer_full, event_bypass, event_woken,
              event_join_last);
+    $display("events: held %0d read_behind_write %0d write_full %0d read_full %0d", event_held,
+             event_read_behind_write, event_write_full, event_read_full);
   end
 
   // control helpers
@@ -680,6 +710,22 @@ module slice_tb;
     end
     drain("distinct words");
     measure("slice_distinct_atomics_per_kcycle", 512);
+
+    // runs of fp32 adds, whose responses meet those of the integer atomics behind them
+    reset_counts();
+    for (int index = 0; index < 512; index++) begin
+      logic [47:0] address;
+      address = device_address(SECOND_DEVICE_PAGE, 512 + index);
+      if (index % 4 != 3) begin
+        memory[offset_of(address)] = {32'h0, float_of_int(index)};
+        model[offset_of(address)] = memory[offset_of(address)];
+        queue_request(OP_FADD, 3'(index % 8), address, {32'h0, float_of_int(3)}, 64'd0);
+      end else begin
+        queue_request(OP_XOR, 3'(index % 8), address, 64'(index), 64'd0);
+      end
+    end
+    drain("distinct words with fp32 adds");
+    measure("slice_distinct_fadd_atomics_per_kcycle", 512);
   endtask
 
   task automatic test_line();
@@ -745,6 +791,25 @@ module slice_tb;
     wait_cycles(150);
     llc_stall = 1'b0;
     drain("cache credits stalled");
+
+    // The reads have left when the cache path stops, so the results queue up in the slice. New atomics
+    // on the same words, newest first, then read behind those writes.
+    begin
+      int reads_before;
+      reads_before = reads_sent;
+      for (int index = 0; index < 10; index++) begin
+        queue_request(OP_ADD, 3'd2, device_address(DEVICE_PAGE, 800 + index), 64'(index + 1), 64'd0);
+      end
+      while (reads_sent < reads_before + 10) @(posedge clk);
+      llc_stall = 1'b1;
+      wait_cycles(60);
+      for (int index = 9; index >= 0; index--) begin
+        queue_request(OP_ADD, 3'd5, device_address(DEVICE_PAGE, 800 + index), 64'h100, 64'd0);
+      end
+      wait_cycles(40);
+      llc_stall = 1'b0;
+      drain("reads behind queued writes");
+    end
   endtask
 
   task automatic test_bias_update();
