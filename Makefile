@@ -1,0 +1,105 @@
+THREADS ?= 4
+SIGNOFF ?= signoff
+
+.DEFAULT_GOAL := all
+.PHONY: all synth synth-aou_slice synth-aou model bench flow equiv equiv-aou_slice equiv-aou equiv-placed-aou_slice \
+  early early-aou_slice early-aou ci function-aou_slice function-aou signoff signoff-aou_slice signoff-aou FORCE
+
+include tools/tools.mk
+
+# a stage is redone only when the content of its inputs changes, so each output depends on a stamp
+# of their hashes that keeps its date while the content stays
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# rtl file lists, package first, as the design descriptions give them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SLICE_RTL := $(call design_files,aou_slice)
+TOP_RTL := $(call design_files,aou)
+
+# synthesis
+SYNTH_DIR := build/synth
+SLICE_NETLIST := $(SYNTH_DIR)/aou_slice/aou_slice.v
+TOP_NETLIST := $(SYNTH_DIR)/aou/aou.v
+
+$(eval $(call content_stamp,$(SYNTH_DIR)/aou_slice/inputs.sha256,\
+  $(SLICE_RTL) constraints/aou_slice.sdc constraints/aou_slice_func.sdc $(SYNTH_SCRIPT),$(SYNTH_SETTINGS)))
+$(eval $(call content_stamp,$(SYNTH_DIR)/aou/inputs.sha256,\
+  $(TOP_RTL) constraints/aou.sdc constraints/aou_func.sdc $(SYNTH_SCRIPT),$(SYNTH_SETTINGS)))
+
+$(SLICE_NETLIST): $(SYNTH_DIR)/aou_slice/inputs.sha256
+	@echo "synthesis of aou_slice, log in $(@D)/synth.log"
+	@printf '%s\n' $(SLICE_RTL) > $(@D)/files.f
+	@$(call synthesize,aou_slice,$(@D)/files.f,constraints/aou_slice_func.sdc,$(@D))
+
+# the top is built with the slice as a black box of its rtl ports
+$(TOP_NETLIST): $(SYNTH_DIR)/aou/inputs.sha256
+	@echo "synthesis of aou, log in $(@D)/synth.log"
+	@printf '%s\n' $(TOP_RTL) > $(@D)/files.f
+	@$(call synthesize,aou,$(@D)/files.f,constraints/aou_func.sdc,$(@D),aou_slice)
+
+synth: synth-aou_slice synth-aou
+synth-aou_slice: $(SLICE_NETLIST)
+synth-aou: $(TOP_NETLIST)
+
+# protocol models
+model:
+	$(MAKE) -C model model
+
+# testbench runs
+-include tb/bench.mk
+
+# floorplan, power grid, placement and the later stages
+include flow/flow.mk
+
+SLICE_PLACED_DEF ?= build/aou_slice/place.def
+SLICE_PLACED_NETLIST ?= build/aou_slice/place.v
+
+flow: flow-aou_slice flow-aou
+
+# equivalence of a netlist with its rtl
+EQUIV_DIR := build/equiv
+
+equiv: equiv-aou_slice
+
+equiv-aou_slice: $(SLICE_NETLIST)
+	@echo "equivalence in $(EQUIV_DIR)"
+	@$(call prove_equal,aou_slice,$(SLICE_NETLIST),$(SYNTH_DIR)/aou_slice/files.f,$(SYNTH_DIR)/aou_slice/stages,$(EQUIV_DIR)/aou_slice,clk,rst_n)
+
+equiv-aou: $(TOP_NETLIST)
+	@echo "equivalence in $(EQUIV_DIR)"
+	@$(call prove_equal,aou,$(TOP_NETLIST),$(SYNTH_DIR)/aou/files.f,$(SYNTH_DIR)/aou/stages,$(EQUIV_DIR)/aou,clk hclk,rst_n hresetn,aou_slice)
+
+equiv-placed-aou_slice: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST)
+	@echo "equivalence in $(EQUIV_DIR)"
+	@$(call prove_equal,aou_slice,$(SLICE_PLACED_NETLIST),$(SYNTH_DIR)/aou_slice/files.f,$(SYNTH_DIR)/aou_slice/stages,$(EQUIV_DIR)/aou_slice_placed,clk,rst_n)
+
+# constraints and taps before routing: the slice on its placed layout, the top on its netlist
+early: early-aou_slice early-aou
+
+early-aou_slice: $(SLICE_PLACED_DEF)
+	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS) --early $<
+
+early-aou: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/aou.toml -j $(THREADS) --early $<
+
+# what every landing runs
+ci: function-aou_slice function-aou flow-aou_slice equiv-placed-aou_slice early check-floorplan
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench
+
+# whole sign-off of each level, outside ci
+signoff: signoff-aou_slice signoff-aou
+
+signoff-aou_slice: layout-aou_slice
+	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS)
+
+signoff-aou: signoff-aou_slice layout-aou
+	$(SIGNOFF) run signoff/aou.toml -j $(THREADS)
+
+all: synth flow

@@ -1,0 +1,136 @@
+include = "signoff/aou.limits.toml"
+design = "designs/aou.json"
+
+[files]
+synth = "build/synth/aou/aou.v"
+def = "build/aou/final.def"
+gds = "build/aou/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aou_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aou_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/aou_mbist.sdc"]
+
+# scan ports carry no budget of the specification, so they get a fifth of their clock's period
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# shift mode keeps the functional budgets
+[[timing.port]]
+name = "fab*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "llc*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "d2h_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "h2d_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# clocks, resets and test controls
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "aou_slice"
+lef = "build/aou_slice/aou_slice.lef"
+gds = "build/aou_slice/final.gds"
+lib = { slow = "build/aou_slice/aou_slice_slow.lib", typical = "build/aou_slice/aou_slice_typical.lib", fast = "build/aou_slice/aou_slice_fast.lib" }
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func", "mbist"]
+reason = "each reset pin enters only the first stage of its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "in test mode the tester drives each reset past its synchronizer, in step with the clock"
+
+# register crossing between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.sync_reset_n*", "u_ahb_reset.sync_reset_n*"]
+reason = "each synchronized reset also enters a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.request_*"]
+reason = "the request toggle and its data cross bit by bit through two-flop synchronizers, the data set one hclk cycle ahead of the toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.ack_*", "u_control.ports_ready*", "u_control.update_*", "u_mbist_seq.*"]
+reason = "the reply toggle, its data and the status bits cross bit by bit through two-flop synchronizers, the data set one clk cycle ahead of the toggle"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"

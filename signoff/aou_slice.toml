@@ -1,0 +1,55 @@
+include = "signoff/aou_slice.limits.toml"
+design = "designs/aou_slice.json"
+
+[files]
+synth = "build/synth/aou_slice/aou_slice.v"
+def = "build/aou_slice/final.def"
+gds = "build/aou_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aou_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aou_slice_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/aou_slice_mbist.sdc"]
+
+# budgets of the spine pins, derived in the constraints document
+[[timing.port]]
+name = "*"
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
