@@ -47,8 +47,8 @@ set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max 350 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
-# ahb-lite target
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
+# ahb-lite target; hresetn is the bus reset, released in step with hclk, and resets the bus interface directly
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready hresetn}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp}]
 set_input_delay {*}$fabric -max 1250 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
@@ -77,15 +77,22 @@ set_input_delay {*}$fabric -min 0 $hclk_scan_inputs
 set_output_delay {*}$fabric -max $scan_budget $hclk_scan_outputs
 set_output_delay {*}$fabric -min 0 $hclk_scan_outputs
 
-# both resets are asynchronous and enter only their synchronizers, so they are bounded instead of timed to a clock
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n hresetn}]
+# the core reset is asynchronous and enters only its synchronizer, so it is bounded instead of timed to a clock;
+# the input delay only gives the synchronizer's first stage a clocked start point
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 
 # a reset that is sampled by a synchronizer has no hold requirement
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports rst_n]
 
 # every crossing bit has its own synchronizer and the data lead their toggle by a source cycle, so half a clk period keeps them ahead
 set_max_delay -ignore_clock_latency 500 -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency 500 -from [get_clocks hclk] -to [get_clocks clk]
+
+# hresetn reaches clk only through the test-mode bypass of its synchronizer into the two-flop synchronizer of the
+# other domain, so it is bounded like a crossing from hclk, with its input delay counted in the bound
+set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn] -to [get_clocks clk]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # hold between the asynchronous clocks has no meaning, because the synchronizers take any arrival
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -461,16 +461,17 @@ Test pins
      - in
      - shift enable, 0 in functional use
    * - ``scan_in``
-     - ``SCAN_CHAINS``
+     - 125
      - in
      - chain inputs
    * - ``scan_out``
-     - ``SCAN_CHAINS``
+     - 125
      - out
      - chain outputs
 
-Chain c of slice s is ``scan_in[18*s + c]`` to ``scan_out[18*s + c]``. The
-top's own chains follow, ``hclk`` last.
+Chain c (0 to 19) of slice s is ``scan_in[20*s + c]`` to
+``scan_out[20*s + c]``. Bits [123:80] are the top's 44 ``clk`` chains and bit
+[124] is its ``hclk`` chain.
 
 Bias and window
 ---------------
@@ -573,7 +574,10 @@ output and the AHB-Lite address decode of the domain are closed, and the
 logic is reset from edge 5, so no transfer happens at an edge at which reset
 takes effect. After the pin rises the logic runs from edge 5 and the outputs
 open at edge 5. Each of these edges is one later when the synchronizer's
-first stage resolves late.
+first stage resolves late. The AHB-Lite bus interface (``ahb_hreadyout``,
+``ahb_hresp``, ``ahb_hrdata`` and the state of the transfer) is the
+exception. It is reset by ``hresetn`` itself at every ``hclk`` edge at which
+the pin is low, from edge 1.
 
 After ``rst_n`` is released, the request ports stay not ready until all four
 slices have cleared their 256 bias rows. Fabric request ready rises at edge 263
@@ -630,7 +634,7 @@ directions within one cycle.
      - in
      - as at the top
    * - ``scan_in``, ``scan_out``
-     - 18
+     - 20
      - in, out
      - the slice's chains
    * - ``window_base``

@@ -15,8 +15,8 @@ package aou_pkg;
   localparam int SLICE_HOST_STAGE_CREDITS = 3;
 
   // scan chains
-  localparam int SLICE_SCAN_CHAINS = 18;
-  localparam int TOP_CLK_SCAN_CHAINS = 40;
+  localparam int SLICE_SCAN_CHAINS = 20;
+  localparam int TOP_CLK_SCAN_CHAINS = 44;
   localparam int TOP_HCLK_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_CLK_SCAN_CHAINS + TOP_HCLK_SCAN_CHAINS;
 

@@ -100,13 +100,13 @@ lib = { slow = "build/aou_slice/aou_slice_slow.lib", typical = "build/aou_slice/
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "each reset pin enters only the first stage of its own synchronizer"
+reason = "the core reset pin enters only the first stage of its synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the tester drives each reset past its synchronizer, in step with the clock"
 

@@ -32,7 +32,7 @@ set west_leg_groups {cache0 {llc0_*} cache1 {llc1_*}}
 set east_leg_groups {cache2 {llc2_*} cache3 {llc3_*}}
 
 # scan chains by clock port: first scan_in bit and count
-set scan_chains {clk {72 40} hclk {112 1}}
+set scan_chains {clk {80 44} hclk {124 1}}
 set scan_chain_limit 400
 
 # power grid

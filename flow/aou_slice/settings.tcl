@@ -24,7 +24,7 @@ set pin_groups {
 }
 
 # scan chains by clock port: first scan_in bit and count
-set scan_chains {clk {0 18}}
+set scan_chains {clk {0 20}}
 set scan_chain_limit 400
 
 # power grid
