@@ -210,7 +210,8 @@ first issue decision and is read again when its fill arrives (see Latency).
      - ingress
      - bias read data register. The head takes its bias, joins or allocates a
        hazard entry and is accepted. The cache read of a new entry enters
-       the slice output register at edge 3.
+       the slice cache request register at edge 3 when no older write waits
+       in egress.
    * - 3
      - stream queues
      - header, operand and compare rows written
@@ -225,8 +226,14 @@ first issue decision and is read again when its fill arrives (see Latency).
      - issue
      - read data registers, issue decision, integer ALU
    * - 7
+     - issue, egress
+     - response in the slice response register, first ALU stage
+   * - 8
+     - issue, egress
+     - second ALU stage, result enters egress as a cache write
+   * - 9
      - egress
-     - response and cache write in the slice output registers
+     - cache write in the slice cache request register
 
 Every slice input and output is registered at the slice boundary, so no
 top-level path ends inside a slice's logic.
@@ -248,10 +255,10 @@ bit has come back. A head is device bias when it is in the window, its bias
 bit is 1 and it is no request error. Every other head, including one outside
 the window, is host bias unless it is a request error. Acceptance stalls only
 on a full stream queue, or on a device-bias head that needs a new entry while
-no entry is free or no cache credit is held. A device-bias head that matches
-an entry joins it, and one that matches none allocates the entry that the
-hazard table has chosen and sends its cache read at once, so that the read
-overlaps the time the atomic spends in its queue. The accepted atomic is
+no entry is free or the read queue of egress is full. A device-bias head that
+matches an entry joins it, and one that matches none allocates the entry that
+the hazard table has chosen and sends its cache read at once, so that the
+read overlaps the time the atomic spends in its queue. The accepted atomic is
 written to its stream queue in the next cycle.
 
 Bias table
@@ -318,20 +325,22 @@ issues.
 A request is matched when it reaches the slice input register, and its
 ingress slot keeps the match up to date until acceptance. An entry that is
 freed leaves the match in the cycle in which it is freed, and an entry
-allocated later for the same word is added to it. An atomic accepted in the cycle in which
-the last holder of its entry issues joins the entry, which then stays
-allocated, and takes its old value from the forward paths described under
-Issue. Otherwise the entry is freed in the issue cycle t of its last holder,
-whose write leaves in the cache request register at edge t+1. The table
-chooses the next free entry one cycle ahead, so the entry can be allocated
-again from cycle t+2.
+allocated later for the same word is added to it.
 
-An FP32 add that is the last holder of its entry keeps the entry for one more
-cycle, because its write reaches the slice output register two cycles after
-the integer case. A new entry for the word can then send its read no earlier
-than in the same cache request as the FP32 result, and the cache port applies
-the write of a request before its read. An atomic accepted in that extra cycle
-joins the entry and takes the sum from the forward path.
+A last holder that writes a result (an integer atomic or FP32 add with good
+data) issues in cycle t, keeps the entry one more cycle and frees it in cycle
+t+1. Its write enters egress in cycle t+2 from the second ALU stage. A new
+entry for the word can be allocated no earlier than in cycle t+2, and egress
+counts a write of the same cycle as older than a read, so the new read leaves
+with that write or after it. The cache port applies the write of a request
+before its read. An atomic accepted in cycle t or t+1 joins the entry, which
+then stays allocated, and takes its old value from the forward paths
+described under Issue. A last holder with DATA_ERROR writes nothing and frees
+the entry in its issue cycle.
+
+The table chooses the next free entry one cycle ahead from the registered
+valid bits, so an entry freed in cycle f can be allocated again from cycle
+f+2. After a writing last holder that is cycle t+3.
 
 Each entry owns two rows of the target store, and the row select toggles at
 every allocation, so a late write for the previous use of an entry never lands
@@ -357,36 +366,31 @@ the stream in the cycle it arrives, so the woken head is read again at once.
      - issues when
      - result
    * - request error
-     - a response credit is held and no FP32 result is written back in the
-       cycle
+     - a response credit is held
      - REQUEST_ERROR response
    * - host bias
      - a staging credit and a host-forward credit are held
      - host atomic to the top, no response credit
    * - device bias, entry in error
-     - a response credit is held and no FP32 result is written back in the
-       cycle
+     - a response credit is held
      - DATA_ERROR response, no write, the entry is released as usual
    * - device bias, integer opcode, entry ready
-     - a response credit and a cache credit are held, the write buffer has
-       room, no FP32 result is written back in the cycle and the atomic issued
-       in the previous cycle is no FP32 add on the same row
-     - response and cache write enter the slice output registers at the
-       next edge
+     - a response credit is held, egress has a write place, the write buffer
+       has room and the atomic issued in the previous cycle is no FP32 add on
+       the same row
+     - response enters the slice response register at the next edge, cache
+       write enters egress two cycles after issue
    * - device bias, FP32 add, entry ready
-     - a response credit and two cache credits are held, the write buffer has
-       room and the atomic issued in the previous cycle is no FP32 add on the
-       same row
-     - response and cache write enter the slice output registers two
-       cycles later
+     - as for an integer opcode
+     - response and cache write enter egress two cycles after issue
    * - device bias, entry not ready
      - never
      - the stream waits for the fill
 
 The write buffer has room when its occupied slots plus the results still in
-the ALU pipeline are fewer than ``WB_DEPTH``. The issue of an FP32 add reserves
-the cycle in which its result is written back, so no other response leaves in
-that cycle.
+the ALU pipeline are fewer than ``WB_DEPTH``. Egress has a write place when
+the results issued and not yet sent in a cache request are fewer than
+``CACHE_WRITE_DEPTH`` (3).
 
 The old value of the word comes from the first of these that applies:
 
@@ -424,29 +428,53 @@ ALU and FP32 add
 The integer ALU is combinational in the issue cycle. It gives add modulo
 2\ :sup:`64`, signed and unsigned minimum and maximum from one magnitude
 comparator, AND, OR, XOR, swap and compare-and-swap. Its result is registered
-for the forward path and for the write buffer.
+for the forward path, and registered again in the second stage beside the
+FP32 sum.
 
 The FP32 add is a two-stage pipeline that takes one operation per cycle. The
 first stage unpacks both operands, orders them by magnitude and aligns the
 smaller one. The second adds, normalizes, rounds to nearest even and packs.
-Bits [63:32] of the old word pass unchanged. The result and its response
-leave two cycles after the issue.
+Bits [63:32] of the old word pass unchanged. The sum and its response enter
+egress two cycles after the issue.
+
+Every result, integer or FP32, is written through to the cache from the
+second stage, so one write enters egress per cycle and writes stay in issue
+order.
 
 Egress
 ~~~~~~
 
-Egress holds three slice output registers. The cache request register carries
-the read of the entry allocated in the cycle and the write of the result of
-the cycle (an integer result, or an FP32 result two cycles after its issue) in
-one request. The response register carries the fabric response with the
-fabric port in bits [83:82]. The host register carries a host atomic in the
-slice request layout. Egress also keeps the credit counters of the slice,
-which are taken when an output is reserved (two cycles ahead for an FP32
-result) and returned by the top.
+Egress holds the three slice output registers (cache request, response and
+host) and the queues in front of them.
+
+Cache reads of new entries and result writes wait apart, in
+``CACHE_READ_DEPTH`` (2) places for reads and ``CACHE_WRITE_DEPTH`` places for
+writes. Each cache request carries the oldest waiting write and the oldest
+waiting read and takes one cache credit. A read leaves only together with the
+last write older than it, or after that write, and a write that enters egress
+in the same cycle as a read counts as older. While a credit is held, a write
+that finds its queue empty, and a read that finds both queues empty, leave in
+the cycle in which they arrive, so neither queue fills at full rate. Ingress
+allocates only while the read queue has a free place, and issue reserves a
+write place for each result, so neither queue overflows.
+
+The response register carries the fabric response with the fabric port in
+bits [83:82]. An FP32 response can meet the response of an atomic issued two
+cycles after the FP32 add. The FP32 response goes first and the other waits
+in a buffer of two places. Two places are enough because every meeting
+follows an FP32 issue, and the cycle of that issue produced no response of
+its own.
+
+The host register carries a host atomic in the slice request layout. Egress
+also keeps the credit counters of the slice. A response credit is taken at
+issue (two cycles ahead of an FP32 response), a cache credit when a request
+is sent, and a staging and a host-forward credit at host issue. The top
+returns each of them.
 
 The ``idle`` output is registered. It is high when the input register, the
 ingress buffer, the hazard table, the stream queues, the issue pipeline, the
-write buffer and the output registers are all empty.
+write buffer, the egress queues, the response buffer and the output registers
+are all empty.
 
 Slice BIST
 ~~~~~~~~~~
@@ -466,15 +494,16 @@ Top
      - job
    * - fabric ports
      - ``g_fabric[k].u_port``
-     - request skid with page hash, response output register with two
-       waiting entries
+     - three-entry request queue with page hash, response output register
+       with two waiting entries
    * - crossbar
      - ``u_crossbar``
      - round-robin arbiter per slice, centre steering register, ingress
        credits, in-flight counts
    * - response steering
      - ``u_rsp_steering``
-     - response buffer per slice, centre stage per fabric port
+     - response buffer per slice (the centre stage), round-robin arbiter per
+       fabric port
    * - cache ports
      - ``g_llc[k].u_port``
      - cache request buffer and port register, cache return register
@@ -496,17 +525,23 @@ Top
 Fabric ports and page hash
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each request port has a skid of two registers, the head and a spare. Ready is
-registered and falls when the spare is taken, so the port accepts at full rate
-while its head moves on every cycle. The slice number is hashed as the request
-enters: bit 0 is the XOR of page bits 12, 14, ..., 26 and bit 1 the XOR of
-bits 13, 15, ..., 27 of the address, so that the crossbar starts from flops.
-The head is passed to the crossbar in the slice request layout, with the port
-number and the misaligned flag added.
+Each request port writes an accepted request from its pins straight into one
+of three entries, which are read in order. The slice number is hashed from
+the registered request (bit 0 is the XOR of page bits 12, 14, ..., 26 and bit
+1 the XOR of bits 13, 15, ..., 27 of the address) and registered again beside
+the entry, so that the crossbar starts from flops. An entry can therefore be
+granted from the cycle after its transfer. The head is passed to the crossbar
+in the slice request layout, with the port number and the misaligned flag
+added.
+
+Ready is registered. It stays high while the port holds fewer than two
+entries, and with two unless the head waits for a closed slice, so the port
+accepts one atomic per cycle while its head moves on every cycle. A head that
+waits for a closed slice lets one more atomic in behind it.
 
 Each response port has an output register and two waiting entries behind it,
-which the centre stage fills against three credits. A response that leaves the
-port returns its credit and is counted out of its slice's in-flight count.
+which response steering fills against three places. A response that leaves
+the port returns its place and is counted out of its slice's in-flight count.
 
 Crossbar
 ~~~~~~~~
@@ -515,8 +550,8 @@ Each slice has a round-robin arbiter over the four port heads. A head requests
 its slice when the slice holds an ingress credit and is open, or holds a
 credit while the head is marked old (see Bias and window updates). The winner
 is popped and written into the slice's centre steering register, which drives
-the slice's request pins. A port passes its atomics in order, so a head that waits for a closed or
-busy slice holds back the atomics behind it.
+the slice's request pins. A port passes its atomics in order, so a head that
+waits for a closed or busy slice holds back the atomics behind it.
 
 The in-flight count of a slice rises one cycle after a grant to that slice
 and falls one cycle after a response of that slice leaves a fabric port,
@@ -526,23 +561,26 @@ stages and the whole host path.
 Response steering
 ~~~~~~~~~~~~~~~~~
 
-Each slice has a response buffer of ``SLICE_RSP_CREDITS`` entries, returned to
-the slice as credits when an entry leaves. Each fabric port has a centre stage
-fed by a round-robin arbiter over the heads of the four slice buffers that are
-bound for that port and the port's host response register, which is last in
-the ring. The centre stage replaces the port number in bits [83:82] by the
-slice number, which the fabric port uses to count the response out.
+Each slice has a response buffer of ``SLICE_RSP_CREDITS`` entries, returned
+to the slice as credits when an entry leaves. The buffers are the centre
+stage of the return path. Each fabric port has a round-robin arbiter over the
+heads of the four slice buffers that are bound for that port and the port's
+host response register, which is last in the ring. The arbiter grants while
+the port has a place, and the granted response goes from its buffer entry
+straight into the port's output register or a waiting entry. The slice number
+replaces the port number in bits [83:82], which the fabric port uses to count
+the response out.
 
 Cache ports
 ~~~~~~~~~~~
 
 Cache port k serves slice k. It holds a buffer of five entries, one fewer
-than ``SLICE_LLC_CREDITS``, and the port register next to the pins, which together hold the
-slice's ``SLICE_LLC_CREDITS`` cache credits. A credit returns when the port
-register transfers. The cache return is registered once in the top and once
-at the slice input and has no ready. The slice accepts one return per cycle
-and always has room for it, because the read was sent only with an entry
-allocated.
+than ``SLICE_LLC_CREDITS``, and the port register next to the pins, which
+together hold the slice's ``SLICE_LLC_CREDITS`` cache credits. A credit
+returns when the port register transfers. The cache return is registered once
+in the top and once at the slice input and has no ready. The slice accepts
+one return per cycle and always has room for it, because the read was sent
+only with an entry allocated.
 
 Host forward
 ~~~~~~~~~~~~
@@ -607,15 +645,15 @@ Bias and window updates
 
 A write to BIAS or WINDOW that is not refused starts an update at the edge at
 which it takes effect in the core. At that edge every atomic held in a fabric
-port's skid is marked old, and the crossbar closes to the page's slice (all
+port's queue is marked old, and the crossbar closes to the page's slice (all
 four slices for WINDOW). An old atomic still passes the closed crossbar with
 the old bias and window. Atomics accepted later wait at the crossbar.
 
 The update then drains. A slice is drained when its in-flight count is zero,
 its cache port buffer and port register are empty and its ``idle`` output is
 high. The update waits until every slice concerned is drained and no old
-atomic is left in any skid, in four consecutive cycles. The four cycles cover
-the registers between the slice and the count. The drain also covers the
+atomic is left in any port queue, in four consecutive cycles. The four cycles
+cover the registers between the slice and the count. The drain also covers the
 cache writes of answered atomics, so the host never reads a word whose local
 result is still on its way to the cache.
 
@@ -628,8 +666,8 @@ the crossbar passes can reach ingress.
 Credits
 -------
 
-Every flow between the top and a slice, and from the centre stage to a fabric
-port, runs on credits, so no path crosses the slice boundary in both
+Every flow between the top and a slice, and from the response buffers to a
+fabric port, runs on credits, so no path crosses the slice boundary in both
 directions within one cycle. The loop of a credit is counted from the cycle in
 which it is taken to the first cycle in which it can be taken again, with no
 back-pressure. A count equal to its loop sustains one transfer per cycle.
@@ -643,19 +681,19 @@ back-pressure. A count equal to its loop sustains one transfer per cycle.
      - loop (cycles)
      - enough for one per cycle
    * - ingress slots
-     - ``SLICE_REQ_CREDITS`` = 6
+     - ``SLICE_REQ_CREDITS`` = 7
      - crossbar grant
      - 7
-     - no
+     - yes
    * - response buffer entries
-     - ``SLICE_RSP_CREDITS`` = 6
+     - ``SLICE_RSP_CREDITS`` = 7
      - issue
      - 5 (7 for an FP32 add)
-     - yes (no for FP32 adds alone)
+     - yes
    * - cache request path places
      - ``SLICE_LLC_CREDITS`` = 6
-     - allocation or issue
-     - 6 (8 for an FP32 write)
+     - cache request sent by egress
+     - 6
      - yes
    * - host staging entries
      - ``SLICE_HOST_STAGE_CREDITS`` = 3
@@ -669,7 +707,7 @@ back-pressure. A count equal to its loop sustains one transfer per cycle.
      - see below
    * - fabric response port places
      - 3
-     - centre stage push
+     - grant of the port's arbiter
      - 3
      - yes
 
@@ -679,21 +717,19 @@ before it can be taken again.
 Ingress slots (7)
    Centre steering register, slice input register, ingress buffer slot, bias
    read data register and acceptance, slice ``req_credit`` register, credit
-   register in the crossbar, count. Six credits let a slice take six atomics
-   in seven cycles, 857 per kcycle, which the testbench's workload run
-   measures on atomics to one word. Seven slots are needed for one per cycle.
+   register in the crossbar, count.
 
 Response buffer entries (5)
-   Slice response register, buffer entry and pop, ``rsp_credit`` register in
-   the top, slice input register, count. The credit of an FP32 add is taken
-   at its issue, two cycles before its response.
+   Slice response register, buffer entry and grant, ``rsp_credit`` register
+   in the top, slice input register, count. The credit of an FP32 add is
+   taken at its issue, two cycles before its response enters egress, so its
+   loop is 7.
 
 Cache request path places (6)
    Slice output register, port buffer, port register, transfer and
-   ``llc_req_credit`` register, slice input register, count. A cycle whose
-   allocation and integer issue fall together takes one credit for both,
-   because they share one request. A cycle with only one of them takes a
-   whole request too.
+   ``llc_req_credit`` register, slice input register, count. At one atomic
+   per cycle on distinct words every request carries one read and one write,
+   so one credit a cycle is enough.
 
 Host staging entries (5)
    Slice host register, staging entry and grant, staging credit register,
@@ -726,22 +762,24 @@ the head of an allocating atomic already waiting for its fill.
    * - edge
      - register loaded
    * - 0
-     - fabric port skid (request accepted, slice hashed)
+     - fabric port queue entry (request accepted)
    * - 1
-     - centre steering register
+     - slice number register beside the entry, then crossbar grant
    * - 2
-     - slice input register
+     - centre steering register
    * - 3
-     - ingress buffer slot, bias macro read
+     - slice input register
    * - 4
-     - bias read data register, then acceptance and allocation
+     - ingress buffer slot, bias macro read
    * - 5
-     - slice cache request register
+     - bias read data register, then acceptance and allocation
    * - 6
-     - top cache port buffer
+     - slice cache request register
    * - 7
-     - cache port register
+     - top cache port buffer
    * - 8
+     - cache port register
+   * - 9
      - cache request transfers
 
 .. list-table:: Cache return to fabric response (limit 9)
@@ -756,27 +794,30 @@ the head of an allocating atomic already waiting for its fill.
    * - 1
      - 1
      - slice input register, then the fill is written and the waiting
-       stream woken and read
+       stream woken and picked
    * - 2
      - 2
      - queue macros and target store read
    * - 3
      - 3
      - read data registers, then issue
+   * -
+     - 4
+     - first FP32 stage
+   * -
+     - 5
+     - second FP32 stage, then the response enters egress
    * - 4
      - 6
      - slice response register
    * - 5
      - 7
-     - response buffer in the top
+     - response buffer in the top, then the port's arbiter grants
    * - 6
      - 8
-     - centre stage of the fabric port
+     - fabric port output register
    * - 7
      - 9
-     - fabric port output register
-   * - 8
-     - 10
      - fabric response transfers
 
 .. list-table:: Latency results
@@ -785,23 +826,18 @@ the head of an allocating atomic already waiting for its fill.
    * - path
      - cycles
      - limit
-     - met
    * - fabric request to cache request
-     - 8
+     - 9
      - 11
-     - yes
    * - cache return to fabric response, integer
-     - 8
+     - 7
      - 9
-     - yes
    * - cache return to fabric response, FP32 add
-     - 10
      - 9
-     - no
+     - 9
 
-Counted to the edge that loads the output register instead, the three figures
-are 7, 7 and 9. The FP32 add meets the return limit only under that count.
-The testbench measured 8 and 10, because its worst case includes FP32 adds.
+The latency run of the testbench measures 9 and 9, because its return figure
+is the worst of integer atomics and FP32 adds.
 
 Hazard entry occupancy
 ----------------------
@@ -827,28 +863,34 @@ cycles (request transfer to return transfer at the port) the edges are these.
      - cache return transfers into the return register in the top
    * - a+21
      - slice input register, then the fill is written and the waiting
-       stream woken and read
+       stream woken and picked
    * - a+22
      - queue macros and target store read
    * - a+23
      - read data registers, then the last holder issues
    * - a+24
-     - entry freed
+     - first ALU stage and the entry's tail bit, then the entry is freed
    * - a+25
-     - free entry chosen, allocation possible in cycle a+25
+     - second ALU stage and the entry's valid bit cleared, then the result
+       enters egress
+   * - a+26
+     - free entry chosen, allocation possible in cycle a+26
 
-The occupancy is therefore 25 cycles, and 26 when the last holder is an FP32
-add. A slice allocates one entry per cycle on distinct words only if it has
-at least 25 entries. The throughput target of 3,960 atomics per kcycle over
-four slices is 990 per slice, which needs 0.99 x 25 = 24.75, so 25 entries.
-Twenty-six entries cover any mix of FP32 adds.
+The occupancy is therefore 26 cycles for every last holder that writes, and
+25 for one that ends with DATA_ERROR. A slice allocates one entry per cycle
+on distinct words only if it has at least 26 entries. The throughput target
+of 3,960 atomics per kcycle over four slices is 990 per slice, which needs
+0.99 x 26 = 25.7, so 26 entries.
 
-``HAZ_ENTRIES`` is 24, which limits a slice to 24 allocations in 25 cycles,
-960 per kcycle, and the unit to 3,840. The parameter may be set anywhere from
-16 to 32 after synthesis and must be raised to at least 25 to meet the target.
-The ingress credits and the pairing of reads and writes in one cache request
-(see Credits) limit the rate further, and the workload run measures about
-2,600 atomics per kcycle on distinct words and 857 per word.
+``HAZ_ENTRIES`` is 32. Of the sizes from 16 to 32 that the requirements allow
+after synthesis, it brings the slice nearest the planned 24,000 cells (24,043
+after synthesis), and it lies above the occupancy. The six entries in hand
+keep the full rate for a cache round trip of up to 22 cycles. A longer round
+trip adds to the occupancy, and a slice then allocates 32 entries per
+occupancy. With the 40-cycle cache of the testbench's hazard run that is 32
+in 50 cycles, and the run measures 2,560 atomics per kcycle over the four
+slices. The workload run measures 4,000 atomics per kcycle on distinct words
+and 1,000 per kcycle on one word in each slice.
 
 Resets
 ------
@@ -861,7 +903,9 @@ logic behind it is reset, or runs, from edge 5. A fifth flop
 (``sync_open``) closes every ready and valid output of the domain from edge 3
 after the pin falls and opens them from edge 5 after it rises. Each edge
 is one later when the first stage resolves late. These flops are not
-scanned.
+scanned. On ``hclk`` the AHB-Lite bus interface is the exception. It is reset
+by ``hresetn`` itself at every edge at which the pin is low, and
+``sync_open`` only holds a decoded transfer in wait states.
 
 Every pipeline register that carries a valid bit has a synchronous reset, and
 every other data register is qualified by one, so one edge of reset clears
@@ -876,14 +920,13 @@ other domain.
      - what sets it
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - The core side of the register crossing leaves reset expecting the
-       request toggle at 0. Before that, the AHB-Lite side must have seen the core reset
+     - The core side of the register crossing leaves reset expecting the request
+       toggle at 0. Before that, the AHB-Lite side must have seen the core reset
        (two ``hclk`` synchronizer stages, up to 7.5 ns), cleared its request
-       toggle at its next edge (2.5 ns) and the cleared toggle must have
-       crossed back (two ``clk`` stages, up to 3 ns). That is 13 ns after the
-       synchronized reset falls. The synchronized reset can be one cycle
-       shorter than the pin, so the pin needs at least 14 cycles. 16 leave
-       two in hand.
+       toggle at its next edge (2.5 ns) and the cleared toggle must have crossed
+       back (two ``clk`` stages, up to 3 ns). That is 13 ns after the
+       synchronized reset falls. The synchronized reset can be one cycle shorter
+       than the pin, so the pin needs at least 14 cycles. 16 leave two in hand.
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - The core side must see the AHB-Lite reset (two ``clk`` stages) and
@@ -904,9 +947,10 @@ A fabric reset alone resets the AHB-Lite target and ends the transfer in
 progress without a response. The target's bus interface is reset by
 ``hresetn`` itself, which is released in step with ``hclk``, so it takes a
 transfer from the first cycle after the release and holds it with wait states
-until the rest of the ``hclk`` logic has left its synchronized reset. A register write that had already reached the
-core side is carried out, and an update or MBIST run that it started goes on
-to its end. Atomics are not disturbed.
+until the rest of the ``hclk`` logic has left its synchronized reset. A
+register write that had already reached the core side is carried out, and an
+update or MBIST run that it started goes on to its end. Atomics are not
+disturbed.
 
 After ``rst_n`` is released the request ports open when every slice has
 cleared its 256 bias rows.
@@ -950,7 +994,7 @@ those of a unit that is already idle.
        and the drain answers it.
    * - s+1
      - drain complete, after every slice has been drained and every port
-       skid empty in three consecutive cycles
+       queue empty in three consecutive cycles
    * - s+2
      - MBIST select high, macro multiplexers switch to the engines
    * - s+5
@@ -1032,22 +1076,25 @@ drives the next ``SI``, so a chain inverts at every flop.
      - ports
    * - ``aou_slice``
      - ``clk``
-     - ``SLICE_SCAN_CHAINS`` = 18
-     - slice pins ``scan_in[17:0]``
+     - ``SLICE_SCAN_CHAINS`` = 20
+     - slice pins ``scan_in[19:0]``
    * - ``aou``
      - ``clk``
-     - ``TOP_CLK_SCAN_CHAINS`` = 40
-     - ``scan_in[111:72]``
+     - ``TOP_CLK_SCAN_CHAINS`` = 44
+     - ``scan_in[123:80]``
    * - ``aou``
      - ``hclk``
      - ``TOP_HCLK_SCAN_CHAINS`` = 1
-     - ``scan_in[112]``
+     - ``scan_in[124]``
 
-Chain c of slice s is ``scan_in[18s + c]`` to ``scan_out[18s + c]``, connected
-straight to the slice's pins. All four copies use the master's chain order,
-so mirroring changes no chain. The first synthesis gave about 5,700 flops per
-slice and 13,400 on ``clk`` in the top, which these counts keep near 330
-flops a chain, about 15% below the limit of 400.
+The top's ``scan_in`` and ``scan_out`` are 125 bits wide (``[124:0]``). Chain
+c of slice s is ``scan_in[20s + c]`` to ``scan_out[20s + c]``, connected
+straight to the slice's pins, so slice s takes bits [20s+19:20s]. All four
+copies use the master's chain order, so mirroring changes no chain.
+
+The counts follow from the current netlists. The slice's 6,845 flops and the
+top's 14,284 on ``clk`` give longest chains of 343 and 325 flops, at least 14%
+below the limit of 400.
 
 Every clock gate is an ``ICGx1`` cell whose ``SE`` pin is driven by
 ``scan_en``, so gated clocks run during shift. In test mode both reset
@@ -1069,19 +1116,20 @@ Floorplan
 ---------
 
 The layout is specified in the floorplan document (Floorplan). The top is a
-rectangle of 288.576 x 218.160 um with a notch of 20.0 x 24.0 um in the middle
-of its south edge, where the neighbour's link layer sits. A spine of top logic
-86.4 um wide runs from the north edge down to the notch, and the slices stand
-in two mirrored pairs west and east of it, 4.32 um apart. A slice is 101.088 x
-106.920 um and starts at 54% utilization. Fabric ports, AHB-Lite, clocks,
-resets and test pins are on the north edge, cache ports 0 and 1 west of the
-notch and 2 and 3 east of it, and the link channels on the notch's edges.
-Slice pins are on the spine edge only.
+rectangle with a notch in the middle of its south edge, where the
+neighbour's link layer sits. A spine of top logic 86.4 um wide runs from the
+north edge down to the notch, and the slices stand in two mirrored pairs west
+and east of it. A slice starts at 54% utilization, and its outline follows
+from its netlist. Fabric ports, AHB-Lite, clocks, resets and test pins are on
+the north edge, cache ports 0 and 1 west of the notch and 2 and 3 east of it,
+and the link channels on the notch's edges. Slice pins are on the spine edge
+only.
 
 Both latency paths cross the full height of the die. Each fabric path has one
-register stage at the centre (the centre steering register and the centre
-stage) and one at its port. The cache paths have no spine stage, because each
-segment between a slice's pins and its cache port is about 110 um.
+register stage at the centre (the centre steering register on the way in and
+the response buffer on the way out) and one at its port. The cache paths
+have no spine stage, because each segment between a slice's pins and its
+cache port is about 110 um.
 
 The slice routes on M1 to M6 and brings its supply pins out on M6. The top
 routes signals on M1 to M7 and uses M8 and M9 for its power mesh. The static
@@ -1093,16 +1141,10 @@ Protocol models
 
 The ordering rules above were model-checked before the issue and hazard RTL
 was written (Protocol models). The rules that the models decided are stated
-where they apply: the word match and the FP32 hold (Hazard table), the fill
-priority and the write buffer room (Target store and write buffer), the cache
-credits (Credits), the drain on the cache request path (Bias and window
-updates), the staging credit (Host forward) and the restart of the D2H credit
-counter (Host forward, Resets).
-
-The RTL differs from the models in three points. A freed entry is allocated
-again two cycles after its last holder issues, where the pipeline model allows
-one. Every fill is written to the target store, where the models skip a fill
-that its waiting head takes from the bypass. The host-forward credit returns
-when the response leaves the host response register, where the message model
-waits until it leaves the fabric port. These three points are not
-model-checked.
+where they apply: the word match and the hold of a writing last holder
+(Hazard table), the fill priority and the write buffer room (Target store and
+write buffer), the order of reads and writes and the cache credits (Egress,
+Credits), the drain on the cache request path (Bias and window updates), the
+staging credit (Host forward) and the restart of the D2H credit counter (Host
+forward, Resets). That document lists what the models leave out and where the
+RTL still differs from them.

@@ -32,15 +32,15 @@ the core) and is rounded up to 0.432 um.
    * - item
      - value
    * - standard cells, scan flops counted
-     - 3,560 um2 (20,820 cells)
+     - 4,234 um2 (24,034 cells)
    * - macros
      - 1,779 um2
    * - core
-     - 96.768 x 102.600 um
+     - 108.864 x 102.600 um
    * - die
-     - 101.088 x 106.920 um
+     - 113.184 x 106.920 um
    * - utilization after placement
-     - 55.2%
+     - 55.5%
 
 Macros
 ~~~~~~
@@ -99,7 +99,7 @@ no tap. Taps are placed every 25 um in each row, with a tap at each row end.
 Pins
 ~~~~
 
-All 772 pins sit on the east edge on M4 and M6, at every second track, which
+All 780 pins sit on the east edge on M4 and M6, at every second track, which
 gives 18.2 pins per um. The groups are stacked from the south end, which
 after mirroring is the end nearest the centre of the die in every copy, so
 the densest groups meet the crossbar and the response steering.
@@ -145,8 +145,8 @@ the densest groups meet the crossbar and the response steering.
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 60.0 to 75.0
-     - 34
-     - 2.3
+     - 42
+     - 2.8
 
 Power grid
 ~~~~~~~~~~
@@ -176,7 +176,8 @@ channel high.
      - derived from
    * - spine
      - 86.4 um wide
-     - 1,458 north-edge pins need 80.0 um at 18.2 pins per um. 86.4 um leaves 7% of the places free
+     - 1,530 north-edge pins need 84.1 um at 18.2 pins per um. 86.4 um
+       leaves 3% of the places free
    * - channel between north and south slices
      - 4.32 um
      - no pins face it, so it only separates the copies (at most 12 um)
@@ -187,8 +188,8 @@ channel high.
      - 33.2 um
      - 402 cache pins each, at 12.1 pins per um
    * - die
-     - 288.576 x 218.160 um
-     - 2 x 101.088 + 86.4 across, 2 x 106.920 + 4.32 high
+     - 312.768 x 218.160 um
+     - 2 x 113.184 + 86.4 across, 2 x 106.920 + 4.32 high
 
 The core is the die polygon itself, without a margin, because the slices
 stand in the corners of the die. Rows in the channel are lower than the
@@ -213,23 +214,23 @@ Slices and macros
      - FS
      - east
    * - ``u_slice_ne``
-     - 187.488, 111.240
+     - 199.584, 111.240
      - FN
      - west
    * - ``u_slice_se``
-     - 187.488, 0.000
+     - 199.584, 0.000
      - S
      - west
    * - ``u_host_forward.u_header_ram.u_macro``
-     - 135.992, 33.984
+     - 148.088, 33.984
      - N
      - west
    * - ``u_host_forward.u_operand_ram.u_macro``
-     - 144.352, 33.984
+     - 156.448, 33.984
      - FN
      - east
    * - ``u_host_forward.u_compare_ram.u_macro``
-     - 135.992, 61.984
+     - 148.088, 61.984
      - N
      - west
 
@@ -256,10 +257,11 @@ evenly over their side.
      - pins per um
      - places per um
    * - spine, north
-     - ``fab0``, ``fab1``, AHB-Lite with clocks, resets and test, ``fab2``, ``fab3``
+     - ``fab0``, ``fab1``, AHB-Lite with clocks, resets and test, ``fab2``,
+       ``fab3``
      - 86.4
-     - 1,458
-     - 16.9
+     - 1,530
+     - 17.7
      - 18.2
    * - legs, south
      - ``llc0``, ``llc1`` west of the notch, ``llc2``, ``llc3`` east of it
@@ -302,9 +304,11 @@ Scan
 
 After the floorplan, every ``DFFHQNx*`` flop is replaced by the ``SDFHx*``
 flop of the same drive and threshold voltage, with the same instance name.
-Flops whose instance name contains ``sync`` are synchronizer stages and stay
-as they are. After global placement the flops of each clock domain are
-ordered along rows of 2.16 um, alternating in direction, and cut into the
+Only the flops of the two reset synchronizers (``sync_meta``,
+``sync_stable``, ``sync_delay``, ``sync_reset_n`` and ``sync_open``) stay as
+they are, and the two-flop data synchronizers of the register crossing are
+scanned like the rest. After global placement the flops of each clock domain
+are ordered along rows of 2.16 um, alternating in direction, and cut into the
 chains of that domain.
 
 .. list-table::
@@ -318,25 +322,24 @@ chains of that domain.
      - longest chain
    * - ``aou_slice``
      - ``clk``
-     - ``scan_in[15:0]``
-     - 16
-     - 5,696
-     - 356
+     - ``scan_in[19:0]``
+     - 20
+     - 6,845
+     - 343
    * - ``aou``
      - ``clk``
-     - ``scan_in[87:64]``
-     - 24
-     - 13,418
-     - 560
+     - ``scan_in[123:80]``
+     - 44
+     - 14,284
+     - 325
    * - ``aou``
      - ``hclk``
-     - ``scan_in[88]``
+     - ``scan_in[124]``
      - 1
-     - 75
-     - 75
+     - 137
+     - 137
 
-The top's ``clk`` chains break the limit of 400 flops. At least 34 chains are
-needed, and 40 keep 15% in hand.
+The chain counts keep the longest chain at least 14% below the limit of 400.
 
 Checks
 ------

@@ -64,7 +64,7 @@ netlist show the outline, pins and cell count that those views will have.
 Outline and pins
 ----------------
 
-The die is a rectangle of 288.576 x 218.160 um with a notch of 20.0 x 24.0 um
+The die is a rectangle of 312.768 x 218.160 um with a notch of 20.0 x 24.0 um
 in the middle of its south edge, where the neighbour's link layer sits. The
 block routes signals on M1 to M7 and carries its power mesh on M8 and M9.
 Pins on the outer edges are on M5 and M7, and pins on the notch's sides on M4
@@ -80,7 +80,7 @@ and M6, each at every second track.
      - ``fab0_*``, ``fab1_*``, then ``clk``, ``rst_n``, ``hclk``, ``hresetn``,
        ``ahb_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, then
        ``fab2_*``, ``fab3_*``
-     - 1,506
+     - 1,530
    * - south, west of the notch
      - ``llc0_*``, ``llc1_*``
      - 402
@@ -270,25 +270,26 @@ boundary.
    * - ports
      - clock
      - chains
-     - flops per chain
-   * - ``scan_in[18s+c]``, ``scan_out[18s+c]``, slice s, chain c (0 to 17)
+     - longest chain
+   * - ``scan_in[20s+c]``, ``scan_out[20s+c]``, slice s, chain c (0 to 19)
      - ``clk``
-     - 72
-     - about 317
-   * - ``scan_in[111:72]``, ``scan_out[111:72]``
+     - 80
+     - 343
+   * - ``scan_in[123:80]``, ``scan_out[123:80]``
      - ``clk``
-     - 40
-     - about 335
-   * - ``scan_in[112]``, ``scan_out[112]``
+     - 44
+     - 325
+   * - ``scan_in[124]``, ``scan_out[124]``
      - ``hclk``
      - 1
-     - under 400
+     - 137
 
-The chain lengths follow from the first synthesis (about 5,700 flops in a
-slice and 13,400 on ``clk`` in the top) and are set again by each stitch,
-which reports the longest chain. The floorplan check fails any chain of more
-than 400 flops or of two clocks. Each
-flop's ``QN`` output drives the next flop's scan input, so a bit shifted
+``scan_in`` and ``scan_out`` are 125 bits wide. The chain lengths are those of
+the last placement (6,845 flops in a slice, 14,284 on ``clk`` and 137 on
+``hclk`` in the top) and are set again by each stitch, which reports the
+longest chain.
+The floorplan check fails any chain of more than 400 flops or of two clocks.
+Each flop's ``QN`` output drives the next flop's scan input, so a bit shifted
 through a chain is inverted at every flop, and a chain of odd length delivers
 its input inverted.
 
@@ -323,7 +324,3 @@ What is not yet built
   exists.
 * No level has a sign-off result in any mode, so the port budgets and the
   at-speed MBIST mode are not yet shown to close in the four placed contexts.
-* The RTL does not yet meet every target of the specification. The cache
-  return to fabric response latency of an FP32 add is 10 cycles against a
-  limit of 9, and the unit sustains about 2,600 atomics per kcycle on distinct
-  words against 3,960. The specification gives the causes.

@@ -173,7 +173,7 @@ of the design review, first (R) and second (S), that the run covers.
      - One atomic at a time from each port, integer and FP32, to its own and
        to another slice.
      - request and return latency
-     - latency targets
+     - R5, latency targets
    * - ``+test=mbist``
      - MBIST with stuck bits in 12 macros, then in the other 11, then clean
        while every port offers traffic.
@@ -253,30 +253,44 @@ judged from the figures.
      - run
      - meaning
      - limit
+     - measured
    * - ``atomics_per_kcycle``
      - workload
      - responses on all four ports per 1,000 cycles, distinct words
      - at least 3,960
+     - 4,000
    * - ``line_atomics_per_kcycle``
      - workload
      - responses per word per 1,000 cycles, one word per slice
      - at least 990
+     - 1,000
    * - ``random_page_atomics_per_kcycle``
      - workload
      - responses on all ports per 1,000 cycles, random device pages
      - none
+     - 2,576
    * - ``request_latency_cycles``
      - latency
      - fabric request to cache read, worst of 12
      - at most 11
+     - 9
    * - ``return_latency_cycles``
      - latency
      - cache return to fabric response, worst of 12
      - at most 9
+     - 9
    * - ``mbist_cycles``
      - mbist
      - ``clk`` cycles from the MBIST_CTRL write to STATUS bit 4
      - below 20,000
+     - 7,338
+
+The measured column is from the current RTL at seed 1, in the simulator and
+in Verilator alike, except the random-page rate, which depends on the
+simulator's random numbers and is 2,576 in the simulator and 2,608 in
+Verilator. The latency run measures 9 cycles for every request, 7 for the
+return of an integer atomic and 9 for that of an FP32 add. All eleven runs
+pass in Verilator, in under 10 s together.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -343,5 +357,4 @@ Running
 
 ``BENCH_RUNS`` selects runs by name, for example
 ``BENCH_RUNS="test=reset test=random,seed=2"``. The simulator command is set
-in ``tools/``. Logs are written to ``build/bench/``. Runs that fail on the
-current RTL are listed in ``tb/pending``.
+in ``tools/``. Logs are written to ``build/bench/``.
