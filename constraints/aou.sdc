@@ -72,9 +72,10 @@ set_input_delay {*}$core -max $scan_budget $clk_scan_inputs
 set_input_delay {*}$core -min 0 $clk_scan_inputs
 set_output_delay {*}$core -max $scan_budget $clk_scan_outputs
 set_output_delay {*}$core -min 0 $clk_scan_outputs
-set_input_delay {*}$fabric -max $scan_budget $hclk_scan_inputs
+set hclk_scan_budget [expr {0.2 * $hclk_period}]
+set_input_delay {*}$fabric -max $hclk_scan_budget $hclk_scan_inputs
 set_input_delay {*}$fabric -min 0 $hclk_scan_inputs
-set_output_delay {*}$fabric -max $scan_budget $hclk_scan_outputs
+set_output_delay {*}$fabric -max $hclk_scan_budget $hclk_scan_outputs
 set_output_delay {*}$fabric -min 0 $hclk_scan_outputs
 
 # the core reset is asynchronous and enters only its synchronizer, so it is bounded instead of timed to a clock;

@@ -97,8 +97,8 @@ An entry is held for about 22 cycles at one new word per cycle (two cycles
 to the cache port, a round trip of 16, two back to the slice, one to issue
 and one before ingress sees it free), so 22 entries is the least that keeps
 the throughput. Every size in the range leaves the slice below 24,000 cells,
-and 32 comes nearest, at 21,951 cells. ``HAZ_ENTRIES`` should therefore be
-set to 32. The package still holds 24.
+and 32 comes nearest, at 21,951 cells. ``HAZ_ENTRIES`` was therefore set to
+32 in the package after this run.
 
 Open points
 -----------

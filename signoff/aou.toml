@@ -67,7 +67,14 @@ output_ns = [0.0, 1.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# clocks, resets and test controls
+# the fabric reset is the AHB-Lite bus reset, released in step with hclk, so it keeps the AHB-Lite budget
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# clocks, the core reset and test controls
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
