@@ -1,5 +1,3 @@
-# libraries, threads and barred cells come from the environment that tools/tools.mk sets
-
 lassign $argv top filelist sdc out_dir
 set blackboxes [lrange $argv 4 end]
 file mkdir $out_dir
