@@ -90,8 +90,11 @@ early-aou: $(TOP_NETLIST)
 # what every landing runs
 ci: function-aou_slice function-aou flow-aou_slice equiv-placed-aou_slice early check-floorplan
 
-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench
+function-aou_slice:
+	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS) --only lock,design,bench,mutants
+
+function-aou:
+	$(SIGNOFF) run signoff/aou.toml -j $(THREADS) --only lock,design,bench,mutants
 
 # whole sign-off of each level, outside ci
 signoff: signoff-aou_slice signoff-aou

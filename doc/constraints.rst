@@ -97,7 +97,7 @@ in shift. The last chain is on ``hclk`` and all others are on ``clk``.
      - ``clk``
      - 0, 350
      - 0, 350
-   * - ``ahb_*``
+   * - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 0, 1250
      - 0, 1250
@@ -162,13 +162,22 @@ Exceptions
    * - exception
      - level and modes
      - reason
-   * - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` and
-       ``hresetn``, with ``set_false_path -hold``
+   * - ``set_max_delay -ignore_clock_latency`` from ``rst_n``, with
+       ``set_false_path -hold``
      - top, all modes
-     - Each reset is asynchronous and enters only the first stage of its
+     - The core reset is asynchronous and enters only the first stage of its
        synchronizer. The bound is 1000 ps at speed. In test mode the reset
        passes the synchronizer and reaches every register, so the bound in
-       shift mode is 2500 ps.
+       shift mode is 2500 ps. An input delay of 0 on ``clk`` gives the first
+       stage a clocked start point, so that no endpoint is left
+       unconstrained.
+   * - ``set_max_delay -ignore_clock_latency`` from ``hresetn`` to ``clk``,
+       with ``set_false_path -hold``
+     - top, all modes
+     - The fabric reset is released in step with ``hclk`` and keeps the
+       AHB-Lite budget. It reaches ``clk`` only through the test-mode bypass
+       of its synchronizer into the synchronizer of the other domain, so that
+       path is bounded to one ``hclk`` period, like a crossing.
    * - ``set_max_delay -ignore_clock_latency 500`` between ``clk`` and
        ``hclk`` both ways, with ``set_false_path -hold``
      - top, all modes
