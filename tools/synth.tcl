@@ -26,6 +26,12 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# the reset synchronizers' test bypass is built from instantiated cells that must stay as written
+set bypass [get_cells -quiet {*u_test_invert *u_reset_select *u_open_select}]
+if {[llength $bypass]} {
+    set_dont_touch $bypass
+}
+
 # the mbist select flop is an instantiated cell whose output pin the mode constraints name
 set select [get_cells -quiet u_mbist_select.u_flop]
 if {[llength $select]} {
