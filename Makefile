@@ -53,6 +53,9 @@ model:
 # testbench runs
 -include tb/bench.mk
 
+# unit benches of the leaf modules
+include tests/unit/unit.mk
+
 # floorplan, power grid, placement and the later stages
 include flow/flow.mk
 

@@ -90,11 +90,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 500 -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency 500 -from [get_clocks hclk] -to [get_clocks clk]
 
-# hresetn reaches clk only through the test-mode bypass of its synchronizer into the two-flop synchronizer of the
-# other domain, so it is bounded like a crossing from hclk, with its input delay counted in the bound
-set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn] -to [get_clocks clk]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
-
 # hold between the asynchronous clocks has no meaning, because the synchronizers take any arrival
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

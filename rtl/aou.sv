@@ -387,8 +387,8 @@ module aou
   aou_reg_crossing u_reg_crossing (
     .clk(clk),
     .hclk(hclk),
-    .core_rst_n(core_rst_n),
-    .ahb_rst_n(ahb_rst_n),
+    .core_open(core_port_open),
+    .ahb_open(ahb_port_open),
     .core_up_hclk(core_up_hclk),
     .ahb_up_clk(ahb_up_clk),
     .request_toggle(request_toggle),

@@ -59,7 +59,13 @@ module aou_llc_port
     assign entries[entry] = entry_data;
   end
 
-  assign head = entries[read_pointer];
+  // the pointer wraps at the last entry, and codes past it select nothing
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head = head | ({STORED_W{read_pointer == POINTER_W'(entry)}} & entries[entry]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

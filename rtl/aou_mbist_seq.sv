@@ -51,6 +51,8 @@ module aou_mbist_seq
 
   assign done_inputs = {top_bist_done, bist_done_q};
 
+  // busy is a flop that follows the state out of IDLE and back, because it
+  // crosses to hclk, where a decode of the state could be caught mid-change
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -60,6 +62,7 @@ module aou_mbist_seq
       slice_bist_start <= '0;
       top_bist_start <= 1'b0;
       init_start <= '0;
+      busy <= 1'b0;
       done <= 1'b0;
       fail <= '0;
     end else begin
@@ -70,6 +73,7 @@ module aou_mbist_seq
         IDLE: begin
           if (start) begin
             state <= DRAIN;
+            busy <= 1'b1;
             done <= 1'b0;
             fail <= '0;
           end
@@ -102,12 +106,15 @@ module aou_mbist_seq
             end
             if (seen_low[engine] && done_inputs[engine] && !finished[engine]) begin
               finished[engine] <= 1'b1;
-              if (engine < SLICES) begin
-                fail[engine * 5 +: 5] <= bist_fail_q[engine];
-              end else begin
-                fail[22:20] <= top_bist_fail;
-              end
             end
+          end
+          for (int slice = 0; slice < SLICES; slice++) begin
+            if (seen_low[slice] && done_inputs[slice] && !finished[slice]) begin
+              fail[slice * 5 +: 5] <= bist_fail_q[slice];
+            end
+          end
+          if (seen_low[SLICES] && done_inputs[SLICES] && !finished[SLICES]) begin
+            fail[22:20] <= top_bist_fail;
           end
           if (&finished) begin
             state <= RELEASE;
@@ -132,16 +139,19 @@ module aou_mbist_seq
           end
           if (&seen_low[SLICES-1:0] && &init_done) begin
             state <= IDLE;
+            busy <= 1'b0;
             done <= 1'b1;
           end
         end
 
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          busy <= 1'b0;
+        end
       endcase
     end
   end
 
   assign select_next = rst_n && (state == SELECT || state == RUN);
-  assign busy = state != IDLE;
 
 endmodule

@@ -2,8 +2,8 @@ module aou_reg_crossing (
   input  logic clk,
   input  logic hclk,
 
-  input  logic core_rst_n,
-  input  logic ahb_rst_n,
+  input  logic core_open,
+  input  logic ahb_open,
   output logic core_up_hclk,
   output logic ahb_up_clk,
 
@@ -26,14 +26,29 @@ module aou_reg_crossing (
   output logic [3:0] status_hclk
 );
 
-  // each bit crosses through its own synchronizer, and the data bits are
-  // set one source cycle ahead of their toggle
+  logic core_up_launch;
+  logic ahb_up_launch;
+
+  // every bit leaves a flop of its source domain and crosses through a
+  // synchronizer of its own, and the data bits are set one source cycle ahead
+  // of their toggle
+
+  // a domain is up while its reset synchronizer holds the ports open. That
+  // stage falls a cycle ahead of the reset, so the down state leads the reset
+  // of the toggle by a source cycle, as data leads a toggle
+  always_ff @(posedge clk) begin
+    core_up_launch <= core_open;
+  end
+
+  always_ff @(posedge hclk) begin
+    ahb_up_launch <= ahb_open;
+  end
 
   aou_sync #(
     .WIDTH(1)
   ) u_core_reset_sync (
     .clk(hclk),
-    .d(core_rst_n),
+    .d(core_up_launch),
     .q(core_up_hclk)
   );
 
@@ -41,7 +56,7 @@ module aou_reg_crossing (
     .WIDTH(1)
   ) u_ahb_reset_sync (
     .clk(clk),
-    .d(ahb_rst_n),
+    .d(ahb_up_launch),
     .q(ahb_up_clk)
   );
 

@@ -25,8 +25,30 @@ module aou_reset_sync (
     sync_open <= sync_stable & sync_reset_n;
   end
 
-  // scan controls reset directly
-  assign rst_n_sync = test_mode ? rst_n_in : sync_reset_n;
-  assign port_open = test_mode ? rst_n_in : sync_open;
+  // scan controls reset directly. the bypass is built from kit cells, kept
+  // through synthesis, so that test_mode held at 0 cuts the reset pin's arc;
+  // a merged gate left the pin timed into the logic in functional modes
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_select (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(test_mode_n),
+    .B2(sync_reset_n),
+    .Y(rst_n_sync)
+  );
+
+  AO22x1_ASAP7_75t_R u_open_select (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(test_mode_n),
+    .B2(sync_open),
+    .Y(port_open)
+  );
 
 endmodule

@@ -124,16 +124,18 @@ module aou_top_control
 
   // bias and window updates
   assign mark_old = window_write || bias_write;
-  assign update_busy = update_state != UPDATE_IDLE;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_drained
     assign drained[slice] = inflight_zero[slice] && llc_empty[slice] && idle[slice];
     assign slice_open[slice] = !(update_busy && update_mask[slice]);
   end
 
+  // update_busy is a flop beside the state, not a decode of it, because it
+  // also crosses to hclk as a status bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_state <= UPDATE_IDLE;
+      update_busy <= 1'b0;
       update_is_bias <= 1'b0;
       update_mask <= '0;
       update_quiet <= '0;
@@ -153,6 +155,7 @@ module aou_top_control
             update_is_bias <= 1'b0;
             update_quiet <= '0;
             update_state <= UPDATE_DRAIN;
+            update_busy <= 1'b1;
           end else if (bias_write) begin
             bias_page <= access_wdata[15:0];
             bias_wr_value <= access_wdata[20];
@@ -160,6 +163,7 @@ module aou_top_control
             update_is_bias <= 1'b1;
             update_quiet <= '0;
             update_state <= UPDATE_DRAIN;
+            update_busy <= 1'b1;
           end
         end
 
@@ -183,6 +187,7 @@ module aou_top_control
           end else begin
             window_base <= pending_window;
             update_state <= UPDATE_IDLE;
+            update_busy <= 1'b0;
           end
         end
 
@@ -192,10 +197,14 @@ module aou_top_control
           end
           if (bias_done_seen_low && |(bias_done & update_mask)) begin
             update_state <= UPDATE_IDLE;
+            update_busy <= 1'b0;
           end
         end
 
-        default: update_state <= UPDATE_IDLE;
+        default: begin
+          update_state <= UPDATE_IDLE;
+          update_busy <= 1'b0;
+        end
       endcase
     end
   end

@@ -120,8 +120,8 @@ reason = "in test mode the tester drives each reset past its synchronizer, in st
 # register crossing between hclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.sync_reset_n*", "u_ahb_reset.sync_reset_n*"]
-reason = "each synchronized reset also enters a two-flop synchronizer of the other domain"
+from = ["u_reg_crossing.core_up_launch*", "u_reg_crossing.ahb_up_launch*"]
+reason = "each domain's up flag, a flop of its own domain, enters a two-flop synchronizer of the other domain"
 
 [[crossing]]
 scheme = "synchroniser"
