@@ -10,6 +10,7 @@ module aou_tb;
 
   localparam logic [19:0] BASE = 20'h00a5c;
   localparam logic [19:0] OTHER_BASE = 20'h3c1e7;
+  localparam int MBIST_CYCLES = 7336;
   localparam int AHB_OKAY = 0;
   localparam int AHB_ERROR = 1;
   localparam int AHB_ABORTED = 2;
@@ -176,6 +177,9 @@ module aou_tb;
   longint empty_cycles [4];
   realtime closed_accept_time;
   longint last_response_edge [4];
+  logic [3:0] last_ready;
+  longint ready_fall_edge;
+  longint ready_rise_edge;
 
   cache_port caches [4];
   host_link host;
@@ -239,6 +243,10 @@ module aou_tb;
       held_cache_valid[port] = llc_req_valid[port] && !llc_req_ready[port];
       held_cache_data[port] = llc_req_data[port];
     end
+
+    if (fab_req_ready == 4'h0 && last_ready != 4'h0) ready_fall_edge = edge_number;
+    if (fab_req_ready == 4'hf && last_ready != 4'hf) ready_rise_edge = edge_number;
+    last_ready = fab_req_ready;
 
     for (int port = 0; port < 4; port++) begin
       if (fab_req_valid[port] && !fab_req_ready[port]) wait_cycles[port]++;
@@ -316,6 +324,9 @@ module aou_tb;
     held_cache_valid = '0;
     reset_edges = 0;
     reset_seen = 1'b0;
+    last_ready = '0;
+    ready_fall_edge = 0;
+    ready_rise_edge = 0;
     forever begin
       @(negedge clk);
       #(clk_period * 0.4);
@@ -535,6 +546,14 @@ module aou_tb;
     end
   endtask
 
+  // pages on bit 63 of rows 0 and 255, which no run sets to device bias
+  task automatic send_last_bit_pages(input logic [19:0] base);
+    for (int slice = 0; slice < 4; slice++) begin
+      send(slice, 6, OP_ADD, address_of(base, slice, 63, 8), 64'd1, 0);
+      send((slice + 1) % 4, 6, OP_XOR, address_of(base, slice, 16383, 9), 64'h8000000000000001, 0);
+    end
+  endtask
+
   // checks at the end of every run
   task automatic finish_run();
     wait_drained();
@@ -654,11 +673,12 @@ module aou_tb;
     if (return_worst > 9) $display("NOTE return latency %0d cycles is over the limit of 9", return_worst);
   endtask
 
-  task automatic mbist_pass(input logic [22:0] faults, input int stuck, output longint taken);
+  task automatic mbist_pass(input logic [22:0] faults, input int stuck, input bit quiet, output longint taken);
     int resp;
     logic [31:0] data;
     longint start_edge;
     longint done_edge;
+    longint closed;
     aou_tb_faults::stuck_instances.delete();
     for (int index = 0; index < 23; index++)
       if (faults[index]) aou_tb_faults::stuck_instances.push_back(macro_path(index));
@@ -687,6 +707,11 @@ module aou_tb;
     taken = done_edge - start_edge;
     ports_closed_expected = 1'b0;
 
+    // ready falls at the edge at which the start takes effect and rises at the edge after STATUS bit 4
+    closed = ready_rise_edge - ready_fall_edge;
+    if (quiet && closed != MBIST_CYCLES + 1)
+      fail($sformatf("request ports closed for %0d cycles by MBIST, expected %0d", closed, MBIST_CYCLES + 1));
+
     // STATUS is read behind a synchronizer on the hclk side, so it may show MBIST running for up to
     // three hclk cycles after the ports have opened again
     if (closed_accept_time >= 0.0 && closed_accept_time < last_miss_time - 3.0 * hclk_period)
@@ -705,10 +730,14 @@ module aou_tb;
     longint unused;
     start_unit();
     set_device_pages(1, BASE);
-    mbist_pass(23'h555555, 5, taken);
+    mbist_pass(23'h555555, 5, 1'b1, taken);
     $display("FIGURE mbist_cycles %0d", taken);
     if (taken >= 20000) $display("NOTE MBIST took %0d cycles, over the limit of 20000", taken);
-    mbist_pass(23'h2aaaaa, 62, unused);
+    send_last_bit_pages(BASE);
+    wait_drained();
+    mbist_pass(23'h2aaaaa, 62, 1'b1, unused);
+    send_last_bit_pages(BASE);
+    wait_drained();
 
     set_device_pages(1, BASE);
     for (int port = 0; port < 4; port++)
@@ -716,7 +745,8 @@ module aou_tb;
         send_random(port, index % 8, address_of(BASE, $urandom_range(3), $urandom_range(1) * 8, $urandom_range(63)),
                     1'b1);
     cycles(150);
-    mbist_pass(23'h000000, 0, unused);
+    mbist_pass(23'h000000, 0, 1'b0, unused);
+    send_last_bit_pages(BASE);
   endtask
 
   // hazard entries and target store writes
@@ -773,6 +803,27 @@ module aou_tb;
     for (int port = 0; port < 4; port++) caches[port].hold = 1'b1;
     cycles(100);
     for (int port = 0; port < 4; port++) caches[port].hold = 1'b0;
+    wait_drained();
+
+    // 40 atomics join one word while its read takes 120 cycles, and 40 more arrive at half rate
+    // around the fill, so the entry has more than 32 holders and then drains while others join. Words
+    // sent first take the lower entries, 7 to 28 of them depending on the slice.
+    for (int port = 0; port < 4; port++) begin
+      caches[port].latency_min = 120;
+      caches[port].latency_max = 120;
+      for (int word = 0; word < 7 * port + 7; word++)
+        send_random(port, word % 8, address_of(BASE, port, 1, 300 + word), 1'b1);
+      for (int index = 0; index < 80; index++)
+        send_random(port, index % 8, address_of(BASE, port, 1, 400), 1'b1, (index == 40) ? 90 : (index > 40));
+    end
+    wait_drained();
+
+    // the entry must have been freed, so each slice drains for an update
+    for (int port = 0; port < 4; port++) begin
+      caches[port].latency_min = 16;
+      caches[port].latency_max = 16;
+      set_bias(page_in_slice(port, 1), 1'b1);
+    end
   endtask
 
   // back-pressure and link credits
@@ -805,8 +856,26 @@ module aou_tb;
         send_random(port, index % 8, address_of(BASE, port, 8 + index % 2, index % 64), 1'b1);
     wait_drained();
 
+    // host atomics from all four slices at once, with link credits to spare
     host.credit_gap = 1;
     host.credit_limit = 32;
+    host.header_slices.delete();
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 48; index++)
+        send_random(port, index % 8, address_of(BASE, port, 8 + index % 2, 100 + index % 64), 1'b1);
+    wait_drained();
+
+    // while every slice still has 24 or more waiting, each must appear in any eight header beats in a row
+    for (int first = 0; first + 8 <= 96; first++) begin
+      bit [3:0] seen;
+      seen = '0;
+      for (int index = first; index < first + 8; index++) seen[host.header_slices[index]] = 1'b1;
+      if (seen != 4'hf) begin
+        fail($sformatf("D2H headers %0d to %0d carry atomics of slices %b only", first, first + 7, seen));
+        break;
+      end
+    end
+
     for (int port = 0; port < 4; port++) begin
       response_ready_percent[port] = 60;
       for (int index = 0; index < 150; index++)
@@ -851,6 +920,20 @@ module aou_tb;
     cycles(80);
     set_window(BASE);
     wait_drained();
+
+    // pages 197 and 213 share row 3 at bits 5 and 21, which differ only in bit 4 of the index
+    for (int slice = 0; slice < 4; slice++) set_bias(page_in_slice(slice, 213), 1'b1);
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        send(slice, 2, OP_ADD, address_of(BASE, slice, 197, 3), 64'(round + 1), 0);
+        send(slice, 2, OP_ADD, address_of(BASE, slice, 213, 3), 64'(round + 1), 0);
+      end
+      wait_drained();
+      for (int slice = 0; slice < 4 && round == 0; slice++) begin
+        set_bias(page_in_slice(slice, 213), 1'b0);
+        set_bias(page_in_slice(slice, 197), 1'b1);
+      end
+    end
 
     // bias update while a cache write waits behind a low ready, with nothing else in flight
     page = page_in_slice(1, 0);
@@ -919,8 +1002,10 @@ module aou_tb;
 
     corner_sequence(0, address_of(BASE, 0, 0, 300), 0, 1'b0, 640);
     corner_sequence(1, address_of(BASE, 1, 6, 300), 0, 1'b0, 90);
+    corner_sequence(1, address_of(BASE, 0, 0, 301), 0, 1'b1, 256);
     corner_sequence(2, address_of(BASE, 2, 0, 300), 0, 1'b1, 256);
-    corner_sequence(3, address_of(BASE, 3, 6, 300), 0, 1'b1, 40);
+    corner_sequence(3, address_of(BASE, 3, 6, 300), 0, 1'b1, 256);
+    corner_sequence(3, address_of(BASE, 1, 0, 301), 0, 1'b1, 256);
     wait_drained();
 
     // shared and distinct words, FP32 and integer mixed
@@ -992,6 +1077,7 @@ module aou_tb;
     if (host.pairs == 0) fail("no D2H pair sent with the two credits given 8 and 9 cycles after reset");
     host.credit_total = -1;
     reg_expect(REG_WINDOW, 32'h000fffff, 32'd0);
+    send_last_bit_pages(20'd0);
     wait_drained();
 
     // Keep the window at 0 across this core reset, so that device pages on the rows cleared last show
@@ -1022,6 +1108,7 @@ module aou_tb;
       fail($sformatf("D2H_CREDITS after a core reset: response %0d value %0d, expected 0", resp, data[7:0]));
     host.credit_total = -1;
     wait_ports_open(core_release_time);
+    send_last_bit_pages(20'd0);
     wait_drained();
 
     // register accesses while the core is held in reset
@@ -1164,6 +1251,33 @@ module aou_tb;
           send_random(port, (slice + round) % 8, address_of(BASE, slice, 1, 51), 1'b1);
           send_random(port, round, address_of(BASE, slice, 1, 52), 1'b1);
         end
+    wait_drained();
+
+    // error returns on every read of 40 words per slice with a 40-cycle cache, so that every hazard
+    // entry is used and ends on an error
+    for (int slice = 0; slice < 4; slice++) begin
+      caches[slice].latency_min = 40;
+      caches[slice].latency_max = 40;
+      for (int word = 0; word < 40; word++) begin
+        address = address_of(BASE, slice, 1, 100 + word);
+        caches[slice].error_returns[address[47:3]] = -1;
+      end
+    end
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 80; index++)
+        send_random(port, index % 8, address_of(BASE, port, 1, 100 + index % 40), 1'b1);
+    wait_drained();
+
+    // every entry must be free again, so each slice drains for an update and the words answer OK
+    for (int slice = 0; slice < 4; slice++) begin
+      caches[slice].error_returns.delete();
+      caches[slice].latency_min = 16;
+      caches[slice].latency_max = 16;
+      set_bias(page_in_slice(slice, 1), 1'b1);
+    end
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 40; index++)
+        send_random(port, index % 8, address_of(BASE, port, 1, 100 + index), 1'b1);
     wait_drained();
 
     // host errors and atomics outside the window

@@ -34,6 +34,7 @@ package aou_tb_host_pkg;
     bit response_valid;
     logic [95:0] response_data;
     longint pairs;
+    int header_slices[$];
     longint first_credit_edge;
     realtime first_credit_time;
 
@@ -73,6 +74,7 @@ package aou_tb_host_pkg;
           if (data[D2H_ADDR +: 3] != 0) fail($sformatf("D2H header: address %h not aligned", data[D2H_ADDR +: 48]));
           if (tags.exists(int'(data[D2H_TAG +: 6]))) fail($sformatf("D2H header: tag %0d already open", data[5:0]));
           if (opcode_reserved(data[D2H_OPCODE +: 4])) fail($sformatf("D2H header: opcode %0d", data[9:6]));
+          header_slices.push_back(int'(slice_of(data[D2H_ADDR +: 48])));
         end else begin
           execute(data, edge_now);
           expect_data = 1'b0;

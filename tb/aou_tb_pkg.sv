@@ -49,6 +49,7 @@ package aou_tb_pkg;
     int inflight[logic [44:0]];
     int error_events[logic [44:0]];
     int data_errors[logic [44:0]];
+    bit error_open[logic [44:0]];
     logic [19:0] word_base[logic [24:0]];
     longint next_serial;
     longint accepted;
@@ -191,9 +192,9 @@ package aou_tb_pkg;
 
       if (status == ST_DATA_ERROR) begin
         if (data[63:0] != 0) fail($sformatf("port %0d id %0d: DATA_ERROR with data %h", port, id, data[63:0]));
-        if (!error_events.exists(word))
-          fail($sformatf("port %0d id %0d address %h: DATA_ERROR with no error return on the word", port, id,
-                         atomic.address));
+        if (!error_open.exists(word))
+          fail($sformatf("port %0d id %0d address %h: DATA_ERROR with no error return since the word was last idle",
+                         port, id, atomic.address));
         if (!data_errors.exists(word)) data_errors[word] = 0;
         data_errors[word]++;
         order.cancel(word, atomic.serial);
@@ -214,11 +215,16 @@ package aou_tb_pkg;
                    chain.pending[index].old_value);
         order.restart(word, memory_read(word));
       end
+
+      // an error fill lasts only while its hazard entry has holders, all of them open, so a word with
+      // nothing open gives no DATA_ERROR before its next error return
+      if (inflight[word] == 0) error_open.delete(word);
     endfunction
 
     function void note_error_return(logic [44:0] word);
       if (!error_events.exists(word)) error_events[word] = 0;
       error_events[word]++;
+      error_open[word] = 1'b1;
     endfunction
 
     // atomics in flight end at a core reset
@@ -227,6 +233,7 @@ package aou_tb_pkg;
       lost_results = 0;
       open.delete();
       inflight.delete();
+      error_open.delete();
       foreach (order.chains[word]) begin
         if (order.chains[word].pending.size() == 0 && order.chains[word].value != memory_read(word))
           lost_results++;
