@@ -99,8 +99,8 @@ open.
        0, and makes no cache read and no D2H atomic.
    * - data errors
      - DATA_ERROR comes only on a word that had an error return or a host
-       error, with data 0 and no write. Every error return gives at least one
-       DATA_ERROR.
+       error since it last had no atomic open, with data 0 and no write.
+       Every error return gives at least one DATA_ERROR.
    * - order
      - The responses on each word form one chain in which each atomic returns
        the value written by the one before it. Atomics of one stream and port
@@ -176,36 +176,54 @@ of the design review, first (R) and second (S), that the run covers.
      - R5, latency targets
    * - ``+test=mbist``
      - MBIST with stuck bits in 12 macros, then in the other 11, then clean
-       while every port offers traffic.
+       while every port offers traffic. After each pass one atomic goes to
+       the page on bit 63 of bias rows 0 and 255 in every slice.
      - MBIST_FAIL equals the faulted set. STATUS shows busy and done, and
        writes of WINDOW, BIAS and MBIST_CTRL are refused while busy. No
        request is accepted from the start write to done, every atomic
        accepted before the start is answered, and requests after MBIST take
-       the host path.
+       the host path. In the two passes without traffic the request ports
+       are low for exactly 7,337 cycles, since ready falls at the edge at
+       which the start takes effect and rises at the edge after STATUS bit
+       4.
      - R8
    * - ``+test=hazard``
      - Words revisited within the round trip at full rate, the eight words of
        one line, a 40-cycle cache, random latency of 1 to 60 cycles in any
        order, responses held off for 300 cycles and cache ready for 100.
-     - order and memory under joins, entry pressure and stalls
+       Then, with a 120-cycle cache, 7 to 28 words per slice to fill the
+       lower entries, 40 atomics on one more word and 40 more at half rate
+       around its fill, so that more than 32 atomics hold one entry and it
+       drains while others join. A bias update on every slice follows.
+     - order and memory under joins, entry pressure and stalls. Each update
+       completes, so no entry is left held.
      - R1, R2, S1, S4
    * - ``+test=backpressure``
      - Cross-slice traffic on device and host pages with response ready held
        low in 150-cycle stretches. Host atomics from all four slices with one
-       credit every 6 cycles and at most 4 held, then at full rate.
-     - no loss or duplicate under back-pressure and starved credits
+       credit every 6 cycles and at most 4 held. Then 48 host atomics from
+       each slice at once with credits to spare, and the same at full rate
+       with random response ready.
+     - No loss or duplicate under back-pressure and starved credits. While
+       every slice still has 24 or more host atomics waiting, any eight
+       header beats in a row carry atomics of all four slices, as the
+       round-robin write port of the host-forward queue gives.
      - R3, S5
    * - ``+test=bias``
      - Eight bias flips of one page while four ports send to eight of its
-       words, four window writes with traffic in both windows, and a bias
-       update while a cache write waits behind a low ready.
-     - The update is applied only after the held ready is released.
+       words, four window writes with traffic in both windows, pages 213 and
+       197 of every slice set in turn to device bias (bits 21 and 5 of row
+       3, which differ only in bit 4 of the index), and a bias update while a
+       cache write waits behind a low ready.
+     - Each atomic takes the path of its own page. The update is applied
+       only after the held ready is released.
      - R4, S3
    * - ``+test=fadd``
-     - Every opcode on integer bounds, with CAS hit and miss. FP32 on zeros,
-       subnormals, infinities, NaN and ties, on device and host words. FP32
-       and integer atomics on shared and distinct words. An FP32 add followed
-       by an atomic on its word after 0 to 40 cycles.
+     - Every opcode on integer bounds, with CAS hit and miss. FP32 on all
+       pairs of 16 values (zeros, subnormals, infinities, NaN and ties) in
+       every slice, on device and host words. FP32 and integer atomics on
+       shared and distinct words. An FP32 add followed by an atomic on its
+       word after 0 to 40 cycles.
      - opcode results through the order rule
      - R5, S2, opcodes
    * - ``+test=reset``
@@ -214,7 +232,8 @@ of the design review, first (R) and second (S), that the run covers.
        fabric reset alone during a BIAS write, and both together in traffic.
        Then the core reset started in each cycle of a WINDOW write, and the
        fabric reset in each ``hclk`` cycle of it, with the ``hclk`` phase
-       moved each time.
+       moved each time. After the first two core resets one atomic goes to
+       the page on bit 63 of bias rows 0 and 255 in every slice.
      - The first link credit comes exactly 8 cycles after release and
        D2H_CREDITS reads 2, and 0 after a later reset. During a core reset
        core-side registers answer ERROR while ID and STATUS answer OKAY. ID
@@ -224,9 +243,14 @@ of the design review, first (R) and second (S), that the run covers.
      - R6, R7, R8, S6, resets
    * - ``+test=errors``
      - Misaligned and reserved-opcode requests, error returns once and on
-       every read of words with joined atomics, host error status, atomics
-       outside the window, and register accesses of every refused kind.
-     - REQUEST_ERROR and DATA_ERROR rules, and refused writes change nothing
+       every read of words with joined atomics, and error returns on every
+       read of 40 words per slice with a 40-cycle cache, so that every hazard
+       entry ends on an error. Then a bias update on every slice and clean
+       traffic on the same words. Host error status, atomics outside the
+       window, and register accesses of every refused kind.
+     - REQUEST_ERROR and DATA_ERROR rules, and refused writes change nothing.
+       Each update completes and the words answer OK once their error
+       returns stop.
      - R9, register errors
    * - ``+test=random +seed=1``, ``+seed=2``
      - All ports to device and host pages, random ready and latency on every
@@ -290,7 +314,7 @@ in Verilator alike, except the random-page rate, which depends on the
 simulator's random numbers and is 2,576 in the simulator and 2,608 in
 Verilator. The latency run measures 9 cycles for every request, 7 for the
 return of an integer atomic and 9 for that of an FP32 add. All eleven runs
-pass in Verilator, in under 10 s together.
+pass in Verilator, in about 10 s together.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -299,6 +323,64 @@ The package ``aou_tb_faults`` lists macro instances by hierarchical name
 (``aou_tb.dut.u_slice_nw.u_queues.u_header_ram.u_macro`` and so on) and the
 bit that sticks at 1. The macro models look the list up whenever its
 generation count changes. The faults are removed before traffic resumes.
+
+Mutants without a visible effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mutant of the sign-off check that survives every run gets a better test.
+The mutants below survive because no port can show them, so they are left to
+the check's bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - change
+     - why no port shows it
+   * - ``aou_stream_queues.sv``, reset of a read pointer (slice) and of a
+       write pointer (top, ``u_slice_ne``)
+     - the condition of the reset assignment always true
+     - In the netlist the reset value and the next value are two
+       assignments in one process, and the second, taken while ``rst_n`` is
+       high, overrides the first.
+   * - ``aou_hazard_table.sv``, holder count of one entry
+     - not cleared by the core reset
+     - An allocation sets the count to 1. The count is read only when a
+       result issued from the entry is pushed to the target store, and after
+       a reset every atomic gets its entry by a new allocation.
+   * - ``aou_crossbar.sv``, in-flight count of slice 3
+     - bit 2 of the sum over ports 0 to 2 stuck at 0
+     - Three one-bit terms never reach 4.
+   * - ``aou_clock_gate.sv`` at the word register of one hazard entry
+     - clock inverted
+     - The register loads the same word at the falling edge inside the
+       allocation cycle instead of at the next rising edge. The entry is not
+       valid in that cycle, so no match sees the difference. Only the timing
+       of the layout would.
+   * - ``aou_reg_crossing.sv``, ``ahb_up_launch``
+     - stuck at 1
+     - The core then misses the fabric reset. A write launched just before
+       that reset may take effect where the RTL would drop it, which the
+       specification allows. In simulation the toggle and data synchronizers
+       resolve in the same cycle, so the toggle's return to 0 brings cleared
+       data, and the core answers a read of no register whose reply the
+       AHB-Lite side ignores.
+   * - ``aou_top_control.sv``, ``bias_done_seen_low``
+     - stuck at 1
+     - The done pulse of a slice lasts one cycle and reaches the control
+       block six cycles after the update starts to wait for it, so the flag
+       is already set whenever the pulse is seen.
+
+Not covered
+~~~~~~~~~~~
+
+A BIAS write that takes effect while the slices still clear their bias rows
+after a core reset is answered OKAY and clears STATUS bit 2, but the bias
+table does not take it, which the bias update rule of the interface
+specification does not allow. A separate run that wrote BIAS 35 cycles after
+the release of ``rst_n`` showed this. The bench writes BIAS only after the
+request ports have opened, and no run makes the earlier write until the RTL
+applies it.
 
 Reference model check
 ~~~~~~~~~~~~~~~~~~~~~
