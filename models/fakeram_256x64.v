@@ -32,10 +32,8 @@ module fakeram_256x64 (
       fault_generation = aou_tb_faults::generation;
       instance_name = $sformatf("%m");
       stuck_mask = 64'd0;
-      foreach (aou_tb_faults::stuck_instances[index]) begin
-        if (aou_tb_faults::stuck_instances[index] == instance_name) begin
-          stuck_mask[aou_tb_faults::stuck_bit] = 1'b1;
-        end
+      if (aou_tb_faults::is_stuck(instance_name)) begin
+        stuck_mask[aou_tb_faults::stuck_bit] = 1'b1;
       end
     end
   end
