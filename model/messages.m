@@ -19,7 +19,7 @@ const
 
   -- each rule below set false gives a known fault, which make faults expects
   MATCH_WORD: true;
-  FP_HOLD: true;
+  WRITE_HOLD: true;
   DRAIN_CACHE_PATH: true;
   STAGE_CREDIT: true;
   CREDIT_RESTART: true;
@@ -39,12 +39,13 @@ type
     PORT,       -- in the fabric port register, waiting at the crossbar
     INGRESS,    -- handed to the slice, bias not yet read
     QUEUED,     -- in its stream queue
-    FPU,        -- FP32 add in the ALU pipeline
+    ALU,        -- issued, its result not yet in the cache request path
     STAGED,     -- in the top's staging buffer of its slice
     FORWARD,    -- in the host-forward queue
     LINK,       -- sent on D2H, not yet executed by the host
-    ANSWERED,   -- host result waiting for its fabric port
+    ANSWERED,   -- host result in its tracking entry or host response register
     RESPONSE,   -- local result in the response buffer
+    OUTPUT,     -- response in its fabric port, credit returned
     DONE
   };
 
@@ -105,6 +106,8 @@ var
   cache_count: array [slice_t] of 0..CACHE_DEPTH;
   returns: array [slice_t] of array [entry_t] of return_r;
   rsp_used: array [slice_t] of 0..RSP_CREDITS;
+  alu: array [slice_t] of array [0..ATOMICS-1] of atomic_t;
+  alu_count: array [slice_t] of 0..ATOMICS;
 
   stage: array [slice_t] of array [0..STAGE_CREDITS] of atomic_t;
   stage_count: array [slice_t] of 0..STAGE_CREDITS+1;
@@ -210,7 +213,7 @@ begin
             k < cache_count[slice_of(w)] & cache_path[slice_of(w)][k].write
             & cache_path[slice_of(w)][k].word = w
           endexists)
-       | (exists i: atomic_t do atomics[i].phase = FPU & atomics[i].word = w endexists);
+       | (exists i: atomic_t do atomics[i].phase = ALU & atomics[i].word = w endexists);
 end;
 
 function host_holds(w: word_t): boolean;
@@ -221,21 +224,30 @@ begin
   endexists;
 end;
 
+-- an integer result is forwarded to its entry at issue, an FP32 result only when it leaves the ALU
 function newest(w: word_t): value_t;
 var s: slice_t;
     v: value_t;
+    found: boolean;
 begin
   s := slice_of(w);
-  for i: atomic_t do
-    if atomics[i].phase = FPU & atomics[i].word = w then
-      return atomics[i].old + 1;
-    endif;
-  endfor;
   for e: entry_t do
     if entries[s][e].valid & entries[s][e].word = w & entries[s][e].state = READY then
       return entries[s][e].data;
     endif;
   endfor;
+  found := false;
+  for k: 0..ATOMICS-1 do
+    if k < alu_count[s] then
+      if atomics[alu[s][k]].word = w then
+        found := true;
+        v := atomics[alu[s][k]].old + 1;
+      endif;
+    endif;
+  endfor;
+  if found then
+    return v;
+  endif;
   v := memory[w];
   for k: 0..CACHE_DEPTH-1 do
     if k < cache_count[s] then
@@ -284,6 +296,15 @@ begin
   cache_count[s] := cache_count[s] + 1;
 end;
 
+-- another issued atomic whose write has not yet left the ALU keeps the entry
+function entry_busy(s: slice_t; e: entry_t; i: atomic_t): boolean;
+begin
+  return exists j: atomic_t do
+    j != i & atomics[j].phase = ALU & atomics[j].holds_entry & atomics[j].entry = e
+    & slice_of(atomics[j].word) = s
+  endexists;
+end;
+
 procedure free_entry(s: slice_t; e: entry_t);
 begin
   undefine entries[s][e];
@@ -312,6 +333,8 @@ begin
     undefine cache_path[s];
     cache_count[s] := 0;
     rsp_used[s] := 0;
+    undefine alu[s];
+    alu_count[s] := 0;
     undefine stage[s];
     stage_count[s] := 0;
     host_used[s] := 0;
@@ -371,6 +394,8 @@ ruleset bias0: boolean; bias1: boolean; with_reset: 0..1 do
       undefine cache_path[s];
       cache_count[s] := 0;
       rsp_used[s] := 0;
+      undefine alu[s];
+      alu_count[s] := 0;
       undefine stage[s];
       stage_count[s] := 0;
       host_used[s] := 0;
@@ -494,18 +519,19 @@ ruleset i: atomic_t do
       if n.state = FAILED then
         execute(i, 0, true);
         atomics[i].phase := RESPONSE;
-      elsif atomics[i].fp then
-        execute(i, n.data, false);
-        n.state := BUSY;
-        undefine n.data;
-        atomics[i].phase := FPU;
       else
         execute(i, n.data, false);
-        n.data := n.data + 1;
-        push_cache(s, true, n.word, 0, n.data);
-        atomics[i].phase := RESPONSE;
+        if atomics[i].fp then
+          n.state := BUSY;
+          undefine n.data;
+        else
+          n.data := n.data + 1;
+        endif;
+        atomics[i].phase := ALU;
+        alu[s][alu_count[s]] := i;
+        alu_count[s] := alu_count[s] + 1;
       endif;
-      if n.holders = 0 & (n.state != BUSY | !FP_HOLD) then
+      if n.holders = 0 & !entry_busy(s, e, i) & (atomics[i].phase != ALU | !WRITE_HOLD) then
         free_entry(s, e);
         atomics[i].holds_entry := false;
       endif;
@@ -519,7 +545,6 @@ ruleset i: atomic_t do
   rule "host-bias head issues"
     atomics[i].phase = QUEUED & !atomics[i].device
     & !older_in_phase(i, QUEUED, slice_of(atomics[i].word), true)
-    & rsp_used[slice_of(atomics[i].word)] < RSP_CREDITS
     & host_used[slice_of(atomics[i].word)] < HOST_CREDITS
     & (!STAGE_CREDIT | stage_count[slice_of(atomics[i].word)] < STAGE_CREDITS)
   ==>
@@ -527,29 +552,42 @@ ruleset i: atomic_t do
   begin
     s := slice_of(atomics[i].word);
     assert stage_count[s] < STAGE_CREDITS "staging buffer overflow";
-    rsp_used[s] := rsp_used[s] + 1;
     host_used[s] := host_used[s] + 1;
     stage[s][stage_count[s]] := i;
     stage_count[s] := stage_count[s] + 1;
     atomics[i].phase := STAGED;
   end;
 
-  rule "FP32 result reaches the slice output register"
-    atomics[i].phase = FPU
+endruleset;
+
+-- results enter the cache request path in issue order
+ruleset s: slice_t do
+  rule "result enters the cache request path"
+    alu_count[s] > 0
   ==>
-  var s: slice_t;
+  var i: atomic_t;
       e: entry_t;
       v: value_t;
   begin
-    s := slice_of(atomics[i].word);
+    i := alu[s][0];
+    alu_count[s] := alu_count[s] - 1;
+    for k: 0..ATOMICS-1 do
+      if k < alu_count[s] then
+        alu[s][k] := alu[s][k + 1];
+      endif;
+    endfor;
+    undefine alu[s][alu_count[s]];
     v := atomics[i].old + 1;
     push_cache(s, true, atomics[i].word, 0, v);
     if atomics[i].holds_entry then
       e := atomics[i].entry;
+      atomics[i].holds_entry := false;
       alias n: entries[s][e] do
-        n.data := v;
-        n.state := READY;
-        if n.holders = 0 then
+        if atomics[i].fp then
+          n.data := v;
+          n.state := READY;
+        endif;
+        if n.holders = 0 & !entry_busy(s, e, i) then
           free_entry(s, e);
         endif;
       endalias;
@@ -697,17 +735,27 @@ endruleset;
 
 -- fabric responses
 
+-- a local response frees its response buffer entry, and a host response its host-forward entry,
+-- as it moves into its fabric port
 ruleset i: atomic_t do
-  rule "fabric response leaves"
+  rule "response moves into its fabric port"
     atomics[i].phase = RESPONSE | atomics[i].phase = ANSWERED
   ==>
   var s: slice_t;
   begin
     s := slice_of(atomics[i].word);
-    rsp_used[s] := rsp_used[s] - 1;
     if atomics[i].phase = ANSWERED then
       host_used[s] := host_used[s] - 1;
+    else
+      rsp_used[s] := rsp_used[s] - 1;
     endif;
+    atomics[i].phase := OUTPUT;
+  end;
+
+  rule "fabric response leaves"
+    atomics[i].phase = OUTPUT
+  ==>
+  begin
     retire(i);
   end;
 endruleset;
