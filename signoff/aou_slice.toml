@@ -53,3 +53,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["llc_ret_data[70]"]
+reason = "the slice's read tags are target-store rows 0 to 63, so bit 6 of a returned tag is always 0 and is not read"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice takes its reset already synchronized by the top, so it has no reset bypass for test mode to select; the pin is kept so that every partition of the port sees the same test controls"
