@@ -234,12 +234,30 @@ of the design review, first (R) and second (S), that the run covers.
        fabric reset in each ``hclk`` cycle of it, with the ``hclk`` phase
        moved each time. After the first two core resets one atomic goes to
        the page on bit 63 of bias rows 0 and 255 in every slice.
+
+       After the 150-cycle reset, five more core resets are each followed by
+       a BIAS write that sets one page to device bias. The write starts as
+       soon as the AHB-Lite side accepts it (it is repeated while answered
+       ERROR), or 20, 100 or 250 cycles after the release, all during the
+       bias clear, or once the ports have opened. During the clear the page
+       is in a row that the clear reaches only after the write has started.
+       When the write completes, one atomic is offered to the page and one
+       to the page of the next bit of its row, and a second atomic goes to
+       the page after STATUS bit 2 has cleared.
      - The first link credit comes exactly 8 cycles after release and
        D2H_CREDITS reads 2, and 0 after a later reset. During a core reset
        core-side registers answer ERROR while ID and STATUS answer OKAY. ID
        reads correctly in the first cycle after a fabric reset. WINDOW reads
        0 after a core reset, or the new value when the write completed OKAY.
-       Requests offered in the first ready cycle take the host path.
+       Requests to the bit 63 pages offered in the first ready cycle take the
+       host path.
+
+       A BIAS write during the clear is answered OKAY, and the request
+       ports are still closed when it starts. Every atomic accepted after
+       its data phase takes the new bias, even when it was offered before
+       the ports opened. The two atomics on the page make one cache read
+       each on the port of its slice and no D2H pair, and the atomic on the
+       next bit makes one D2H pair. BIAS then reads back as written.
      - R6, R7, R8, S6, resets
    * - ``+test=errors``
      - Misaligned and reserved-opcode requests, error returns once and on
@@ -314,7 +332,7 @@ in Verilator alike, except the random-page rate, which depends on the
 simulator's random numbers and is 2,576 in the simulator and 2,608 in
 Verilator. The latency run measures 9 cycles for every request, 7 for the
 return of an integer atomic and 9 for that of an FP32 add. All eleven runs
-pass in Verilator, in about 10 s together.
+pass in Verilator, in under 10 s together.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -370,17 +388,6 @@ the check's bars.
      - The done pulse of a slice lasts one cycle and reaches the control
        block six cycles after the update starts to wait for it, so the flag
        is already set whenever the pulse is seen.
-
-Not covered
-~~~~~~~~~~~
-
-A BIAS write that takes effect while the slices still clear their bias rows
-after a core reset is answered OKAY and clears STATUS bit 2, but the bias
-table does not take it, which the bias update rule of the interface
-specification does not allow. A separate run that wrote BIAS 35 cycles after
-the release of ``rst_n`` showed this. The bench writes BIAS only after the
-request ports have opened, and no run makes the earlier write until the RTL
-applies it.
 
 Reference model check
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1030,6 +1030,57 @@ module aou_tb;
     end
   endtask
 
+  // BIAS write after a core reset, start cycles after the release (0 as soon as the AHB-Lite side takes
+  // it, negative once the ports are open), then atomics to the page and to its neighbour bit
+  task automatic bias_write_after_reset(input int start, input int slice, input int number);
+    logic [15:0] page;
+    int resp;
+    int started;
+    int applied;
+    longint seen;
+    longint reads;
+    longint pairs;
+
+    page = page_in_slice(slice, number);
+    wait_drained();
+    core_reset(16, 0.4 * clk_period);
+
+    if (start < 0) begin
+      wait_ports_open(core_release_time);
+    end else begin
+      while ($realtime < core_release_time + start * clk_period) cycles(1);
+    end
+    if (start >= 0 && fab_req_ready != 4'h0) fail("request ports already open before the BIAS write");
+
+    // the write is repeated while the AHB-Lite side has not yet seen the release and answers ERROR
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      started = int'(($realtime - core_release_time) / clk_period);
+      reg_write(REG_BIAS, {16'h8000, page}, (start == 0) ? -1 : AHB_OKAY, resp);
+      if (resp != AHB_ERROR || start != 0) break;
+    end
+    if (resp != AHB_OKAY) fail($sformatf("BIAS write after the core reset not accepted, response %0d", resp));
+
+    // every atomic accepted after the data phase must take the new bias, even one offered while the
+    // ports are still closed
+    board.device_page[page] = 1'b1;
+    reads = caches[slice].reads;
+    pairs = host.pairs;
+    send(slice, 4, OP_ADD, address_of(20'd0, slice, number, 21), 64'd1, 0);
+    send((slice + 1) % 4, 4, OP_ADD, address_of(20'd0, slice, number ^ 1, 21), 64'd1, 0);
+
+    wait_status(2, 1'b0, 400, seen);
+    applied = int'(($realtime - core_release_time) / clk_period);
+    send((slice + 2) % 4, 5, OP_XOR, address_of(20'd0, slice, number, 22), random_word(), 0);
+    wait_drained();
+
+    if (caches[slice].reads - reads != 2 || host.pairs - pairs != 1)
+      fail($sformatf("BIAS write %0d cycles after the release: %0d cache reads on port %0d, %0d D2H pairs",
+                     started, caches[slice].reads - reads, slice, host.pairs - pairs));
+    reg_expect(REG_BIAS, 32'h8000ffff, {16'h8000, page});
+    $display("BIAS write for page %h started %0d cycles after the core reset, STATUS bit 2 clear after %0d", page,
+             started, applied);
+  endtask
+
   // resets
   task automatic run_reset();
     logic [31:0] data;
@@ -1125,6 +1176,15 @@ module aou_tb;
     host.credit_total = -1;
     wait_ports_open(core_release_time);
     wait_drained();
+
+    // BIAS written across the bias clear and once after it. During the clear each page sits in a row
+    // that the clear reaches only after the write has started, so an update applied too early is wiped
+    // as surely as one that is dropped.
+    bias_write_after_reset(0, 0, 128 * 64 + 3);
+    bias_write_after_reset(20, 1, 200 * 64 + 17);
+    bias_write_after_reset(100, 2, 255 * 64 + 40);
+    bias_write_after_reset(250, 3, 254 * 64 + 20);
+    bias_write_after_reset(-1, 0, 7 * 64 + 10);
 
     // fabric reset alone, during traffic and during a bias write
     set_window(BASE);
