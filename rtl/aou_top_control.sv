@@ -125,8 +125,10 @@ module aou_top_control
   // bias and window updates
   assign mark_old = window_write || bias_write;
 
+  // a slice that is still clearing its bias table would drop an update, so it
+  // counts as drained only once its clear has ended
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_drained
-    assign drained[slice] = inflight_zero[slice] && llc_empty[slice] && idle[slice];
+    assign drained[slice] = inflight_zero[slice] && llc_empty[slice] && idle[slice] && init_done[slice];
     assign slice_open[slice] = !(update_busy && update_mask[slice]);
   end
 
