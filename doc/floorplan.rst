@@ -151,12 +151,12 @@ the densest groups meet the crossbar and the response steering.
 Power grid
 ~~~~~~~~~~
 
-The rails run on M1 and M2. Straps run on M5 (0.12 um) and M6 (0.288 um), a
-VDD and VSS pair every 5.4 um, and stop at the core edge so that they keep
-clear of the signal pins. The M6 straps are the supply pins of the slice. Each
-macro's M4 supply bars are joined to the M5 straps that cross it. The slice
-is routed on M1 to M6. Of the static drop limit of 3%, 1.0% is given to the
-slice and 2.0% to the top, and neither is analysed before routing.
+The rails run on M1 and M2. Straps run on M5 (0.12 um), a VDD and VSS pair
+every 2.7 um, and on M6 (0.288 um), a pair every 5.4 um. They stop at the
+core edge so that they keep clear of the signal pins. The M6 straps are the
+supply pins of the slice. Each macro's M4 supply bars are joined to the M5
+straps that cross it. The slice is routed on M1 to M6. The static drop is
+given in the section on power below.
 
 Top
 ---
@@ -175,12 +175,14 @@ channel high.
      - value
      - derived from
    * - spine
-     - 86.4 um wide
-     - 1,530 north-edge pins need 84.1 um at 18.2 pins per um. 86.4 um
-       leaves 3% of the places free
+     - 86.376 um wide
+     - 1,530 north-edge pins need 84.1 um at 18.2 pins per um. 86.376 um
+       leaves 3% of the places free and puts the pins of the east copies on
+       the tracks
    * - channel between north and south slices
-     - 4.32 um
-     - no pins face it, so it only separates the copies (at most 12 um)
+     - 4.248 um
+     - no pins face it, so it only separates the copies (at most 12 um). This
+       width puts the pins of the north copies on the tracks
    * - notch
      - 20.0 x 24.0 um
      - 227 link pins on its three sides
@@ -189,11 +191,28 @@ channel high.
      - 402 cache pins each, at 12.1 pins per um
    * - die
      - 312.768 x 218.160 um
-     - 2 x 113.184 + 86.4 across, 2 x 106.920 + 4.32 high
+     - 2 x 113.184 + 86.376 across, rounded up to whole sites, and
+       2 x 106.920 + 4.248 high, rounded up to whole rows
 
-The core is the die polygon itself, without a margin, because the slices
-stand in the corners of the die. Rows in the channel are lower than the
-rows kept by the tap rule and are removed, so no logic is placed there.
+The slices stand in the corners of the die, so the core reaches the die's
+edges there. In the spine the core stays 1.08 um (four rows) inside the
+north edge, the south edges of the legs and the sides of the notch, so that
+no rail via or strap end stands among the pins. Rows in the channel are lower
+than the rows kept by the tap rule and are removed, so no logic is placed
+there.
+
+Each slice pin must lie on a track of the top in all four orientations. The
+slice's M4 tracks start 12 nm and its M6 tracks 20 nm from the origin, at
+both levels, because only offsets that differ by a multiple of 8 nm map a
+flipped copy's M4 and M6 pins onto the same tracks as an upright copy's. With
+these offsets an upright copy is on the tracks where its origin is a multiple
+of 0.192 um in y, and a copy flipped in y where its origin plus its height is
+0.168 um more than such a multiple. A copy flipped in x stands where its
+origin plus its width is 0.168 um more than a multiple of 0.192 um, so that
+its own M5 tracks, through which the router enters the pins, continue the
+top's. This sets the channel and the spine width above, and leaves the east
+copies 24 nm short of the east edge and the north copies 72 nm short of the
+north edge.
 
 Slices and macros
 ~~~~~~~~~~~~~~~~~
@@ -206,7 +225,7 @@ Slices and macros
      - DEF orientation
      - pins face
    * - ``u_slice_nw``
-     - 0.000, 111.240
+     - 0.000, 111.168
      - N
      - east
    * - ``u_slice_sw``
@@ -214,11 +233,11 @@ Slices and macros
      - FS
      - east
    * - ``u_slice_ne``
-     - 199.584, 111.240
+     - 199.560, 111.168
      - FN
      - west
    * - ``u_slice_se``
-     - 199.584, 0.000
+     - 199.560, 0.000
      - S
      - west
    * - ``u_host_forward.u_header_ram.u_macro``
@@ -230,13 +249,16 @@ Slices and macros
      - FN
      - east
    * - ``u_host_forward.u_compare_ram.u_macro``
-     - 148.088, 61.984
+     - 148.088, 62.064
      - N
      - west
 
 The host-forward macros stand over the notch, 10 um above it to leave room
 for the D2H output registers. The header and operand macros are placed back to
-back on the notch's centre line, and the compare macro stands on the header.
+back on the notch's centre line, and the compare macro stands above the
+header. It starts on the 0.048 um grid, so that its pins lie on M4 tracks, and
+at least 0.072 um above the header, because both macros block M4 up to their
+edges.
 
 Pins
 ~~~~
@@ -291,13 +313,137 @@ evenly over their side.
 Power grid
 ~~~~~~~~~~
 
-The spine has rails on M1 and M2 and M5 straps as in the slice. A mesh of
-1.6 um straps on M8 and M9, a pair every 21.6 um, covers the whole die and
-carries the supply pins. Over each slice, M7 straps of 0.544 um every 10.8 um
+The spine has rails on M1 and M2 and M5 straps of 0.12 um, a pair every
+5.4 um. A mesh of 1.6 um straps on M8 and M9, a pair every 21.6 um with 1.0 um
+between VDD and VSS, covers the whole die and carries the supply pins. Straps
+over 1 um wide need that space beside a long run of the other net. Over each slice, M7 straps of 0.544 um every 10.8 um
 join the slice's M6 supply pins to the M8 straps. The M6 to M7 vias use a
 cut pitch of 0.34 by 0.08 um and the stacked vias to M8 and M9 a pitch of
 0.114 um, because the default via arrays break the cut spacing there. Signals
 route on M1 to M7.
+
+Clock tree
+----------
+
+Each level builds one tree on ``clk`` after placement, bounded to 25 ps of
+skew with a slew aim of 50 ps at the register pins at the slow corner, which
+keeps the clock-pin slew under the limit of 60 ps at the typical corner. The
+clock gates and the macros' clock pins hang on the same tree as the
+registers, so no separate macro tree clocks an SRAM ahead of the registers
+that feed and read it. Clock wires are estimated with the resistance and
+capacitance of M5, where they are routed (M4 to M6), rather than the
+platform's default for clock wires, which is over two and a half times as
+resistive.
+
+Port budgets count from the mean clock arrival at the registers, so every
+mode's constraints are read again once the tree stands, and only then are
+setup and hold repaired. Repair sees the three modes (``func``, ``shift``
+and ``mbist``) at the slow and the fast corner together, because the test
+modes free paths that functional case analysis holds constant. Hold is
+repaired to a margin of 6 ps, which is what flat timing across both levels
+reads worse inside a slice than the slice alone. ``scan_en`` reaches the scan
+flops through a buffer tree of its own (371 buffers in the slice, 637 in the
+top), which the clock tree leaves alone.
+
+In the slice the tree reaches 6,854 sinks (registers, the 52 clock gates and
+the nine clock pins of the five macros) through 359 buffers.
+
+In the top, ``clk`` enters at the north edge of the spine and the tree runs
+down the spine to the top's registers, the three host-forward macros and the
+clock pins of the four slices near the centre. Each slice pin is a sink whose
+insertion delay the slice's timing view gives, so the tree reaches those pins
+earlier by that delay and the registers on both sides of a slice boundary are
+clocked together. ``hclk`` has a tree of its own that feeds only the AHB-Lite
+block at the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner)
+     - slice
+     - top
+   * - sinks
+     - 6,854
+     - 14,302 on ``clk``, 143 on ``hclk``
+   * - tree buffers
+     - 359
+     - 1,052 on ``clk``, 7 on ``hclk``
+   * - arrival at the slices' ``clk`` pins
+     - 
+     - 184 to 210 ps
+   * - insertion delay of a slice (timing view, late, by the slew at its pin)
+     - 220 to 276 ps
+     - 
+   * - mean arrival at the registers
+     - 237 ps
+     - 438 ps
+   * - skew, sign-off
+     - 13.5 ps
+     - 
+   * - largest clock-pin slew, typical corner
+     - 32.4 ps
+     - 
+
+Routing
+-------
+
+The slice routes signals on M2 to M6, and the top on M2 to M7. Clock nets
+use M4 and above. Global routing is repaired once more for setup and hold
+against its own wires, and detailed routing starts only when the global route
+has no overflow. After detailed routing every gap in the rows gets a plain
+filler of its threshold voltage (``FILLER*`` and ``FILLERxp5*``). No decap
+cell is added, because one placed after routing can break spacing to the
+wires. The database and DEF are written before parasitics are extracted,
+since extraction drops the router's patches.
+
+The GDS of each level is merged by KLayout from the final DEF. The
+platform's cell layouts replace their LEF abstracts, and the top takes the
+slice's GDS under the ``aou_slice`` cell with its inner cells renamed, so that
+its vias keep their own shapes. The fakeregfile and fakeram macros ship no
+layout and stay empty cells, which sign-off takes by their LEF pins.
+``make layout-aou_slice`` then writes the slice's abstract LEF and its three
+timing views from the routed slice, one corner a session, from constraints
+without ``set_driving_cell``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - global route overflow
+     - 0
+     - 0
+   * - wire length
+     - 199,087 um
+     - 621,595 um
+   * - vias
+     - 287,991
+     - 596,306
+   * - router violations
+     - 0
+     - 454 markers at the notch, none at sign-off
+   * - fillers
+     - 156,730
+     - 279,950
+
+The router treats the notch as an obstruction, so each of the 227 ports on
+the notch's sides touches it and leaves two markers (a short and an end of
+line spacing). Sign-off's routing check, which runs the technology LEF's
+rules afresh, counts none of them.
+
+Power
+-----
+
+The static drop limit of 3% is shared out as 1.0% inside the slice and 2.0%
+in the top, because the drops of the two levels add. The drop is read by
+sign-off at the power of the workload run, with the macro powers of the
+specification (2.0 mW for a 128x64, 1.5 mW for a 64x64 and 3.0 mW for a
+256x64) and the slice fed at its M6 supply pins.
+
+With M5 straps every 5.4 um, the slice dropped 1.16% on VDD and 1.10% on VSS,
+both at the target store on the north edge, beside the issue channel.
+M5 straps every 2.7 um brought the worst drop down to 0.65% (4.6 mV).
 
 Scan
 ----

@@ -12,11 +12,36 @@ TOP_PLACED_DEF := $(TOP_DIR)/place.def
 SLICE_LEF := $(SLICE_DIR)/aou_slice.lef
 SLICE_VIEWS := $(foreach corner,slow typical fast,$(SLICE_DIR)/aou_slice_$(corner).lib)
 
+SLICE_FINAL_DEF := $(SLICE_DIR)/final.def
+SLICE_GDS := $(SLICE_DIR)/final.gds
+TOP_FINAL_DEF := $(TOP_DIR)/final.def
+TOP_GDS := $(TOP_DIR)/final.gds
+
 FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl
 
 SLICE_ENV = LEVEL=aou_slice OUT=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
 TOP_ENV = LEVEL=aou OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
   BLOCK_LEF=$(SLICE_LEF) BLOCK_LIB=$(SLICE_DIR)/aou_slice_slow.lib
+
+# the stages from the clock tree on repair and report every mode at the slow and the fast corner
+SLICE_MODES := func constraints/aou_slice_func.sdc shift constraints/aou_slice_shift.sdc mbist constraints/aou_slice_mbist.sdc
+TOP_MODES := func constraints/aou_func.sdc shift constraints/aou_shift.sdc mbist constraints/aou_mbist.sdc
+SLICE_MODE_SDC_FILES := $(filter %.sdc,$(SLICE_MODES)) constraints/aou_slice.sdc
+TOP_MODE_SDC_FILES := $(filter %.sdc,$(TOP_MODES)) constraints/aou.sdc
+SLICE_REPAIR_ENV = $(SLICE_ENV) CORNERS='slow fast' MODES='$(SLICE_MODES)'
+TOP_REPAIR_ENV = $(TOP_ENV) CORNERS='slow fast' MODES='$(TOP_MODES)'
+
+# gds: the platform's cells and any hardened block replace their abstracts; the macros ship no layout and stay empty
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call merge_gds,DESIGN,DEF,LEFS,BLOCK_GDS,OUTPUT)
+merge_gds = klayout -zz -r scripts/merge_gds.py -rd design=$(1) -rd layout_def=$(2) -rd lefs='$(3)' \
+  -rd cells='$(CELL_GDS)' -rd blocks='$(4)' -rd blank='fake.*' -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd output=$(5) > $(5:.gds=_gds.log) 2>&1 || { tail -20 $(5:.gds=_gds.log); exit 1; }
 
 # $(call flow_stage,LEVEL,STAGE,SCRIPT,INPUTS,ENVIRONMENT)
 # a stage reruns when the content of its script, settings or inputs changes
@@ -27,20 +52,29 @@ build/$(1)/$(2).def: build/$(1)/$(2).sha256
 	$(5) $(PNR) $(3) > build/$(1)/$(2).log 2>&1 || { tail -30 build/$(1)/$(2).log; exit 1; }
 endef
 
-$(eval $(call flow_stage,aou_slice,floorplan,flow/aou_slice/floorplan.tcl,$(SLICE_NETLIST) $(SLICE_SDC_FILES),$(SLICE_ENV)))
+$(eval $(call flow_stage,aou_slice,floorplan,flow/aou_slice/floorplan.tcl,$(SLICE_NETLIST) $(SLICE_SDC_FILES) flow/common/tracks.tcl,$(SLICE_ENV)))
 $(eval $(call flow_stage,aou_slice,scan,flow/common/scan_swap.tcl,$(SLICE_DIR)/floorplan.def,$(SLICE_ENV)))
 $(eval $(call flow_stage,aou_slice,pdn,flow/aou_slice/pdn.tcl,$(SLICE_DIR)/scan.def,$(SLICE_ENV)))
 $(eval $(call flow_stage,aou_slice,place,flow/aou_slice/place.tcl,$(SLICE_DIR)/pdn.def flow/common/scan_stitch.tcl,$(SLICE_ENV)))
 
 $(SLICE_PLACED_NETLIST): $(SLICE_PLACED_DEF)
 
+# clock tree and the repairs after it see the slow and the fast corner together
+$(eval $(call flow_stage,aou_slice,cts,flow/common/cts.tcl,$(SLICE_PLACED_DEF) $(SLICE_MODE_SDC_FILES),$(SLICE_REPAIR_ENV)))
+$(eval $(call flow_stage,aou_slice,groute,flow/common/groute.tcl,$(SLICE_DIR)/cts.def,$(SLICE_REPAIR_ENV)))
+$(eval $(call flow_stage,aou_slice,route,flow/common/route.tcl,$(SLICE_DIR)/groute.def,$(SLICE_REPAIR_ENV)))
+$(eval $(call flow_stage,aou_slice,final,flow/common/final.tcl,$(SLICE_DIR)/route.def,$(SLICE_REPAIR_ENV)))
+
+$(SLICE_GDS): $(SLICE_FINAL_DEF) scripts/merge_gds.py
+	$(call merge_gds,aou_slice,$<,$(LAYOUT_LEFS),,$@)
+
 # timing views are written from constraints without the driving cell, one corner a session
 $(SLICE_DIR)/views/aou_slice_func.sdc: $(SLICE_SDC_FILES)
 	@mkdir -p $(@D)
 	for file in $(SLICE_SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-$(eval $(call content_stamp,$(SLICE_DIR)/abstract.sha256,flow/aou_slice/abstract.tcl $(SLICE_PLACED_DEF) $(SLICE_DIR)/views/aou_slice_func.sdc $(FLOW_COMMON),$(PNR)))
-$(SLICE_DIR)/abstract.sha256: $(SLICE_PLACED_DEF) $(SLICE_DIR)/views/aou_slice_func.sdc
+$(eval $(call content_stamp,$(SLICE_DIR)/abstract.sha256,flow/aou_slice/abstract.tcl $(SLICE_FINAL_DEF) $(SLICE_DIR)/views/aou_slice_func.sdc $(FLOW_COMMON),$(PNR)))
+$(SLICE_DIR)/abstract.sha256: $(SLICE_FINAL_DEF) $(SLICE_DIR)/views/aou_slice_func.sdc
 
 $(SLICE_DIR)/aou_slice_%.lib: $(SLICE_DIR)/abstract.sha256
 	$(SLICE_ENV) CORNER=$* VIEW_SDC=$(SLICE_DIR)/views/aou_slice_func.sdc \
@@ -48,10 +82,17 @@ $(SLICE_DIR)/aou_slice_%.lib: $(SLICE_DIR)/abstract.sha256
 
 $(SLICE_LEF): $(SLICE_DIR)/aou_slice_slow.lib
 
-$(eval $(call flow_stage,aou,floorplan,flow/aou/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC_FILES) $(SLICE_LEF) $(SLICE_VIEWS),$(TOP_ENV)))
+$(eval $(call flow_stage,aou,floorplan,flow/aou/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC_FILES) $(SLICE_LEF) $(SLICE_VIEWS) flow/common/tracks.tcl,$(TOP_ENV)))
 $(eval $(call flow_stage,aou,scan,flow/common/scan_swap.tcl,$(TOP_DIR)/floorplan.def,$(TOP_ENV)))
 $(eval $(call flow_stage,aou,pdn,flow/aou/pdn.tcl,$(TOP_DIR)/scan.def,$(TOP_ENV)))
 $(eval $(call flow_stage,aou,place,flow/aou/place.tcl,$(TOP_DIR)/pdn.def flow/common/scan_stitch.tcl,$(TOP_ENV)))
+$(eval $(call flow_stage,aou,cts,flow/common/cts.tcl,$(TOP_PLACED_DEF) $(TOP_MODE_SDC_FILES),$(TOP_REPAIR_ENV)))
+$(eval $(call flow_stage,aou,groute,flow/common/groute.tcl,$(TOP_DIR)/cts.def,$(TOP_REPAIR_ENV)))
+$(eval $(call flow_stage,aou,route,flow/common/route.tcl,$(TOP_DIR)/groute.def,$(TOP_REPAIR_ENV)))
+$(eval $(call flow_stage,aou,final,flow/common/final.tcl,$(TOP_DIR)/route.def,$(TOP_REPAIR_ENV)))
+
+$(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) scripts/merge_gds.py
+	$(call merge_gds,aou,$<,$(LAYOUT_LEFS) $(SLICE_LEF),$(SLICE_GDS),$@)
 
 .PHONY: flow-aou_slice flow-aou abstract-aou_slice layout-aou_slice layout-aou \
   check-floorplan check-floorplan-aou_slice check-floorplan-aou images
@@ -60,9 +101,8 @@ flow-aou_slice: $(SLICE_PLACED_DEF)
 abstract-aou_slice: $(SLICE_LEF) $(SLICE_VIEWS)
 flow-aou: $(TOP_PLACED_DEF)
 
-# the clock tree, routing and finishing stages that make final.def and final.gds are not written yet
-layout-aou_slice layout-aou:
-	@echo "$@: the stages after placement are not written yet"; exit 1
+layout-aou_slice: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEWS)
+layout-aou: $(TOP_GDS)
 
 # floorplan and scan targets on the placed layouts
 check-floorplan: check-floorplan-aou_slice

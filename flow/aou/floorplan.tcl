@@ -11,12 +11,13 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the slice's measured size: two slices and the spine across, two slices and the channel high
+# outline from the slice's measured size: two slices and the spine across, two slices and the channel high,
+# rounded up to whole sites and rows
 set slice_master [[ord::get_db] findMaster aou_slice]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
-set die_width [expr {2 * $slice_width + $spine_width}]
-set die_height [expr {2 * $slice_height + $channel}]
+set die_width [expr {ceil((2 * $slice_width + $spine_width) / 0.054 - 1e-6) * 0.054}]
+set die_height [expr {ceil((2 * $slice_height + $channel) / 0.27 - 1e-6) * 0.27}]
 set notch_left [expr {round(($die_width - $notch_width) / 2 / 0.432) * 0.432}]
 set notch_right [expr {$notch_left + $notch_width}]
 puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um, notch %.3f to %.3f um" \
@@ -24,12 +25,18 @@ puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um, notch %.3f to
 
 set die [list 0 0 $notch_left 0 $notch_left $notch_height $notch_right $notch_height $notch_right 0 \
   $die_width 0 $die_width $die_height 0 $die_height]
-set margin $core_margin
-set core [list $margin $margin [expr {$notch_left - $margin}] $margin [expr {$notch_left - $margin}] [expr {$notch_height + $margin}] \
-  [expr {$notch_right + $margin}] [expr {$notch_height + $margin}] [expr {$notch_right + $margin}] $margin \
-  [expr {$die_width - $margin}] $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}] $margin [expr {$die_height - $margin}]]
+
+# the spine's rows and straps stop short of its pin edges, so that no rail via or strap end stands among the pins;
+# the slices keep the die's corners
+set west $slice_width
+set east [expr {$slice_width + $spine_width}]
+set top [expr {$die_height - $pin_edge_margin}]
+set core [list 0 0 $west 0 $west $pin_edge_margin \
+  [expr {$notch_left - $pin_edge_margin}] $pin_edge_margin [expr {$notch_left - $pin_edge_margin}] [expr {$notch_height + $pin_edge_margin}] \
+  [expr {$notch_right + $pin_edge_margin}] [expr {$notch_height + $pin_edge_margin}] [expr {$notch_right + $pin_edge_margin}] $pin_edge_margin \
+  $east $pin_edge_margin $east 0 $die_width 0 $die_width $die_height $east $die_height $east $top $west $top $west $die_height 0 $die_height]
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
-source $platform/openRoad/make_tracks.tcl
+source [file join [file dirname [info script]] .. common tracks.tcl]
 
 # slices in mirrored pairs, pins toward the spine
 foreach {name side level orient} $slice_places {
@@ -57,7 +64,11 @@ set centre [expr {($notch_left + $notch_right) / 2}]
 set y [expr {floor(($notch_height + $core_margin + $d2h_register_room) / 0.048) * 0.048}]
 place_macro -macro_name [$header getName] -location [list [expr {$centre - $sram_width}] $y] -orientation R0 -exact
 place_macro -macro_name [$operand getName] -location [list $centre $y] -orientation MY -exact
-place_macro -macro_name [$compare getName] -location [list [expr {$centre - $sram_width}] [expr {$y + $sram_height}]] -orientation R0 -exact
+
+# the compare macro starts on the 0.048 um grid above the header, so that its pins lie on M4 tracks, and
+# at least 0.072 um above it, because both macros block M4 up to their edges
+set y [expr {ceil(($y + $sram_height + 0.072) / 0.048 - 1e-6) * 0.048}]
+place_macro -macro_name [$compare getName] -location [list [expr {$centre - $sram_width}] $y] -orientation R0 -exact
 
 # room for hold buffers along each pin edge
 foreach inst [list $header $operand $compare] {
@@ -145,7 +156,7 @@ proc place_notch_pins {names side fixed slots} {
     incr index
   }
 }
-set horizontal_slots [edge_slots {M4 0.012 0.048 M6 0.016 0.064} $pin_track_step 1.0 [expr {$notch_height - 1.0}]]
+set horizontal_slots [edge_slots {M4 0.012 0.048 M6 0.020 0.064} $pin_track_step 1.0 [expr {$notch_height - 1.0}]]
 set vertical_slots [edge_slots {M5 0.012 0.048 M7 0.016 0.064} $pin_track_step [expr {$notch_left + 1.0}] [expr {$notch_right - 1.0}]]
 place_notch_pins [concat {d2h_req_valid d2h_req_credit} [bus_bits d2h_req_data 0 63]] west $notch_left $horizontal_slots
 place_notch_pins [bus_bits d2h_req_data 64 127] north $notch_height $vertical_slots

@@ -1,11 +1,14 @@
 set sram_masters {fakeregfile_64x64}
 
 # floorplan
-set spine_width 86.4
-set channel 4.32
+# the east copies stand 24 nm and the north copies 72 nm short of the die's edges, so that every copy
+# has its M4 and M6 pins on the tracks (slice 113.184 x 106.920)
+set spine_width 86.376
+set channel 4.248
 set notch_width 20.0
 set notch_height 24.0
 set core_margin 0.0
+set pin_edge_margin 1.08
 set macro_halo 1.08
 set d2h_register_room 10.0
 set hold_band 5.0
@@ -43,3 +46,14 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set placement_density 0.5
+
+# clock tree and repair
+set port_buffer BUFx3_ASAP7_75t_SL
+set case_pins {test_mode scan_en u_mbist_select.u_flop/QN}
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 50
+set hold_margin 6
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

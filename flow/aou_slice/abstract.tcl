@@ -2,10 +2,12 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 
 # one corner a session, from constraints without the driving cell, so that no view carries
 # the slow clock-to-output or the clock port's driver
-read_db $out/place.odb
+read_db $out/final.odb
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $out/final.spef
 
 write_timing_model -library_name aou_slice_$corner $out/aou_slice_$corner.lib
 if {$corner eq "slow"} {

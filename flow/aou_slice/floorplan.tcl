@@ -40,7 +40,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
+source [file join [file dirname [info script]] .. common tracks.tcl]
 
 # macros found by master and role
 proc find_macro {master pattern} {

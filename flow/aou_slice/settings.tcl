@@ -35,3 +35,14 @@ set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 set placement_density 0.62
+
+# clock tree and repair
+set port_buffer BUFx3_ASAP7_75t_SL
+set case_pins {test_mode scan_en bist_mode}
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 50
+set hold_margin 6
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,7 +1,7 @@
 # a constraint that matches nothing stops the flow
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
   sta::redirect_string_begin
-  set failed [catch {read_sdc $sdc} message]
+  set failed [catch {read_sdc {*}[expr {$mode eq "" ? {} : [list -mode $mode]}] $sdc} message]
   set text [sta::redirect_string_end]
   puts -nonewline $text
   if {$failed} {
@@ -11,6 +11,27 @@ proc read_constraints {sdc} {
   if {[llength $misses] > 0} {
     error "constraints: [llength $misses] lines match nothing in $sdc"
   }
+}
+
+# each mode of MODES at each corner, so that repairs see the paths that the test modes free
+set scenes_made {}
+proc read_scenes {} {
+  foreach {mode sdc} $::env(MODES) {
+    read_constraints $sdc $mode
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  foreach {mode sdc} $::env(MODES) {
+    foreach corner $::corners {
+      if {![dict exists $::scenes_made ${mode}_$corner]} {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $::liberty_files $corner]
+        dict set ::scenes_made ${mode}_$corner 1
+      }
+    }
+  }
+  set_mode [lindex $::env(MODES) 0]
 }
 
 proc check_constraints {report} {

@@ -59,30 +59,44 @@ proc port_net {name} {
   return $net
 }
 
-# the chain's last output takes over the scan_out port from its tie cell
+# a net that nothing reads any more goes, with the tie cells and buffers that drove only it
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_net $input
+    }
+  }
+}
+
+# the chain's last output takes over the scan_out port from the constant that synthesis left on it;
+# a buffer left behind would drive a net of the port's name, which reads as a second driver of the port
 proc drive_port {name net} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]
   $bterm disconnect
   if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        $iterm disconnect
-        set used 0
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
-            set used 1
-          }
-        }
-        if {!$used} {
-          odb::dbInst_destroy $inst
-        }
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_net $old
   }
   $bterm connect $net
 }

@@ -2,7 +2,6 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set out $::env(OUT)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_tag [dict get {slow SS fast FF typical TT} $corner]
 set block_lefs [expr {[info exists ::env(BLOCK_LEF)] ? $::env(BLOCK_LEF) : ""}]
 set block_libs [expr {[info exists ::env(BLOCK_LIB)] ? $::env(BLOCK_LIB) : ""}]
 
@@ -19,18 +18,31 @@ foreach master $sram_masters {
   lappend macro_lefs $platform/lef/$master.lef
 }
 
-# timing views of the corner
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_@_211120.lib.gz INVBUF_@_220122.lib.gz OA_@_211120.lib.gz SIMPLE_@_211120.lib.gz SEQ_@_220123.lib} {
-    set name [string map [list @ ${vt}_${corner_tag}_nldm] $group]
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
+# timing views of the corner, or of each corner in CORNERS for the repairs after the tree, which then
+# time every mode at every corner as scenes; a block's view of another corner lies beside its slow one
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set liberty_files {}
+foreach view_corner $corners {
+  set tag [dict get {slow SS fast FF typical TT} $view_corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_@_211120.lib.gz INVBUF_@_220122.lib.gz OA_@_211120.lib.gz SIMPLE_@_211120.lib.gz SEQ_@_220123.lib} {
+      set name [string map [list @ ${vt}_${tag}_nldm] $group]
+      dict lappend liberty_files $view_corner $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  foreach master $sram_masters {
+    dict lappend liberty_files $view_corner $platform/lib/NLDM/$master.lib
+  }
+  foreach lib $block_libs {
+    dict lappend liberty_files $view_corner [string map [list _slow.lib _$view_corner.lib] $lib]
   }
 }
-foreach master $sram_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
-foreach lib $block_libs {
-  read_liberty $lib
+set read_files {}
+foreach file [concat {*}[dict values $liberty_files]] {
+  if {![dict exists $read_files $file]} {
+    read_liberty $file
+    dict set read_files $file 1
+  }
 }
 
 # cells kept out of the netlist

@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+read_db $out/place.odb
+read_scenes
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# one buffer at each switching port; buffer_ports passes over some inputs, such as the core reset at the top,
+# which get theirs here
+buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] getName] eq $port_buffer)} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+}
+
+# repair passes over nets that case analysis holds constant, yet sign-off holds them to the slew limit too,
+# so the test controls and the mbist select are repaired once with their case analysis lifted
+foreach {mode sdc} $::env(MODES) {
+  set_mode $mode
+  foreach pin $case_pins {
+    catch {unset_case_analysis [get_pins -quiet $pin]}
+    catch {unset_case_analysis [get_ports -quiet $pin]}
+  }
+}
+repair_design
+read_scenes
+detailed_placement
+
+# register tree, macros included, with bounded skew
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# port budgets follow the tree's mean arrival
+set ::clock_tree_built 1
+read_scenes
+estimate_parasitics -placement
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $out/cts_hold.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+
+save_stage cts
