@@ -141,3 +141,28 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["fab0_rsp_data", "fab1_rsp_data", "fab2_rsp_data", "fab3_rsp_data"]
+reason = "bits 95 to 82 of a fabric response are reserved and driven 0"
+
+[[allow]]
+what = "constant_output"
+names = ["llc0_req_data", "llc1_req_data", "llc2_req_data", "llc3_req_data"]
+reason = "bits 125 to 123 of a cache request are reserved and driven 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr", "ahb_hwdata"]
+reason = "only address bits 7 to 0 select a register, the fabric decodes the rest, and only data bits 31 and 19 to 0 are register fields"
+
+[[allow]]
+what = "unread_input"
+names = ["h2d_rsp_data"]
+reason = "bits 95 to 72 of an H2D response are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite's SEQ and NONSEQ transfers are served alike, so only htrans bit 1 tells a transfer from IDLE and BUSY"
