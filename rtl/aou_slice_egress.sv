@@ -93,8 +93,9 @@ module aou_slice_egress
   endfunction
 
   // pending result writes, in issue order
-  logic [OFFSET_W-1:0] write_queue_word [CACHE_WRITE_DEPTH];
-  logic [63:0] write_queue_data [CACHE_WRITE_DEPTH];
+  // packed, because each slot loads on its own gated clock
+  logic [CACHE_WRITE_DEPTH-1:0][OFFSET_W-1:0] write_queue_word;
+  logic [CACHE_WRITE_DEPTH-1:0][63:0] write_queue_data;
   logic [WRITE_PTR_W-1:0] write_tail;
   logic [WRITE_PTR_W-1:0] write_head;
   logic [WRITE_PTR_W:0] write_count;
@@ -119,9 +120,9 @@ module aou_slice_egress
   end
 
   // pending cache reads, each with the count of writes that must leave before it
-  logic [ROW_W-1:0] read_queue_row [CACHE_READ_DEPTH];
-  logic [OFFSET_W-1:0] read_queue_word [CACHE_READ_DEPTH];
-  logic [SEQUENCE_W-1:0] read_queue_after [CACHE_READ_DEPTH];
+  logic [CACHE_READ_DEPTH-1:0][ROW_W-1:0] read_queue_row;
+  logic [CACHE_READ_DEPTH-1:0][OFFSET_W-1:0] read_queue_word;
+  logic [CACHE_READ_DEPTH-1:0][SEQUENCE_W-1:0] read_queue_after;
   logic [READ_PTR_W-1:0] read_tail;
   logic [READ_PTR_W-1:0] read_head;
   logic [READ_PTR_W:0] read_count;
