@@ -314,9 +314,12 @@ Power grid
 ~~~~~~~~~~
 
 The spine has rails on M1 and M2 and M5 straps of 0.12 um, a pair every
-5.4 um. A mesh of 1.6 um straps on M8 and M9, a pair every 21.6 um with 1.0 um
-between VDD and VSS, covers the whole die and carries the supply pins. Straps
-over 1 um wide need that space beside a long run of the other net. Over each slice, M7 straps of 0.544 um every 10.8 um
+2.7 um. A mesh of 1.6 um straps covers the whole die, on M8 a pair every
+10.8 um and on M9, which carries the supply pins, a pair every 21.6 um. VDD
+and VSS stand 1.0 um apart in the mesh, because straps over 1 um wide need
+that space beside a long run of the other net. The stacked vias from M5 to M8
+have at most four rows of cuts, so that their M6 pads stay within the largest
+M6 width of 0.64 um. Over each slice, M7 straps of 0.544 um every 10.8 um
 join the slice's M6 supply pins to the M8 straps. The M6 to M7 vias use a
 cut pitch of 0.34 by 0.08 um and the stacked vias to M8 and M9 a pitch of
 0.114 um, because the default via arrays break the cut spacing there. Signals

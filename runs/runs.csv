@@ -5,3 +5,13 @@ aou_place_1,aou,placement (stopped at check_setup),44.8,0.0,-7.5,0.099,,51752,de
 aou_place_2,aou,placement (stopped at check_setup),17.1,0.0,-6.7,0.099,,51788,density 0.5; same two faults
 aou_slice_place_3,aou_slice,placement,44.3,0.0,-6.3,0.099,,6188,HAZ_ENTRIES 32 and the egress queues; 24043 cells; die 113.184 x 106.920; 20 chains of at most 343 flops; floorplan check passed
 aou_place_3,aou,placement,61.8,0.0,-14.7,0.099,,57017,reset constraints mended; response path one cycle shorter; die 312.768 x 218.160; 45 chains of at most 325 flops; floorplan check passed
+aou_slice_route_1,aou_slice,routed (partial sign-off),61.2,0.0,-6.5,0,0,6482,functional repair only; hold missed in shift mode from bist_mode into the target store
+aou_slice_route_2,aou_slice,routed (flow extraction),52.0,0.0,7.3,0,0,6469,every mode repaired at both corners; superseded by the M6 track change before sign-off
+aou_slice_route_3,aou_slice,routed (whole sign-off),35.9,0.0,6.1,0,0,6441,M6 tracks at 20 nm; drop 1.16%; 20 scan_out nets with two drivers
+aou_slice_route_4,aou_slice,routed (whole sign-off),30.3,0.0,7.4,0,0,6480,M5 straps every 2.7 um; dead scan_out nets removed; drop 0.65%; every layout check passes its items
+aou_route_1,aou,global route (detailed route stopped),59.0,0.0,9.1,0,,58081,1554 slice pins off the top's tracks
+aou_route_2,aou,floorplan (stopped),,,,,,,north copies at y 111.36 outside the core
+aou_route_3,aou,global route (detailed route stopped),32.5,0.0,9.5,0,,58629,26 pins of the compare macro off the M4 grid
+aou_route_4,aou,global route (detailed route stopped),13.4,0.0,6.4,0,,58536,west-facing macros moved onto M3 tracks; no change; taken back
+aou_route_5,aou,routed,19.3,0.0,9.6,0,949,57875,notch M6 pins on the old tracks; edge pins among the spine's straps; M8 and M9 spaced 0.4 um
+aou_route_6,aou,routed (flow extraction),39.6,0.0,5.8,0,482,58166,spine core 1.08 um inside its pin edges

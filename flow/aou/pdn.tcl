@@ -19,8 +19,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# wider cut pitches keep the stacked V6 to V8 cuts apart as the deck asks
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# wider cut pitches keep the stacked V6 to V8 cuts apart as the deck asks; four rows keep the stack's M6
+# pads under the deck's largest M6 width of 0.64 um, which a pad as tall as an M8 strap breaks
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices: M7 straps over each slice join its M6 supply pins to the M8 mesh; the V6 cut pitch

@@ -6,35 +6,19 @@ read_scenes
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
-# one buffer at each switching port; buffer_ports passes over some inputs, such as the core reset at the top,
-# which get theirs here
+# one buffer at each switching port
 buffer_ports
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] == 0 || ([llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] getName] eq $port_buffer)} {
-    continue
-  }
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
-}
+buffer_bare_inputs
 
 # repair passes over nets that case analysis holds constant, yet sign-off holds them to the slew limit too,
 # so the test controls and the mbist select are repaired once with their case analysis lifted
+set held [get_ports -quiet $case_pins]
+if {[llength $held] < [llength $case_pins]} {
+  set held [concat $held [get_pins -quiet $case_pins]]
+}
 foreach {mode sdc} $::env(MODES) {
   set_mode $mode
-  foreach pin $case_pins {
-    catch {unset_case_analysis [get_pins -quiet $pin]}
-    catch {unset_case_analysis [get_ports -quiet $pin]}
-  }
+  unset_case_analysis $held
 }
 repair_design
 read_scenes
@@ -50,6 +34,7 @@ estimate_parasitics -placement
 
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 

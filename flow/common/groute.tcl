@@ -14,6 +14,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

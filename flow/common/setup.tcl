@@ -58,3 +58,31 @@ proc save_stage {stage} {
   write_db $::out/$stage.odb
   write_def $::out/$stage.def
 }
+
+# setup repair takes out buffers that stand alone on a port's net, the core reset's among them, so every
+# input that drives anything but one buffer gets one again after each repair
+proc buffer_bare_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set first [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match BUF* [$first getName]]} {
+      continue
+    }
+    set_dont_touch [insert_buffer -buffer_cell $::port_buffer -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    puts "buffer_bare_inputs: [$bterm getName]"
+  }
+}
