@@ -15,3 +15,4 @@ aou_route_3,aou,global route (detailed route stopped),32.5,0.0,9.5,0,,58629,26 p
 aou_route_4,aou,global route (detailed route stopped),13.4,0.0,6.4,0,,58536,west-facing macros moved onto M3 tracks; no change; taken back
 aou_route_5,aou,routed,19.3,0.0,9.6,0,949,57875,notch M6 pins on the old tracks; edge pins among the spine's straps; M8 and M9 spaced 0.4 um
 aou_route_6,aou,routed (flow extraction),39.6,0.0,5.8,0,482,58166,spine core 1.08 um inside its pin edges
+aou_slice_route_5,aou_slice,routed (whole sign-off: SIGNOFF PASS),49.8,0.0,5.3,0,0,6413,egress queues packed; rtl check passes; every check passes

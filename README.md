@@ -14,17 +14,20 @@ south edge.
 
 ![Placed top level with the four slice copies](doc/aou_placed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-1.0 GHz; the clock tree, routing, GDS and the whole sign-off runs are still
-to come.
+The design is **not signed off**. The slice partition is routed and signed
+off at its own level (SIGNOFF PASS, run `aou_slice_route_5`); the top is routed, with its
+four slice copies, but its last whole sign-off run still failed on static
+drop, an M6 width rule and the slew of one test pin, and its layout has not
+been judged since the fixes of commit `f985620`.
 
 ## Targets and measured results
 
-Figures come from commit `b154731` and the runs named. Testbench figures are
-from `signoff run --only lock,design,bench,goals` on the RTL; placement
-figures are at the slow corner with scan flops, 5% derates and 30 ps of
-setup uncertainty, with ideal clocks (runs `aou_slice_place_3` and
-`aou_place_3`, see `runs/`).
+Testbench figures come from `signoff run` of both levels (workload, latency
+and MBIST runs). Slice layout figures come from the whole sign-off run of
+the routed slice (run `aou_slice_route_5` in `runs/`, layout of commit
+`f985620`); top figures from the whole run of the routed top at commit
+`edd7e97` (run `aou_route_6`). Placement figures are at the slow corner with
+ideal clocks (runs `aou_slice_place_3`, `aou_place_3`).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -33,20 +36,24 @@ setup uncertainty, with ideal clocks (runs `aou_slice_place_3` and
 | fabric request to cache request | at most 11 cycles | 9 (latency run) | met |
 | cache return to fabric response | at most 9 cycles | 9 for FP32 add, 7 for integer (latency run) | met |
 | MBIST, March C- on 23 macros | under 20,000 cycles | 7338 (MBIST run) | met |
-| clock, slice | 1.0 GHz | +44.3 ps setup slack after placement | placed only |
-| clock, top | 1.0 GHz | +61.8 ps setup slack after placement | placed only |
-| slice cells | about 24,000 | 24,043 after synthesis (`HAZ_ENTRIES` 32) | met |
-| top cells | about 17,000 (limit 34,000 x 1.5) | 33,309 after synthesis | over the plan's estimate |
-| slice starting utilization | 54% | 55.5% after placement, die 113.2 x 106.9 um | met |
-| top die | about 264 x 208 um | 312.8 x 218.2 um, 84.1% utilization | wider than planned |
-| scan chains | at most 400 flops, one domain, within a slice | 20 per slice (longest 343), 44 on `clk` and 1 on `hclk` in the top (longest 325) | stitched at placement |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only, synthesis netlists) | met |
-| setup and hold at SS and FF, every mode, extracted | no negative slack | not run | open |
-| static IR drop | 1.0% slice, 2.0% top | not run | open |
-| DRC, LVS, antennas, routing | clean | not run | open |
+| slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +49.8 ps setup, +5.3 ps hold (slice run) | met |
+| top setup and hold, top paths | no negative slack | +33.3 ps setup, +5.8 ps hold (top run) | met, not flat |
+| slice static IR drop | at most 1.0% | 0.66% | met |
+| top static IR drop | at most 2.0% | 6.8% at the host-forward macros | open |
+| slice routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS clean | met |
+| top DRC | clean | 196 markers of M6.W.2 (fix in `f985620` not judged) | open |
+| slice cells | about 24,000 | 24,029 after synthesis (`HAZ_ENTRIES` 32) | met |
+| top cells | about 17,000 (limit 34,000 x 1.5) | 32,333 after synthesis | over the plan's estimate |
+| slice outline | 54% starting utilization | 113.184 x 106.920 um, 63.3% after routing | met |
+| top die | about 264 x 208 um | 312.768 x 218.160 um | wider than planned |
+| scan chains | at most 400 flops, one domain, within a slice | 20 per slice (longest 343), 44 on `clk` and 1 on `hclk` in the top (longest 325) | stitched |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | met |
+| coverage, lines and branches | 90% | 100% and 100% (slice run) | met |
+| mutants | 26 of 30, 14 of 20 | 30 and 19 in the slice run, 27 and 18 in the top | met |
+| slice power (workload) | none | 47.2 mW, most of it in the macros (typical view, an estimate) | |
 
-The early sign-off (`signoff run --early`) passes on both placed levels:
-constraints, constrained endpoints, exceptions and taps in every mode.
+Both levels pass the early sign-off (`signoff run --early`) on their placed
+layouts, and `make ci` passed in a clean clone in 14 minutes.
 
 ## What is here
 
@@ -81,16 +88,22 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 | `make bench-sim` | every testbench run in the simulator |
 | `make model` | the protocol models |
 | `make images` | the layout pictures in `doc/` |
-| `make signoff` | the whole sign-off of both levels (needs the routed layouts, not yet built) |
+| `make signoff` | the routed layouts and the whole sign-off of both levels, outside CI |
 
 `.ci/run` installs what it needs and runs `make ci`.
 
 ## Open
 
-- Clock tree, routing, GDS, extracted timing at every corner and mode, flat
-  timing across both levels, IR drop and the decks are not built yet, so no
-  level has been through a whole sign-off run.
+- The top is not signed off: static drop (6.8% against 2.0%), the M6 width
+  markers and the test-pin slew stand in `signoff/pending`, the last two
+  with fixes that no sign-off run has judged yet.
+- Flat timing across both levels, the scan shift simulation through every
+  chain, the four-state reset simulation and the own checks of skew and
+  utilization across levels are not written yet, and RTL freeze is not
+  declared.
 - The top is about twice the plan's estimate of 17,000 cells, mostly in
   port and credit buffers, and the top die is 24 um wider than planned.
-- The egress queues and write-through of every result were added after both
-  design reviews and have had no independent review.
+- The egress queues and the write-through of every result were added after
+  both design reviews and have had no independent review.
+- Mutants that survive and that no output can show are listed, with the
+  reason, in the verification plan.
