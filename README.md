@@ -53,7 +53,8 @@ ideal clocks (runs `aou_slice_place_3`, `aou_place_3`).
 | slice power (workload) | none | 47.2 mW, most of it in the macros (typical view, an estimate) | |
 
 Both levels pass the early sign-off (`signoff run --early`) on their placed
-layouts, and `make ci` passed in a clean clone in 14 minutes.
+layouts, and `make ci` passed in a clean clone of commit `edd7e97` in 14
+minutes; it was not repeated on the later commits.
 
 ## What is here
 
