@@ -66,7 +66,7 @@ view, so their cell delays are derated by 10%.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
 5 fF. Port delays count from the mean clock arrival at the port registers
-(``at_mean_arrival`` of the sign-off helper). The flow must read the
+(``at_mean_arrival`` of the sign-off command's SDC procedures). The flow must read the
 constraints again after the clock tree is built, so that the reference pin
 follows the tree.
 

@@ -566,7 +566,7 @@ module slice_tb;
              event_read_behind_write, event_write_full, event_read_full);
   end
 
-  // control helpers
+  // control tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
