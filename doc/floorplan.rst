@@ -313,13 +313,13 @@ evenly over their side.
 Power grid
 ~~~~~~~~~~
 
-The spine has rails on M1 and M2 and M5 straps of 0.12 um, a pair every
+The spine has rails on M1 and M2 and M5 straps of 0.216 um, a pair every
 2.7 um. A mesh of 1.6 um straps covers the whole die, on M8 a pair every
-10.8 um and on M9, which carries the supply pins, a pair every 21.6 um. VDD
+5.4 um and on M9, which carries the supply pins, a pair every 21.6 um. VDD
 and VSS stand 1.0 um apart in the mesh, because straps over 1 um wide need
 that space beside a long run of the other net. The stacked vias from M5 to M8
-have at most four rows of cuts, so that their M6 pads stay within the largest
-M6 width of 0.64 um. Over each slice, M7 straps of 0.544 um every 10.8 um
+have at most four rows of cuts (two columns on the 0.216 um straps), so that
+their M6 pads stay within the largest M6 width of 0.64 um. Over each slice, M7 straps of 0.544 um every 10.8 um
 join the slice's M6 supply pins to the M8 straps. The M6 to M7 vias use a
 cut pitch of 0.34 by 0.08 um and the stacked vias to M8 and M9 a pitch of
 0.114 um, because the default via arrays break the cut spacing there. Signals
@@ -342,14 +342,26 @@ Port budgets count from the mean clock arrival at the registers, so every
 mode's constraints are read again once the tree stands, and only then are
 setup and hold repaired. Repair sees the three modes (``func``, ``shift``
 and ``mbist``) at the slow and the fast corner together, because the test
-modes free paths that functional case analysis holds constant. Hold is
-repaired to a margin of 6 ps, which is what flat timing across both levels
-reads worse inside a slice than the slice alone. ``scan_en`` reaches the scan
-flops through a buffer tree of its own (371 buffers in the slice, 637 in the
-top), which the clock tree leaves alone.
+modes free paths that functional case analysis holds constant. Flat timing
+across both levels reads hold inside a slice 4 to 6 ps worse than the slice
+alone, so the slice is repaired to a hold margin of 8 ps, of which sign-off
+reads 5.3 ps after extraction. The top is repaired to 12 ps, because its input
+port registers lost up to 9 ps of hold between the global routes and
+extraction. ``scan_en`` reaches the scan flops through a buffer tree of its
+own (353 buffers in the slice, 644 in the top), which the clock tree leaves
+alone.
+
+A port is buffered where it enters or leaves the level. Setup repair takes
+out a buffer that stands alone on a port's net, as it did at the core reset of
+the top, so every input that drives anything but one buffer gets one again
+after each repair, kept by ``dont_touch``. Repair also passes over nets that
+case analysis holds constant in every mode, such as ``test_mode`` and the
+MBIST select, while sign-off holds them to the slew limit too. Before the
+tree, the case analysis of the modes is lifted from these pins for one repair
+of slew and capacitance.
 
 In the slice the tree reaches 6,854 sinks (registers, the 52 clock gates and
-the nine clock pins of the five macros) through 359 buffers.
+the nine clock pins of the five macros).
 
 In the top, ``clk`` enters at the north edge of the spine and the tree runs
 down the spine to the top's registers, the three host-forward macros and the
@@ -369,23 +381,26 @@ block at the north edge.
      - 6,854
      - 14,302 on ``clk``, 143 on ``hclk``
    * - tree buffers
-     - 359
-     - 1,052 on ``clk``, 7 on ``hclk``
+     - 345
+     - 1,047 on ``clk``, 8 on ``hclk``
    * - arrival at the slices' ``clk`` pins
      - 
-     - 184 to 210 ps
+     - 146 to 169 ps
    * - insertion delay of a slice (timing view, late, by the slew at its pin)
-     - 220 to 276 ps
+     - 216 to 265 ps
      - 
    * - mean arrival at the registers
-     - 237 ps
-     - 438 ps
-   * - skew, sign-off
-     - 13.5 ps
-     - 
-   * - largest clock-pin slew, typical corner
-     - 32.4 ps
-     - 
+     - 235 ps
+     - 389 ps
+   * - skew at sign-off
+     - 15.9 ps
+     - 27.9 ps
+   * - largest clock-pin slew at sign-off, typical corner
+     - 34.1 ps
+     - 34.9 ps
+   * - hold buffers
+     - 1,625
+     - 8,738
 
 Routing
 -------
@@ -418,17 +433,17 @@ without ``set_driving_cell``.
      - 0
      - 0
    * - wire length
-     - 199,087 um
-     - 621,595 um
+     - 210,105 um
+     - 633,188 um
    * - vias
-     - 287,991
-     - 596,306
+     - 291,425
+     - 643,293
    * - router violations
      - 0
      - 454 markers at the notch, none at sign-off
    * - fillers
-     - 156,730
-     - 279,950
+     - 157,468
+     - 282,613
 
 The router treats the notch as an obstruction, so each of the 227 ports on
 the notch's sides touches it and leaves two markers (a short and an end of
@@ -447,6 +462,35 @@ specification (2.0 mW for a 128x64, 1.5 mW for a 64x64 and 3.0 mW for a
 With M5 straps every 5.4 um, the slice dropped 1.16% on VDD and 1.10% on VSS,
 both at the target store on the north edge, beside the issue channel.
 M5 straps every 2.7 um brought the worst drop down to 0.65% (4.6 mV).
+
+The top is fed at its M9 straps. With 0.12 um M5 straps every 5.4 um in the
+spine and M8 straps every 21.6 um, the spine's current ran up to 10.8 um
+along thin M5 to the nearest stacked via, and the drop reached 6.8% at the
+host-forward macros. The grid above (0.216 um M5 straps every 2.7 um, M8
+straps every 5.4 um) reads 1.03% on VDD and 1.49% on VSS, both at the
+slices' supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - VDD
+     - VSS
+     - power
+   * - ``aou_slice``
+     - 1.0%
+     - 0.65%
+     - 0.65%
+     - 47.2 mW
+   * - ``aou``
+     - 2.0%
+     - 1.03%
+     - 1.49%
+     - 230.5 mW
+
+The macro powers are the specification's estimates, so both drops are
+estimates too.
 
 Scan
 ----

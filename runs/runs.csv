@@ -16,3 +16,7 @@ aou_route_4,aou,global route (detailed route stopped),13.4,0.0,6.4,0,,58536,west
 aou_route_5,aou,routed,19.3,0.0,9.6,0,949,57875,notch M6 pins on the old tracks; edge pins among the spine's straps; M8 and M9 spaced 0.4 um
 aou_route_6,aou,routed (flow extraction),39.6,0.0,5.8,0,482,58166,spine core 1.08 um inside its pin edges
 aou_slice_route_5,aou_slice,routed (whole sign-off: SIGNOFF PASS),49.8,0.0,5.3,0,0,6413,egress queues packed; rtl check passes; every check passes
+aou_route_7,aou,routed (whole sign-off),33.3,0.0,5.8,0,196,57965,drop 6.81%; M6.W.2 at the M5 to M8 via stacks; slew on test_mode; rst_n without a port buffer
+aou_route_8,aou,routed (flow extraction),55.5,0.0,-2.3,0,454,57910,test controls repaired with case analysis lifted; port buffers restored after each repair; hold margin 6 ps
+aou_route_9,aou,routed (whole sign-off),38.7,0.0,7.0,0,0,57931,hold margin 12 ps; M5 straps every 2.7 um and M8 every 10.8 um; drop 2.53%
+aou_route_10,aou,routed (whole sign-off),37.5,0.0,9.9,0,0,57894,M5 straps 0.216 um every 2.7 um; M8 every 5.4 um; drop 1.49%; every check passes its items

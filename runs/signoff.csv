@@ -5,19 +5,19 @@ aou,bench_mbist_cycles,7338
 aou,bench_random_page_atomics_per_kcycle,2608
 aou,bench_request_latency_cycles,9
 aou,bench_return_latency_cycles,9
-aou,cell_area_um2,8760.9
+aou,cell_area_um2,8690.39
 aou,core_area_um2,18184.2
 aou,die_area_um2,68233.5
 aou,excepted_endpoints,4336
 aou,exceptions,14
-aou,hold_slack_ns,0.005774
+aou,hold_slack_ns,0.009942
 aou,max_delays_ns,4
 aou,period_ns,1
-aou,power_mw,231.683
-aou,setup_slack_ns,0.033318
+aou,power_mw,230.508
+aou,setup_slack_ns,0.037503
 aou,synth_cells,32333
 aou,timed_endpoints,94810
-aou,wire_length_um,621596
+aou,wire_length_um,633188
 aou_slice,bench_atomics_per_kcycle,4000
 aou_slice,bench_line_atomics_per_kcycle,1000
 aou_slice,bench_mbist_cycles,7338

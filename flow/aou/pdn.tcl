@@ -11,11 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins [lindex $mesh_layers end]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# the spine's current climbs from M5 straps every 2.7 um to M8 straps every 10.8 um; with both at twice
-# these pitches the drop at the host-forward macros was 6.8%, against the top's share of 2.0%
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# the spine's current climbs from M5 straps every 2.7 um to M8 straps every 5.4 um; the drop at the
+# host-forward macros was 6.8% with 0.12 um M5 straps every 5.4 um and M8 every 21.6 um, and 2.5% with those
+# straps every 2.7 and 10.8 um, against the top's share of 2.0%
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 # straps over 1 um wide need 1 um of space beside a long run of the other net
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

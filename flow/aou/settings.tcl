@@ -53,7 +53,7 @@ set case_pins {test_mode scan_en u_mbist_select.u_flop/QN}
 set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 50
-set hold_margin 6
+set hold_margin 12
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

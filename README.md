@@ -14,19 +14,20 @@ south edge.
 
 ![Placed top level with the four slice copies](doc/aou_placed.png)
 
-The design is **not signed off**. The slice partition is routed and signed
-off at its own level (SIGNOFF PASS, run `aou_slice_route_5`); the top is routed, with its
-four slice copies, but its last whole sign-off run still failed on static
-drop, an M6 width rule and the slew of one test pin, and its layout has not
-been judged since the fixes of commit `f985620`.
+The design is **not signed off** as a whole. The slice partition is routed
+and signed off at its own level (SIGNOFF PASS, run `aou_slice_route_5`). The
+top is routed with its four slice copies. In its last whole sign-off run
+(`aou_route_10`), every check passed its own items, but the verdict read FAIL
+only because five rows of the pending list no longer covered a failure.
+Those rows are now removed. No whole run of the top has been made since, so
+the top has no SIGNOFF PASS yet.
 
 ## Targets and measured results
 
 Testbench figures come from `signoff run` of both levels (workload, latency
 and MBIST runs). Slice layout figures come from the whole sign-off run of
 the routed slice (run `aou_slice_route_5` in `runs/`, layout of commit
-`f985620`); top figures from the whole run of the routed top at commit
-`edd7e97` (run `aou_route_6`). Placement figures are at the slow corner with
+`f985620`); top figures from the whole run of the routed top (run `aou_route_10`). Placement figures are at the slow corner with
 ideal clocks (runs `aou_slice_place_3`, `aou_place_3`).
 
 | target | limit | measured | status |
@@ -37,11 +38,11 @@ ideal clocks (runs `aou_slice_place_3`, `aou_place_3`).
 | cache return to fabric response | at most 9 cycles | 9 for FP32 add, 7 for integer (latency run) | met |
 | MBIST, March C- on 23 macros | under 20,000 cycles | 7338 (MBIST run) | met |
 | slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +49.8 ps setup, +5.3 ps hold (slice run) | met |
-| top setup and hold, top paths | no negative slack | +33.3 ps setup, +5.8 ps hold (top run) | met, not flat |
+| top setup and hold, top paths | no negative slack | +37.5 ps setup, +9.9 ps hold (top run) | met, not flat |
 | slice static IR drop | at most 1.0% | 0.66% | met |
-| top static IR drop | at most 2.0% | 6.8% at the host-forward macros | open |
+| top static IR drop | at most 2.0% | 1.49% | met |
 | slice routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS clean | met |
-| top DRC | clean | 196 markers of M6.W.2 (fix in `f985620` not judged) | open |
+| top routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS clean | met |
 | slice cells | about 24,000 | 24,029 after synthesis (`HAZ_ENTRIES` 32) | met |
 | top cells | about 17,000 (limit 34,000 x 1.5) | 32,333 after synthesis | over the plan's estimate |
 | slice outline | 54% starting utilization | 113.184 x 106.920 um, 63.3% after routing | met |
@@ -95,9 +96,9 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 
 ## Open
 
-- The top is not signed off: static drop (6.8% against 2.0%), the M6 width
-  markers and the test-pin slew stand in `signoff/pending`, the last two
-  with fixes that no sign-off run has judged yet.
+- The top needs one more whole sign-off run, now without the stale pending
+  rows, to give its verdict. The DRC deck covered 141 of the top's 704
+  windows and 36 of the slice's 132.
 - Flat timing across both levels, the scan shift simulation through every
   chain, the four-state reset simulation and the own checks of skew and
   utilization across levels are not written yet, and RTL freeze is not
