@@ -47,5 +47,9 @@ EQUIV_LIBS := $(foreach vt,$(EQUIV_VT),\
 # $(call prove_equal,TOP,NETLIST,FILELIST,STAGES,WORK_DIR,CLOCKS,RESETS,BLACKBOXES)
 prove_equal = EQUIV_LIBS='$(EQUIV_LIBS)' EQUIV_THREADS=$(THREADS) bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5) '$(6)' '$(7)' $(8)
 
+# four-state reset simulation, on the RTL and on the synthesized netlists
+RESET_SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS) --top reset_tb
+RESET_SIM_NETLIST_OPTIONS := -nospecify
+
 # unit benches of the leaf modules
 UNIT_SIM := poppy sim --timescale 1ns/1ps
