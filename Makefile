@@ -56,6 +56,9 @@ model:
 # unit benches of the leaf modules
 include tests/unit/unit.mk
 
+# four-state reset simulation
+include tests/reset/reset.mk
+
 # floorplan, power grid, placement and the later stages
 include flow/flow.mk
 
@@ -91,13 +94,13 @@ early-aou: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/aou.toml -j $(THREADS) --early $<
 
 # what every landing runs
-ci: function-aou_slice function-aou flow-aou_slice equiv-placed-aou_slice early check-floorplan
+ci: function-aou_slice function-aou reset-sim reset-sim-bad reset-sim-netlist flow-aou_slice equiv-placed-aou_slice early check-floorplan
 
 function-aou_slice:
-	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS) --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 function-aou:
-	$(SIGNOFF) run signoff/aou.toml -j $(THREADS) --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/aou.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # whole sign-off of each level, outside ci
 signoff: signoff-aou_slice signoff-aou

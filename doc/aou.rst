@@ -1110,7 +1110,8 @@ tree is balanced against the insertion delay that the slices' timing views
 give, and flat timing across both levels checks the result. The macros' clock
 pins hang on the register tree, not on a separate macro tree. ``hclk`` feeds
 only the AHB-Lite registers and the ``hclk`` half of the crossing at the north
-edge. The clock tree stages of the flow are not written yet.
+edge. The trees as built are described in the floorplan document (Clock
+tree).
 
 Floorplan
 ---------
