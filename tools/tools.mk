@@ -51,5 +51,9 @@ prove_equal = EQUIV_LIBS='$(EQUIV_LIBS)' EQUIV_THREADS=$(THREADS) bash tools/equ
 RESET_SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS) --top reset_tb
 RESET_SIM_NETLIST_OPTIONS := -nospecify
 
+# routed netlists in the scan shift simulation, without timing
+# $(call netlist_sim,FILE_LIST,TOP)
+netlist_sim = $(SIM_CMD) -nospecify --threads $(THREADS) --top $(2) -f $(1)
+
 # unit benches of the leaf modules
 UNIT_SIM := poppy sim --timescale 1ns/1ps
