@@ -59,6 +59,9 @@ include tests/unit/unit.mk
 # four-state reset simulation
 include tests/reset/reset.mk
 
+# scan shift simulation of the routed netlists
+include tests/scan/scan.mk
+
 # floorplan, power grid, placement and the later stages
 include flow/flow.mk
 
