@@ -65,6 +65,9 @@ include tests/scan/scan.mk
 # floorplan, power grid, placement and the later stages
 include flow/flow.mk
 
+# flat timing and clock arrivals across both levels
+include scripts/flat.mk
+
 SLICE_PLACED_DEF ?= build/aou_slice/place.def
 SLICE_PLACED_NETLIST ?= build/aou_slice/place.v
 
