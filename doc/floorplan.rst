@@ -342,10 +342,12 @@ Port budgets count from the mean clock arrival at the registers, so every
 mode's constraints are read again once the tree stands, and only then are
 setup and hold repaired. Repair sees the three modes (``func``, ``shift``
 and ``mbist``) at the slow and the fast corner together, because the test
-modes free paths that functional case analysis holds constant. Flat timing
-across both levels reads hold inside a slice 4 to 6 ps worse than the slice
-alone, so the slice is repaired to a hold margin of 8 ps, of which sign-off
-reads 5.3 ps after extraction. The top is repaired to 12 ps, because its input
+modes free paths that functional case analysis holds constant. The slice is
+repaired to a hold margin of 8 ps, of which sign-off reads 5.3 ps after
+extraction, because flat timing of other ASAP7 hierarchies had read hold
+inside a block 4 to 6 ps worse than the block alone. Flat timing of this unit
+reads hold inside each slice copy exactly as in the slice alone (run
+``flat_timing_1``). The top is repaired to 12 ps, because its input
 port registers lost up to 9 ps of hold between the global routes and
 extraction. ``scan_en`` reaches the scan flops through a buffer tree of its
 own (353 buffers in the slice, 644 in the top), which the clock tree leaves

@@ -20,3 +20,5 @@ aou_route_7,aou,routed (whole sign-off),33.3,0.0,5.8,0,196,57965,drop 6.81%; M6.
 aou_route_8,aou,routed (flow extraction),55.5,0.0,-2.3,0,454,57910,test controls repaired with case analysis lifted; port buffers restored after each repair; hold margin 6 ps
 aou_route_9,aou,routed (whole sign-off),38.7,0.0,7.0,0,0,57931,hold margin 12 ps; M5 straps every 2.7 um and M8 every 10.8 um; drop 2.53%
 aou_route_10,aou,routed (whole sign-off),37.5,0.0,9.9,0,0,57894,M5 straps 0.216 um every 2.7 um; M8 every 5.4 um; drop 1.49%; every check passes its items
+aou_route_11,aou,routed (whole sign-off: SIGNOFF PASS),37.5,0.0,9.9,0,0,57894,same layout as aou_route_10; stale pending rows removed; supplies fed over whole M9 pins
+flat_timing_1,aou,routed (flat timing of both levels),33.7,0.0,5.9,0,,,six sessions; boundary skew -15.7 to +20.0 ps
