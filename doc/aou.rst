@@ -1093,7 +1093,7 @@ straight to the slice's pins, so slice s takes bits [20s+19:20s]. All four
 copies use the master's chain order, so mirroring changes no chain.
 
 The counts follow from the current netlists. The slice's 6,845 flops and the
-top's 14,284 on ``clk`` give longest chains of 343 and 325 flops, at least 14%
+top's 14,287 on ``clk`` give longest chains of 343 and 325 flops, at least 14%
 below the limit of 400.
 
 Every clock gate is an ``ICGx1`` cell whose ``SE`` pin is driven by

@@ -525,14 +525,14 @@ chains of that domain.
      - ``clk``
      - ``scan_in[123:80]``
      - 44
-     - 14,284
+     - 14,287
      - 325
    * - ``aou``
      - ``hclk``
      - ``scan_in[124]``
      - 1
-     - 137
-     - 137
+     - 138
+     - 138
 
 The chain counts keep the longest chain at least 14% below the limit of 400.
 

@@ -14,7 +14,8 @@ Hand-off views
 --------------
 
 Every view is built by make from a clean checkout and the installed tools.
-Outputs are written under ``build/``, which is not part of the repository.
+Outputs are written under ``build/``, which is not part of the repository,
+and ``make handoff`` gathers them by level in ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -22,44 +23,32 @@ Outputs are written under ``build/``, which is not part of the repository.
    * - view
      - level
      - make target
-     - state
    * - RTL and file list
      - both
      - none (sources, listed in the design description)
-     - ready
    * - synthesized netlist
      - ``aou_slice``, ``aou``
      - ``synth-aou_slice``, ``synth-aou``
-     - built. The top's netlist holds the slice as a black box
-   * - placed DEF and netlist
-     - ``aou_slice``
-     - ``flow-aou_slice``
-     - built, scan chains stitched
-   * - LEF and Liberty (slow, typical, fast)
-     - ``aou_slice``
-     - ``abstract-aou_slice``
-     - built from the placed slice, for the top's flow only
-   * - placed DEF
-     - ``aou``
-     - ``flow-aou``
-     - built, scan chains stitched
+   * - placed DEF and netlist, scan chains stitched
+     - ``aou_slice``, ``aou``
+     - ``flow-aou_slice``, ``flow-aou``
+   * - routed DEF, netlist, SPEF and GDS
+     - ``aou_slice``, ``aou``
+     - ``layout-aou_slice``, ``layout-aou``
+   * - LEF and Liberty (slow, typical and fast)
+     - ``aou_slice`` (read by the top's flow), ``aou`` (for the chip)
+     - ``abstract-aou_slice``, ``abstract-aou``
    * - SDC for ``func``, ``shift`` and ``mbist``
      - both
      - none (sources in ``constraints/``)
-     - ready, described in the timing constraints document
-   * - clock tree, routed DEF, GDS, SPEF, routed netlist
-     - both
-     - ``layout-aou_slice``, ``layout-aou``
-     - not built. The targets stop with a message that the stages after
-       placement are not written yet
-   * - LEF and Liberty of the unit
-     - ``aou``
-     - none
-     - not built
 
-The chip team therefore cannot yet take a GDS, a SPEF, a routed netlist or a
-unit-level LEF or Liberty from this repository. The placed top and its
-netlist show the outline, pins and cell count that those views will have.
+Each Liberty view is written in a session of its own corner, from the
+constraints without their ``set_driving_cell`` lines, so that no view carries
+another corner's delays or the clock port's driver. The views leave out the
+path exceptions that name ``-through`` or ``-to`` points, so they can be
+tighter than the layout. The GDS holds the three SRAM masters as empty cells,
+because the kit ships no layout for them. The SPEF is extracted with the
+flow's single set of RC rules.
 
 Outline and pins
 ----------------
@@ -282,13 +271,16 @@ boundary.
    * - ``scan_in[124]``, ``scan_out[124]``
      - ``hclk``
      - 1
-     - 137
+     - 138
 
 ``scan_in`` and ``scan_out`` are 125 bits wide. The chain lengths are those of
-the last placement (6,845 flops in a slice, 14,284 on ``clk`` and 137 on
+the last placement (6,845 flops in a slice, 14,287 on ``clk`` and 138 on
 ``hclk`` in the top) and are set again by each stitch, which reports the
 longest chain.
-The floorplan check fails any chain of more than 400 flops or of two clocks.
+The floorplan check fails any chain of more than 400 flops or of two clocks,
+and the scan shift simulation (``make scan-sim``) shifts a pseudo-random
+stream through every chain of the routed netlists of both levels, the top's
+through all four slice copies, and checks each chain's length and inversion.
 Each flop's ``QN`` output drives the next flop's scan input, so a bit shifted
 through a chain is inverted at every flop, and a chain of odd length delivers
 its input inverted.

@@ -11,6 +11,8 @@ SLICE_PLACED_NETLIST := $(SLICE_DIR)/place.v
 TOP_PLACED_DEF := $(TOP_DIR)/place.def
 SLICE_LEF := $(SLICE_DIR)/aou_slice.lef
 SLICE_VIEWS := $(foreach corner,slow typical fast,$(SLICE_DIR)/aou_slice_$(corner).lib)
+TOP_LEF := $(TOP_DIR)/aou.lef
+TOP_VIEWS := $(foreach corner,slow typical fast,$(TOP_DIR)/aou_$(corner).lib)
 
 SLICE_FINAL_DEF := $(SLICE_DIR)/final.def
 SLICE_GDS := $(SLICE_DIR)/final.gds
@@ -73,12 +75,12 @@ $(SLICE_DIR)/views/aou_slice_func.sdc: $(SLICE_SDC_FILES)
 	@mkdir -p $(@D)
 	for file in $(SLICE_SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-$(eval $(call content_stamp,$(SLICE_DIR)/abstract.sha256,flow/aou_slice/abstract.tcl $(SLICE_FINAL_DEF) $(SLICE_DIR)/views/aou_slice_func.sdc $(FLOW_COMMON),$(PNR)))
+$(eval $(call content_stamp,$(SLICE_DIR)/abstract.sha256,flow/common/abstract.tcl $(SLICE_FINAL_DEF) $(SLICE_DIR)/views/aou_slice_func.sdc $(FLOW_COMMON),$(PNR)))
 $(SLICE_DIR)/abstract.sha256: $(SLICE_FINAL_DEF) $(SLICE_DIR)/views/aou_slice_func.sdc
 
 $(SLICE_DIR)/aou_slice_%.lib: $(SLICE_DIR)/abstract.sha256
 	$(SLICE_ENV) CORNER=$* VIEW_SDC=$(SLICE_DIR)/views/aou_slice_func.sdc \
-	  $(PNR) flow/aou_slice/abstract.tcl > $(SLICE_DIR)/abstract_$*.log 2>&1 || { tail -30 $(SLICE_DIR)/abstract_$*.log; exit 1; }
+	  $(PNR) flow/common/abstract.tcl > $(SLICE_DIR)/abstract_$*.log 2>&1 || { tail -30 $(SLICE_DIR)/abstract_$*.log; exit 1; }
 
 $(SLICE_LEF): $(SLICE_DIR)/aou_slice_slow.lib
 
@@ -94,7 +96,21 @@ $(eval $(call flow_stage,aou,final,flow/common/final.tcl,$(TOP_DIR)/route.def,$(
 $(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) scripts/merge_gds.py
 	$(call merge_gds,aou,$<,$(LAYOUT_LEFS) $(SLICE_LEF),$(SLICE_GDS),$@)
 
-.PHONY: flow-aou_slice flow-aou abstract-aou_slice layout-aou_slice layout-aou \
+# the unit's own views for the chip, written as the slice's are
+$(TOP_DIR)/views/aou_func.sdc: $(TOP_SDC_FILES)
+	@mkdir -p $(@D)
+	for file in $(TOP_SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(eval $(call content_stamp,$(TOP_DIR)/abstract.sha256,flow/common/abstract.tcl $(TOP_FINAL_DEF) $(TOP_DIR)/views/aou_func.sdc $(SLICE_VIEWS) $(FLOW_COMMON),$(PNR)))
+$(TOP_DIR)/abstract.sha256: $(TOP_FINAL_DEF) $(TOP_DIR)/views/aou_func.sdc
+
+$(TOP_DIR)/aou_%.lib: $(TOP_DIR)/abstract.sha256
+	$(TOP_ENV) CORNER=$* VIEW_SDC=$(TOP_DIR)/views/aou_func.sdc \
+	  $(PNR) flow/common/abstract.tcl > $(TOP_DIR)/abstract_$*.log 2>&1 || { tail -30 $(TOP_DIR)/abstract_$*.log; exit 1; }
+
+$(TOP_LEF): $(TOP_DIR)/aou_slow.lib
+
+.PHONY: flow-aou_slice flow-aou abstract-aou_slice abstract-aou layout-aou_slice layout-aou handoff \
   check-floorplan check-floorplan-aou_slice check-floorplan-aou images
 
 flow-aou_slice: $(SLICE_PLACED_DEF)
@@ -103,6 +119,23 @@ flow-aou: $(TOP_PLACED_DEF)
 
 layout-aou_slice: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEWS)
 layout-aou: $(TOP_GDS)
+abstract-aou: $(TOP_LEF) $(TOP_VIEWS)
+
+# the views that chip integration takes, gathered by level
+HANDOFF_DIR := build/handoff
+
+handoff: layout-aou_slice layout-aou abstract-aou
+	rm -rf $(HANDOFF_DIR)
+	for level in aou_slice aou; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level/constraints; \
+	  cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+	  cp build/$$level/final.def $(HANDOFF_DIR)/$$level/$$level.def; \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	  cp constraints/$${level}_*.sdc constraints/$$level.sdc $(HANDOFF_DIR)/$$level/constraints/; \
+	done
+	ls -R $(HANDOFF_DIR)
 
 # floorplan and scan targets on the placed layouts
 check-floorplan: check-floorplan-aou_slice

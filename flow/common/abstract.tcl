@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] setup.tcl]
 
 # one corner a session, from constraints without the driving cell, so that no view carries
 # the slow clock-to-output or the clock port's driver
@@ -9,7 +9,7 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $out/final.spef
 
-write_timing_model -library_name aou_slice_$corner $out/aou_slice_$corner.lib
+write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/aou_slice.lef
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
