@@ -447,3 +447,55 @@ Running
 ``BENCH_RUNS`` selects runs by name, for example
 ``BENCH_RUNS="test=reset test=random,seed=2"``. The simulator command is set
 in ``tools/``. Logs are written to ``build/bench/``.
+
+Checks on the netlists and layouts
+----------------------------------
+
+Sign-off runs the testbench on the RTL and on the netlists. The project's
+own checks below cover what it does not judge. Each was seen to
+fail on a bad input kept in ``tests/cases/``, through the ``-bad`` target
+beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad inputs
+   * - ``make reset-sim``
+     - the RTL of the whole unit from an unknown state, both resets held for
+       their minimum length together and each alone, once in the bias clear:
+       every valid, ready and AHB-Lite handshake output and the slice pins
+       that the top reads are known from the third ``clk`` edge of a reset
+       (first ``hclk`` edge for AHB-Lite), and closed while it lasts.
+       ``reset-sim-netlist`` runs the same on the synthesized netlists
+     - a response valid without its reset, a request ready open in reset,
+       a slice that never ends its bias clear, an unknown netlist flop
+   * - ``make scan-sim``
+     - a pseudo-random stream shifted through every chain of the routed
+       netlists of both levels in shift mode, the top's slice chains through
+       all four copies: each chain's length, from the stitch log and a trace
+       of the placed layout, and its inversion at the scan output, with no
+       unknown bit after the flush
+     - an open scan input, a skipped flop, two swapped scan inputs, a wrong
+       stitch count
+   * - ``make flat-timing``, ``make clock-levels``
+     - setup and hold of the routed top and its four slice copies read as one
+       netlist, each level extracted at the slow and the fast corner, in
+       every mode, one corner a session. The clock arrival at every register,
+       and the skew between registers joined through a slice pin against the
+       30 ps of the slice budgets
+     - a ``clk`` period that no path meets, slice parasitics of the clock
+       net alone, one slice copy derated by 30%
+   * - ``make cell-share``, ``make ir-levels``
+     - the SLVT share of all cells of the unit (at most 32%), each level's
+       outline and utilization, the slice's starting utilization (54% within
+       one point); the drop of each level against its share and of both
+       together against 3%, from sign-off's drop reports
+     - a unit of 64% SLVT cells, a top that drops 2.1% at a slice copy
+
+The reset simulation and its bad inputs run in CI. The others read routed
+layouts and the reports of whole sign-off runs, so they run in
+``make signoff``, after the sign-off of both levels. No constraint of the
+project limits the slew on clock paths, so no check of its own measures it;
+sign-off holds the slew at the registers' clock pins to 60 ps.

@@ -146,8 +146,14 @@ check-floorplan-aou_slice: $(SLICE_PLACED_DEF)
 check-floorplan-aou: $(TOP_PLACED_DEF)
 	LEVEL=aou DEF=$(TOP_PLACED_DEF) BLOCK_LEF=$(SLICE_LEF) openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# small pictures of the placed levels for the documents
-images: doc/aou_slice_placed.png doc/aou_placed.png
+# small pictures of the placed and routed levels for the documents
+images: doc/aou_slice_placed.png doc/aou_placed.png doc/aou_slice_routed.png doc/aou_routed.png
+
+doc/aou_slice_routed.png: $(SLICE_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -exit scripts/layout_image.tcl
+
+doc/aou_routed.png: $(TOP_FINAL_DEF) $(SLICE_LEF)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ BLOCK_LEF=$(SLICE_LEF) openroad -no_splash -exit scripts/layout_image.tcl
 
 doc/aou_slice_placed.png: $(SLICE_PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -exit scripts/layout_image.tcl
