@@ -68,6 +68,9 @@ include flow/flow.mk
 # flat timing and clock arrivals across both levels
 include scripts/flat.mk
 
+# cell shares, utilization, supply feed points and drop shared between levels
+include scripts/levels.mk
+
 SLICE_PLACED_DEF ?= build/aou_slice/place.def
 SLICE_PLACED_NETLIST ?= build/aou_slice/place.v
 
@@ -109,7 +112,9 @@ function-aou:
 	$(SIGNOFF) run signoff/aou.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # whole sign-off of each level, outside ci
-signoff: signoff-aou_slice signoff-aou
+# the project's own checks of what sign-off does not measure follow the two runs, whose drop reports
+# ir-levels reads
+signoff: signoff-aou_slice signoff-aou flat-timing clock-levels scan-sim reset-sim cell-share ir-levels
 
 signoff-aou_slice: layout-aou_slice
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS)

@@ -319,8 +319,9 @@ The spine has rails on M1 and M2 and M5 straps of 0.216 um, a pair every
 and VSS stand 1.0 um apart in the mesh, because straps over 1 um wide need
 that space beside a long run of the other net. The stacked vias from M5 to M8
 have at most four rows of cuts (two columns on the 0.216 um straps), so that
-their M6 pads stay within the largest M6 width of 0.64 um. Over each slice, M7 straps of 0.544 um every 10.8 um
-join the slice's M6 supply pins to the M8 straps. The M6 to M7 vias use a
+their M6 pads stay within the largest M6 width of 0.64 um. Over each slice,
+M7 straps of 0.544 um, a pair every 5.4 um, join the slice's M6 supply pins
+to the M8 straps. The M6 to M7 vias use a
 cut pitch of 0.34 by 0.08 um and the stacked vias to M8 and M9 a pitch of
 0.114 um, because the default via arrays break the cut spacing there. Signals
 route on M1 to M7.
@@ -459,18 +460,37 @@ The static drop limit of 3% is shared out as 1.0% inside the slice and 2.0%
 in the top, because the drops of the two levels add. The drop is read by
 sign-off at the power of the workload run, with the macro powers of the
 specification (2.0 mW for a 128x64, 1.5 mW for a 64x64 and 3.0 mW for a
-256x64) and the slice fed at its M6 supply pins.
+256x64). Each level is fed only where its supply really enters it.
+
+* The top is fed from flip-chip bumps over the die. Each rail has a bump on
+  every second M9 strap of its net, every 43.2 um along it, and the VSS array
+  is offset from the VDD array by half that pitch in both directions, so
+  that the two rails form a checkerboard with neighbours 30.5 um apart. A
+  bump's pad covers 16 um of its strap, and sign-off feeds the strap at a
+  point every 2 um under the pad. That gives 35 bumps for each rail, none of
+  them over the notch.
+* The slice is fed at the vias from the top's M7 straps to its M6 supply
+  pins, taken from the routed top over the upright copy ``u_slice_nw``. The
+  flipped copies meet the same straps at mirrored places.
+
+``make power-sources`` writes both sets of feed points into the sign-off
+configurations from the routed layouts.
 
 With M5 straps every 5.4 um, the slice dropped 1.16% on VDD and 1.10% on VSS,
 both at the target store on the north edge, beside the issue channel.
-M5 straps every 2.7 um brought the worst drop down to 0.65% (4.6 mV).
+M5 straps every 2.7 um brought the worst drop down to 0.65% (4.6 mV) with the
+slice fed over the whole length of its M6 pins, and to 0.91% when fed only at
+the top's vias with M7 straps every 10.8 um.
 
-The top is fed at its M9 straps. With 0.12 um M5 straps every 5.4 um in the
-spine and M8 straps every 21.6 um, the spine's current ran up to 10.8 um
-along thin M5 to the nearest stacked via, and the drop reached 6.8% at the
-host-forward macros. The grid above (0.216 um M5 straps every 2.7 um, M8
-straps every 5.4 um) reads 1.03% on VDD and 1.49% on VSS, both at the
-slices' supply pins.
+In the top, the spine's current first ran up to 10.8 um along thin M5 straps
+to the nearest stacked via, and the drop reached 6.8% at the host-forward
+macros. With 0.216 um M5 straps every 2.7 um and M8 straps every 5.4 um the
+top read 1.03% on VDD and 1.49% on VSS when fed over the whole length of its
+M9 pins. Fed from the bumps, VSS reached 2.02% at the slices' supply pins, and
+2.01% with bumps every 32.4 um, so the drop lay between the mesh and the
+slices rather than in the bump pitch. Twice as many M7 straps over the slices
+(a pair every 5.4 um instead of 10.8 um) double the vias into the slices' M6
+pins and bring VSS at the slices down to 1.81%.
 
 .. list-table::
    :header-rows: 1
@@ -479,20 +499,28 @@ slices' supply pins.
      - limit
      - VDD
      - VSS
-     - power
+     - worst place
    * - ``aou_slice``
      - 1.0%
-     - 0.65%
-     - 0.65%
-     - 47.2 mW
+     - 0.75%
+     - 0.79%
+     - target store
    * - ``aou``
      - 2.0%
-     - 1.03%
-     - 1.49%
-     - 230.5 mW
+     - 1.64%
+     - 1.81%
+     - host-forward macros (VDD), ``u_slice_sw`` (VSS)
+   * - both levels added
+     - 3%
+     - 2.30%
+     - 2.60%
+     - slice cells in ``u_slice_ne`` (VDD), ``u_slice_sw`` (VSS)
 
-The macro powers are the specification's estimates, so both drops are
-estimates too.
+The figures come from the whole sign-off run of the slice and the IR check
+of the top on the same layouts (run ``ir_levels_1``). ``make ir-levels`` adds
+the top's drop at each slice copy to the slice's own drop and holds the sum
+to 3%. The macro powers are the specification's estimates, so every drop is
+an estimate too.
 
 Scan
 ----

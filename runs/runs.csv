@@ -22,3 +22,4 @@ aou_route_9,aou,routed (whole sign-off),38.7,0.0,7.0,0,0,57931,hold margin 12 ps
 aou_route_10,aou,routed (whole sign-off),37.5,0.0,9.9,0,0,57894,M5 straps 0.216 um every 2.7 um; M8 every 5.4 um; drop 1.49%; every check passes its items
 aou_route_11,aou,routed (whole sign-off: SIGNOFF PASS),37.5,0.0,9.9,0,0,57894,same layout as aou_route_10; stale pending rows removed; supplies fed over whole M9 pins
 flat_timing_1,aou,routed (flat timing of both levels),33.7,0.0,5.9,0,,,six sessions; boundary skew -15.7 to +20.0 ps
+ir_levels_1,aou,routed (drop with bump feed points),,,,0,,,top VSS 2.02% with M7 pairs every 10.8 um over the slices; 1.81% with every 5.4 um; both levels 2.60%

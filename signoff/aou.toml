@@ -1,4 +1,4 @@
-include = "signoff/aou.limits.toml"
+include = ["signoff/aou.limits.toml", "signoff/aou.sources.toml"]
 design = "designs/aou.json"
 
 [files]
@@ -166,3 +166,12 @@ reason = "bits 95 to 72 of an H2D response are reserved"
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite's SEQ and NONSEQ transfers are served alike, so only htrans bit 1 tells a transfer from IDLE and BUSY"
+
+# outline at RTL freeze, as sign-off measures it
+[[goal]]
+figure = "die_area_um2"
+max = 68233.5
+
+[[goal]]
+figure = "core_area_um2"
+max = 18184.2

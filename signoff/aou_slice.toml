@@ -1,4 +1,4 @@
-include = "signoff/aou_slice.limits.toml"
+include = ["signoff/aou_slice.limits.toml", "signoff/aou_slice.sources.toml"]
 design = "designs/aou_slice.json"
 
 [files]
@@ -63,3 +63,12 @@ reason = "the slice's read tags are target-store rows 0 to 63, so bit 6 of a ret
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice takes its reset already synchronized by the top, so it has no reset bypass for test mode to select; the pin is kept so that every partition of the port sees the same test controls"
+
+# outline at RTL freeze, as sign-off measures it
+[[goal]]
+figure = "die_area_um2"
+max = 12101.7
+
+[[goal]]
+figure = "core_area_um2"
+max = 10199.9

@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # slices: M7 straps over each slice join its M6 supply pins to the M8 mesh; the V6 cut pitch
 # keeps the cuts 45 nm apart, which pdngen's default arrays do not
 define_pdn_grid -name slices -macro -cells aou_slice -voltage_domains CORE
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 
