@@ -308,11 +308,27 @@ In test mode each reset synchronizer passes its pin straight through, and
 every clock gate is held open by ``scan_en`` during shift. The ``hclk`` chain
 shifts on ``hclk``, so both clocks must pulse during shift.
 
-What is not yet built
----------------------
+Supply and feed points
+----------------------
 
-* The clock tree, routing, GDS, parasitic extraction and the unit-level
-  abstract views are not written, so none of the views after placement
-  exists.
-* No level has a sign-off result in any mode, so the port budgets and the
-  at-speed MBIST mode are not yet shown to close in the four placed contexts.
+The unit is fed from flip-chip bumps on its M9 straps. Each rail needs a bump
+on every second M9 strap of its net (every 43.2 um across the straps) and
+every 43.2 um along it, with the VSS array offset from the VDD array by half
+that pitch in both directions, and pads of 16 um along the strap. Sign-off
+read the top's drop with exactly these feed points, which ``make
+power-sources`` writes into the sign-off configuration. A sparser array has
+not been analysed and needs a new drop run. The drop inside each slice copy comes on top and is
+included in the figures of the floorplan document (Power).
+
+Known limits
+------------
+
+* The SRAM macros have typical timing views only, so every path through
+  them is timed with a 10% derate and is an estimate, and their power is the
+  specification's estimate.
+* The DRC deck of sign-off ran on a sample of each die's windows; the rest
+  were not checked.
+* The router leaves 454 markers where ports meet the notch edges, which
+  sign-off does not count as violations.
+* The GDS holds the SRAM masters as empty cells, because the kit ships no
+  layout for them.
