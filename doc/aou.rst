@@ -1149,3 +1149,32 @@ Credits), the drain on the cache request path (Bias and window updates), the
 staging credit (Host forward) and the restart of the D2H credit counter (Host
 forward, Resets). That document lists what the models leave out and where the
 RTL still differs from them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ab0f609``. Every later change to ``rtl/`` needs
+a reason from a sign-off report, a design review or a failing test, and that
+reason is given in the change.
+
+The outline of each level at the freeze is measured on the routed layouts by
+the project's cell-share script. Utilization is standard-cell and macro area
+over core area, with fill and tap cells left out. Sign-off holds each level to
+its die and core area from here on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - utilization
+   * - ``aou_slice``
+     - 113.184 x 106.920 um (12,101.6 um2)
+     - 108.864 x 102.600 um (11,169.4 um2)
+     - 53.8% at the floorplan with scan flops, 57.4% routed
+   * - ``aou``
+     - 312.768 x 218.160 um less a notch of 20.0 x 24.0 um (67,753.5 um2)
+     - the whole die (67,753.5 um2)
+     - 85.3% with the slice copies counted as macros, 48.6% of the spine and
+       legs outside them
