@@ -14,21 +14,23 @@ south edge.
 
 ![Placed top level with the four slice copies](doc/aou_placed.png)
 
-The design is **not signed off** as a whole. The slice partition is routed
-and signed off at its own level (SIGNOFF PASS, run `aou_slice_route_5`). The
-top is routed with its four slice copies. In its last whole sign-off run
-(`aou_route_10`), every check passed its own items, but the verdict read FAIL
-only because five rows of the pending list no longer covered a failure.
-Those rows are now removed. No whole run of the top has been made since, so
-the top has no SIGNOFF PASS yet.
+Both levels are **signed off** on their routed layouts: the slice partition
+at its own level (SIGNOFF PASS, run `aou_slice_route_6`) and the top with
+its four slice copies (SIGNOFF PASS, run `aou_route_12`). Each run covers the
+modes `func`, `shift` and `mbist` at the slow, typical and fast corners with
+extracted parasitics. The project's own checks of what sign-off does not
+measure (flat timing and clock skew across both levels, the scan shift and
+reset simulations, SLVT share and the drop shared between the levels) pass
+on the same layouts.
 
 ## Targets and measured results
 
 Testbench figures come from `signoff run` of both levels (workload, latency
-and MBIST runs). Slice layout figures come from the whole sign-off run of
-the routed slice (run `aou_slice_route_5` in `runs/`, layout of commit
-`f985620`); top figures from the whole run of the routed top (run `aou_route_10`). Placement figures are at the slow corner with
-ideal clocks (runs `aou_slice_place_3`, `aou_place_3`).
+and MBIST runs). Layout figures come from the whole sign-off runs of the
+routed slice (run `aou_slice_route_6`) and of the routed top (run
+`aou_route_12`), both on the layouts of commit `62d53c4`, and from the
+project's own checks on the same layouts (runs `flat_timing_1` and
+`ir_levels_1` in `runs/`).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -37,25 +39,41 @@ ideal clocks (runs `aou_slice_place_3`, `aou_place_3`).
 | fabric request to cache request | at most 11 cycles | 9 (latency run) | met |
 | cache return to fabric response | at most 9 cycles | 9 for FP32 add, 7 for integer (latency run) | met |
 | MBIST, March C- on 23 macros | under 20,000 cycles | 7338 (MBIST run) | met |
-| slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +49.8 ps setup, +5.3 ps hold (slice run) | met |
-| top setup and hold, top paths | no negative slack | +37.5 ps setup, +9.9 ps hold (top run) | met, not flat |
-| slice static IR drop | at most 1.0% | 0.66% | met |
-| top static IR drop | at most 2.0% | 1.49% | met |
-| slice routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS clean | met |
-| top routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS clean | met |
+| slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +49.8 ps setup, +5.3 ps hold | met |
+| top setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +37.5 ps setup, +9.9 ps hold, the slices by their timing views | met |
+| flat timing of both levels, every mode, slow and fast corner | no negative slack | +33.7 ps setup, +5.9 ps hold, every slice copy as in the slice alone | met |
+| clock skew between registers joined through a slice pin | 30 ps (slice budgets) | -15.7 to +20.0 ps | met |
+| static IR drop, slice, fed at the top's vias | at most 1.0% | 0.75% VDD, 0.79% VSS | met |
+| static IR drop, top, fed from bumps every 43.2 um per rail | at most 2.0% | 1.64% VDD, 1.81% VSS | met |
+| static IR drop, both levels added | at most 3% per rail | 2.30% VDD, 2.60% VSS | met |
+| routing, DRC, LVS, both levels | clean | 0 router violations, 0 DRC markers judged, LVS clean | met |
 | slice cells | about 24,000 | 24,029 after synthesis (`HAZ_ENTRIES` 32) | met |
 | top cells | about 17,000 (limit 34,000 x 1.5) | 32,333 after synthesis | over the plan's estimate |
-| slice outline | 54% starting utilization | 113.184 x 106.920 um, 63.3% after routing | met |
-| top die | about 264 x 208 um | 312.768 x 218.160 um | wider than planned |
-| scan chains | at most 400 flops, one domain, within a slice | 20 per slice (longest 343), 44 on `clk` and 1 on `hclk` in the top (longest 325) | stitched |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | met |
-| coverage, lines and branches | 90% | 100% and 100% (slice run) | met |
-| mutants | 26 of 30, 14 of 20 | 30 and 19 in the slice run, 27 and 18 in the top | met |
-| slice power (workload) | none | 47.2 mW, most of it in the macros (typical view, an estimate) | |
+| slice outline | 54% starting utilization | 113.184 x 106.920 um, 53.8% at the floorplan with scan flops, 57.4% routed | met |
+| top die | about 264 x 208 um | 312.768 x 218.160 um less a 20 x 24 um notch | wider than planned |
+| scan chains | at most 400 flops, one domain, within a slice | 20 per slice (longest 343), 44 on `clk` and 1 on `hclk` in the top (longest 325); every chain shifts in the routed netlists | met |
+| no control output unknown after reset | four-state simulation | every handshake output known from the third `clk` edge of a reset, RTL and synthesized netlists | met |
+| SLVT share | at most 32% of cells | 2.34% of the unit's 162,720 standard cells | met |
+| coverage, lines and branches | 90% | 100% and 100% in the slice run, 99.7% and 99.7% in the top run | met |
+| mutants | 26 of 30, 14 of 20 | 30 and 19 in the slice run, 28 and 18 in the top run | met |
+| power (workload) | none | 47.2 mW a slice, 230.5 mW for the unit, most of it in the macros (typical views, an estimate) | |
 
-Both levels pass the early sign-off (`signoff run --early`) on their placed
-layouts, and `make ci` passed in a clean clone of commit `edd7e97` in 14
-minutes; it was not repeated on the later commits.
+Timing through the SRAM macros rests on their typical-only views with a 10%
+derate, and the drop on the specification's macro powers, so those figures
+are estimates. The DRC deck ran on 36 of the slice's 132 windows and 141 of
+the top's 704.
+
+## RTL freeze
+
+The RTL is frozen at commit `ab0f609`. A later change to `rtl/` needs a
+reason from a sign-off report, a review or a failing test. The outline of
+each level is given in the specification (RTL freeze) and held by goals in
+the sign-off configurations.
+
+| level | die | core | utilization |
+|---|---|---|---|
+| `aou_slice` | 113.184 x 106.920 um | 108.864 x 102.600 um | 53.8% at the floorplan, 57.4% routed |
+| `aou` | 312.768 x 218.160 um less a 20.0 x 24.0 um notch | the die (67,753.5 um2) | 85.3% with the slices as macros, 48.6% outside them |
 
 ## What is here
 
@@ -66,10 +84,10 @@ minutes; it was not repeated on the later commits.
 | `models/` | behavioural models of the three SRAM macros |
 | `model/` | Murphi models of the messages and of the slice pipeline (`make model`, outside CI) |
 | `tb/` | self-checking testbench `aou_tb` and its reference model |
-| `tests/` | unit benches and test cases |
+| `tests/` | unit benches, the four-state reset simulation, the scan shift simulation, test cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan and placement scripts per level |
-| `scripts/` | floorplan and scan check, layout pictures |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts per level |
+| `scripts/` | floorplan and scan check, flat timing and clock arrivals across levels, cell shares and utilization, supply feed points and shared drop, layout pictures |
 | `signoff/` | sign-off configuration per level, with the locked limits |
 | `runs/` | table of runs and the records of the runs that decided something |
 | `tools/` | the tool include, synthesis script and equivalence job; see `tools/README.rst` for the tools and versions that run each step |
@@ -84,28 +102,41 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, design and lock checks of both levels, the slice flow through placement with its checks, equivalence of the placed slice with its RTL, early sign-off of both levels, floorplan check |
+| `make ci` | the test command: testbench, coverage, mutants, design and lock checks of both levels, the four-state reset simulation, the slice flow through placement with its checks, equivalence of the placed slice with its RTL, early sign-off of both levels, floorplan check |
 | `make synth` | synthesis of both levels |
 | `make flow` | floorplan, power grid, scan and placement of both levels |
+| `make layout-aou_slice`, `make layout-aou` | clock tree, routing, extraction, GDS and the slice's LEF and Liberty views |
+| `make handoff` | the views for chip integration, by level, in `build/handoff/` |
 | `make bench-sim` | every testbench run in the simulator |
+| `make reset-sim`, `make scan-sim` | the four-state reset simulation, the scan shift simulation of the routed netlists |
+| `make flat-timing`, `make clock-levels` | flat timing of both levels in every mode at the slow and the fast corner, clock arrivals and skew across levels |
+| `make cell-share`, `make ir-levels` | SLVT share and utilization, drop of each level and of both added, from the sign-off reports |
+| `make power-sources` | the supply feed points of both levels in `signoff/`, from the routed layouts |
 | `make model` | the protocol models |
 | `make images` | the layout pictures in `doc/` |
-| `make signoff` | the routed layouts and the whole sign-off of both levels, outside CI |
+| `make signoff` | the routed layouts, the whole sign-off of both levels and the project's own checks, outside CI; it fails where any of them fails |
 
-`.ci/run` installs what it needs and runs `make ci`.
+`.ci/run` installs what it needs and runs `make ci`, which passed in a clean
+clone of commit `52d6f2d` with an empty home folder in 20 minutes. Each own check has a
+`-bad` target that runs it on a bad input from `tests/cases/` and passes
+only when the check fails.
 
 ## Open
 
-- The top needs one more whole sign-off run, now without the stale pending
-  rows, to give its verdict. The DRC deck covered 141 of the top's 704
-  windows and 36 of the slice's 132.
-- Flat timing across both levels, the scan shift simulation through every
-  chain, the four-state reset simulation and the own checks of skew and
-  utilization across levels are not written yet, and RTL freeze is not
-  declared.
-- The top is about twice the plan's estimate of 17,000 cells, mostly in
-  port and credit buffers, and the top die is 24 um wider than planned.
+- The top holds about twice the plan's estimate of 17,000 cells, mostly in
+  port and credit buffers, and its die is 24 um wider than planned.
 - The egress queues and the write-through of every result were added after
   both design reviews and have had no independent review.
+- Sign-off's DRC deck ran on a sample of windows (36 of 132 in the slice,
+  141 of 704 in the top), not on the whole dies. The router leaves 454 markers where ports meet the edges of the
+  notch, which sign-off does not count.
+- The drop inside a slice copy is the slice's own, fed at the upright copy's
+  vias; the flipped copies are taken to be fed alike. The unit's drop holds
+  only for the bump array given in the integration notes.
+- The reset simulation runs one phase between the clocks, resolves every
+  synchronizer in its first cycle and leaves test mode out. The scan shift
+  simulation is zero-delay and covers shift, not capture. Two of its bad
+  inputs name nets of the current routed slice and must be pointed again
+  after the slice is routed anew.
 - Mutants that survive and that no output can show are listed, with the
   reason, in the verification plan.
