@@ -388,6 +388,13 @@ the check's bars.
      - The done pulse of a slice lasts one cycle and reaches the control
        block six cycles after the update starts to wait for it, so the flag
        is already set whenever the pulse is seen.
+   * - ``aou_top_bist.sv``, fail bits of the host-forward macros
+     - the end-of-step condition always true for the fail bits alone
+     - The fail bit of the macro under test then follows the engine's
+       flag in every cycle instead of at the end of its step, and ends with
+       the same value. The MBIST sequencer copies these bits into MBIST_FAIL
+       only when the whole run has ended, so no register shows the cycles in
+       between.
 
 Reference model check
 ~~~~~~~~~~~~~~~~~~~~~
