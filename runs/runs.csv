@@ -25,3 +25,4 @@ flat_timing_1,aou,routed (flat timing of both levels),33.7,0.0,5.9,0,,,six sessi
 ir_levels_1,aou,routed (drop with bump feed points),,,,0,,,top VSS 2.02% with M7 pairs every 10.8 um over the slices; 1.81% with every 5.4 um; both levels 2.60%
 aou_slice_route_6,aou_slice,routed (whole sign-off: SIGNOFF PASS),49.8,0.0,5.3,0,0,6413,fed at the top's M6 to M7 vias; drop 0.79%; outline goals
 aou_route_12,aou,routed (whole sign-off: SIGNOFF PASS),37.5,0.0,9.9,0,0,57894,M7 pairs every 5.4 um over the slices; bumps every 43.2 um; drop 1.81%; outline goals
+drc_draws_1,both,routed (DRC draws, seeds 2 to 5),,,,,0,,four more slice draws and two more top draws; no judged marker

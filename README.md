@@ -61,7 +61,8 @@ project's own checks on the same layouts (runs `flat_timing_1` and
 Timing through the SRAM macros rests on their typical-only views with a 10%
 derate, and the drop on the specification's macro powers, so those figures
 are estimates. The DRC deck ran on 36 of the slice's 132 windows and 141 of
-the top's 704.
+the top's 704 in each whole run; four more draws of the slice and two more of
+the top found nothing either (run `drc_draws_1`).
 
 ## RTL freeze
 
@@ -127,8 +128,10 @@ only when the check fails.
   port and credit buffers, and its die is 24 um wider than planned.
 - The egress queues and the write-through of every result were added after
   both design reviews and have had no independent review.
-- Sign-off's DRC deck ran on a sample of windows (36 of 132 in the slice,
-  141 of 704 in the top), not on the whole dies. The router leaves 454 markers where ports meet the edges of the
+- Sign-off's DRC deck runs on a random sample of windows (36 of 132 in the
+  slice, 141 of 704 in the top). Five draws of the slice and three of the
+  top passed, but their overlap is not reported, so some windows may be
+  unchecked. The router leaves 454 markers where ports meet the edges of the
   notch, which sign-off does not count.
 - The drop inside a slice copy is the slice's own, fed at the upright copy's
   vias; the flipped copies are taken to be fed alike. The unit's drop holds
