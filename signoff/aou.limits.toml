@@ -90,3 +90,8 @@ max = 9
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+# outline at RTL freeze: 312.768 x 218.160 um bounding box, notch included
+[[goal]]
+figure = "die_area_um2"
+max = 68233.5

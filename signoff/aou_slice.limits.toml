@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 113.184 x 106.920 um, the 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12101.7

@@ -64,11 +64,7 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the slice takes its reset already synchronized by the top, so it has no reset bypass for test mode to select; the pin is kept so that every partition of the port sees the same test controls"
 
-# outline at RTL freeze, as sign-off measures it
-[[goal]]
-figure = "die_area_um2"
-max = 12101.7
-
+# core outline at RTL freeze, as sign-off measures it; the die outline is a goal of the specification
 [[goal]]
 figure = "core_area_um2"
 max = 10199.9
