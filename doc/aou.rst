@@ -597,11 +597,15 @@ slice, and the entry index is its D2H tag.
 The sender keeps the order of arrival within each slice and takes the slices
 in round-robin order. It reads an entry's three rows when the D2H credit
 counter holds at least two credits, and sends the header beat and the data
-beat in consecutive cycles. It skips the cycle after each read, so the link
-carries at most one atomic every two cycles. The credit counter is 8 bits
-wide, restarts at zero at every core reset and saturates at 255. The sender
-and the read-out of answered entries share the macros' read port and take
-turns when both want it.
+beat in consecutive cycles. The data beat is taken into a register of its own
+in the header beat's cycle. The sender and the read-out of answered entries
+share the macros' read port. The sender reads at most every second cycle,
+because a request takes two link beats, and the read-out takes the cycles
+between, so both run at one atomic every two cycles. With all traffic host
+bias and the link returning a credit every cycle, the unit carries 500 host
+atomics per 1,000 cycles (``host_atomics_per_kcycle``), the link's rate. The
+credit counter is 8 bits wide, restarts at zero at every core reset and
+saturates at 255.
 
 CXL.cache tracking
 ~~~~~~~~~~~~~~~~~~

@@ -76,6 +76,8 @@ module aou_host_forward
   logic [5:0] send_index2;
   logic d2h_valid_q;
   logic [D2H_W-1:0] d2h_data_q;
+  logic beat_clk;
+  logic [127:0] data_beat;
 
   logic pick_valid;
   logic [5:0] pick_index;
@@ -318,10 +320,11 @@ module aou_host_forward
     end
   end
 
-  // a sender read leaves the next cycle free, so that its data beat is still held
+  // a request takes two link beats, so the sender reads at most every second cycle and the read-out
+  // takes the cycles between
   assign sender_want = |send_request && credits >= 8'd2 && !send_stage1;
   // the pick is two cycles old and may name an entry read out in either cycle before
-  assign readout_want = pick_valid && port_free[pick_port] && !send_stage1
+  assign readout_want = pick_valid && port_free[pick_port]
                         && !(read_stage1 && read_index1 == pick_index)
                         && !(read_stage2 && read_index2 == pick_index);
   assign sender_read = sender_want && !(readout_want && prefer_readout);
@@ -355,6 +358,19 @@ module aou_host_forward
 
   assign d2h_credits = credits;
 
+  // the data beat is held from the header beat's cycle, so that a read-out right after a send
+  // cannot replace it
+  aou_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(send_stage2),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    data_beat <= {compare_row, operand_row};
+  end
+
   // header beat then data beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -379,7 +395,7 @@ module aou_host_forward
       d2h_data_q[D2H_OPCODE +: 4] <= header_row[SRQ_OPCODE +: 4];
       d2h_data_q[D2H_ADDR +: 48] <= {header_row[63:SRQ_WORD], 3'b000};
     end else if (send_stage3) begin
-      d2h_data_q <= {compare_row, operand_row};
+      d2h_data_q <= data_beat;
     end
   end
 
