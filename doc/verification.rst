@@ -163,16 +163,23 @@ of the design review, first (R) and second (S), that the run covers.
      - checks beyond the common ones
      - covers
    * - ``+test=workload``
-     - Sets 16 device pages. Each port then sends 2,000 atomics of all
-       streams and opcodes to distinct words of its own slice, 1,300 integer
-       atomics to one word of its slice, and 1,200 atomics to random device
-       pages.
+     - Right after reset, with every page host bias, each port sends 400
+       atomics of all streams to distinct lines of its own slice, while the
+       link gives a credit every cycle and answers each host atomic 40
+       cycles after it. It then sets 16 device pages. Each port sends 2,000
+       atomics of all streams and opcodes to distinct words of its own
+       slice, 1,500 atomics to distinct words of its slice all on stream 0,
+       1,300 integer atomics to one word of its slice, and 1,200 atomics to
+       random device pages.
      - the figures below
      - R1, throughput, activity for power
    * - ``+test=latency``
      - One atomic at a time from each port, integer and FP32, to its own and
-       to another slice.
-     - request and return latency
+       to another slice. Then, in each slice, an integer add X and behind it
+       in the same stream an FP32 add Y on the next word, with Y offered 0 to
+       5 cycles after X, so that Y's fill lands 1 to 6 cycles after X's.
+     - request and return latency, return latency under contention in the
+       stream
      - R5, latency targets
    * - ``+test=mbist``
      - MBIST with stuck bits in 12 macros, then in the other 11, then clean
@@ -306,11 +313,21 @@ judged from the figures.
      - responses per word per 1,000 cycles, one word per slice
      - at least 990
      - 1,000
+   * - ``host_atomics_per_kcycle``
+     - workload
+     - responses on all ports per 1,000 cycles, every page host bias
+     - at least 490
+     - 500
+   * - ``single_stream_atomics_per_kcycle``
+     - workload
+     - responses on all ports per 1,000 cycles, distinct words, stream 0
+     - none
+     - 2,681
    * - ``random_page_atomics_per_kcycle``
      - workload
      - responses on all ports per 1,000 cycles, random device pages
      - none
-     - 2,576
+     - 2,540
    * - ``request_latency_cycles``
      - latency
      - fabric request to cache read, worst of 12
@@ -321,6 +338,12 @@ judged from the figures.
      - cache return to fabric response, worst of 12
      - at most 9
      - 9
+   * - ``stream_return_latency_cycles``
+     - latency
+     - cache return to fabric response of an FP32 add behind a waiting
+       atomic of its stream, worst of 24
+     - at most 10
+     - 10
    * - ``mbist_cycles``
      - mbist
      - ``clk`` cycles from the MBIST_CTRL write to STATUS bit 4
@@ -329,10 +352,14 @@ judged from the figures.
 
 The measured column is from the current RTL at seed 1, in the simulator and
 in Verilator alike, except the random-page rate, which depends on the
-simulator's random numbers and is 2,576 in the simulator and 2,608 in
+simulator's random numbers and is 2,540 in the simulator and 2,512 in
 Verilator. The latency run measures 9 cycles for every request, 7 for the
-return of an integer atomic and 9 for that of an FP32 add. All eleven runs
-pass in Verilator, in under 10 s together.
+return of an integer atomic and 9 for that of an FP32 add. Under contention
+in the stream the FP32 add Y takes 9 cycles, 8 where its fill is bypassed to
+its read, and 10 where its fill reaches the slice in the cycle of its issue
+decision. All eleven runs pass in Verilator, in 11.6 s together. On the RTL
+before the host-forward read port was shared in turns, the host rate was 333
+and the workload run failed.
 
 Fault injection
 ~~~~~~~~~~~~~~~

@@ -579,7 +579,7 @@ module aou_tb;
       empties[port] = empty_cycles[port];
     end
     cycles(window);
-    rate = board.count_responses(first_edge, first_edge + window) * 1000 / window;
+    rate = board.count_responses(first_edge, first_edge + longint'(window)) * 1000 / window;
     for (int port = 0; port < 4; port++)
       $display("NOTE port %0d over %0d cycles: %0d waiting for ready, %0d with no request offered", port, window,
                wait_cycles[port] - waits[port], empty_cycles[port] - empties[port]);
@@ -610,6 +610,22 @@ module aou_tb;
   task automatic run_workload();
     int rate;
     start_unit();
+
+    // host bias everywhere, as after reset and before any update: port k to slice k on distinct lines,
+    // a link credit in every cycle and every host atomic answered after 40 cycles
+    host.delay_min = 40;
+    host.delay_max = 40;
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 400; index++)
+        send_random(port, index % 8, address_of(20'd0, port, 8 + index / 64, (index % 64) * 8), 1'b0);
+    measure_rate(300, 1500, rate);
+    $display("FIGURE host_atomics_per_kcycle %0d", rate);
+    if (rate < 490)
+      fail($sformatf("host path: %0d atomics per kcycle with a link credit every cycle, below 490", rate));
+    wait_drained();
+    host.delay_min = 4;
+    host.delay_max = 40;
+
     set_device_pages(4, BASE);
 
     // distinct words, port k to slice k
@@ -618,6 +634,14 @@ module aou_tb;
         send_random(port, index % 8, address_of(BASE, port, (index / 512) % 4, index % 512), 1'b0);
     measure_rate(300, 1500, rate);
     $display("FIGURE atomics_per_kcycle %0d", rate);
+    wait_drained();
+
+    // the same on stream 0 alone
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 1500; index++)
+        send_random(port, 0, address_of(BASE, port, (index / 512) % 4, index % 512), 1'b0);
+    measure_rate(300, 1000, rate);
+    $display("FIGURE single_stream_atomics_per_kcycle %0d", rate);
     wait_drained();
 
     // one word per slice, integer opcodes from all streams
@@ -644,6 +668,8 @@ module aou_tb;
   task automatic run_latency();
     longint request_worst;
     longint return_worst;
+    longint contended_worst;
+    bit aligned;
     request_worst = 0;
     return_worst = 0;
     start_unit();
@@ -671,6 +697,36 @@ module aou_tb;
     $display("FIGURE return_latency_cycles %0d", return_worst);
     if (request_worst > 11) $display("NOTE request latency %0d cycles is over the limit of 11", request_worst);
     if (return_worst > 9) $display("NOTE return latency %0d cycles is over the limit of 9", return_worst);
+
+    // Contention in one stream: an FP32 add on another word queues behind an atomic that waits for its
+    // fill. The add is read right after that atomic issues, so a return three cycles after the other
+    // reaches the slice in the cycle of its issue decision. The gaps around it are swept too.
+    contended_worst = 0;
+    aligned = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        logic [47:0] first;
+        logic [47:0] second;
+        longint gap;
+        longint return_cycles;
+        first = address_of(BASE, port, 0, 200 + 12 * port + 2 * delay);
+        second = address_of(BASE, port, 0, 201 + 12 * port + 2 * delay);
+        send(port, 5, OP_ADD, first, random_operand(OP_ADD), 0);
+        send(port, 5, OP_FADD, second, random_operand(OP_FADD), 0, delay);
+        wait_answered(board.answered + 2, 200);
+        gap = caches[port].return_edges[second[47:3]] - caches[port].return_edges[first[47:3]];
+        return_cycles = board.word_response_edge[second[47:3]] - caches[port].return_edges[second[47:3]];
+        $display("port %0d stream 5: FP32 add returned %0d cycles after the atomic ahead of it, return %0d cycles",
+                 port, gap, return_cycles);
+        if (gap == 3) aligned = 1'b1;
+        if (return_cycles > contended_worst) contended_worst = return_cycles;
+        cycles(20);
+      end
+    end
+    if (!aligned) fail("no FP32 add returned three cycles after the atomic ahead of it in its stream");
+    $display("FIGURE stream_return_latency_cycles %0d", contended_worst);
+    if (contended_worst > 10)
+      fail($sformatf("return latency %0d cycles with contention in the stream, over 10", contended_worst));
   endtask
 
   task automatic mbist_pass(input logic [22:0] faults, input int stuck, input bit quiet, output longint taken);
@@ -709,7 +765,7 @@ module aou_tb;
 
     // ready falls at the edge at which the start takes effect and rises at the edge after STATUS bit 4
     closed = ready_rise_edge - ready_fall_edge;
-    if (quiet && closed != MBIST_CYCLES + 1)
+    if (quiet && closed != longint'(MBIST_CYCLES) + 1)
       fail($sformatf("request ports closed for %0d cycles by MBIST, expected %0d", closed, MBIST_CYCLES + 1));
 
     // STATUS is read behind a synchronizer on the hclk side, so it may show MBIST running for up to
@@ -814,7 +870,7 @@ module aou_tb;
       for (int word = 0; word < 7 * port + 7; word++)
         send_random(port, word % 8, address_of(BASE, port, 1, 300 + word), 1'b1);
       for (int index = 0; index < 80; index++)
-        send_random(port, index % 8, address_of(BASE, port, 1, 400), 1'b1, (index == 40) ? 90 : (index > 40));
+        send_random(port, index % 8, address_of(BASE, port, 1, 400), 1'b1, (index == 40) ? 90 : int'(index > 40));
     end
     wait_drained();
 

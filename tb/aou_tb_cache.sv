@@ -9,6 +9,7 @@ package aou_tb_cache_pkg;
   typedef struct {
     longint due_edge;
     logic [6:0] tag;
+    logic [44:0] word;
     logic [63:0] data;
     bit error;
   } cache_return_t;
@@ -31,6 +32,8 @@ package aou_tb_cache_pkg;
     bit return_valid;
     logic [71:0] return_data;
     logic [6:0] return_tag;
+    logic [44:0] return_word;
+    longint return_edges[logic [44:0]];
     longint reads;
     longint writes;
     longint last_read_edge;
@@ -70,6 +73,7 @@ package aou_tb_cache_pkg;
       if (valid && ready) take(data, edge_now);
       if (return_valid) begin
         last_return_edge = edge_now;
+        return_edges[return_word] = edge_now;
         tags.delete(int'(return_tag));
         return_valid = 1'b0;
       end
@@ -106,8 +110,9 @@ package aou_tb_cache_pkg;
           value = ~value ^ 64'h0bad0bad0bad0bad;
           board.note_error_return(word);
         end
+        entry.word = word;
         entry.data = value;
-        entry.due_edge = edge_now + $urandom_range(latency_max, latency_min);
+        entry.due_edge = edge_now + longint'($urandom_range(latency_max, latency_min));
         tags[int'(entry.tag)] = 1'b1;
         pending.push_back(entry);
         reads++;
@@ -132,6 +137,7 @@ package aou_tb_cache_pkg;
       return_valid = chosen >= 0;
       if (return_valid) begin
         return_tag = pending[chosen].tag;
+        return_word = pending[chosen].word;
         return_data = {pending[chosen].error, pending[chosen].tag, pending[chosen].data};
         pending.delete(chosen);
       end else begin

@@ -117,7 +117,7 @@ package aou_tb_host_pkg;
         memory_write(word, aou_ref_pkg::execute(opcode, old_value, data[63:0], data[127:64]));
       end
       response.data = {24'd0, old_value, status, header[D2H_TAG +: 6]};
-      response.due_edge = edge_now + $urandom_range(delay_max, delay_min);
+      response.due_edge = edge_now + longint'($urandom_range(delay_max, delay_min));
       tags[int'(header[D2H_TAG +: 6])] = 1'b1;
       pending.push_back(response);
       pairs++;

@@ -55,6 +55,7 @@ package aou_tb_pkg;
     longint accepted;
     longint answered;
     longint response_edges[$];
+    longint word_response_edge[logic [44:0]];
 
     // bias and window as the reference sees them
     bit device_page[logic [15:0]];
@@ -167,6 +168,7 @@ package aou_tb_pkg;
       answered++;
       response_edges.push_back(response_edge);
       word = atomic.address[47:3];
+      word_response_edge[word] = response_edge;
       if (data[FRS_STREAM +: 3] != atomic.stream || data[FRS_OPCODE +: 4] != atomic.opcode)
         fail($sformatf("response port %0d id %0d: stream %0d opcode %0d, request had %0d and %0d", port, id,
                        data[FRS_STREAM +: 3], data[FRS_OPCODE +: 4], atomic.stream, atomic.opcode));
