@@ -843,6 +843,13 @@ the head of an allocating atomic already waiting for its fill.
 The latency run of the testbench measures 9 and 9, because its return figure
 is the worst of integer atomics and FP32 adds.
 
+Contention in a stream adds to the return latency. Where a stream holds an
+atomic X that waits for its fill and behind it an FP32 add Y on another word,
+and Y's fill reaches the slice in the cycle of Y's issue decision, Y blocks
+without being marked waiting and is picked again once X has issued. Its
+response then leaves 10 cycles after its cache return. A fill that arrives
+in any other cycle gives 8 or 9 cycles (``stream_return_latency_cycles``).
+
 Hazard entry occupancy
 ----------------------
 
@@ -895,6 +902,18 @@ occupancy. With the 40-cycle cache of the testbench's hazard run that is 32
 in 50 cycles, and the run measures 2,560 atomics per kcycle over the four
 slices. The workload run measures 4,000 atomics per kcycle on distinct words
 and 1,000 per kcycle on one word in each slice.
+
+Four atomics per cycle also need the traffic of each slice spread over its
+streams. An allocating atomic holds its entry of the stream queue from its
+acceptance until its issue after the fill, about 23 cycles with the 16-cycle
+round trip, so one stream of 16 entries carries at most 16 / 23, about 0.7
+atomics per cycle. The full rate of one atomic per cycle and slice holds
+when no stream carries more than 0.7 atomics per cycle of allocating
+atomics, for example when the traffic is spread evenly over two streams or
+more. With every atomic of a slice on one stream the crossbar backs up into
+the other slices, and the workload run measures 2,681 atomics per kcycle over
+the four slices (``single_stream_atomics_per_kcycle``). Atomics that join an
+entry whose fill has arrived issue at once and do not count.
 
 Resets
 ------

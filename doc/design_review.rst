@@ -192,5 +192,55 @@ Second review
        that cycle.
      - ``reset`` run
 
-The egress queues and the write-through from the second ALU stage came after
-both reviews, and they have not been given the same independent review.
+Review of the changes after the first full pass
+-----------------------------------------------
+
+The egress queues, the write-through of every result from the second ALU
+stage, the entry hold until the result reaches the output register, the
+word-granular hazard match, the host staging buffers and their credits, and
+the bias and window drains came after both reviews. They were reviewed
+against the requirements and the specification as built. The review found no
+lost, duplicated or misordered atomic, no overflow and no deadlock, and three
+budget faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - All traffic host bias with a full send queue and answered entries
+       waiting. The sender and the read-out shared the host-forward read
+       port with a skipped cycle after each send, so an atomic cost three
+       port cycles, 333 per 1,000 cycles against the 500 on which the
+       staging credits and the 64-entry round trip are sized.
+     - medium
+     - The data beat is held in its own register from the header beat's
+       cycle, so the read-out takes the cycle after each send and both run
+       at one atomic every two cycles.
+     - ``workload`` run, ``host_atomics_per_kcycle`` 500 (333 and a failing
+       run before the fix)
+   * - E2
+     - Four ports on distinct words, every atomic on stream 0. An allocating
+       atomic holds its 16-entry stream queue entry for about 23 cycles, so
+       one stream carries about 0.7 atomics per cycle and the crossbar backs
+       up into the other slices.
+     - medium
+     - None in the design, because the 8 x 16 stream queues are the
+       requirements'. The specification states the stream condition under
+       which four atomics per cycle hold.
+     - ``workload`` run, ``single_stream_atomics_per_kcycle`` 2,681
+   * - E3
+     - Stream S holds X waiting for its fill, and behind it an FP32 add Y on
+       another word. Y's fill reaches the slice in the cycle of Y's issue
+       decision, so Y blocks without being marked waiting, and its response
+       leaves 10 cycles after its return against the limit of 9.
+     - minor
+     - None in the design. Y waits behind X in its stream, which is
+       contention, and the return limit holds without contention. The
+       latency section of the specification gives the case and its 10
+       cycles.
+     - ``latency`` run, ``stream_return_latency_cycles`` 10
