@@ -28,6 +28,8 @@ synthesize = $(SYNTH_ENV) $(SYNTH) --run-record $(4)/run.json $(SYNTH_SCRIPT) $(
   && grep -h 'FLOW-040' $(4)/synth.log || { tail -30 $(4)/synth.log; exit 1; }
 
 # place and route: OpenROAD's command line and Tcl
+# the layout scripts source the steps that take the router's own commands from PNR_HOOKS
+export PNR_HOOKS := tools/pnr_hooks.tcl
 PNR := laypnr -no_splash -no_init -threads $(THREADS) -exit
 
 # simulation

@@ -1,0 +1,10 @@
+# repairs on the routed database on extracted parasitics, then the markers that its rounds leave; its repair
+# of limits also buffers pins that sit at a limit, so it runs only where the timer finds one broken
+proc repair_routed {hold_margin repair_limits rules} {
+  set options [list -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]]
+  if {!$repair_limits} {
+    lappend options -skip_design
+  }
+  repair_routed_timing {*}$options
+  finish_route
+}
