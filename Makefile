@@ -71,6 +71,16 @@ include scripts/flat.mk
 # cell shares, utilization, supply feed points and drop shared between levels
 include scripts/levels.mk
 
+# slew at every pin of the clock trees
+include scripts/clock_slew.mk
+
+# placed cells by class
+include scripts/cell_classes.mk
+
+# hand-off views
+include scripts/handoff/views.mk
+include scripts/handoff/mbist_budgets.mk
+
 SLICE_PLACED_DEF ?= build/aou_slice/place.def
 SLICE_PLACED_NETLIST ?= build/aou_slice/place.v
 
@@ -114,7 +124,7 @@ function-aou:
 # whole sign-off of each level, outside ci
 # the project's own checks of what sign-off does not measure follow the two runs, whose drop reports
 # ir-levels reads
-signoff: signoff-aou_slice signoff-aou flat-timing clock-levels scan-sim reset-sim cell-share ir-levels
+signoff: signoff-aou_slice signoff-aou flat-timing clock-levels clock-slew scan-sim reset-sim cell-share cell-classes ir-levels
 
 signoff-aou_slice: layout-aou_slice
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS)

@@ -1,4 +1,4 @@
-# leaves the scan input of in_data[100] in chain 5 of the routed slice unconnected
+# leaves the scan input of flop 4 of chain 5 of the routed slice unconnected
 # failing chains: scan_in[5]
 # failure: X/Z
-s/\.SI(_02152_)/.SI()/
+/ @chain 5 flop 4@ *(/,/;/s/\.SI([^)]*)/.SI()/

@@ -7,15 +7,14 @@ SCAN_MODELS := tb/aou_tb_faults.sv models/fakeram_256x64.v models/fakeregfile_12
 SCAN_SLICE_NETLIST := build/aou_slice/final.v
 SCAN_TOP_NETLIST := build/aou/final.v
 
-SCAN_SETUP = python3 tests/scan/scan_setup.py --kit $(SCAN_PLATFORM)/verilog/stdcell --lef $(SCAN_PLATFORM)/lef \
+# the expected chains are the scan descriptions of the same routed netlists
+SCAN_SLICE_DESCRIPTION := build/views/aou_slice/aou_slice_scan.json
+SCAN_TOP_DESCRIPTION := build/views/aou/aou_scan.json
+
+SCAN_SETUP = python3 tests/scan/scan_setup.py --kit $(SCAN_PLATFORM)/verilog/stdcell \
   --models $(SCAN_MODELS) --testbench tests/scan/scan_tb.sv
 
-# the expected chains come from the stitch stage's log and placed layout of each level
 SCAN_COMMON_INPUTS := tests/scan/scan_setup.py tests/scan/scan_tb.sv $(SCAN_MODELS)
-SCAN_SLICE_INPUTS := $(SCAN_SLICE_NETLIST) build/aou_slice/place.log build/aou_slice/place.def \
-  flow/aou_slice/settings.tcl
-SCAN_TOP_INPUTS := $(SCAN_TOP_NETLIST) build/aou/place.log build/aou/place.def flow/aou/settings.tcl \
-  build/aou_slice/aou_slice.lef rtl/aou.sv rtl/aou_pkg.sv
 
 $(SCAN_SLICE_NETLIST): build/aou_slice/final.def
 $(SCAN_TOP_NETLIST): build/aou/final.def
@@ -28,50 +27,42 @@ scan_run = { timeout $(SCAN_TIMEOUT) $(call netlist_sim,$(1)/files.f,scan_tb) > 
 
 scan-sim: scan-sim-aou_slice scan-sim-aou
 
-scan-sim-aou_slice: $(SCAN_COMMON_INPUTS) $(SCAN_SLICE_INPUTS)
+scan-sim-aou_slice: $(SCAN_COMMON_INPUTS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_DESCRIPTION)
 	@mkdir -p $(SCAN_DIR)/aou_slice
-	@$(SCAN_SETUP) --netlist $(SCAN_SLICE_NETLIST) --out $(SCAN_DIR)/aou_slice
+	@$(SCAN_SETUP) --netlist $(SCAN_SLICE_NETLIST) --description $(SCAN_SLICE_DESCRIPTION) --out $(SCAN_DIR)/aou_slice
 	@$(call scan_run,$(SCAN_DIR)/aou_slice) \
 	  || { echo "scan shift simulation of aou_slice failed, log in $(SCAN_DIR)/aou_slice/sim.log"; exit 1; }
 
-scan-sim-aou: $(SCAN_COMMON_INPUTS) $(SCAN_SLICE_INPUTS) $(SCAN_TOP_INPUTS)
+scan-sim-aou: $(SCAN_COMMON_INPUTS) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_TOP_DESCRIPTION)
 	@mkdir -p $(SCAN_DIR)/aou
 	@$(SCAN_SETUP) --netlist $(SCAN_TOP_NETLIST) --block aou_slice --block-netlist $(SCAN_SLICE_NETLIST) \
-	  --out $(SCAN_DIR)/aou
+	  --description $(SCAN_TOP_DESCRIPTION) --out $(SCAN_DIR)/aou
 	@$(call scan_run,$(SCAN_DIR)/aou) \
 	  || { echo "scan shift simulation of aou failed, log in $(SCAN_DIR)/aou/sim.log"; exit 1; }
 
-# Each case is a sed script on a copy of the routed slice, or on its stitch log where it names a
-# setup error. Its comments name the chains that must fail, and the target passes only when
-# exactly those fail, with the failure text where one is given.
+# Each case is a sed script on a copy of the routed slice, simulated against the description of the
+# unedited slice. Its comments name the chains that must fail, and the target passes only when exactly
+# those fail, with the failure text where one is given. A case may name a flop by its place in the
+# description (@chain 5 flop 4@). The cases that must stop the description itself run first.
 SCAN_BAD_CASES := $(sort $(wildcard tests/cases/scan_*.sed))
 
-scan-sim-bad: $(SCAN_COMMON_INPUTS) $(SCAN_SLICE_INPUTS) $(SCAN_BAD_CASES)
-	@test -n "$(SCAN_BAD_CASES)" || { echo "scan: no cases in tests/cases"; exit 1; }
-	@for case in $(SCAN_BAD_CASES); do \
+scan-sim-bad: scan-description-bad $(SCAN_COMMON_INPUTS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_DESCRIPTION) \
+  $(SCAN_BAD_CASES)
+	@count=0; \
+	for case in $(SCAN_BAD_CASES); do \
+	  if grep -q '^# description error: ' $$case; then continue; fi; \
+	  count=$$((count + 1)); \
 	  name=$$(basename $$case .sed); \
 	  dir=$(SCAN_DIR)/bad/$$name; \
 	  mkdir -p $$dir; \
 	  chains=$$(sed -n 's/^# failing chains: //p' $$case); \
 	  failure=$$(sed -n 's/^# failure: //p' $$case); \
-	  error=$$(sed -n 's/^# setup error: //p' $$case); \
-	  if [ -n "$$error" ]; then original=build/aou_slice/place.log; copy=$$dir/place.log; \
-	  else original=$(SCAN_SLICE_NETLIST); copy=$$dir/aou_slice.v; fi; \
-	  sed -f $$case $$original > $$copy || exit 1; \
-	  if cmp -s $$original $$copy; then echo "$$case changes nothing in $$original"; exit 1; fi; \
-	\
-	  if [ -n "$$error" ]; then \
-	    if $(SCAN_SETUP) --netlist $(SCAN_SLICE_NETLIST) --place-log $$copy --out $$dir 2> $$dir/setup.log; then \
-	      echo "$$case: the setup accepted the edited log"; exit 1; \
-	    fi; \
-	    cat $$dir/setup.log; \
-	    grep -q "error: .*$$error" $$dir/setup.log || { echo "$$case: the setup did not report '$$error'"; exit 1; }; \
-	    echo "scan: $$name stops the setup as expected"; \
-	    continue; \
-	  fi; \
-	\
 	  test -n "$$chains" || { echo "$$case names no failing chain"; exit 1; }; \
-	  $(SCAN_SETUP) --netlist $$copy --out $$dir || exit 1; \
+	  $(SCAN_SETUP) --description $(SCAN_SLICE_DESCRIPTION) --resolve-case $$case > $$dir/case.sed || exit 1; \
+	  sed -f $$dir/case.sed $(SCAN_SLICE_NETLIST) > $$dir/aou_slice.v || exit 1; \
+	  if cmp -s $(SCAN_SLICE_NETLIST) $$dir/aou_slice.v; then echo "$$case changes nothing in $(SCAN_SLICE_NETLIST)"; exit 1; fi; \
+	\
+	  $(SCAN_SETUP) --netlist $$dir/aou_slice.v --description $(SCAN_SLICE_DESCRIPTION) --out $$dir || exit 1; \
 	  if $(call scan_run,$$dir) > $$dir/report.txt; then \
 	    echo "$$case: the simulation passed the edited netlist"; exit 1; \
 	  fi; \
@@ -84,4 +75,5 @@ scan-sim-bad: $(SCAN_COMMON_INPUTS) $(SCAN_SLICE_INPUTS) $(SCAN_BAD_CASES)
 	    echo "$$case: a failing chain does not report '$$failure'"; exit 1; \
 	  fi; \
 	  echo "scan: $$name fails on $$chains as expected"; \
-	done
+	done; \
+	test $$count -gt 0 || { echo "scan: no simulation cases in tests/cases"; exit 1; }

@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import json
 import os
 import re
 import sys
@@ -17,12 +18,10 @@ KIT_FILES = (
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
 )
 KIT_SUFFIX = "_ASAP7_75t_R"
-CELL_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-             "asap7sc7p5t_28_SL_1x_220121a.lef")
 
-STITCH_LINE = re.compile(r"^scan: (\d+) flops on (\S+) in (\d+) chains$")
 INSTANCE_LINE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
+CASE_FLOP = re.compile(r"@chain (\d+) flop (\d+)@")
 
 
 class SetupError(Exception):
@@ -36,177 +35,32 @@ def read_text(path):
         return handle.read()
 
 
-# chain ports of each clock in the flow settings
-def read_chain_ports(settings_path):
-    text = read_text(settings_path)
-    match = re.search(r"^set scan_chains \{(.*)\}\s*$", text, re.M)
-    if not match:
-        raise SetupError(f"{settings_path}: no scan_chains setting")
-    entries = re.findall(r"(\w+)\s+\{\s*(\d+)\s+(\d+)\s*\}", match.group(1))
-    if not entries:
-        raise SetupError(f"{settings_path}: cannot read scan_chains '{match.group(1)}'")
-    return {clock: (int(first), int(count)) for clock, first, count in entries}
+def read_description(path):
+    try:
+        description = json.loads(read_text(path))
+        chains = {chain["port"]: chain for chain in description["chains"]}
+        level = description["level"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise SetupError(f"{path}: cannot read the scan description ({error})")
+    return level, chains
 
 
-# chain lengths as the stitch stage recorded them
-def read_stitch_record(level, build, settings_path, log_path=""):
-    chain_file = os.path.join(build, level, "scan_chains.txt")
-    chains = {}
-    if os.path.isfile(chain_file) and not log_path:
-        for number, line in enumerate(read_text(chain_file).splitlines(), 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            fields = line.split()
-            if len(fields) != 3 or not fields[0].isdigit() or not fields[2].isdigit():
-                raise SetupError(f"{chain_file}:{number}: cannot read '{line}'")
-            chains[int(fields[0])] = (fields[1], int(fields[2]))
-        if not chains:
-            raise SetupError(f"{chain_file}: no chains")
-        indexed = {}
-        for port in sorted(chains):
-            clock, length = chains[port]
-            indexed[port] = (clock, sum(1 for c, _, _ in indexed.values() if c == clock), length)
-        return indexed, chain_file
+# a case names flops by their place in the description, written here as the netlist spells them
+def resolve_case(case_path, description_path):
+    _, chains = read_description(description_path)
 
-    # The stitch stage logs only the flops and chains of each clock. It cuts a clock's
-    # ordered flops at floor(i * total / count), so the length of each chain follows.
-    log_path = log_path or os.path.join(build, level, "place.log")
-    totals = {}
-    for line in read_text(log_path).splitlines():
-        match = STITCH_LINE.match(line.strip())
-        if match:
-            totals[match.group(2)] = (int(match.group(1)), int(match.group(3)))
-    ports = read_chain_ports(settings_path)
-    if set(totals) != set(ports):
-        raise SetupError(f"{log_path}: stitch lines name clocks {sorted(totals)}, "
-                         f"{settings_path} names {sorted(ports)}")
-    for clock, (first, count) in ports.items():
-        total, logged_count = totals[clock]
-        if logged_count != count:
-            raise SetupError(f"{log_path}: {logged_count} chains on {clock}, settings give {count}")
-        for chain in range(count):
-            length = (chain + 1) * total // count - chain * total // count
-            chains[first + chain] = (clock, chain, length)
-    return chains, f"{log_path} (flops per clock) and the stitch's cut rule"
+    def flop_pattern(match):
+        chain, position = int(match.group(1)), int(match.group(2))
+        if chain not in chains or not 1 <= position <= len(chains[chain]["elements"]):
+            raise SetupError(f"{case_path}: no flop {position} on chain {chain}")
+        name = chains[chain]["elements"][position - 1].get("flop")
+        if name is None:
+            raise SetupError(f"{case_path}: element {position} of chain {chain} is not a flop")
+        if not re.fullmatch(r"[A-Za-z_][\w$]*", name):
+            name = "\\" + name
+        return re.sub(r"([\\\[\].*^$/])", r"\\\1", name)
 
-
-# output pins of every master, from the LEF views
-def read_outputs(lef_paths):
-    outputs = collections.defaultdict(set)
-    for path in lef_paths:
-        macro = pin = None
-        for line in read_text(path).splitlines():
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
-                outputs[macro].add(pin)
-            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                macro = pin = None
-    return outputs
-
-
-def read_def(path):
-    text = read_text(path)
-    components = {}
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
-    if not section:
-        raise SetupError(f"{path}: no COMPONENTS section")
-    for statement in section.group(1).split(";"):
-        words = statement.split()
-        if len(words) >= 3 and words[0] == "-":
-            components[words[1]] = words[2]
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
-    if not section:
-        raise SetupError(f"{path}: no NETS section")
-    net_of = {}
-    members = {}
-    for statement in section.group(1).split(";"):
-        words = statement.split()
-        if len(words) < 2 or words[0] != "-":
-            continue
-        name = words[1]
-        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
-        members[name] = connections
-        for instance, pin in connections:
-            net_of[(instance, pin)] = name
-    return components, net_of, members
-
-
-def def_name(name):
-    return name.replace("\\", "")
-
-
-# walk each chain back from its scan_out pin to a scan_in pin in the placed DEF
-def trace_chains(def_path, lef_paths, block_chains):
-    components, net_of, members = read_def(def_path)
-    outputs = read_outputs(lef_paths)
-    traced = {}
-    for (instance, pin), net in net_of.items():
-        match = re.fullmatch(r"scan_out\[(\d+)\]", def_name(pin))
-        if instance != "PIN" or not match:
-            continue
-        port = int(match.group(1))
-        flops = inverters = 0
-        blocks = []
-        steps = 0
-        while True:
-            steps += 1
-            if steps > 100000:
-                raise SetupError(f"{def_path}: scan_out[{port}] does not end at a scan_in")
-            sources = [def_name(p) for i, p in members[net] if i == "PIN" and def_name(p).startswith("scan_in[")]
-            if sources:
-                source = int(re.fullmatch(r"scan_in\[(\d+)\]", sources[0]).group(1))
-                break
-            drivers = [(i, p) for i, p in members[net] if i != "PIN" and p in outputs.get(components.get(i, ""), ())]
-            if len(drivers) != 1:
-                raise SetupError(f"{def_path}: net {net} on scan_out[{port}] has {len(drivers)} drivers")
-            driver, driver_pin = drivers[0]
-            master = components[driver]
-            if master.startswith("SDFH") and driver_pin == "QN":
-                flops += 1
-                input_pin = "SI"
-            elif master in block_chains and re.fullmatch(r"scan_out\[\d+\]", def_name(driver_pin)):
-                chain = int(re.search(r"\d+", def_name(driver_pin)).group())
-                _, length, block_inverters = block_chains[master][chain]
-                flops += length
-                inverters += block_inverters
-                blocks.append((driver, chain))
-                input_pin = driver_pin.replace("scan_out", "scan_in")
-            elif re.match(r"(BUF|HB|INV|CKINV)", master) and driver_pin == "Y":
-                inverters += master.startswith(("INV", "CKINV"))
-                input_pin = "A"
-            else:
-                raise SetupError(f"{def_path}: {master} {driver} on the chain to scan_out[{port}]")
-            if (driver, input_pin) not in net_of:
-                raise SetupError(f"{def_path}: {driver} {input_pin} is not connected")
-            net = net_of[(driver, input_pin)]
-        if source != port:
-            raise SetupError(f"{def_path}: scan_out[{port}] is reached from scan_in[{source}]")
-        traced[port] = (flops, inverters, blocks)
-    return traced
-
-
-# where each copy of a block takes its chains on the parent's ports, from the rtl
-def read_block_offsets(rtl_path, block, package_path):
-    package = read_text(package_path)
-    text = read_text(rtl_path)
-    offsets = {}
-    for match in re.finditer(rf"^\s*{block}\s+(\w+)\s*\((.*?)\);", text, re.M | re.S):
-        port = re.search(r"\.scan_in\(scan_in\[(\d+)\s*\*\s*(\w+)\s*\+:\s*(\w+)\s*\]\)", match.group(2))
-        if not port:
-            raise SetupError(f"{rtl_path}: cannot read the scan_in connection of {match.group(1)}")
-        width = re.search(rf"localparam\s+int\s+{port.group(2)}\s*=\s*(\d+)\s*;", package)
-        if not width or port.group(2) != port.group(3):
-            raise SetupError(f"{package_path}: cannot read {port.group(2)}")
-        offsets[match.group(1)] = int(port.group(1)) * int(width.group(1))
-    if not offsets:
-        raise SetupError(f"{rtl_path}: no instance of {block}")
-    return offsets
+    return CASE_FLOP.sub(flop_pattern, read_text(case_path))
 
 
 def read_netlist(path):
@@ -259,19 +113,23 @@ def write_cell_models(kit_dir, masters, out_dir):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="routed netlist of the level")
+    parser.add_argument("--description", required=True, help="scan description of the level, in JSON")
+    parser.add_argument("--resolve-case", default="", help="write this bad case with its flops named, and stop")
+    parser.add_argument("--netlist", help="routed netlist of the level")
     parser.add_argument("--block-netlist", default="", help="routed netlist of the hardened block")
     parser.add_argument("--block", default="", help="module of the hardened block")
-    parser.add_argument("--build", default="build")
-    parser.add_argument("--place-log", default="", help="log of the level's stitch, if not in the build folder")
-    parser.add_argument("--flow", default="flow")
-    parser.add_argument("--rtl", default="rtl")
-    parser.add_argument("--models", nargs="+", required=True, help="macro models")
-    parser.add_argument("--kit", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--lef", required=True, help="folder of the kit's LEF views")
-    parser.add_argument("--testbench", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--models", nargs="+", help="macro models")
+    parser.add_argument("--kit", help="folder of the kit's cell models")
+    parser.add_argument("--testbench")
+    parser.add_argument("--out")
     args = parser.parse_args()
+
+    if args.resolve_case:
+        sys.stdout.write(resolve_case(args.resolve_case, args.description))
+        return
+    for option in ("netlist", "models", "kit", "testbench", "out"):
+        if not getattr(args, option):
+            parser.error(f"--{option.replace('_', '-')} is needed")
 
     for path in list(args.models) + [args.testbench]:
         if not os.path.isfile(path):
@@ -279,11 +137,6 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     level, ports, masters, empty = read_netlist(args.netlist)
     netlists = [args.netlist]
-    cell_lefs = [os.path.join(args.lef, name) for name in CELL_LEFS]
-
-    # the block's own chains, as recorded and as traced in its placed layout
-    block_chains = {}
-    offsets = {}
     if args.block:
         block_module, _, block_masters, block_empty = read_netlist(args.block_netlist)
         if block_module != args.block:
@@ -291,55 +144,35 @@ def main():
         masters.update(block_masters)
         empty |= block_empty
         netlists.insert(0, args.block_netlist)
-        block_record, block_source = read_stitch_record(
-            args.block, args.build, os.path.join(args.flow, args.block, "settings.tcl"))
-        block_traced = trace_chains(os.path.join(args.build, args.block, "place.def"), cell_lefs, {})
-        if set(block_traced) != set(block_record):
-            raise SetupError(f"{args.block}: traced chains {sorted(block_traced)}, "
-                             f"recorded {sorted(block_record)}")
-        for chain, (_, _, length) in block_record.items():
-            if block_traced[chain][0] != length:
-                raise SetupError(f"{args.block} chain {chain}: {length} flops recorded, "
-                                 f"{block_traced[chain][0]} traced")
-        block_chains[args.block] = {chain: (clock, length, block_traced[chain][1])
-                                    for chain, (clock, _, length) in block_record.items()}
-        offsets = read_block_offsets(os.path.join(args.rtl, f"{level}.sv"), args.block,
-                                     os.path.join(args.rtl, f"{level}_pkg.sv"))
 
-    # expected chains of the level: its own from the stitch, the blocks' passed through its ports
-    record, source = read_stitch_record(level, args.build, os.path.join(args.flow, level, "settings.tcl"),
-                                        args.place_log)
-    expected = {}
-    for port, (clock, index, length) in record.items():
-        expected[port] = {"owner": level, "chain": index, "clock": clock, "length": length}
-    for instance, offset in offsets.items():
-        for chain, (clock, length, _) in block_chains[args.block].items():
-            port = offset + chain
-            if port in expected:
-                raise SetupError(f"scan_in[{port}] is both a chain of {expected[port]['owner']} and of {instance}")
-            expected[port] = {"owner": instance, "chain": chain, "clock": clock, "length": length}
-
-    # the placed layout must agree with the record, and gives the inverters on each chain
-    lefs = list(cell_lefs)
-    if args.block:
-        lefs.append(os.path.join(args.build, args.block, f"{args.block}.lef"))
-    traced = trace_chains(os.path.join(args.build, level, "place.def"), lefs, block_chains)
-    if set(traced) != set(expected):
-        raise SetupError(f"{level}: traced chains {sorted(set(traced) ^ set(expected))} differ from the record")
-    for port, chain in expected.items():
-        flops, inverters, blocks = traced[port]
-        if flops != chain["length"]:
-            raise SetupError(f"{level} scan_in[{port}]: {chain['length']} flops recorded, {flops} traced")
-        if chain["owner"] != level and blocks != [(chain["owner"], chain["chain"])]:
-            raise SetupError(f"{level} scan_in[{port}]: the rtl gives {chain['owner']} chain "
-                             f"{chain['chain']}, the layout {blocks}")
-        chain["invert"] = (flops + inverters) % 2
-
+    # expected chains from the level's scan description, which the netlist itself was traced for
+    described_level, described = read_description(args.description)
+    if described_level != level:
+        raise SetupError(f"{args.description} describes {described_level}, the netlist holds {level}")
     width = {name: bits for direction, name, bits in ports if name in ("scan_in", "scan_out")}
-    if width.get("scan_in") != width.get("scan_out") or sorted(expected) != list(range(width["scan_in"])):
-        raise SetupError(f"{level}: scan ports of {width} bits, chains on {sorted(expected)}")
-    clocks = sorted({chain["clock"] for chain in expected.values()} | set(read_chain_ports(
-        os.path.join(args.flow, level, "settings.tcl"))))
+    if width.get("scan_in") != width.get("scan_out") or sorted(described) != list(range(width["scan_in"])):
+        raise SetupError(f"{level}: scan ports of {width} bits, chains on {sorted(described)} in {args.description}")
+    expected = {}
+    own_index = collections.Counter()
+    for port in sorted(described):
+        chain = described[port]
+        blocks = [element for element in chain["elements"] if "flop" not in element]
+        if blocks:
+            if len(blocks) != 1 or len(chain["elements"]) != 1:
+                raise SetupError(f"{args.description}: scan_in[{port}] mixes flops and blocks")
+            if blocks[0]["block"] != args.block:
+                raise SetupError(f"{args.description}: scan_in[{port}] runs through {blocks[0]['block']}, "
+                                 f"which is not the block given")
+            owner, index = blocks[0]["instance"], blocks[0]["chain"]
+        else:
+            owner, index = level, own_index[chain["clock"]]
+            own_index[chain["clock"]] += 1
+        expected[port] = {"owner": owner, "chain": index, "clock": chain["clock"], "length": chain["length"],
+                          "invert": int(chain["inverted"])}
+    clocks = sorted({chain["clock"] for chain in expected.values()})
+    for clock in clocks:
+        if not any(name == clock and direction == "input" for direction, name, _ in ports):
+            raise SetupError(f"{level}: the description's clock {clock} is not an input of the netlist")
 
     # models: kit cells, renamed copies, macros, and empty modules of the physical-only cells
     model_files, kit_cells = write_cell_models(args.kit, masters, args.out)
@@ -398,10 +231,7 @@ def main():
             handle.write(os.path.abspath(path) + "\n")
 
     with open(os.path.join(args.out, "chains.txt"), "w", encoding="utf-8") as handle:
-        handle.write(f"# written by tests/scan/scan_setup.py: lengths from {source}")
-        if args.block:
-            handle.write(f", block lengths from {block_source}")
-        handle.write(", inverters from the placed DEF\n")
+        handle.write(f"# written by tests/scan/scan_setup.py from {args.description}\n")
         for port, chain, name in zip(range(len(chains)), chains, names):
             handle.write(f"scan_in[{port}] {name.replace(' ', '_')} {chain['length']} "
                          f"{'inverted' if chain['invert'] else 'true'}\n")
@@ -409,7 +239,7 @@ def main():
     clock_counts = collections.Counter(c["clock"] for c in chains)
     print(f"scan setup: {level}, {len(chains)} chains ("
           + ", ".join(f"{count} on {clock}" for clock, count in sorted(clock_counts.items()))
-          + f"), longest {longest}, lengths from {source}, all agree with the placed DEF")
+          + f"), longest {longest}, chains from {args.description}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,475 @@
+proc setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+set out_dir [setting OUT_DIR build/cell_classes]
+set block_lef [setting BLOCK_LEF build/aou_slice/aou_slice.lef]
+set inputs [dict create \
+  slice [dict create layout [setting SLICE_LAYOUT build/aou_slice/final.odb] \
+    placed [setting SLICE_PLACED build/aou_slice/place.odb] netlist [setting SLICE_NETLIST build/synth/aou_slice/aou_slice.v]] \
+  top [dict create layout [setting TOP_LAYOUT build/aou/final.odb] \
+    placed [setting TOP_PLACED build/aou/place.odb] netlist [setting TOP_NETLIST build/synth/aou/aou.v]]]
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+# a database is read as it is, a DEF over the platform's and the slice's abstracts
+proc load_layout {path} {
+  if {![file isfile $path]} {
+    fail "$path: no such file"
+    return 0
+  }
+  if {[file extension $path] eq ".odb"} {
+    read_db $path
+  } else {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+      read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
+      read_lef $platform/lef/$master.lef
+    }
+    if {[file isfile $::block_lef]} {
+      read_lef $::block_lef
+    }
+    read_def $path
+  }
+  return 1
+}
+
+# instance names of a flat gate netlist, without the escapes of either format
+proc netlist_names {path} {
+  set names {}
+  if {![file isfile $path]} {
+    fail "$path: no such file"
+    return $names
+  }
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($} $line -> cell name] && $cell ne "module"} {
+      dict set names [string map {\\ {}} $name] $cell
+    }
+  }
+  close $channel
+  return $names
+}
+
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# buffers and inverters fed from the scan_en port through buffers and inverters alone
+proc scan_enable_cone {block} {
+  set cone {}
+  set bterm [$block findBTerm scan_en]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "[$block getName]: no scan_en port"
+    return $cone
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $inst] || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] 1
+      lappend nets {*}[output_nets $inst]
+    }
+  }
+  return $cone
+}
+
+# each instance by the command that placed it: synthesis by name, the flow's own cells by the names that
+# buffer_ports, repair_design, repair_timing and insert_buffer give them, the tree and the test controls by
+# their nets, taps, ties and fillers by their masters
+set rows {
+  synthesized {synthesized logic}
+  scan_flops {of which scan flops}
+  flop_inverters {of which inverters behind flops}
+  tie {tie cells}
+  port {port buffers}
+  clock {clock tree}
+  scan_enable {scan_en tree}
+  hold {hold buffers}
+  placement_repair {slew, capacitance and fanout repair at placement}
+  late_repair {slew, capacitance and fanout repair after placement}
+  setup_buffers {setup repair, buffers}
+  setup_logic {setup repair, rebuilt logic}
+  setup_clones {setup repair, cloned gates}
+  tap {tap and end cells}
+  standard {standard cells placed}
+  macro {SRAM macros}
+  block {slice copies}
+  filler {fillers (not counted)}
+  decap {decaps (not counted)}
+}
+set sub_rows {scan_flops flop_inverters}
+set standard_rows {synthesized tie port clock scan_enable hold placement_repair late_repair setup_buffers setup_logic setup_clones tap}
+set hold_kinds {
+  hold_scan {scan connection}
+  hold_functional {functional}
+  hold_port {port}
+  hold_boundary {slice boundary}
+}
+
+proc classify {inst synthesized placed clock_nets cone slice_master} {
+  set master [$inst getMaster]
+  set cell [$master getName]
+  set type [$master getType]
+  set name [plain_name $inst]
+  if {$type eq "CORE_SPACER"} {
+    return [expr {[string match DECAP* $cell] ? "decap" : "filler"}]
+  }
+  if {[$master isBlock]} {
+    return [expr {$cell eq $slice_master ? "block" : "macro"}]
+  }
+  if {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [regexp {^(TAP_|PHY_EDGE_ROW_)} $name]} {
+    return tap
+  }
+  if {[dict exists $synthesized $name]} {
+    return synthesized
+  }
+  if {[regexp {^hold[0-9]+$} $name]} {
+    return hold
+  }
+  set input [input_net $inst]
+  if {[is_buffer $inst] && $input ne "NULL" && [dict exists $clock_nets [$input getName]]} {
+    return clock
+  }
+  if {[regexp {^((input|output)[0-9]+|port_buffer[0-9]*)$} $name]} {
+    return port
+  }
+  if {[dict exists $cone [$inst getName]]} {
+    return scan_enable
+  }
+  if {$type in {CORE_TIEHIGH CORE_TIELOW}} {
+    return tie
+  }
+  # repair_design and repair_timing share the rebuffer name, so a cell that the placed stage already holds
+  # is taken as placement's design repair
+  if {[regexp {^(rebuffer|split|load_slew|fanout|max_cap|max_length|wire)[0-9]+$} $name -> kind]} {
+    if {[dict exists $placed $name]} {
+      return placement_repair
+    }
+    return [expr {$kind in {rebuffer split} ? "setup_buffers" : "late_repair"}]
+  }
+  if {[regexp {^remap[0-9]+$} $name]} {
+    return setup_logic
+  }
+  if {[regexp {^clone[0-9]+$} $name]} {
+    return setup_clones
+  }
+  return ""
+}
+
+# a hold buffer's chain runs back and forward through the buffers that the flow put in, up to the cell
+# or port that starts it and the pins that end it
+proc chain_start {inst classes slice_master} {
+  for {set step 0} {$step < 1000} {incr step} {
+    set net [input_net $inst]
+    if {$net eq "NULL"} {
+      return none
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $slice_master} {
+      return boundary
+    }
+    if {![is_buffer $inst] || [dict get $classes [$inst getName]] in {synthesized clock}} {
+      return cell
+    }
+  }
+  return none
+}
+
+proc chain_ends {inst classes} {
+  set ends {}
+  set seen {}
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach net [output_nets $current] {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend ends [list port [$bterm getName] ""]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[is_buffer $load] && [dict get $classes [$load getName]] ni {synthesized clock}} {
+          if {![dict exists $seen [$load getName]]} {
+            dict set seen [$load getName] 1
+            lappend queue $load
+          }
+          continue
+        }
+        lappend ends [list pin "[plain_name $load]/[[$iterm getMTerm] getName]" [[$load getMaster] getName]]
+      }
+    }
+  }
+  return $ends
+}
+
+proc hold_kind {start ends slice_master} {
+  set scan_only 1
+  set kind ""
+  foreach end $ends {
+    lassign $end type pin cell
+    if {$cell eq $slice_master} {
+      return boundary
+    }
+    if {$type eq "port"} {
+      set kind port
+    }
+    if {$type ne "pin" || ![string match */SI $pin]} {
+      set scan_only 0
+    }
+  }
+  if {$start eq "boundary"} {
+    return boundary
+  }
+  # a chain that starts at a port counts as a port path even where it ends on scan inputs
+  if {$start eq "port" || $kind eq "port"} {
+    return port
+  }
+  return [expr {$scan_only ? "scan" : "functional"}]
+}
+
+proc count_level {role slice_master} {
+  set files [dict get $::inputs $role]
+  set counts {}
+  foreach {key label} [concat $::rows $::hold_kinds] {
+    dict set counts $key 0
+  }
+  dict set counts name $role
+  dict set counts endpoints {}
+
+  set synthesized [netlist_names [dict get $files netlist]]
+  set placed {}
+  if {[load_layout [dict get $files placed]]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set placed [plain_name $inst] 1
+    }
+    ord::clear
+  }
+  if {![load_layout [dict get $files layout]]} {
+    return $counts
+  }
+  set block [ord::get_db_block]
+  set name [$block getName]
+  dict set counts name $name
+  if {$slice_master eq ""} {
+    set slice_master $name
+  }
+
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock_nets [$net getName] 1
+    }
+  }
+  set cone [scan_enable_cone $block]
+
+  set classes {}
+  set unclassified 0
+  set matched {}
+  foreach inst [$block getInsts] {
+    set class [classify $inst $synthesized $placed $clock_nets $cone $slice_master]
+    dict set classes [$inst getName] $class
+    if {$class eq ""} {
+      puts "unclassified $name: [plain_name $inst] ([[$inst getMaster] getName])"
+      incr unclassified
+      continue
+    }
+    dict incr counts $class
+    if {[dict exists $synthesized [plain_name $inst]]} {
+      dict set matched [plain_name $inst] 1
+    }
+    if {$class eq "synthesized" && [regexp {^SDF} [[$inst getMaster] getName]]} {
+      dict incr counts scan_flops
+    }
+  }
+  if {$unclassified > 0} {
+    fail "$name: placed instances in no class: $unclassified"
+  }
+  if {[dict get $counts synthesized] == 0} {
+    fail "$name: no placed instance is named as in [dict get $files netlist]"
+  }
+  dict set counts gone [expr {[dict size $synthesized] - [dict size $matched]}]
+  dict set counts netlist [dict size $synthesized]
+
+  # synthesis maps flops to their QN form and inverts behind them
+  foreach inst [$block getInsts] {
+    if {[dict get $classes [$inst getName]] ne "synthesized" || ![string match INV* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [input_net $inst]
+    set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+    if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "QN" && [[[$driver getInst] getMaster] isSequential]} {
+      dict incr counts flop_inverters
+    }
+  }
+
+  # hold buffers by the path that each repairs, and the endpoints that take the most of them
+  set served {}
+  set kinds {}
+  foreach inst [$block getInsts] {
+    if {[dict get $classes [$inst getName]] ne "hold"} {
+      continue
+    }
+    set start [chain_start $inst $classes $slice_master]
+    set ends [chain_ends $inst $classes]
+    if {$start eq "none" || [llength $ends] == 0} {
+      fail "$name: hold buffer [plain_name $inst] is not on a driven path to a pin or port"
+      continue
+    }
+    set kind [hold_kind $start $ends $slice_master]
+    dict incr counts hold_$kind
+    foreach end $ends {
+      set pin [lindex $end 1]
+      dict incr served $pin
+      dict set kinds $pin $kind
+    }
+  }
+  set ranked {}
+  dict for {pin count} $served {
+    lappend ranked [list $pin $count [dict get $kinds $pin]]
+  }
+  dict set counts endpoints [lrange [lsort -integer -decreasing -index 1 $ranked] 0 9]
+
+  foreach key $::standard_rows {
+    dict incr counts standard [dict get $counts $key]
+  }
+  ord::clear
+  return $counts
+}
+
+set started [clock milliseconds]
+set slice [count_level slice ""]
+set top [count_level top [dict get $slice name]]
+set copies [dict get $top block]
+if {$copies == 0} {
+  fail "[dict get $top name] holds no copy of [dict get $slice name]"
+}
+set unit {}
+foreach {key label} [concat $rows $hold_kinds] {
+  dict set unit $key [expr {[dict get $top $key] + $copies * [dict get $slice $key]}]
+}
+
+# report
+file mkdir $out_dir
+set report [open $out_dir/cell_classes.rpt w]
+puts $report "generated by scripts/cell_classes.tcl"
+proc emit {channel text} {
+  puts $text
+  puts $channel $text
+}
+set columns [list [dict get $slice name] [dict get $top name] "unit (top + $copies x slice)"]
+set format "%-52s %12s %12s %24s"
+emit $report [format $format class {*}$columns]
+foreach {key label} $rows {
+  set indent [expr {$key in $sub_rows ? "  " : ""}]
+  emit $report [format $format $indent$label [dict get $slice $key] [dict get $top $key] [dict get $unit $key]]
+}
+emit $report ""
+emit $report [format $format "hold buffers by path" {*}$columns]
+foreach {key label} $hold_kinds {
+  emit $report [format $format $label [dict get $slice $key] [dict get $top $key] [dict get $unit $key]]
+}
+emit $report ""
+foreach level [list $slice $top] {
+  emit $report "[dict get $level name]: [dict get $level netlist] cells synthesized, [dict get $level gone] of them no longer placed"
+}
+emit $report ""
+emit $report "[dict get $top name]: endpoints behind the most hold buffers"
+foreach entry [dict get $top endpoints] {
+  lassign $entry pin count kind
+  emit $report [format "  %4d  %-12s %s" $count $kind $pin]
+}
+close $report
+
+proc table_row {channel cells} {
+  set first 1
+  foreach cell $cells {
+    puts $channel [expr {$first ? "   * - $cell" : "     - $cell"}]
+    set first 0
+  }
+}
+# the table for the document is written from a clean count alone
+file delete $out_dir/cell_classes.rst
+if {[llength $failures] > 0} {
+  puts "cell classes: [llength $failures] failed"
+  exit 1
+}
+set table [open $out_dir/cell_classes.rst w]
+puts $table ".. generated by scripts/cell_classes.tcl from the final layouts and synthesized netlists"
+puts $table ""
+puts $table ".. list-table:: Placed cells by class"
+puts $table "   :header-rows: 1"
+puts $table "   :widths: 50 15 15 20"
+puts $table ""
+table_row $table [concat class $columns]
+foreach {key label} $rows {
+  table_row $table [list $label [dict get $slice $key] [dict get $top $key] [dict get $unit $key]]
+}
+puts $table ""
+puts $table ".. list-table:: Hold buffers by the path that they repair"
+puts $table "   :header-rows: 1"
+puts $table "   :widths: 50 15 15 20"
+puts $table ""
+table_row $table [concat path $columns]
+foreach {key label} $hold_kinds {
+  table_row $table [list $label [dict get $slice $key] [dict get $top $key] [dict get $unit $key]]
+}
+close $table
+
+puts [format "cell classes: passed in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
