@@ -4,6 +4,9 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock edges
+set_max_transition -clock_path 60 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

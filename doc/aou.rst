@@ -912,8 +912,7 @@ when no stream carries more than 0.7 atomics per cycle of allocating
 atomics, for example when the traffic is spread evenly over two streams or
 more. With every atomic of a slice on one stream the crossbar backs up into
 the other slices, and the workload run measures 2,681 atomics per kcycle over
-the four slices (``single_stream_atomics_per_kcycle``). Atomics that join an
-entry whose fill has arrived issue at once and do not count.
+the four slices (``single_stream_atomics_per_kcycle``).
 
 Resets
 ------

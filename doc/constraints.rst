@@ -70,6 +70,21 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
 constraints again after the clock tree is built, so that the reference pin
 follows the tree.
 
+Clock transition
+----------------
+
+Every pin of both clock trees, from the clock port to the clock pins of the
+registers, clock gates, SRAM macros and slice copies, is held to a
+transition of 60 ps in every mode (``set_max_transition -clock_path``). Above
+40 ps each picosecond of clock transition adds about a quarter of a
+picosecond to a register's clock-to-output at the slow corner (``SDFHx1``,
+``CLK`` to ``QN``, 84 ps at 40 ps and 95 ps at 80 ps). A register at the
+limit therefore launches about 3 ps later than one at the tree's aim of
+50 ps, which is a tenth of the setup uncertainty, and the limit is 6% of the
+``clk`` period. The trees are built to the aim at the slow corner, which
+leaves 10 ps for routing and extraction. The project's own check measures the
+transition on the final layouts (see the verification plan).
+
 Top-level budgets
 -----------------
 

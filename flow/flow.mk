@@ -19,7 +19,7 @@ SLICE_GDS := $(SLICE_DIR)/final.gds
 TOP_FINAL_DEF := $(TOP_DIR)/final.def
 TOP_GDS := $(TOP_DIR)/final.gds
 
-FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl
+FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl $(PNR_HOOKS)
 
 SLICE_ENV = LEVEL=aou_slice OUT=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
 TOP_ENV = LEVEL=aou OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
@@ -61,11 +61,12 @@ $(eval $(call flow_stage,aou_slice,place,flow/aou_slice/place.tcl,$(SLICE_DIR)/p
 
 $(SLICE_PLACED_NETLIST): $(SLICE_PLACED_DEF)
 
-# clock tree and the repairs after it see the slow and the fast corner together
-$(eval $(call flow_stage,aou_slice,cts,flow/common/cts.tcl,$(SLICE_PLACED_DEF) $(SLICE_MODE_SDC_FILES),$(SLICE_REPAIR_ENV)))
-$(eval $(call flow_stage,aou_slice,groute,flow/common/groute.tcl,$(SLICE_DIR)/cts.def,$(SLICE_REPAIR_ENV)))
+# clock tree and the repairs after it see the slow and the fast corner together; the ECO stage on the
+# routed database repairs on extracted parasitics and writes the released database (final)
+$(eval $(call flow_stage,aou_slice,clock,flow/aou_slice/clock.tcl,$(SLICE_PLACED_DEF) $(SLICE_MODE_SDC_FILES) flow/common/clock.tcl,$(SLICE_REPAIR_ENV)))
+$(eval $(call flow_stage,aou_slice,groute,flow/common/groute.tcl,$(SLICE_DIR)/clock.def,$(SLICE_REPAIR_ENV)))
 $(eval $(call flow_stage,aou_slice,route,flow/common/route.tcl,$(SLICE_DIR)/groute.def,$(SLICE_REPAIR_ENV)))
-$(eval $(call flow_stage,aou_slice,final,flow/common/final.tcl,$(SLICE_DIR)/route.def,$(SLICE_REPAIR_ENV)))
+$(eval $(call flow_stage,aou_slice,final,flow/aou_slice/eco.tcl,$(SLICE_DIR)/route.def flow/common/eco.tcl,$(SLICE_REPAIR_ENV)))
 
 $(SLICE_GDS): $(SLICE_FINAL_DEF) scripts/merge_gds.py
 	$(call merge_gds,aou_slice,$<,$(LAYOUT_LEFS),,$@)
@@ -88,10 +89,10 @@ $(eval $(call flow_stage,aou,floorplan,flow/aou/floorplan.tcl,$(TOP_NETLIST) $(T
 $(eval $(call flow_stage,aou,scan,flow/common/scan_swap.tcl,$(TOP_DIR)/floorplan.def,$(TOP_ENV)))
 $(eval $(call flow_stage,aou,pdn,flow/aou/pdn.tcl,$(TOP_DIR)/scan.def,$(TOP_ENV)))
 $(eval $(call flow_stage,aou,place,flow/aou/place.tcl,$(TOP_DIR)/pdn.def flow/common/scan_stitch.tcl,$(TOP_ENV)))
-$(eval $(call flow_stage,aou,cts,flow/common/cts.tcl,$(TOP_PLACED_DEF) $(TOP_MODE_SDC_FILES),$(TOP_REPAIR_ENV)))
-$(eval $(call flow_stage,aou,groute,flow/common/groute.tcl,$(TOP_DIR)/cts.def,$(TOP_REPAIR_ENV)))
+$(eval $(call flow_stage,aou,clock,flow/aou/clock.tcl,$(TOP_PLACED_DEF) $(TOP_MODE_SDC_FILES) flow/common/clock.tcl,$(TOP_REPAIR_ENV)))
+$(eval $(call flow_stage,aou,groute,flow/common/groute.tcl,$(TOP_DIR)/clock.def,$(TOP_REPAIR_ENV)))
 $(eval $(call flow_stage,aou,route,flow/common/route.tcl,$(TOP_DIR)/groute.def,$(TOP_REPAIR_ENV)))
-$(eval $(call flow_stage,aou,final,flow/common/final.tcl,$(TOP_DIR)/route.def,$(TOP_REPAIR_ENV)))
+$(eval $(call flow_stage,aou,final,flow/aou/eco.tcl,$(TOP_DIR)/route.def flow/common/eco.tcl,$(TOP_REPAIR_ENV)))
 
 $(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) scripts/merge_gds.py
 	$(call merge_gds,aou,$<,$(LAYOUT_LEFS) $(SLICE_LEF),$(SLICE_GDS),$@)
@@ -121,19 +122,20 @@ layout-aou_slice: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEWS)
 layout-aou: $(TOP_GDS)
 abstract-aou: $(TOP_LEF) $(TOP_VIEWS)
 
-# the views that chip integration takes, gathered by level
+# the views that chip integration takes, gathered by level: the released database beside its DEF, GDS,
+# netlist, parasitics, abstract and timing views, constraints, and the generated pin order, scan, MBIST and
+# budget descriptions; the unit's abstract is the one with the notch cut out of its outline
 HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS := pin-order scan-description mbist-description port-budgets unit-views
 
-handoff: layout-aou_slice layout-aou abstract-aou
+handoff: layout-aou_slice layout-aou abstract-aou $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_DIR)
 	for level in aou_slice aou; do \
 	  mkdir -p $(HANDOFF_DIR)/$$level/constraints; \
-	  cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-	  cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-	  cp build/$$level/final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
-	  cp build/$$level/final.def $(HANDOFF_DIR)/$$level/$$level.def; \
+	  for kind in odb def gds v spef; do cp build/$$level/final.$$kind $(HANDOFF_DIR)/$$level/$$level.$$kind; done; \
 	  cp build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
 	  cp constraints/$${level}_*.sdc constraints/$$level.sdc $(HANDOFF_DIR)/$$level/constraints/; \
+	  cp -r build/views/$$level/. $(HANDOFF_DIR)/$$level/; \
 	done
 	ls -R $(HANDOFF_DIR)
 

@@ -171,3 +171,12 @@ reason = "AHB-Lite's SEQ and NONSEQ transfers are served alike, so only htrans b
 [[goal]]
 figure = "core_area_um2"
 max = 18184.2
+
+# rates and latency of the specification that the limits do not hold
+[[goal]]
+figure = "bench_host_atomics_per_kcycle"
+min = 490
+
+[[goal]]
+figure = "bench_stream_return_latency_cycles"
+max = 10

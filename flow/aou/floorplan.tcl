@@ -137,20 +137,24 @@ proc edge_slots {layers step from to} {
   }
   lsort -real -index 0 $slots
 }
+# the router reads the notch as an obstruction of wide metal, so a pin that met its edge would leave a short
+# and an end-of-line marker there; each pin stands back from the edge by more than the 0.072 um that M4 to M7
+# ask between wide metal and a wire
 proc place_notch_pins {names side fixed slots} {
   if {[llength $names] > [llength $slots]} {
     error "notch: [llength $names] pins for [llength $slots] places"
   }
   set length 0.084
+  set offset [expr {$length / 2 + $::notch_pin_setback}]
   set step [expr {double([llength $slots]) / [llength $names]}]
   set index 0
   foreach name $names {
     lassign [lindex $slots [expr {int($index * $step)}]] position layer
     set width [dict get {M4 0.024 M5 0.024 M6 0.032 M7 0.032} $layer]
     switch $side {
-      west {set location [list [expr {$fixed - $length / 2}] $position]; set size [list $length $width]}
-      east {set location [list [expr {$fixed + $length / 2}] $position]; set size [list $length $width]}
-      north {set location [list $position [expr {$fixed + $length / 2}]]; set size [list $width $length]}
+      west {set location [list [expr {$fixed - $offset}] $position]; set size [list $length $width]}
+      east {set location [list [expr {$fixed + $offset}] $position]; set size [list $length $width]}
+      north {set location [list $position [expr {$fixed + $offset}]]; set size [list $width $length]}
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr index

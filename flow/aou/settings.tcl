@@ -22,6 +22,7 @@ set slice_places {
 
 # pins, every second track; the north and south edges take vertical layers, the notch's sides horizontal ones
 set pin_track_step 2
+set notch_pin_setback 0.096
 set vertical_pin_layers {M5 M7}
 set horizontal_pin_layers {M4 M6}
 set north_groups {
@@ -53,7 +54,9 @@ set case_pins {test_mode scan_en u_mbist_select.u_flop/QN}
 set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 50
-set hold_margin 12
+set clock_port_buffer BUFx16f_ASAP7_75t_R
+set hold_margin 3
+set eco_hold_margin 1
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

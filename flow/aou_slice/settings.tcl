@@ -42,7 +42,9 @@ set case_pins {test_mode scan_en bist_mode}
 set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 50
-set hold_margin 8
+set clock_port_buffer BUFx16f_ASAP7_75t_R
+set hold_margin 3
+set eco_hold_margin 1
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

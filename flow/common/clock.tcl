@@ -1,51 +1,68 @@
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] checks.tcl]
+# steps that both levels take around their clock trees
 
-read_db $out/place.odb
-read_scenes
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-
-# one buffer at each switching port
-buffer_ports
-buffer_bare_inputs
-
-# repair passes over nets that case analysis holds constant, yet sign-off holds them to the slew limit too,
-# so the test controls and the mbist select are repaired once with their case analysis lifted
-set held [get_ports -quiet $case_pins]
-if {[llength $held] < [llength $case_pins]} {
-  set held [concat $held [get_pins -quiet $case_pins]]
+# one buffer at each switching port; repair passes over nets that case analysis holds constant, yet sign-off
+# holds them to the slew limit too, so the test controls and the mbist select are repaired once with their
+# case analysis lifted
+proc prepare_for_tree {} {
+  buffer_ports
+  buffer_bare_inputs
+  set held [get_ports -quiet $::case_pins]
+  if {[llength $held] < [llength $::case_pins]} {
+    set held [concat $held [get_pins -quiet $::case_pins]]
+  }
+  foreach {mode sdc} $::env(MODES) {
+    set_mode $mode
+    unset_case_analysis $held
+  }
+  repair_design
+  read_scenes
+  detailed_placement
 }
-foreach {mode sdc} $::env(MODES) {
-  set_mode $mode
-  unset_case_analysis $held
+
+# the tree builder takes a clock port for an ideal source, while the constraints drive it with a small
+# buffer, so each clock port gets a strong buffer beside its pin and the long wire to the root starts there
+proc buffer_clock_port {port cell} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set inward 2.0
+  if {[$box yMax] == [$die yMax]} {
+    set y [expr {$y - $inward}]
+  } elseif {[$box yMin] == [$die yMin]} {
+    set y [expr {$y + $inward}]
+  } elseif {[$box xMax] == [$die xMax]} {
+    set x [expr {$x - $inward}]
+  } else {
+    set x [expr {$x + $inward}]
+  }
+  set buffer [insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_root]
+  set_dont_touch $buffer
+  puts "clock port $port: $cell at [format {%.2f %.2f} $x $y]"
 }
-repair_design
-read_scenes
-detailed_placement
 
-# register tree, macros included, with bounded skew
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+# port budgets follow the tree's mean arrival, so the constraints are read again before the repairs
+proc repair_after_tree {} {
+  set ::clock_tree_built 1
+  read_scenes
+  estimate_parasitics -placement
 
-# port budgets follow the tree's mean arrival
-set ::clock_tree_built 1
-read_scenes
-estimate_parasitics -placement
+  repair_timing -setup
+  repair_timing -hold -hold_margin $::hold_margin
+  buffer_bare_inputs
+  detailed_placement
+  check_placement -verbose
 
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-buffer_bare_inputs
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-report_clock_skew
-report_clock_skew -hold
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out/cts_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $out/cts_hold.rpt
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_design_area
-
-save_stage cts
+  estimate_parasitics -placement
+  report_clock_skew
+  report_clock_skew -hold
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $::out/clock_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $::out/clock_hold.rpt
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_design_area
+}

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-read_db $out/cts.odb
+read_db $out/clock.odb
 set ::clock_tree_built 1
 read_scenes
 source $platform/setRC.tcl

@@ -29,8 +29,27 @@ proc clock_source {net} {
   return ""
 }
 
-# each domain's flops in one walk along 2.16 um rows, alternating in direction
+# the clock gate, or the domain's root, that clocks a flop before the tree is built
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# each domain's flops in one walk along 2.16 um rows, alternating in direction. The flops behind one
+# clock gate follow each other from the place of their mean, because a scan connection between two gated
+# branches of the tree carries their skew and then needs hold buffers.
+proc walk_place {x y} {
+  global stripe
+  set row [expr {$y / $stripe}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
 set flops_by_clock {}
+set gated {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -40,9 +59,27 @@ foreach inst [$block getInsts] {
     error "scan: flop [$inst getName] is clocked from '$source', which has no chains"
   }
   lassign [$inst getLocation] x y
-  set row [expr {$y / $stripe}]
-  set key [expr {$row % 2 ? -$x : $x}]
-  dict lappend flops_by_clock $source [list $row $key $inst]
+  set branch [clock_branch $inst]
+  if {$branch eq ""} {
+    dict lappend flops_by_clock $source [concat [walk_place $x $y] [list [list $inst]]]
+  } else {
+    dict lappend gated "$source $branch" [concat [walk_place $x $y] [list $inst] $x $y]
+  }
+}
+dict for {key members} $gated {
+  set source [lindex $key 0]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 3]}]
+    set sum_y [expr {$sum_y + [lindex $member 4]}]
+  }
+  set count [llength $members]
+  set insts {}
+  foreach member [lsort -integer -index 0 [lsort -integer -index 1 $members]] {
+    lappend insts [lindex $member 2]
+  }
+  dict lappend flops_by_clock $source [concat [walk_place [expr {$sum_x / $count}] [expr {$sum_y / $count}]] [list $insts]]
 }
 
 proc port_net {name} {
@@ -104,7 +141,12 @@ proc drive_port {name net} {
 set longest 0
 dict for {source entries} $flops_by_clock {
   lassign [dict get $scan_chains $source] first_port count
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $entries]]
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
+    foreach inst [lindex $entry 2] {
+      lappend ordered [list {} {} $inst]
+    }
+  }
   set total [llength $ordered]
   for {set chain 0} {$chain < $count} {incr chain} {
     set from [expr {$chain * $total / $count}]

@@ -6,6 +6,9 @@ set block_lefs [expr {[info exists ::env(BLOCK_LEF)] ? $::env(BLOCK_LEF) : ""}]
 set block_libs [expr {[info exists ::env(BLOCK_LIB)] ? $::env(BLOCK_LIB) : ""}]
 
 source [file join [file dirname [info script]] .. $level settings.tcl]
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 
 # physical views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
