@@ -19,5 +19,9 @@ detailed_placement
 # gives, so the tree reaches it earlier by that delay. hclk reaches only the AHB-Lite block.
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# the trunk from the north edge down the spine to the root
+repeat_root_wire clk $clock_port_buffer $clock_root_wire
+repeat_root_wire hclk $clock_port_buffer $clock_root_wire
+
 repair_after_tree
 save_stage clock

@@ -44,6 +44,41 @@ proc buffer_clock_port {port cell} {
   puts "clock port $port: $cell at [format {%.2f %.2f} $x $y]"
 }
 
+# the tree builder places its root among the sinks, and a root far from its port buffer gets a slow edge
+# over the wire between them, so that wire gets a repeater halfway
+proc repeat_root_wire {port cell longest} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach inst [$block getInsts] {
+    if {[string match ${port}_port_buffer* [$inst getName]]} {
+      set driver $inst
+    }
+  }
+  set net [[$driver findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    puts "clock port $port: [llength $loads] loads behind its buffer, no repeater"
+    return
+  }
+  set from [$driver getBBox]
+  set to [[lindex $loads 0] getBBox]
+  set x [expr {([$from xMin] + [$to xMin]) / 2000.0}]
+  set y [expr {([$from yMin] + [$to yMin]) / 2000.0}]
+  set length [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / 1000.0}]
+  if {$length <= $longest} {
+    puts [format "clock port %s: %.1f um to the root, no repeater" $port $length]
+    return
+  }
+  set_dont_touch [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name ${port}_trunk_buffer -net_name ${port}_trunk]
+  puts [format "clock port %s: %.1f um to the root, repeater at %.2f %.2f" $port $length $x $y]
+}
+
 # port budgets follow the tree's mean arrival, so the constraints are read again before the repairs
 proc repair_after_tree {} {
   set ::clock_tree_built 1
