@@ -74,7 +74,13 @@ proc repeat_root_wire {port cell longest} {
     puts [format "clock port %s: %.1f um to the root, no repeater" $port $length]
     return
   }
-  set_dont_touch [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
+  set root [lindex $loads 0]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $root} {
+      set root_input [get_pins [$root getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set_dont_touch [insert_buffer -buffer_cell $cell -load_pins $root_input -location [list $x $y] \
     -buffer_name ${port}_trunk_buffer -net_name ${port}_trunk]
   puts [format "clock port %s: %.1f um to the root, repeater at %.2f %.2f" $port $length $x $y]
 }
