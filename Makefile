@@ -80,6 +80,7 @@ include scripts/cell_classes.mk
 # hand-off views
 include scripts/handoff/views.mk
 include scripts/handoff/mbist_budgets.mk
+include scripts/handoff/unit_views.mk
 
 SLICE_PLACED_DEF ?= build/aou_slice/place.def
 SLICE_PLACED_NETLIST ?= build/aou_slice/place.v
