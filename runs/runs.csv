@@ -26,3 +26,7 @@ ir_levels_1,aou,routed (drop with bump feed points),,,,0,,,top VSS 2.02% with M7
 aou_slice_route_6,aou_slice,routed (whole sign-off: SIGNOFF PASS),49.8,0.0,5.3,0,0,6413,fed at the top's M6 to M7 vias; drop 0.79%; outline goals
 aou_route_12,aou,routed (whole sign-off: SIGNOFF PASS),37.5,0.0,9.9,0,0,57894,M7 pairs every 5.4 um over the slices; bumps every 43.2 um; drop 1.81%; outline goals
 drc_draws_1,both,routed (DRC draws, seeds 2 to 5),,,,,0,,four more slice draws and two more top draws; no judged marker
+aou_route_13,aou,routed (flow extraction),52.5,0.0,6.7,0,0,,hold margin 3 ps with chains along rows; 8002 hold buffers; old slice views
+aou_slice_route_7,aou_slice,routed (flow extraction),19.1,0.0,6.0,0,0,,hold margin 3 ps; chains by clock gate; clock port buffer; ECO stage changed nothing; 1124 hold buffers
+aou_route_14,aou,routed (flow extraction),4.3,0.0,8.7,0,0,,input port registers clocked 25 ps early; 6481 hold buffers with 1590 at the slice boundary; taken back
+aou_route_15,aou,routed (flow extraction),54.9,0.0,4.2,0,0,,notch pins 0.096 um back; trunk repeater; 5754 hold buffers; clock transitions 54.4 ps at most; unit 168196 standard cells
