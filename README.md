@@ -14,14 +14,18 @@ south edge.
 
 ![Placed top level with the four slice copies](doc/aou_placed.png)
 
-Both levels are **signed off** on their routed layouts: the slice partition
-at its own level (SIGNOFF PASS, run `aou_slice_route_6`) and the top with
-its four slice copies (SIGNOFF PASS, run `aou_route_12`). Each run covers the
-modes `func`, `shift` and `mbist` at the slow, typical and fast corners with
-extracted parasitics. The project's own checks of what sign-off does not
-measure (flat timing and clock skew across both levels, the scan shift and
-reset simulations, SLVT share and the drop shared between the levels) pass
-on the same layouts.
+**Not signed off at this commit.** The layouts of commit `62d53c4` were
+signed off at both levels (SIGNOFF PASS, runs `aou_slice_route_6` and
+`aou_route_12`). Since then the host forward changed (the sender and the
+read-out alternate on the read port), the notch pins stand back from the
+notch edge, every mode limits clock-path transitions to 60 ps, each level
+builds its clock tree and an ECO stage from its own script, and hold buffers
+were cut. The new layouts (runs `aou_slice_route_7` and `aou_route_15`)
+have passed the flow's own extraction, the clock transition check, the cell
+count and sign-off's `timing` and `electrical` groups on the top of the run
+before; a whole `make signoff` from a clean checkout of the committed flow
+was started and had not finished when this was written, so the figures of
+the whole sign-off below still come from the signed-off layouts.
 
 ## Targets and measured results
 
@@ -46,13 +50,18 @@ project's own checks on the same layouts (runs `flat_timing_1` and
 | static IR drop, slice, fed at the top's vias | at most 1.0% | 0.75% VDD, 0.79% VSS | met |
 | static IR drop, top, fed from bumps every 43.2 um per rail | at most 2.0% | 1.64% VDD, 1.81% VSS | met |
 | static IR drop, both levels added | at most 3% per rail | 2.30% VDD, 2.60% VSS | met |
-| routing, DRC, LVS, both levels | clean | 0 router violations, 0 DRC markers judged, LVS clean | met |
+| routing, DRC, LVS, both levels | clean | 0 DRC markers judged, LVS clean | met |
 | slice cells | about 24,000 | 24,029 after synthesis (`HAZ_ENTRIES` 32) | met |
 | top cells | about 17,000 (limit 34,000 x 1.5) | 32,333 after synthesis | over the plan's estimate |
 | slice outline | 54% starting utilization | 113.184 x 106.920 um, 53.8% at the floorplan with scan flops, 57.4% routed | met |
 | top die | about 264 x 208 um | 312.768 x 218.160 um less a 20 x 24 um notch | wider than planned |
 | scan chains | at most 400 flops, one domain, within a slice | 20 per slice (longest 343), 44 on `clk` and 1 on `hclk` in the top (longest 325); every chain shifts in the routed netlists | met |
 | no control output unknown after reset | four-state simulation | every handshake output known from the third `clk` edge of a reset, RTL and synthesized netlists | met |
+| host-bias atomics per kcycle, ample link credits | 500, the link's rate (specification) | 500 (workload run, Verilator and simulator; 333 before the host-forward change) | met |
+| return latency under contention in a stream | 10 cycles (specification) | 10 (latency run) | met |
+| cells as placed | about 113,000 | 168,196 standard cells and 23 macros in the unit (`make cell-classes`, runs `aou_slice_route_7` and `aou_route_15`; the breakdown is in the floorplan document) | over the plan |
+| clock-path transition | at most 60 ps at every pin of the trees, every corner and mode | 50.2 ps slice, 54.4 ps top, both at the slow corner (`make clock-slew`, runs `aou_slice_route_7` and `aou_route_15`) | met |
+| router markers | none | 0 at both levels (runs `aou_slice_route_7` and `aou_route_15`; 454 at the notch before) | met |
 | SLVT share | at most 32% of cells | 2.34% of the unit's 162,720 standard cells | met |
 | coverage, lines and branches | 90% | 100% and 100% in the slice run, 99.7% and 99.7% in the top run | met |
 | mutants | 26 of 30, 14 of 20 | 30 and 19 in the slice run, 28 and 18 in the top run | met |
@@ -60,9 +69,14 @@ project's own checks on the same layouts (runs `flat_timing_1` and
 
 Timing through the SRAM macros rests on their typical-only views with a 10%
 derate, and the drop on the specification's macro powers, so those figures
-are estimates. The DRC deck ran on 36 of the slice's 132 windows and 141 of
-the top's 704 in each whole run; four more draws of the slice and two more of
-the top found nothing either (run `drc_draws_1`).
+are estimates. The DRC deck ran on 36 of the slice's 132 windows (27%) and
+141 of the top's 704 (20%) in each whole run; four more draws of the slice
+and two more of the top found nothing either (run `drc_draws_1`).
+
+Sign-off reads some checks as not applicable (N/A) at both levels: `antenna`,
+because the ASAP7 kit has no antenna rules; `rebuilt`, because no rebuilt view
+is listed; and `frozen`, because no ECO configuration freezes a design. In a
+checkout outside the project's shared lock folder `lock` also reads N/A.
 
 ## RTL freeze
 
@@ -131,8 +145,15 @@ only when the check fails.
 - Sign-off's DRC deck runs on a random sample of windows (36 of 132 in the
   slice, 141 of 704 in the top). Five draws of the slice and three of the
   top passed, but their overlap is not reported, so some windows may be
-  unchecked. The router leaves 454 markers where ports meet the edges of the
-  notch, which sign-off does not count.
+  unchecked.
+- The whole sign-off of the layouts of this commit has not finished (see
+  above).
+- The unit's outline view (`make unit-views`) fails its outline check: 30 M9
+  supply straps of the top run 9 nm past the die's north and south edges.
+- The top's port registers sit behind clock gates about 30 ps after the mean
+  clock arrival that the budgets count from, so 4,979 hold buffers stand on
+  its port paths; clocking them early moved the delay onto the slice
+  boundary and was taken back (`runs/hold_buffers.rst`).
 - The drop inside a slice copy is the slice's own, fed at the upright copy's
   vias; the flipped copies are taken to be fed alike. The unit's drop holds
   only for the bump array given in the integration notes.
