@@ -41,6 +41,25 @@ and ``make handoff`` gathers them by level in ``build/handoff/``.
    * - SDC for ``func``, ``shift`` and ``mbist``
      - both
      - none (sources in ``constraints/``)
+   * - released database (the ECO stage's output) beside its DEF
+     - ``aou_slice``, ``aou``
+     - ``layout-aou_slice``, ``layout-aou``
+   * - pin order, in edge order, and the slice's pins in each copy
+     - both
+     - ``pin-order``
+   * - scan description, read by the scan shift simulation too
+     - both
+     - ``scan-description``
+   * - MBIST description (macros, fail bits, engines, AHB-Lite sequence)
+     - ``aou``
+     - ``mbist-description``
+   * - port budgets as SDC and as tables, by mode
+     - both
+     - ``port-budgets``
+   * - unit LEF with the notch cut out of its outline, port timing against
+       the budgets
+     - ``aou``
+     - ``unit-views`` (its outline check fails today, see Known limits)
 
 Each Liberty view is written in a session of its own corner, from the
 constraints without their ``set_driving_cell`` lines, so that no view carries
@@ -88,7 +107,10 @@ and M6, each at every second track.
 
 Each group on the north and south edges gets a stretch of its edge in
 proportion to its pin count. The notch pins are placed in bus order, spread
-evenly over their side. The coordinates of every pin are in the placed DEF.
+evenly over their side, each 0.096 um back from the notch edge, because the
+router asks the wide-metal spacing of 0.072 um next to the notch. The link
+layer's wire reaches each pin across that gap on the pin's own layer. The
+coordinates of every pin are in the pin order view.
 
 Port budgets
 ------------
@@ -328,7 +350,9 @@ Known limits
   specification's estimate.
 * The DRC deck of sign-off ran on a sample of each die's windows; the rest
   were not checked.
-* The router leaves 454 markers where ports meet the notch edges, which
-  sign-off does not count as violations.
+* The unit's outline view fails its own check: 30 M9 supply straps of the
+  top run 9 nm past the die's north and south edges, so the generated LEF is
+  kept aside until the power grid keeps them inside.
+* The layouts of this revision have not completed a whole sign-off run.
 * The GDS holds the SRAM masters as empty cells, because the kit ships no
   layout for them.
