@@ -508,11 +508,13 @@ beside it.
    * - ``make scan-sim``
      - a pseudo-random stream shifted through every chain of the routed
        netlists of both levels in shift mode, the top's slice chains through
-       all four copies: each chain's length, from the stitch log and a trace
-       of the placed layout, and its inversion at the scan output, with no
-       unknown bit after the flush
+       all four copies: each chain's length and flops from the scan
+       description (``make scan-description``, traced from the routed
+       netlist and held to the stitch log), and its inversion at the scan
+       output, with no unknown bit after the flush
      - an open scan input, a skipped flop, two swapped scan inputs, a wrong
-       stitch count
+       stitch count, a chain that reaches no scan input, each named by its
+       place in a chain
    * - ``make flat-timing``, ``make clock-levels``
      - setup and hold of the routed top and its four slice copies read as one
        netlist, each level extracted at the slow and the fast corner, in
@@ -527,9 +529,20 @@ beside it.
        one point); the drop of each level against its share and of both
        together against 3%, from sign-off's drop reports
      - a unit of 64% SLVT cells, a top that drops 2.1% at a slice copy
+   * - ``make clock-slew``
+     - the transition at every pin of each clock tree (ports, buffers,
+       clock gates, register, macro and slice copy clock pins) on the final
+       layouts, each level at the slow, typical and fast corner in every
+       mode, one corner a session, against the constraints' clock-path limit
+     - a limit of 10 ps, constraints without a clock-path limit
+   * - ``make cell-classes``
+     - every placed cell of each level in one class, hold buffers by the
+       path they repair
+     - a cell of no known kind
 
 The reset simulation and its bad inputs run in CI. The others read routed
 layouts and the reports of whole sign-off runs, so they run in
-``make signoff``, after the sign-off of both levels. No constraint of the
-project limits the slew on clock paths, so no check of its own measures it;
-sign-off holds the slew at the registers' clock pins to 60 ps.
+``make signoff``, after the sign-off of both levels. The hand-off
+generators (``pin-order``, ``scan-description``, ``mbist-description``,
+``port-budgets``, ``unit-views``) each fail on the bad inputs of their
+``-bad`` targets.
