@@ -113,8 +113,10 @@ early-aou_slice: $(SLICE_PLACED_DEF)
 early-aou: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/aou.toml -j $(THREADS) --early $<
 
-# what every landing runs
-ci: function-aou_slice function-aou reset-sim reset-sim-bad reset-sim-netlist flow-aou_slice equiv-placed-aou_slice early check-floorplan
+# what every landing runs; .ci/run runs three of these side by side, the longest first, and each
+# writes to a folder of its own
+ci: function-aou early-aou early-aou_slice equiv-placed-aou_slice check-floorplan function-aou_slice \
+  reset-sim reset-sim-bad reset-sim-netlist
 
 function-aou_slice:
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
