@@ -1,5 +1,7 @@
 THREADS ?= 4
 SIGNOFF ?= signoff
+# sign-off's own parallel jobs; the layout stages keep THREADS, on which their results depend
+SIGNOFF_JOBS ?= $(THREADS)
 
 .DEFAULT_GOAL := all
 .PHONY: all synth synth-aou_slice synth-aou model bench flow equiv equiv-aou_slice equiv-aou equiv-placed-aou_slice \
@@ -108,10 +110,10 @@ equiv-placed-aou_slice: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST)
 early: early-aou_slice early-aou
 
 early-aou_slice: $(SLICE_PLACED_DEF)
-	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS) --early $<
+	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS) --early $<
 
 early-aou: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/aou.toml -j $(THREADS) --early $<
+	$(SIGNOFF) run signoff/aou.toml -j $(SIGNOFF_JOBS) --early $<
 
 # what every landing runs; .ci/run runs three of these side by side, the longest first, and each
 # writes to a folder of its own
@@ -119,10 +121,10 @@ ci: function-aou early-aou early-aou_slice equiv-placed-aou_slice check-floorpla
   reset-sim reset-sim-bad reset-sim-netlist
 
 function-aou_slice:
-	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
 function-aou:
-	$(SIGNOFF) run signoff/aou.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/aou.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
 # whole sign-off of each level, outside ci
 # the project's own checks of what sign-off does not measure follow the two runs, whose drop reports
@@ -130,9 +132,9 @@ function-aou:
 signoff: signoff-aou_slice signoff-aou flat-timing clock-levels clock-slew scan-sim reset-sim cell-share cell-classes ir-levels
 
 signoff-aou_slice: layout-aou_slice
-	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-aou: signoff-aou_slice layout-aou
-	$(SIGNOFF) run signoff/aou.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/aou.toml -j $(SIGNOFF_JOBS)
 
 all: synth flow
