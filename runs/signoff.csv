@@ -1,38 +1,44 @@
 name,figure,value
 aou,bench_atomics_per_kcycle,4000
+aou,bench_host_atomics_per_kcycle,500
 aou,bench_line_atomics_per_kcycle,1000
 aou,bench_mbist_cycles,7338
-aou,bench_random_page_atomics_per_kcycle,2608
+aou,bench_random_page_atomics_per_kcycle,2512
 aou,bench_request_latency_cycles,9
 aou,bench_return_latency_cycles,9
-aou,cell_area_um2,8690.39
+aou,bench_single_stream_atomics_per_kcycle,2681
+aou,bench_stream_return_latency_cycles,10
+aou,cell_area_um2,8713.91
 aou,core_area_um2,18184.2
 aou,die_area_um2,68233.5
 aou,excepted_endpoints,4336
 aou,exceptions,14
-aou,hold_slack_ns,0.009942
+aou,hold_slack_ns,0.003368
 aou,max_delays_ns,4
 aou,period_ns,1
-aou,power_mw,230.508
-aou,setup_slack_ns,0.037503
-aou,synth_cells,32333
-aou,timed_endpoints,94810
-aou,wire_length_um,633188
+aou,power_mw,226.046
+aou,setup_slack_ns,0.058158
+aou,synth_cells,33306
+aou,timed_endpoints,95581
+aou,wire_length_um,667216
 aou_slice,bench_atomics_per_kcycle,4000
+aou_slice,bench_host_atomics_per_kcycle,500
 aou_slice,bench_line_atomics_per_kcycle,1000
 aou_slice,bench_mbist_cycles,7338
-aou_slice,bench_random_page_atomics_per_kcycle,2608
+aou_slice,bench_random_page_atomics_per_kcycle,2512
 aou_slice,bench_request_latency_cycles,9
 aou_slice,bench_return_latency_cycles,9
-aou_slice,cell_area_um2,4633.82
+aou_slice,bench_single_stream_atomics_per_kcycle,2681
+aou_slice,bench_stream_return_latency_cycles,10
+aou_slice,cell_area_um2,4603.52
 aou_slice,core_area_um2,10199.9
 aou_slice,die_area_um2,12101.6
 aou_slice,excepted_endpoints,0
 aou_slice,exceptions,8
-aou_slice,hold_slack_ns,0.005313
+aou_slice,hold_slack_ns,0.008124
 aou_slice,period_ns,1
-aou_slice,power_mw,47.1894
-aou_slice,setup_slack_ns,0.049781
+aou_slice,power_mw,46.5412
+aou_slice,setup_slack_ns,0.029554
 aou_slice,synth_cells,24029
 aou_slice,timed_endpoints,43743
-aou_slice,wire_length_um,210105
+aou_slice,wire_length_um,216921
