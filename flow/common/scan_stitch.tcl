@@ -138,6 +138,7 @@ proc drive_port {name net} {
   $bterm connect $net
 }
 
+set sync_first_stage {*.first_stage*}
 set longest 0
 dict for {source entries} $flops_by_clock {
   lassign [dict get $scan_chains $source] first_port count
@@ -151,6 +152,18 @@ dict for {source entries} $flops_by_clock {
   for {set chain 0} {$chain < $count} {incr chain} {
     set from [expr {$chain * $total / $count}]
     set to [expr {($chain + 1) * $total / $count - 1}]
+
+    # a synchronizer's first stage must feed only its second stage and scan inputs, so a chain never
+    # ends on one at a scan_out port: the nearest other flop of the chain takes the last place
+    set last $to
+    while {$last > $from && [string match $sync_first_stage [[lindex $ordered $last 2] getName]]} {
+      incr last -1
+    }
+    if {$last != $to} {
+      set moved [lindex $ordered $last]
+      set ordered [lreplace $ordered $last $last]
+      set ordered [linsert $ordered $to $moved]
+    }
     set port [expr {$first_port + $chain}]
     set previous [port_net "scan_in\[$port\]"]
     foreach entry [lrange $ordered $from $to] {
