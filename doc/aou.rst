@@ -1135,6 +1135,55 @@ only the AHB-Lite registers and the ``hclk`` half of the crossing at the north
 edge. The trees as built are described in the floorplan document (Clock
 tree).
 
+Size
+----
+
+The plan gave the unit about 41,000 unique cells, 24,000 in the slice and
+17,000 of top logic, and about 113,000 placed with 23 SRAM macros. That
+figure counted the synthesized logic of four slice copies and the top, and
+left out the cells that the layout adds. As built, the unit holds 167,719
+placed standard cells and 23 macros (``make cell-classes`` on the layouts of
+runs ``aou_slice_route_8`` and ``aou_route_17``).
+
+.. list-table:: Placed standard cells against the plan
+   :header-rows: 1
+
+   * - part
+     - plan
+     - as placed
+   * - slice logic, four copies
+     - 4 x 24,000
+     - 4 x 22,944
+   * - top logic
+     - 17,000
+     - 33,216
+   * - tie cells
+     - none
+     - 1,226
+   * - port buffers
+     - none
+     - 5,407
+   * - clock and ``scan_en`` trees
+     - none
+     - 4,548
+   * - hold buffers
+     - none
+     - 9,819
+   * - slew, setup and fanout repair
+     - none
+     - 12,166
+   * - tap and end cells
+     - none
+     - 9,561
+   * - unit
+     - 113,000
+     - 167,719
+
+The top logic is twice the plan's estimate because its registers are spent
+in the host forward, the cache port registers, the fabric ports and the
+response steering (First synthesis, in the run records). The classes and
+their causes are given in the floorplan document (Cells as placed).
+
 Floorplan
 ---------
 
