@@ -152,6 +152,9 @@ def bounding_box(shapes):
             max(r[2] for _, r in shapes), max(r[3] for _, r in shapes))
 
 
+# notch pin setback in database units (flow/aou/settings.tcl, notch_pin_setback 0.096 um)
+SETBACK = 96
+
 # the outline walked counterclockwise from its south-west corner, one entry an edge
 class Outline:
     def __init__(self, points):
@@ -185,17 +188,20 @@ class Outline:
             walked += length
 
     # side, position along the side and width along it, and the distance walked to the pin
+    # a notch pin stands up to SETBACK back from its edge, because the router keeps wide-metal
+    # spacing to the notch
     def place(self, name, rect):
         found = []
         for edge in self.edges:
             (ax, ay), (bx, by) = edge["from"], edge["to"]
+            reach = 0 if edge["outer"] else SETBACK
             if ay == by:
                 centre = (rect[0] + rect[2]) / 2
-                if rect[1] <= ay <= rect[3] and min(ax, bx) <= centre <= max(ax, bx):
+                if rect[1] - reach <= ay <= rect[3] + reach and min(ax, bx) <= centre <= max(ax, bx):
                     found.append((edge, abs(centre - ax), rect[2] - rect[0]))
             else:
                 centre = (rect[1] + rect[3]) / 2
-                if rect[0] <= ax <= rect[2] and min(ay, by) <= centre <= max(ay, by):
+                if rect[0] - reach <= ax <= rect[2] + reach and min(ay, by) <= centre <= max(ay, by):
                     found.append((edge, abs(centre - ay), rect[3] - rect[1]))
         if len(found) != 1:
             where = "no side" if not found else "the sides " + ", ".join(f[0]["side"] for f in found)
