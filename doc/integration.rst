@@ -59,7 +59,7 @@ and ``make handoff`` gathers them by level in ``build/handoff/``.
    * - unit LEF with the notch cut out of its outline, port timing against
        the budgets
      - ``aou``
-     - ``unit-views`` (its outline check fails today, see Known limits)
+     - ``unit-views``
 
 Each Liberty view is written in a session of its own corner, from the
 constraints without their ``set_driving_cell`` lines, so that no view carries
@@ -68,6 +68,51 @@ path exceptions that name ``-through`` or ``-to`` points, so they can be
 tighter than the layout. The GDS holds the three SRAM masters as empty cells,
 because the kit ships no layout for them. The SPEF is extracted with the
 flow's single set of RC rules.
+
+How the views were checked
+--------------------------
+
+Each view was checked by sign-off or by one of the project's own checks on
+the layouts of runs ``aou_slice_route_8`` and ``aou_route_17``
+(``runs/signoff_clean_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - check
+   * - GDS
+     - sign-off's DRC deck on a sample of windows, and LVS against the
+       database, at both levels
+   * - routed DEF and database
+     - sign-off's placement, macro, grid and routing checks, and the ECO
+       stage's count of router markers (none)
+   * - netlist
+     - sign-off's equivalence with the synthesized netlist and with the RTL,
+       the testbench on the final netlist, and the scan shift simulation
+   * - SPEF
+     - sign-off's parasitics check and its timing in every mode at the slow
+       and the fast corner, and flat timing of both levels
+       (``make flat-timing``)
+   * - SDC
+     - sign-off's constraint, exception and budget checks
+   * - slice LEF and Liberty
+     - read by the top's flow and sign-off in place of the slice, and held
+       against flat timing by ``make clock-levels``
+   * - unit LEF
+     - read back by the router with the kit's technology file and with a
+       copy that allows the notch's overlap, every pin inside the outline
+       and every notch pin's stub free (``make unit-views``)
+   * - unit Liberty
+     - the slow view's port timing against the port budgets
+       (``make unit-views``)
+   * - pin order, scan and MBIST descriptions, port budgets
+     - generated from the final layouts and netlists, and stopped by a
+       missing or inconsistent input; the scan shift simulation reads the
+       scan description
+
+The unit's fast and typical Liberty views and the slice's typical view were
+written by the same script as the slow views, and were not checked further.
 
 Outline and pins
 ----------------
@@ -177,8 +222,51 @@ Clocks and resets
      - at least 8 ``hclk`` cycles
      -
 
-Both clocks have an uncertainty of 30 ps for setup and 8 ps for hold. Both
-resets may be asserted asynchronously. The chip must connect them as follows:
+Both clocks have an uncertainty of 30 ps for setup and 8 ps for hold. Each
+clock pin drives one ``BUFx16f_ASAP7_75t_R`` next to the pin. The unit was
+timed with a ``BUFx4_ASAP7_75t_R`` driving each pin, which gives a transition
+of at most 20.1 ps at the pins at the slow corner, 13.5 ps at the typical and
+10.1 ps at the fast corner (``make clock-slew``, run ``aou_route_17``). The
+chip's clock must reach the pins no slower than that. Inside the unit every
+pin of both trees stays under the clock-path limit of 60 ps.
+
+.. list-table:: Insertion delay from the clock pin to the register clock pins, flat over both levels (``make clock-levels``, runs ``aou_slice_route_8`` and ``aou_route_17``)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - minimum (ps)
+     - mean (ps)
+     - maximum (ps)
+   * - ``clk``
+     - slow
+     - 390.9
+     - 403.3
+     - 419.5
+   * - ``clk``
+     - fast
+     - 219.2
+     - 228.5
+     - 236.5
+   * - ``hclk``
+     - slow
+     - 131.4
+     - 132.2
+     - 133.4
+   * - ``hclk``
+     - fast
+     - 71.8
+     - 72.8
+     - 74.5
+
+The chip's tree balances the ``clk`` pin against its other sinks by the mean
+insertion delay. The port budgets already count from the mean arrival at the
+port registers, so the chip adds nothing for the spread inside the unit.
+
+Both resets may be asserted asynchronously, and neither needs the other in
+any order: each may be asserted and released alone or with the other. The
+reset simulation tests both at power-on and each alone in mid-traffic. The
+chip must connect them as follows:
 
 * ``rst_n`` must be the same reset that resets the last-level cache ports and
   the CXL link layer of the same port, so that no cache return or H2D
@@ -192,7 +280,7 @@ resets may be asserted asynchronously. The chip must connect them as follows:
   STATUS get an ERROR response. STATUS bit 0 shows the core reset.
 
 The fabric request ports become ready 263 ``clk`` cycles after ``rst_n`` is
-released, when every slice has cleared its bias table. Every page is host bias
+released, when every slice has cleared its bias table (``make reset-sim``). Every page is host bias
 after a core reset and after MBIST, so software must set the device-bias pages
 again through the BIAS register.
 
@@ -222,6 +310,8 @@ The start closes the fabric request ports and drains the unit, so atomics in
 flight are answered first and no traffic has to be stopped by the chip. A run
 takes 7,336 ``clk`` cycles from the start to STATUS bit 4 in an idle unit
 (limit 20,000). The slice engine takes 7,060 cycles and the top engine 1,932.
+The testbench's MBIST run checks the 7,336 cycles and measures 7,338 from
+the AHB-Lite write to the STATUS read (sign-off's bench check).
 The request ports are ready again one cycle after STATUS bit 4 is set in the
 core, and a STATUS read shows the bit two to three ``hclk`` cycles later.
 STATUS bit 4 and MBIST_FAIL keep the result until the next start or core
@@ -289,16 +379,17 @@ boundary.
    * - ``scan_in[123:80]``, ``scan_out[123:80]``
      - ``clk``
      - 44
-     - 325
+     - 328
    * - ``scan_in[124]``, ``scan_out[124]``
      - ``hclk``
      - 1
      - 138
 
 ``scan_in`` and ``scan_out`` are 125 bits wide. The chain lengths are those of
-the last placement (6,845 flops in a slice, 14,287 on ``clk`` and 138 on
-``hclk`` in the top) and are set again by each stitch, which reports the
-longest chain.
+the final layouts (6,845 flops in a slice, 14,415 on ``clk`` and 138 on
+``hclk`` in the top, runs ``aou_slice_route_8`` and ``aou_route_17``). The
+scan description (``make scan-description``) lists every chain with its
+ports, clock, edge, length, polarity and flops in shift order.
 The floorplan check fails any chain of more than 400 flops or of two clocks,
 and the scan shift simulation (``make scan-sim``) shifts a pseudo-random
 stream through every chain of the routed netlists of both levels, the top's
@@ -333,6 +424,40 @@ shifts on ``hclk``, so both clocks must pulse during shift.
 Supply and feed points
 ----------------------
 
+The unit has one supply, ``VDD`` at 0.7 V nominal, and one ground, ``VSS``.
+The chip reaches them only on M9. The table gives the layers' use inside
+the unit, so that the chip routes over it on none of them.
+
+.. list-table:: Layer use
+   :header-rows: 1
+
+   * - layer
+     - top
+     - slice copies
+   * - M1, M2
+     - signals, cell rails
+     - signals, cell rails
+   * - M3, M4
+     - signals, notch pins on M4, the host-forward macros' supply bars
+     - signals, slice pins on M4, the macros' supply bars
+   * - M5
+     - signals, north and south pins, supply straps of 0.216 um every 2.7 um
+       in the spine
+     - signals, supply straps of 0.12 um every 2.7 um
+   * - M6
+     - signals, notch pins
+     - signals, slice pins, supply straps and pins of 0.288 um every 5.4 um
+   * - M7
+     - signals, north and south pins, supply straps of 0.544 um every 5.4 um
+       over the slice copies
+     - not used
+   * - M8
+     - supply mesh, 1.6 um every 5.4 um
+     - not used
+   * - M9
+     - supply mesh, 1.6 um every 21.6 um, the bump landing
+     - not used
+
 The unit is fed from flip-chip bumps on its M9 straps. Each rail needs a bump
 on every second M9 strap of its net (every 43.2 um across the straps) and
 every 43.2 um along it, with the VSS array offset from the VDD array by half
@@ -350,9 +475,8 @@ Known limits
   specification's estimate.
 * The DRC deck of sign-off ran on a sample of each die's windows; the rest
   were not checked.
-* The unit's outline view fails its own check: 30 M9 supply straps of the
-  top run 9 nm past the die's north and south edges, so the generated LEF is
-  kept aside until the power grid keeps them inside.
-* The layouts of this revision have not completed a whole sign-off run.
+* No whole sign-off from a clean checkout has run on the top's layout of
+  run ``aou_route_17``. Its whole sign-off ran in a build folder of its own
+  (``runs/signoff_clean_1.rst``).
 * The GDS holds the SRAM masters as empty cells, because the kit ships no
   layout for them.

@@ -30,3 +30,7 @@ aou_route_13,aou,routed (flow extraction),52.5,0.0,6.7,0,0,,hold margin 3 ps wit
 aou_slice_route_7,aou_slice,routed (flow extraction),19.1,0.0,6.0,0,0,,hold margin 3 ps; chains by clock gate; clock port buffer; ECO stage changed nothing; 1124 hold buffers
 aou_route_14,aou,routed (flow extraction),4.3,0.0,8.7,0,0,,input port registers clocked 25 ps early; 6481 hold buffers with 1590 at the slice boundary; taken back
 aou_route_15,aou,routed (flow extraction),54.9,0.0,4.2,0,0,,notch pins 0.096 um back; trunk repeater; 5754 hold buffers; clock transitions 54.4 ps at most; unit 168196 standard cells
+aou_slice_route_8,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),29.6,0.0,8.1,0,0,,commit e35193f; same layout as aou_slice_route_7; drop 0.79%; record renewed
+aou_route_16,aou,routed (whole sign-off from a clean checkout: FAIL),58.2,0.0,3.4,0,,,commit e35193f; crossings failed at a scan chain ending on a synchronizer's first stage; run stopped
+aou_route_17,aou,routed (whole sign-off in a separate build folder: SIGNOFF PASS),48.3,0.0,6.6,0,0,,commit 063b952; chain end moved; 5323 hold buffers; drop 1.78%; both levels 2.57%; flat +19.1/+6.6 ps
+own_checks_bad_1,both,routed (own checks on bad inputs),,,,,,,all thirteen -bad targets fail their checks as expected
