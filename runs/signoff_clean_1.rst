@@ -3,8 +3,7 @@ Whole sign-off from a clean checkout, and the scan chain end at a synchronizer
 
 ``make signoff THREADS=4 SIGNOFF_JOBS=8`` was started at 18:48 UTC from a
 clean clone of commit ``e35193f``, with ``build/`` linked to an empty folder
-and the project's lock folder beside the clone, so that ``lock`` compared the
-limits. The figures of ``runs/signoff.csv`` had been recorded first from the
+and the locked limits beside the clone, so that ``lock`` compared them. The figures of ``runs/signoff.csv`` had been recorded first from the
 same layouts in a separate build folder, because the record check compares
 every run with them.
 
@@ -77,8 +76,7 @@ The whole top run on ``aou_route_17`` took 75 minutes at eight jobs::
     the deck ran on 141 of the die's 704 windows
     record 24 of 24 items passed
 
-``lock`` read N/A there, because that build folder has no lock folder beside
-it; the clean run above compared the same limits files and passed. The own
+``lock`` read N/A there, because that tree has no locked limits beside it; the clean run above compared the same limits files and passed. The own
 checks then passed on the same layouts: flat timing +19.1 ps setup and
 +6.6 ps hold in every mode, boundary skew -25.8 to +22.9 ps at the slow
 corner (limit 30), clock transitions 50.2 ps in the slice and 51.6 ps in the

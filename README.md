@@ -81,7 +81,7 @@ release run.
 Sign-off reads some checks as not applicable (N/A) at both levels: `antenna`,
 because the ASAP7 kit has no antenna rules; `rebuilt`, because no rebuilt
 view is listed; and `frozen`, because no ECO configuration freezes a design.
-In a checkout outside the project's shared lock folder, as in CI, `lock`
+Where the locked limits are not beside the checkout, as in CI, `lock`
 reads N/A too.
 
 ## Closed and open
