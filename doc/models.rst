@@ -293,8 +293,9 @@ Decisions taken in the models
 Results
 -------
 
-The final runs were made with ``make -C model model`` on four threads, each
-model within the limit of five minutes.
+The runs below were made with ``make -C model model THREADS=2`` on
+2026-12-24, each model within the limit of five minutes. Earlier runs on four
+threads explored the same states (run record Protocol model runs).
 
 .. list-table::
    :header-rows: 1
@@ -307,18 +308,19 @@ model within the limit of five minutes.
    * - ``messages.m``
      - 1,726,104
      - 6,698,646
-     - 58 s
+     - 81 s
      - no error
    * - ``pipeline.m``
      - 449,357
      - 1,928,182
-     - 73 s
+     - 88 s
      - no error
 
 ``make -C model faults`` switches each rule off in turn and expects an error.
 It fails when a rule switched off gives none, as a run with the name of a rule
 that does not exist showed. Every run below failed as expected within eight
 seconds, and each counterexample is kept as a test case in ``tests/cases``.
+A run of all fifteen on 2026-12-24 gave an error for each again.
 The states are those explored up to the error. They and the trace found vary
 from run to run, because the search runs on four threads.
 

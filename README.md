@@ -113,8 +113,6 @@ Open:
   simulation is zero-delay and covers shift, not capture.
 - Three mutants survive in the top run and are listed, with the reason that
   no port can show them, in the verification plan.
-- The protocol models were not run on this machine, whose distribution
-  lacks the model checker (`tools/README.rst`).
 - No whole `make signoff` from a clean checkout has run at commit `063b952` or later (see Status).
 
 ## Building and testing
