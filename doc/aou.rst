@@ -1143,7 +1143,7 @@ The plan gave the unit about 41,000 unique cells, 24,000 in the slice and
 figure counted the synthesized logic of four slice copies and the top, and
 left out the cells that the layout adds. As built, the unit holds 167,719
 placed standard cells and 23 macros (``make cell-classes`` on the layouts of
-runs ``aou_slice_route_8`` and ``aou_route_17``).
+runs ``aou_slice_route_9`` and ``aou_route_18``).
 
 .. list-table:: Placed standard cells against the plan
    :header-rows: 1

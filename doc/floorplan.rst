@@ -386,7 +386,7 @@ earlier by that delay and the registers on both sides of a slice boundary are
 clocked together. ``hclk`` has a tree of its own that feeds only the AHB-Lite
 block at the north edge.
 
-.. list-table:: Clock trees of runs ``aou_slice_route_8`` and ``aou_route_17`` (``make clock-slew``, ``make clock-levels``, ``make cell-classes`` and sign-off's clock check)
+.. list-table:: Clock trees of runs ``aou_slice_route_9`` and ``aou_route_18`` (``make clock-slew``, ``make clock-levels``, ``make cell-classes`` and sign-off's clock check)
    :header-rows: 1
 
    * - figure (slow corner)
@@ -425,7 +425,7 @@ Cells as placed
 
 Every placed cell of each level falls in one class of the project's count
 (``make cell-classes``), here from the final layouts of
-``aou_slice_route_8`` and ``aou_route_17``. The unit holds 167,719 standard
+``aou_slice_route_9`` and ``aou_route_18``. The unit holds 167,719 standard
 cells and 23 macros. The plan's 113,000 placed cells were four slices of
 24,000 and a top of 17,000 cells of logic. After synthesis the slice has
 22,944 cells as placed and the top 33,216, about twice the plan's, and scan
@@ -660,8 +660,8 @@ pins and bring VSS at the slices down to 1.81%.
      - 2.57%
      - slice cells in ``u_slice_ne`` (VDD), ``u_slice_sw`` (VSS)
 
-The figures come from the whole sign-off runs of the slice (``aou_slice_route_8``)
-and of the top (``aou_route_17``) and ``make ir-levels`` on their reports. ``make ir-levels`` adds
+The figures come from the whole sign-off runs of the slice (``aou_slice_route_9``)
+and of the top (``aou_route_18``) and ``make ir-levels`` on their reports. ``make ir-levels`` adds
 the top's drop at each slice copy to the slice's own drop and holds the sum
 to 3%. The macro powers are the specification's estimates, so every drop is
 an estimate too.

@@ -15,7 +15,9 @@ Hand-off views
 
 Every view is built by make from a clean checkout and the installed tools.
 Outputs are written under ``build/``, which is not part of the repository,
-and ``make handoff`` gathers them by level in ``build/handoff/``.
+and ``make handoff`` gathers them by level in ``build/handoff/``. The views of
+release 1.0 are those built from commit ``79b8237``, whose whole sign-off
+passed at both levels (``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +75,8 @@ How the views were checked
 --------------------------
 
 Each view was checked by sign-off or by one of the project's own checks on
-the layouts of runs ``aou_slice_route_8`` and ``aou_route_17``
-(``runs/signoff_clean_1.rst``).
+the layouts of runs ``aou_slice_route_9`` and ``aou_route_18``
+(``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +228,11 @@ Both clocks have an uncertainty of 30 ps for setup and 8 ps for hold. Each
 clock pin drives one ``BUFx16f_ASAP7_75t_R`` next to the pin. The unit was
 timed with a ``BUFx4_ASAP7_75t_R`` driving each pin, which gives a transition
 of at most 20.1 ps at the pins at the slow corner, 13.5 ps at the typical and
-10.1 ps at the fast corner (``make clock-slew``, run ``aou_route_17``). The
+10.1 ps at the fast corner (``make clock-slew``, run ``aou_route_18``). The
 chip's clock must reach the pins no slower than that. Inside the unit every
 pin of both trees stays under the clock-path limit of 60 ps.
 
-.. list-table:: Insertion delay from the clock pin to the register clock pins, flat over both levels (``make clock-levels``, runs ``aou_slice_route_8`` and ``aou_route_17``)
+.. list-table:: Insertion delay from the clock pin to the register clock pins, flat over both levels (``make clock-levels``, runs ``aou_slice_route_9`` and ``aou_route_18``)
    :header-rows: 1
 
    * - clock
@@ -387,7 +389,7 @@ boundary.
 
 ``scan_in`` and ``scan_out`` are 125 bits wide. The chain lengths are those of
 the final layouts (6,845 flops in a slice, 14,415 on ``clk`` and 138 on
-``hclk`` in the top, runs ``aou_slice_route_8`` and ``aou_route_17``). The
+``hclk`` in the top, runs ``aou_slice_route_9`` and ``aou_route_18``). The
 scan description (``make scan-description``) lists every chain with its
 ports, clock, edge, length, polarity and flops in shift order.
 The floorplan check fails any chain of more than 400 flops or of two clocks,
@@ -475,8 +477,5 @@ Known limits
   specification's estimate.
 * The DRC deck of sign-off ran on a sample of each die's windows; the rest
   were not checked.
-* No whole sign-off from a clean checkout has run on the top's layout of
-  run ``aou_route_17``. Its whole sign-off ran in a build folder of its own
-  (``runs/signoff_clean_1.rst``).
 * The GDS holds the SRAM masters as empty cells, because the kit ships no
   layout for them.

@@ -34,3 +34,5 @@ aou_slice_route_8,aou_slice,routed (whole sign-off from a clean checkout: SIGNOF
 aou_route_16,aou,routed (whole sign-off from a clean checkout: FAIL),58.2,0.0,3.4,0,,,commit e35193f; crossings failed at a scan chain ending on a synchronizer's first stage; run stopped
 aou_route_17,aou,routed (whole sign-off in a separate build folder: SIGNOFF PASS),48.3,0.0,6.6,0,0,,commit 063b952; chain end moved; 5323 hold buffers; drop 1.78%; both levels 2.57%; flat +19.1/+6.6 ps
 own_checks_bad_1,both,routed (own checks on bad inputs),,,,,,,all thirteen -bad targets fail their checks as expected
+aou_slice_route_9,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),29.6,0.0,8.1,0,0,,commit 79b8237; release 1.0; every recorded figure as in aou_slice_route_8
+aou_route_18,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),48.3,0.0,6.6,0,0,,commit 79b8237; release 1.0; every recorded figure as in aou_route_17; own checks and handoff passed

@@ -16,26 +16,18 @@ south edge.
 
 ## Status
 
-Release 1.0 is not made yet. A whole `make signoff` from a clean checkout of
-commit `e35193f` gave SIGNOFF PASS for the slice and failed the top's
-crossing check on one scan chain that ended on a synchronizer's first stage
-(`runs/signoff_clean_1.rst`). Commit `063b952` moves that chain end and
-leaves the slice's layout unchanged. With it the top was placed and routed
-again (run `aou_route_17`), and its whole sign-off run, made in a build
-folder of its own after the slice's whole run on the same slice layout, gave
-SIGNOFF PASS. The project's own checks passed on those layouts, and `make
-handoff` built every view. No whole `make signoff` from a clean checkout of
-`063b952` or later has run yet, so the top is not signed off from a clean
-checkout at this commit, and the release waits for that run.
+Release 1.0 is commit `79b8237`. A whole `make signoff` from a clean
+checkout of that commit gave SIGNOFF PASS for the slice and for the top, and
+every one of the project's own checks passed (runs `aou_slice_route_9` and
+`aou_route_18`, `runs/release_1_0.rst`). `make handoff` then built every
+view of both levels. Later commits change documents and run records only.
 
 ## Targets and measured results
 
-The slice's sign-off figures come from the clean-checkout run at commit
-`e35193f` (run `aou_slice_route_8`), whose slice layout later commits leave
-unchanged byte for byte. The top's sign-off figures and those of the
-project's own checks come from the runs on the layouts of `aou_slice_route_8`
-and `aou_route_17` at commit `063b952` (`runs/signoff_clean_1.rst`).
-Testbench figures come from sign-off's bench check of both levels.
+The sign-off figures and those of the project's own checks come from the
+release run at commit `79b8237` (runs `aou_slice_route_9` and `aou_route_18`,
+`runs/release_1_0.rst`). Testbench figures come from sign-off's bench check
+of both levels in that run.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -46,8 +38,8 @@ Testbench figures come from sign-off's bench check of both levels.
 | return latency under contention in a stream | 10 cycles (specification) | 10 (latency run) | met |
 | host-bias atomics per kcycle, ample link credits | 500 (specification) | 500 (workload run) | met |
 | MBIST, March C- on 23 macros | under 20,000 cycles | 7338 (MBIST run) | met |
-| slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +29.6 ps setup, +8.1 ps hold (run `aou_slice_route_8`) | met |
-| top setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +48.3 ps setup, +6.6 ps hold (run `aou_route_17`), the slices by their timing views | met |
+| slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +29.6 ps setup, +8.1 ps hold (run `aou_slice_route_9`) | met |
+| top setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +48.3 ps setup, +6.6 ps hold (run `aou_route_18`), the slices by their timing views | met |
 | flat timing of both levels, every mode, slow and fast corner | no negative slack | +19.1 ps setup, +6.6 ps hold, every slice copy as in the slice alone | met |
 | clock skew between registers joined through a slice pin | 30 ps (slice budgets) | -25.8 to +22.9 ps at the slow corner, -11.5 to +12.3 ps at the fast | met |
 | clock-path transition | at most 60 ps at every pin of the trees, every corner and mode | 50.2 ps slice, 51.6 ps top, both at the slow corner (`make clock-slew`) | met |
@@ -75,8 +67,8 @@ document (Cells as placed) give the breakdown.
 
 Timing through the SRAM macros rests on their typical-only views with a 10%
 derate, and the drop and power on the specification's macro powers, so
-those figures are estimates. The DRC deck ran on 36 of the slice's 132 windows (27%) and 141 of the top's 704 (20%) in the
-release run.
+those figures are estimates. The DRC deck ran on 36 of the slice's 132
+windows (27%) and 141 of the top's 704 (20%) in the release run.
 
 Sign-off reads some checks as not applicable (N/A) at both levels: `antenna`,
 because the ASAP7 kit has no antenna rules; `rebuilt`, because no rebuilt
@@ -86,13 +78,15 @@ reads N/A too.
 
 ## Closed and open
 
-Closed since the layouts of commit `62d53c4`: zero router markers at both levels (the notch pins
-stand 0.096 um back from the notch edge), a clock-path transition limit in
-every mode with its own check, every placed cell counted by class, hold
-buffers cut from 17,147 to 9,819, a clock and an ECO script per level, the
-host-forward rate (333 to 500 host atomics per kcycle), the two budget
-findings of the review of the changes (doc/design_review.rst), the hand-off
-views with their checks, and CI in about 15 minutes.
+Closed since the layouts of commit `62d53c4`: one whole sign-off from a
+clean checkout with SIGNOFF PASS at both levels, zero router markers at both
+levels (the notch pins stand 0.096 um back from the notch edge), a
+clock-path transition limit in every mode with its own check, every placed
+cell counted by class, hold buffers cut from 17,147 to 9,819, a clock and an
+ECO script per level, the host-forward rate (333 to 500 host atomics per
+kcycle), the two budget findings of the review of the changes
+(doc/design_review.rst), the hand-off views with their checks, the protocol
+models run on this machine's model checker, and CI in about 15 minutes.
 
 Open:
 
@@ -113,7 +107,6 @@ Open:
   simulation is zero-delay and covers shift, not capture.
 - Three mutants survive in the top run and are listed, with the reason that
   no port can show them, in the verification plan.
-- No whole `make signoff` from a clean checkout has run at commit `063b952` or later (see Status).
 
 ## Building and testing
 
