@@ -89,5 +89,16 @@ caught::
     build/views/aou/aou_mbist.rst: 23 macros, 5 engines, 7338 cycles from build/signoff/aou/report.json
     PASS every pin inside the outline, no OBS in the notch, every notch pin's stub free
 
+``.ci/run`` then passed in a clean clone of commit ``cd2e3f8`` (release 1.0
+and the protocol model records) with an empty home folder in 726 s, beside
+the slice's release run below.
+
+The whole sign-off of each level was run once more in the same tree with
+sign-off's release bars (``signoff run ... --release``), with its reports in
+a folder of their own so that the run's reports stayed as they were::
+
+    SIGNOFF PASS aou_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aou: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Release 1.0 is commit ``79b8237``. The commits after it change documents and
 run records only.

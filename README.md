@@ -20,7 +20,8 @@ Release 1.0 is commit `79b8237`. A whole `make signoff` from a clean
 checkout of that commit gave SIGNOFF PASS for the slice and for the top, and
 every one of the project's own checks passed (runs `aou_slice_route_9` and
 `aou_route_18`, `runs/release_1_0.rst`). `make handoff` then built every
-view of both levels. Later commits change documents and run records only.
+view of both levels, and both levels passed again with sign-off's release
+bars (`--release`). Later commits change documents and run records only.
 
 ## Targets and measured results
 
@@ -86,7 +87,7 @@ cell counted by class, hold buffers cut from 17,147 to 9,819, a clock and an
 ECO script per level, the host-forward rate (333 to 500 host atomics per
 kcycle), the two budget findings of the review of the changes
 (doc/design_review.rst), the hand-off views with their checks, the protocol
-models run on this machine's model checker, and CI in about 15 minutes.
+models run on this machine's model checker, and CI in about 12 minutes.
 
 Open:
 
@@ -133,9 +134,9 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 | `make signoff` | the routed layouts, the whole sign-off of both levels and the project's own checks, outside CI; it fails where any of them fails |
 
 `.ci/run` installs what it needs and runs `make ci` with three targets side
-by side, which passed in a clean clone of commit `0f215b2` with an empty
-home folder in 14.5 minutes on this machine (30 minutes one target at a
-time). `make signoff THREADS=4 SIGNOFF_JOBS=8` gives sign-off eight cores
+by side, which passed in a clean clone of commit `cd2e3f8` with an empty
+home folder in 12.1 minutes on this machine, beside a slice sign-off run on
+six cores (30 minutes one target at a time, at commit `0f215b2`). `make signoff THREADS=4 SIGNOFF_JOBS=8` gives sign-off eight cores
 and keeps the layout stages at the four threads at which their results were
 made. Each own check has a `-bad` target that runs it on a bad input from
 `tests/cases/` and passes only when the check fails; all thirteen were run
