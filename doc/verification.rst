@@ -501,7 +501,9 @@ beside it.
        their minimum length together and each alone, once in the bias clear:
        every valid, ready and AHB-Lite handshake output and the slice pins
        that the top reads are known from the third ``clk`` edge of a reset
-       (first ``hclk`` edge for AHB-Lite), and closed while it lasts.
+       (first ``hclk`` edge for AHB-Lite), and closed while it lasts. It
+       runs at five phases between the clocks, with ``hclk`` rising 0.05 to
+       0.9 ns after a ``clk`` edge, and fails when one of them fails.
        ``reset-sim-netlist`` runs the same on the synthesized netlists
      - a response valid without its reset, a request ready open in reset,
        a slice that never ends its bias clear, an unknown netlist flop

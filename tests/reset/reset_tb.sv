@@ -16,15 +16,18 @@ module reset_tb;
   localparam int CORE_CONTROLS = 13;
   localparam int SLICE_CONTROLS = 13;
 
-  // clocks. The first hclk edge is at 2.4 ns, so that eight hclk cycles from time 0 end
-  // 0.1 ns after the eighth edge, as a bus reset released in step with hclk does.
+  // clocks. clk rises at 0.5 ns and every 1 ns after. The first hclk edge is at 2.4 ns unless
+  // +hclk_first_edge=NS moves it, which sets the phase between the clocks for the whole run.
   logic clk = 1'b0;
   logic hclk = 1'b0;
+  real hclk_first_edge = 2.4;
 
   always #(CLK_PERIOD / 2.0) clk = !clk;
 
   initial begin
-    #(HCLK_PERIOD / 2.0 - 0.1);
+    void'($value$plusargs("hclk_first_edge=%f", hclk_first_edge));
+    $display("CLOCKS clk rises at 0.50 ns, hclk at %0.2f ns", hclk_first_edge);
+    #(hclk_first_edge - HCLK_PERIOD / 2.0);
     forever #(HCLK_PERIOD / 2.0) hclk = !hclk;
   end
 

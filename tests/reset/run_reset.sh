@@ -53,7 +53,7 @@ simulate() {
   timeout 600 $SIM_CMD "${options[@]}" "${cells[@]}" "$@" "${bench[@]}" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  grep -E '^(PHASE|PIN|READY|FIRST|CHECKED|RESET)|RESET FAIL' "$log"
+  grep -E '^(CLOCKS|PHASE|PIN|READY|FIRST|CHECKED|RESET)|RESET FAIL' "$log"
   grep -q '^CHECKED' "$log" || tail -20 "$log"
   [ "$status" -eq 124 ] && echo "RESET FAIL time-out after 600 s"
   printf 'simulator exit %d, %.1f s, log %s\n' "$status" "$seconds" "$log"
@@ -87,10 +87,26 @@ apply_case() {
   fi
 }
 
+# first hclk edges against clk edges at 0.5 ns and every 1 ns: hclk rises 0.05 to 0.9 ns after a
+# clk edge, two phases a run, because 2.5 clk periods make one hclk period
+hclk_edges=(2.4 2.05 2.2 2.6 2.8)
+
+# one run at each phase; the status is 0 only when every run passes
+each_phase() {
+  local name=$1
+  shift
+  local edge failed=0
+  for edge in "${hclk_edges[@]}"; do
+    simulate "$out/${name}_hclk_$edge.log" "+hclk_first_edge=$edge" "$@" || failed=$((failed + 1))
+  done
+  echo "$failed of ${#hclk_edges[@]} clock phases failed"
+  [ "$failed" -eq 0 ]
+}
+
 case $mode in
   rtl)
     require "${rtl[@]}" "${bench[@]}" || exit 1
-    simulate "$out/rtl.log" "${rtl[@]}"
+    each_phase rtl "${rtl[@]}"
     exit $?
     ;;
 
@@ -135,7 +151,7 @@ case $mode in
     options+=("${netlist_options[@]}")
 
     echo "netlist"
-    simulate "$out/netlist/netlist.log" rtl/aou_pkg.sv "${netlists[@]}" || exit 1
+    each_phase netlist/netlist rtl/aou_pkg.sv "${netlists[@]}" || exit 1
 
     echo "case reset_netlist_rsp_valid on build/synth/aou/aou.v"
     bad_top="$out/reset_netlist_rsp_valid/aou.v"

@@ -21,7 +21,9 @@ checkout of that commit gave SIGNOFF PASS for the slice and for the top, and
 every one of the project's own checks passed (runs `aou_slice_route_9` and
 `aou_route_18`, `runs/release_1_0.rst`). `make handoff` then built every
 view of both levels, and both levels passed again with sign-off's release
-bars (`--release`). Later commits change documents and run records only.
+bars (`--release`). Later commits change documents, run records and the
+reset simulation, which now runs at five phases between the clocks
+(`runs/reset_phases.rst`).
 
 ## Targets and measured results
 
@@ -103,8 +105,8 @@ Open:
 - The drop inside a slice copy is the slice's own, fed at the upright copy's
   vias; the flipped copies are taken to be fed alike. The unit's drop holds
   only for the bump array given in the integration notes.
-- The reset simulation runs one phase between the clocks, resolves every
-  synchronizer in its first cycle and leaves test mode out. The scan shift
+- The reset simulation runs five phases between the clocks, but resolves
+  every synchronizer in its first cycle and leaves test mode out. The scan shift
   simulation is zero-delay and covers shift, not capture.
 - Three mutants survive in the top run and are listed, with the reason that
   no port can show them, in the verification plan.
