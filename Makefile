@@ -129,7 +129,7 @@ function-aou:
 # whole sign-off of each level, outside ci
 # the project's own checks of what sign-off does not measure follow the two runs, whose drop reports
 # ir-levels reads
-signoff: signoff-aou_slice signoff-aou flat-timing clock-levels clock-slew scan-sim reset-sim cell-share cell-classes ir-levels
+signoff: signoff-aou_slice signoff-aou flat-timing clock-levels clock-slew scan-sim reset-sim cell-share cell-classes ir-feeds ir-levels
 
 signoff-aou_slice: layout-aou_slice
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS)

@@ -614,11 +614,16 @@ specification (2.0 mW for a 128x64, 1.5 mW for a 64x64 and 3.0 mW for a
   point every 2 um under the pad. That gives 35 bumps for each rail, none of
   them over the notch.
 * The slice is fed at the vias from the top's M7 straps to its M6 supply
-  pins, taken from the routed top over the upright copy ``u_slice_nw``. The
-  flipped copies meet the same straps at mirrored places.
+  pins, taken from the routed top over each copy and turned into the slice's
+  own frame. The south-west copy meets the straps at the same places as the
+  upright copy ``u_slice_nw``. The two east copies meet them 0.30 um (VDD)
+  and 0.97 to 1.18 um (VSS) further along the same M6 straps, because the
+  M7 pitch does not repeat across the spine, so they get a set of their own.
 
-``make power-sources`` writes both sets of feed points into the sign-off
-configurations from the routed layouts.
+``make power-sources`` writes every set of feed points into the sign-off
+configurations from the routed layouts. The slice's sign-off reads the
+upright copy's set, and ``make ir-feeds`` runs sign-off's drop check of the
+slice again with the east copies' set (``-D feed=.u_slice_ne``).
 
 With M5 straps every 5.4 um, the slice dropped 1.16% on VDD and 1.10% on VSS,
 both at the target store on the north edge, beside the issue channel.
@@ -644,9 +649,14 @@ pins and bring VSS at the slices down to 1.81%.
      - VDD
      - VSS
      - worst place
-   * - ``aou_slice``
+   * - ``aou_slice``, fed as ``u_slice_nw`` and ``u_slice_sw``
      - 1.0%
      - 0.75%
+     - 0.79%
+     - target store
+   * - ``aou_slice``, fed as ``u_slice_ne`` and ``u_slice_se``
+     - 1.0%
+     - 0.74%
      - 0.79%
      - target store
    * - ``aou``
@@ -656,14 +666,16 @@ pins and bring VSS at the slices down to 1.81%.
      - host-forward macros (VDD), ``u_slice_sw`` (VSS)
    * - both levels added
      - 3%
-     - 2.28%
+     - 2.27%
      - 2.57%
      - slice cells in ``u_slice_ne`` (VDD), ``u_slice_sw`` (VSS)
 
-The figures come from the whole sign-off runs of the slice (``aou_slice_route_9``)
-and of the top (``aou_route_18``) and ``make ir-levels`` on their reports. ``make ir-levels`` adds
-the top's drop at each slice copy to the slice's own drop and holds the sum
-to 3%. The macro powers are the specification's estimates, so every drop is
+The figures come from the whole sign-off runs of the slice
+(``aou_slice_route_9``) and of the top (``aou_route_18``), the slice's drop
+check with the east copies' feed points, and ``make ir-levels`` on their
+reports (``runs/ir_feeds_1.rst``). ``make ir-levels`` adds the top's drop at
+each slice copy to the slice's drop under that copy's feed points and holds
+the sum to 3%. The macro powers are the specification's estimates, so every drop is
 an estimate too.
 
 Scan

@@ -2,6 +2,8 @@ package require csv
 
 set top_dir [expr {[info exists ::env(TOP_IR)] ? $::env(TOP_IR) : "build/signoff/aou/ir"}]
 set slice_dir [expr {[info exists ::env(SLICE_IR)] ? $::env(SLICE_IR) : "build/signoff/aou_slice/ir"}]
+set feed_dir [expr {[info exists ::env(FEED_IR)] ? $::env(FEED_IR) : "build/ir_feeds"}]
+set sources_dir [expr {[info exists ::env(SOURCES_DIR)] ? $::env(SOURCES_DIR) : "signoff"}]
 set total_limit 3.0
 set nets {VDD VSS}
 set failures {}
@@ -34,6 +36,40 @@ source flow/aou/settings.tcl
 set copies {}
 foreach {name side row orientation} $slice_places {
   lappend copies $name
+}
+
+# the slice's drop run for each set of feed points, with the copies that set feeds. The upright copy's set
+# is the slice's sign-off run; each other set has a run of sign-off's drop check of its own.
+proc feed_runs {copies} {
+  set runs [dict create]
+  foreach path [lsort [glob -nocomplain $::sources_dir/aou_slice.sources*.toml]] {
+    if {![regexp -line {^# the top's M6 to M7 vias over (.+), in the slice's own coordinates$} [read_file $path] -> fed]} {
+      error "$path: no line that names the copies it feeds"
+    }
+    if {[file tail $path] eq "aou_slice.sources.toml"} {
+      set dir $::slice_dir
+      set label "slice cells"
+    } else {
+      regexp {^aou_slice\.sources\.(.+)\.toml$} [file tail $path] -> name
+      set dir $::feed_dir/$name/ir
+      set label "slice cells as $name"
+    }
+    foreach copy [split [string map {", " ,} $fed] ,] {
+      if {$copy ni $copies} {
+        error "$path: $copy is no slice copy"
+      }
+      if {[dict exists $runs $copy]} {
+        error "$path: $copy is fed by two tables"
+      }
+      dict set runs $copy [list $dir $label]
+    }
+  }
+  foreach copy $copies {
+    if {![dict exists $runs $copy]} {
+      error "no table in $::sources_dir gives the feed points over $copy"
+    }
+  }
+  return $runs
 }
 
 # the drop against the power net's supply, which each run's report of that net gives
@@ -118,19 +154,33 @@ if {[catch {
   }
   puts [format "supply %.3f V" $vdd]
 
-  foreach net $nets {
-    set slice_supply [supply $slice_dir $net]
-    set top_supply [supply $top_dir $net]
-    set slice [drops $slice_dir $net $slice_supply {}]
-    set top [drops $top_dir $net $top_supply $copies]
-    puts "$net: [dict get $slice rows] slice rows, [dict get $top rows] top rows"
+  set runs [feed_runs $copies]
 
-    lassign [dict get $slice worst] slice_drop instance x y
-    judge $net "slice cells" $slice_drop $slice_limit "worst at $instance ($x, $y)"
+  foreach net $nets {
+    set top_supply [supply $top_dir $net]
+    set top [drops $top_dir $net $top_supply $copies]
+
+    # the slice's own drop, once for each set of feed points
+    set slice_drops [dict create]
+    set judged {}
+    foreach copy $copies {
+      lassign [dict get $runs $copy] dir label
+      if {$dir ni $judged} {
+        set slice [drops $dir $net [supply $dir $net] {}]
+        puts "$net: [dict get $slice rows] rows in $dir"
+        lassign [dict get $slice worst] slice_drop instance x y
+        judge $net $label $slice_drop $slice_limit "worst at $instance ($x, $y)"
+        dict set slice_drops $dir $slice_drop
+        lappend judged $dir
+      }
+    }
+    puts "$net: [dict get $top rows] top rows"
     lassign [dict get $top worst] top_drop instance x y
     judge $net "top cells" $top_drop $top_limit "worst at $instance ($x, $y)"
 
+    # both levels added at each copy, with the slice's drop under that copy's feed points
     set worst_copy {}
+    set worst_total 0.0
     foreach copy $copies {
       if {![dict exists $top copies $copy]} {
         fail "$net: no row of $copy in $top_dir/$net.voltage.csv"
@@ -138,12 +188,14 @@ if {[catch {
       }
       set copy_drop [dict get $top copies $copy]
       judge $net "top at $copy" $copy_drop $top_limit
-      if {$worst_copy eq "" || $copy_drop > [dict get $top copies $worst_copy]} {
+      set total [expr {$copy_drop + [dict get $slice_drops [lindex [dict get $runs $copy] 0]]}]
+      if {$worst_copy eq "" || $total > $worst_total} {
         set worst_copy $copy
+        set worst_total $total
       }
     }
     if {$worst_copy ne ""} {
-      judge $net "both levels" [expr {[dict get $top copies $worst_copy] + $slice_drop}] $total_limit "slice cells in $worst_copy"
+      judge $net "both levels" $worst_total $total_limit "slice cells in $worst_copy"
     }
   }
 } message]} {

@@ -1,4 +1,4 @@
-.PHONY: cell-share cell-share-bad power-sources ir-levels ir-levels-bad
+.PHONY: cell-share cell-share-bad power-sources ir-feeds ir-levels ir-levels-bad ir-feeds-bad
 
 LEVELS_DIR := build/levels
 
@@ -8,6 +8,16 @@ cell-share:
 
 power-sources:
 	$(PNR) scripts/power_sources.tcl
+
+# the slice's drop under each set of feed points that differs from the upright copy's, by sign-off's drop
+# check in a folder of its own
+IR_FEEDS := $(patsubst signoff/aou_slice.sources.%.toml,%,$(wildcard signoff/aou_slice.sources.*.toml))
+
+ir-feeds:
+	@for feed in $(IR_FEEDS); do \
+	  echo "slice drop fed as $$feed"; \
+	  $(SIGNOFF) run signoff/aou_slice.toml -D feed=.$$feed --only ir --out build/ir_feeds/$$feed -j $(SIGNOFF_JOBS) || exit 1; \
+	done
 
 ir-levels:
 	tclsh scripts/ir_levels.tcl
@@ -23,7 +33,14 @@ cell-share-bad:
 
 ir-levels-bad:
 	@mkdir -p $(LEVELS_DIR)
-	@if TOP_IR=tests/cases/levels_ir/aou SLICE_IR=tests/cases/levels_ir/aou_slice \
+	@if TOP_IR=tests/cases/levels_ir/aou SLICE_IR=tests/cases/levels_ir/aou_slice FEED_IR=tests/cases/levels_ir/feeds \
 	  tclsh scripts/ir_levels.tcl > $(LEVELS_DIR)/ir_levels_bad.log 2>&1; then \
 	  echo "ir-levels-bad: the check passed a top drop of 2.1% at u_slice_se"; exit 1; fi
 	@grep 'FAIL VDD  top at u_slice_se' $(LEVELS_DIR)/ir_levels_bad.log
+
+ir-feeds-bad:
+	@mkdir -p $(LEVELS_DIR)
+	@if TOP_IR=tests/cases/levels_ir/feeds_over/aou SLICE_IR=tests/cases/levels_ir/aou_slice FEED_IR=tests/cases/levels_ir/feeds_over \
+	  tclsh scripts/ir_levels.tcl > $(LEVELS_DIR)/ir_feeds_bad.log 2>&1; then \
+	  echo "ir-feeds-bad: the check passed a slice drop of 1.2% under the east copies' feed points"; exit 1; fi
+	@grep 'FAIL VDD  slice cells as u_slice_ne' $(LEVELS_DIR)/ir_feeds_bad.log

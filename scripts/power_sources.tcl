@@ -109,42 +109,76 @@ proc write_sources {path comments sources} {
 set top [load_layout $top_layout]
 set top_name [$top getName]
 
-# slice feed: the top's M6 to M7 vias over one copy, which stands upright, so its frame is a translation
-set copy [$top findInst $feed_copy]
-if {$copy eq "NULL"} {
-  error "$top_name has no instance $feed_copy"
+# slice feed: the top's M6 to M7 vias over each copy, taken into the slice's own frame. The upright copy's
+# set feeds the slice's sign-off; a copy whose set differs gets a table of its own.
+set copy_names {u_slice_nw u_slice_sw u_slice_ne u_slice_se}
+if {[lindex $copy_names 0] ne $feed_copy} {
+  error "the first copy must be $feed_copy"
 }
-if {[$copy getOrient] ne "R0"} {
-  error "$feed_copy stands [$copy getOrient], not upright"
-}
-set slice_master [[$copy getMaster] getName]
-lassign [$copy getLocation] origin_x origin_y
-set copy_box [$copy getBBox]
-set slice_points [dict create]
-foreach net_name $nets {
-  set points {}
-  foreach swire [[$top findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [$box getBlockVia]
-      if {$via eq "NULL"} {
-        set via [$box getTechVia]
-      }
-      if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} {
-        continue
-      }
-      lassign [$box getViaXY] x y
-      if {$x > [$copy_box xMin] && $x < [$copy_box xMax] && $y > [$copy_box yMin] && $y < [$copy_box yMax]} {
-        lappend points [list [expr {$x - $origin_x}] [expr {$y - $origin_y}]]
+set copy_points [dict create]
+foreach name $copy_names {
+  set copy [$top findInst $name]
+  if {$copy eq "NULL"} {
+    error "$top_name has no instance $name"
+  }
+  set slice_master [[$copy getMaster] getName]
+  set copy_box [$copy getBBox]
+  set left [$copy_box xMin]
+  set bottom [$copy_box yMin]
+  set right [$copy_box xMax]
+  set upper [$copy_box yMax]
+  set orient [$copy getOrient]
+  if {$name eq $feed_copy && $orient ne "R0"} {
+    error "$feed_copy stands $orient, not upright"
+  }
+  foreach net_name $nets {
+    set points {}
+    foreach swire [[$top findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $upper} {
+          continue
+        }
+        switch $orient {
+          R0 {lappend points [list [expr {$x - $left}] [expr {$y - $bottom}]]}
+          MX {lappend points [list [expr {$x - $left}] [expr {$upper - $y}]]}
+          MY {lappend points [list [expr {$right - $x}] [expr {$y - $bottom}]]}
+          R180 {lappend points [list [expr {$right - $x}] [expr {$upper - $y}]]}
+          default {error "$name stands $orient, which the slice's frame does not take"}
+        }
       }
     }
+    if {[llength $points] == 0} {
+      error "no M6 to M7 via of $net_name over $name"
+    }
+    dict set copy_points $name $net_name [lsort -integer -index 1 [lsort -integer -index 0 [lsort -unique $points]]]
   }
-  if {[llength $points] == 0} {
-    error "no M6 to M7 via of $net_name over $feed_copy"
+}
+
+# copies that share a set of feed points
+set feed_sets [dict create]
+foreach name $copy_names {
+  set owner ""
+  dict for {first copies} $feed_sets {
+    if {[dict get $copy_points $first] eq [dict get $copy_points $name]} {
+      set owner $first
+    }
   }
-  dict set slice_points $net_name [lsort -integer -index 1 [lsort -integer -index 0 [lsort -unique $points]]]
+  if {$owner eq ""} {
+    dict set feed_sets $name [list $name]
+  } else {
+    dict lappend feed_sets $owner $name
+  }
 }
 
 # top feed: bumps on the M9 straps, VDD in an array of the pitch and VSS offset by half of it in x and y,
@@ -210,18 +244,20 @@ set slice [load_layout $slice_layout]
 if {[$slice getName] ne $slice_master} {
   error "$slice_layout holds [$slice getName], not $slice_master"
 }
-set slice_sources [dict create]
-foreach net_name $nets {
-  set pins [net_boxes $slice $net_name M6]
-  set sources {}
-  foreach point [dict get $slice_points $net_name] {
-    if {![on_boxes {*}$point $pins]} {
-      error "feed point [um [lindex $point 0]] [um [lindex $point 1]] of $net_name is off the slice's M6 wires"
+set feed_sources [dict create]
+dict for {first copies} $feed_sets {
+  foreach net_name $nets {
+    set pins [net_boxes $slice $net_name M6]
+    set sources {}
+    foreach point [dict get $copy_points $first $net_name] {
+      if {![on_boxes {*}$point $pins]} {
+        error "feed point [um [lindex $point 0]] [um [lindex $point 1]] of $net_name over $first is off the slice's M6 wires"
+      }
+      lappend sources [list M6 [um [lindex $point 0]] [um [lindex $point 1]]]
     }
-    lappend sources [list M6 [um [lindex $point 0]] [um [lindex $point 1]]]
+    dict set feed_sources $first $net_name $sources
+    puts "$slice_master $net_name: [llength $sources] feed points at the M6 to M7 vias over [join $copies {, }]"
   }
-  dict set slice_sources $net_name $sources
-  puts "$slice_master $net_name: [llength $sources] feed points at the M6 to M7 vias over $feed_copy"
 }
 ord::clear
 
@@ -237,9 +273,15 @@ foreach net_name $nets {
 
 # tables that the sign-off configurations include
 file mkdir $out_dir
-write_sources $out_dir/${slice_master}.sources.toml [list \
-  "generated by scripts/power_sources.tcl from $top_layout and $slice_layout" \
-  "the top's M6 to M7 vias over $feed_copy, in the slice's own coordinates"] $slice_sources
+dict for {first copies} $feed_sets {
+  set path $out_dir/${slice_master}.sources.toml
+  if {$first ne $feed_copy} {
+    set path $out_dir/${slice_master}.sources.$first.toml
+  }
+  write_sources $path [list \
+    "generated by scripts/power_sources.tcl from $top_layout and $slice_layout" \
+    "the top's M6 to M7 vias over [join $copies {, }], in the slice's own coordinates"] [dict get $feed_sources $first]
+}
 write_sources $out_dir/${top_name}.sources.toml [list \
   "generated by scripts/power_sources.tcl from $top_layout" \
   [format "bumps every %.1f um per rail in x and y, VSS offset by half a pitch, pads %.0f um along the M9 straps with a point every %.0f um" \

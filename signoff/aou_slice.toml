@@ -1,5 +1,9 @@
-include = ["signoff/aou_slice.limits.toml", "signoff/aou_slice.sources.toml"]
+include = ["signoff/aou_slice.limits.toml", "signoff/aou_slice.sources$feed.toml"]
 design = "designs/aou_slice.json"
+
+# feed points of the upright copy; another copy's set with -D feed=.COPY, for its drop alone
+[vars]
+feed = ""
 
 [files]
 synth = "build/synth/aou_slice/aou_slice.v"

@@ -48,7 +48,7 @@ of both levels in that run.
 | clock-path transition | at most 60 ps at every pin of the trees, every corner and mode | 50.2 ps slice, 51.6 ps top, both at the slow corner (`make clock-slew`) | met |
 | static IR drop, slice, fed at the top's vias | at most 1.0% | 0.75% VDD, 0.79% VSS | met |
 | static IR drop, top, fed from bumps every 43.2 um per rail | at most 2.0% | 1.64% VDD, 1.78% VSS | met |
-| static IR drop, both levels added | at most 3% per rail | 2.28% VDD, 2.57% VSS (`make ir-levels`) | met |
+| static IR drop, both levels added | at most 3% per rail | 2.28% VDD, 2.57% VSS (`make ir-levels`); 2.27% VDD with each copy's own feed points (`runs/ir_feeds_1.rst`) | met |
 | routing, DRC, LVS, both levels | clean | 0 router markers, 0 DRC markers judged, LVS clean | met |
 | SLVT share | at most 32% of cells | 4.26% of the unit's 158,158 standard cells, taps left out (`make cell-share`) | met |
 | cells as placed | about 113,000 | 167,719 standard cells and 23 macros (`make cell-classes`) | over the plan, see below |
@@ -102,9 +102,8 @@ Open:
 - Sign-off's DRC deck runs on a random sample of windows. Earlier draws of
   other windows passed (`runs/drc_draws_1.rst`), but their overlap is not
   reported, so some windows may be unchecked.
-- The drop inside a slice copy is the slice's own, fed at the upright copy's
-  vias; the flipped copies are taken to be fed alike. The unit's drop holds
-  only for the bump array given in the integration notes.
+- The unit's drop holds only for the bump array given in the integration
+  notes.
 - The reset simulation runs five phases between the clocks, but resolves
   every synchronizer in its first cycle and leaves test mode out. The scan shift
   simulation is zero-delay and covers shift, not capture.
@@ -129,7 +128,7 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 | `make bench-sim` | every testbench run in the simulator |
 | `make reset-sim`, `make scan-sim` | the four-state reset simulation, the scan shift simulation of the routed netlists |
 | `make flat-timing`, `make clock-levels` | flat timing of both levels in every mode at the slow and the fast corner, clock arrivals and skew across levels |
-| `make cell-share`, `make ir-levels` | SLVT share and utilization, drop of each level and of both added, from the sign-off reports |
+| `make cell-share`, `make ir-feeds`, `make ir-levels` | SLVT share and utilization, the slice's drop under the east copies' feed points, drop of each level and of both added, from the sign-off reports |
 | `make power-sources` | the supply feed points of both levels in `signoff/`, from the routed layouts |
 | `make model` | the protocol models |
 | `make images` | the layout pictures in `doc/` |
@@ -138,11 +137,13 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 `.ci/run` installs what it needs and runs `make ci` with three targets side
 by side, which passed in a clean clone of commit `cd2e3f8` with an empty
 home folder in 12.1 minutes on this machine, beside a slice sign-off run on
-six cores (30 minutes one target at a time, at commit `0f215b2`). `make signoff THREADS=4 SIGNOFF_JOBS=8` gives sign-off eight cores
-and keeps the layout stages at the four threads at which their results were
-made. Each own check has a `-bad` target that runs it on a bad input from
-`tests/cases/` and passes only when the check fails; all thirteen were run
-once (`runs/own_checks_bad_1.rst`).
+six cores (30 minutes one target at a time, at commit `0f215b2`).
+`make signoff THREADS=4 SIGNOFF_JOBS=8` gives sign-off eight cores and keeps
+the layout stages at the four threads at which their results were made.
+Each own check has a `-bad` target that runs it on a bad input from
+`tests/cases/` and passes only when the check fails. The thirteen of the
+release were run once (`runs/own_checks_bad_1.rst`), and `ir-feeds-bad`,
+added after it, in `runs/ir_feeds_1.rst`.
 
 ## What is here
 
