@@ -529,8 +529,11 @@ beside it.
      - the SLVT share of all cells of the unit (at most 32%), each level's
        outline and utilization, the slice's starting utilization (54% within
        one point); the drop of each level against its share and of both
-       together against 3%, from sign-off's drop reports
-     - a unit of 64% SLVT cells, a top that drops 2.1% at a slice copy
+       together against 3%, from sign-off's drop reports, with each slice
+       copy's drop taken under that copy's own feed points (``make
+       ir-feeds``)
+     - a unit of 64% SLVT cells, a top that drops 2.1% at a slice copy, a
+       slice that drops 1.2% under the east copies' feed points
    * - ``make clock-slew``
      - the transition at every pin of each clock tree (ports, buffers,
        clock gates, register, macro and slice copy clock pins) on the final
