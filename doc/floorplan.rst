@@ -673,7 +673,8 @@ pins and bring VSS at the slices down to 1.81%.
 The figures come from the whole sign-off runs of the slice
 (``aou_slice_route_9``) and of the top (``aou_route_18``), the slice's drop
 check with the east copies' feed points, and ``make ir-levels`` on their
-reports (``runs/ir_feeds_1.rst``). ``make ir-levels`` adds the top's drop at
+reports (``runs/ir_feeds_1.rst``). The whole ``make signoff`` of runs
+``aou_slice_route_10`` and ``aou_route_19`` gave the same figures. ``make ir-levels`` adds the top's drop at
 each slice copy to the slice's drop under that copy's feed points and holds
 the sum to 3%. The macro powers are the specification's estimates, so every drop is
 an estimate too.

@@ -36,3 +36,5 @@ aou_route_17,aou,routed (whole sign-off in a separate build folder: SIGNOFF PASS
 own_checks_bad_1,both,routed (own checks on bad inputs),,,,,,,all thirteen -bad targets fail their checks as expected
 aou_slice_route_9,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),29.6,0.0,8.1,0,0,,commit 79b8237; release 1.0; every recorded figure as in aou_slice_route_8
 aou_route_18,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),48.3,0.0,6.6,0,0,,commit 79b8237; release 1.0; every recorded figure as in aou_route_17; own checks and handoff passed
+aou_slice_route_10,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),29.6,0.0,8.1,0,0,,commit 583cb03; DEF equal to aou_slice_route_9; drop 0.74%/0.79% under the east copies' feed points
+aou_route_19,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),48.3,0.0,6.6,0,0,,commit 583cb03; DEF equal to aou_route_18; reset simulation at five phases; both levels 2.27%/2.57%

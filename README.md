@@ -21,9 +21,13 @@ checkout of that commit gave SIGNOFF PASS for the slice and for the top, and
 every one of the project's own checks passed (runs `aou_slice_route_9` and
 `aou_route_18`, `runs/release_1_0.rst`). `make handoff` then built every
 view of both levels, and both levels passed again with sign-off's release
-bars (`--release`). Later commits change documents, run records and the
-reset simulation, which now runs at five phases between the clocks
-(`runs/reset_phases.rst`).
+bars (`--release`). After the release the reset simulation runs at five
+phases between the clocks (`runs/reset_phases.rst`) and the shared drop
+takes each slice copy under its own feed points (`runs/ir_feeds_1.rst`). A
+whole `make signoff` from a clean checkout of `583cb03` with both changes
+gave SIGNOFF PASS at both levels on the same layouts, and every own check
+passed (runs `aou_slice_route_10` and `aou_route_19`,
+`runs/signoff_clean_2.rst`).
 
 ## Targets and measured results
 
@@ -48,7 +52,7 @@ of both levels in that run.
 | clock-path transition | at most 60 ps at every pin of the trees, every corner and mode | 50.2 ps slice, 51.6 ps top, both at the slow corner (`make clock-slew`) | met |
 | static IR drop, slice, fed at the top's vias | at most 1.0% | 0.75% VDD, 0.79% VSS | met |
 | static IR drop, top, fed from bumps every 43.2 um per rail | at most 2.0% | 1.64% VDD, 1.78% VSS | met |
-| static IR drop, both levels added | at most 3% per rail | 2.28% VDD, 2.57% VSS (`make ir-levels`); 2.27% VDD with each copy's own feed points (`runs/ir_feeds_1.rst`) | met |
+| static IR drop, both levels added | at most 3% per rail | 2.28% VDD, 2.57% VSS (`make ir-levels`); 2.27% VDD with each copy's own feed points (run `aou_route_19`) | met |
 | routing, DRC, LVS, both levels | clean | 0 router markers, 0 DRC markers judged, LVS clean | met |
 | SLVT share | at most 32% of cells | 4.26% of the unit's 158,158 standard cells, taps left out (`make cell-share`) | met |
 | cells as placed | about 113,000 | 167,719 standard cells and 23 macros (`make cell-classes`) | over the plan, see below |
