@@ -94,6 +94,8 @@ ECO script per level, the host-forward rate (333 to 500 host atomics per
 kcycle), the two budget findings of the review of the changes
 (doc/design_review.rst), the hand-off views with their checks, the protocol
 models run on this machine's model checker, and CI in about 12 minutes.
+Closed after the release: the reset simulation at five clock phases, and
+each slice copy's drop under its own feed points.
 
 Open:
 
@@ -109,8 +111,8 @@ Open:
 - The unit's drop holds only for the bump array given in the integration
   notes.
 - The reset simulation runs five phases between the clocks, but resolves
-  every synchronizer in its first cycle and leaves test mode out. The scan shift
-  simulation is zero-delay and covers shift, not capture.
+  every synchronizer in its first cycle and leaves test mode out. The scan
+  shift simulation is zero-delay and covers shift, not capture.
 - Three mutants survive in the top run and are listed, with the reason that
   no port can show them, in the verification plan.
 
@@ -139,9 +141,9 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 | `make signoff` | the routed layouts, the whole sign-off of both levels and the project's own checks, outside CI; it fails where any of them fails |
 
 `.ci/run` installs what it needs and runs `make ci` with three targets side
-by side, which passed in a clean clone of commit `cd2e3f8` with an empty
-home folder in 12.1 minutes on this machine, beside a slice sign-off run on
-six cores (30 minutes one target at a time, at commit `0f215b2`).
+by side, which passed in a clean clone of commit `583cb03` with an empty
+home folder in 12.4 minutes on this machine, beside the slice stages of a
+whole sign-off run (30 minutes one target at a time, at commit `0f215b2`).
 `make signoff THREADS=4 SIGNOFF_JOBS=8` gives sign-off eight cores and keeps
 the layout stages at the four threads at which their results were made.
 Each own check has a `-bad` target that runs it on a bad input from
