@@ -542,8 +542,9 @@ beside it.
      - a limit of 10 ps, constraints without a clock-path limit
    * - ``make cell-classes``
      - every placed cell of each level in one class, hold buffers by the
-       path they repair
-     - a cell of no known kind
+       path they repair, and every placement repair cell by the net it
+       repairs
+     - a cell of no known kind, a placement repair cell whose input is cut
 
 The reset simulation and its bad inputs run in CI. The others read routed
 layouts and the reports of whole sign-off runs, so they run in

@@ -149,6 +149,17 @@ set hold_kinds {
   hold_port {port}
   hold_boundary {slice boundary}
 }
+set repair_kinds {
+  repair_test {scan_en and test controls}
+  repair_port {port nets}
+  repair_boundary {slice pins}
+  repair_fanout {fan-out of enables and selects}
+  repair_long {long wires}
+  repair_other {others}
+}
+# 32 input pins of about 0.5 fF, with some 5 um of wire each, load a net with about 45 fF, which is all
+# that an x1 flop's output may drive (46 fF)
+set fanout_limit 32
 
 proc classify {inst synthesized placed clock_nets cone slice_master} {
   set master [$inst getMaster]
@@ -284,14 +295,201 @@ proc hold_kind {start ends slice_master} {
   return [expr {$scan_only ? "scan" : "functional"}]
 }
 
+# a repair cell's tree starts at the first driver behind it that is no buffer or inverter, or at an
+# input port; a net with neither, or a walk that does not end, leaves the cell without a root
+proc tree_root {inst} {
+  set net [input_net $inst]
+  for {set step 0} {$step < 1000 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $net
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || ![is_buffer $inst]} {
+      return $net
+    }
+    set net [input_net $inst]
+  }
+  return ""
+}
+
+proc pin_center {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc root_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName] [pin_center $bterm]]
+    }
+  }
+  set driver [net_driver $net]
+  set pin "[plain_name [$driver getInst]]/[[$driver getMTerm] getName]"
+  set type [expr {[[[$driver getInst] getMaster] isBlock] ? "block" : "pin"}]
+  list $type $pin [pin_center $driver]
+}
+
+proc drives_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [string match ICG* [$master getName]]} {
+    return 1
+  }
+  return 0
+}
+
+proc module_of {inst} {
+  if {[regexp {^(.*)\.[^.]*$} [plain_name $inst] -> module]} {
+    return $module
+  }
+  return ""
+}
+
+# loads of a tree through every buffer and inverter below its root: how many reach a register or
+# clock gate directly or through the one gate of an enable or select, whether an output port is among
+# them, and the longest manhattan distance from the root's pin to a load
+proc tree_loads {root} {
+  lassign [root_driver $root] type name origin
+  lassign $origin x0 y0
+  set registers 0
+  set output_port 0
+  set block_pin [expr {$type eq "block"}]
+  set modules {}
+  set span 0
+  set loads 0
+  set seen {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set output_port 1
+        lassign [pin_center $bterm] x y
+        set span [expr {max($span, abs($x - $x0) + abs($y - $y0))}]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {![[$load getMaster] isBlock] && [is_buffer $load]} {
+        if {![dict exists $seen [$load getName]]} {
+          dict set seen [$load getName] 1
+          lappend nets {*}[output_nets $load]
+        }
+        continue
+      }
+      incr loads
+      lassign [pin_center $iterm] x y
+      set span [expr {max($span, abs($x - $x0) + abs($y - $y0))}]
+      if {[drives_register $load]} {
+        incr registers
+        dict incr modules [module_of $load]
+        continue
+      }
+      if {[[$load getMaster] isBlock]} {
+        set block_pin 1
+        continue
+      }
+      foreach output [output_nets $load] {
+        set reached 0
+        foreach next [$output getITerms] {
+          if {[$next isInputSignal] && [drives_register [$next getInst]]} {
+            set reached 1
+            dict incr modules [module_of [$next getInst]]
+            break
+          }
+        }
+        if {$reached} {
+          incr registers
+          break
+        }
+      }
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+  # a gate that synthesis left without a name is known by the module that most of its loads sit in
+  if {[string match _* $name]} {
+    set best ""
+    set most 0
+    dict for {module count} $modules {
+      if {$count > $most && $module ne ""} {
+        set best $module
+        set most $count
+      }
+    }
+    if {$best ne ""} {
+      set name "$name (loads in $best)"
+    }
+  }
+  list $type $name $loads $registers [expr {$output_port ? "port" : ($block_pin ? "block" : "")}] [expr {double($span) / $dbu}]
+}
+
+# a tree that fits two kinds takes the first of them in this order
+proc repair_kind {tree case_pins longest} {
+  lassign $tree type name loads registers boundary span
+  foreach pattern $case_pins {
+    if {[string match $pattern $name]} {
+      return test
+    }
+  }
+  if {$type eq "port" || $boundary eq "port"} {
+    return port
+  }
+  if {$boundary eq "block"} {
+    return boundary
+  }
+  if {$loads >= $::fanout_limit} {
+    return fanout
+  }
+  if {$span > $longest} {
+    return long
+  }
+  return other
+}
+
+# the pins that the flow holds under case analysis, from the level's settings
+proc case_pins {level} {
+  set path flow/$level/settings.tcl
+  if {![file isfile $path]} {
+    fail "$path: no such file"
+    return {}
+  }
+  set settings [interp create]
+  $settings eval [list source $path]
+  set pins [$settings eval {set case_pins}]
+  interp delete $settings
+  return $pins
+}
+
+# longest wire that a buffer drives within the cells' slew limit, from the signal wire's resistance and
+# capacitance in the platform's settings; the buffers' timing views are read for it alone
+proc longest_wire {} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  foreach vt {R L SL} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+  }
+  source $platform/setRC.tcl
+  expr {[rsz::find_max_wire_length] * 1e6}
+}
+
 proc count_level {role slice_master} {
   set files [dict get $::inputs $role]
   set counts {}
-  foreach {key label} [concat $::rows $::hold_kinds] {
+  foreach {key label} [concat $::rows $::hold_kinds $::repair_kinds] {
     dict set counts $key 0
   }
   dict set counts name $role
   dict set counts endpoints {}
+  dict set counts roots {}
+  dict set counts longest 0
 
   set synthesized [netlist_names [dict get $files netlist]]
   set placed {}
@@ -386,6 +584,41 @@ proc count_level {role slice_master} {
   }
   dict set counts endpoints [lrange [lsort -integer -decreasing -index 1 $ranked] 0 9]
 
+  # placement's repair cells by the tree that each belongs to
+  set longest [longest_wire]
+  dict set counts longest $longest
+  set case_pins [case_pins $name]
+  set trees {}
+  foreach inst [$block getInsts] {
+    if {[dict get $classes [$inst getName]] ne "placement_repair"} {
+      continue
+    }
+    set root [tree_root $inst]
+    if {$root eq ""} {
+      fail "$name: placement repair cell [plain_name $inst] has no driven root behind its buffers"
+      continue
+    }
+    dict lappend trees [$root getName] $inst
+  }
+  set roots {}
+  set classified 0
+  dict for {net members} $trees {
+    set tree [tree_loads [$block findNet $net]]
+    set kind [repair_kind $tree $case_pins $longest]
+    dict incr counts repair_$kind [llength $members]
+    incr classified [llength $members]
+    lassign $tree type driver loads registers boundary span
+    set cell port
+    if {$type ne "port"} {
+      set cell [[[[net_driver [$block findNet $net]] getInst] getMaster] getName]
+    }
+    lappend roots [list [string map {\\ {}} $net] $kind [llength $members] $loads $registers [format %.1f $span] [string map {\\ {}} $driver] $cell]
+  }
+  if {$classified != [dict get $counts placement_repair]} {
+    fail "$name: [expr {[dict get $counts placement_repair] - $classified}] placement repair cells in no kind"
+  }
+  dict set counts roots [lsort -integer -decreasing -index 2 $roots]
+
   foreach key $::standard_rows {
     dict incr counts standard [dict get $counts $key]
   }
@@ -401,7 +634,7 @@ if {$copies == 0} {
   fail "[dict get $top name] holds no copy of [dict get $slice name]"
 }
 set unit {}
-foreach {key label} [concat $rows $hold_kinds] {
+foreach {key label} [concat $rows $hold_kinds $repair_kinds] {
   dict set unit $key [expr {[dict get $top $key] + $copies * [dict get $slice $key]}]
 }
 
@@ -426,8 +659,23 @@ foreach {key label} $hold_kinds {
   emit $report [format $format $label [dict get $slice $key] [dict get $top $key] [dict get $unit $key]]
 }
 emit $report ""
+emit $report [format $format "placement repair by net" {*}$columns]
+foreach {key label} $repair_kinds {
+  emit $report [format $format $label [dict get $slice $key] [dict get $top $key] [dict get $unit $key]]
+}
+emit $report ""
 foreach level [list $slice $top] {
   emit $report "[dict get $level name]: [dict get $level netlist] cells synthesized, [dict get $level gone] of them no longer placed"
+}
+emit $report ""
+foreach level [list $slice $top] {
+  emit $report [format "%s: root nets with the most placement repair cells (fan-out at %d loads, long wire over %.1f um)" \
+    [dict get $level name] $fanout_limit [dict get $level longest]]
+  emit $report [format "  %6s  %-10s %6s %10s %9s  %s" cells kind loads registers "span um" root]
+  foreach entry [lrange [dict get $level roots] 0 9] {
+    lassign $entry net kind cells loads registers span driver
+    emit $report [format "  %6d  %-10s %6d %10d %9s  %s" $cells $kind $loads $registers $span $driver]
+  }
 }
 emit $report ""
 emit $report "[dict get $top name]: endpoints behind the most hold buffers"
@@ -436,6 +684,16 @@ foreach entry [dict get $top endpoints] {
   emit $report [format "  %4d  %-12s %s" $count $kind $pin]
 }
 close $report
+
+# every root net, for a closer look
+set listing [open $out_dir/repair_roots.rpt w]
+puts $listing "generated by scripts/cell_classes.tcl"
+foreach level [list $slice $top] {
+  foreach entry [dict get $level roots] {
+    puts $listing "[dict get $level name] $entry"
+  }
+}
+close $listing
 
 proc table_row {channel cells} {
   set first 1
@@ -469,6 +727,33 @@ puts $table ""
 table_row $table [concat path $columns]
 foreach {key label} $hold_kinds {
   table_row $table [list $label [dict get $slice $key] [dict get $top $key] [dict get $unit $key]]
+}
+puts $table ""
+puts $table ".. list-table:: Slew, capacitance and fanout repair at placement by the net that it repairs"
+puts $table "   :header-rows: 1"
+puts $table "   :widths: 50 15 15 20"
+puts $table ""
+table_row $table [concat net $columns]
+foreach {key label} $repair_kinds {
+  table_row $table [list $label [dict get $slice $key] [dict get $top $key] [dict get $unit $key]]
+}
+foreach level [list $slice $top] {
+  puts $table ""
+  puts $table ".. list-table:: Root nets of [dict get $level name] with the most placement repair cells"
+  puts $table "   :header-rows: 1"
+  puts $table "   :widths: 40 12 12 12 12 12"
+  puts $table ""
+  table_row $table {root kind cells loads {register pins} {span (um)}}
+  foreach entry [lrange [dict get $level roots] 0 9] {
+    lassign $entry net kind cells loads registers span driver
+    set root "``$driver``"
+    regexp {^(\S+) \(loads in (.+)\)$} $driver -> pin module
+    if {[info exists module]} {
+      set root "``$pin`` (loads in ``$module``)"
+      unset module
+    }
+    table_row $table [list $root [dict get {test test port port boundary {slice pins} fanout fan-out long {long wire} other other} $kind] $cells $loads $registers $span]
+  }
 }
 close $table
 
