@@ -38,3 +38,6 @@ aou_slice_route_9,aou_slice,routed (whole sign-off from a clean checkout: SIGNOF
 aou_route_18,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),48.3,0.0,6.6,0,0,,commit 79b8237; release 1.0; every recorded figure as in aou_route_17; own checks and handoff passed
 aou_slice_route_10,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),29.6,0.0,8.1,0,0,,commit 583cb03; DEF equal to aou_slice_route_9; drop 0.74%/0.79% under the east copies' feed points
 aou_route_19,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),48.3,0.0,6.6,0,0,,commit 583cb03; DEF equal to aou_route_18; reset simulation at five phases; both levels 2.27%/2.57%
+aou_slice_place_repair_1,aou_slice,clock tree,31.7,0.0,5.7,0.099,,6299,global_placement -keep_resize_below_overflow 0; 280 placement repair cells after the tree against 1103; placement -58.5 ps
+aou_slice_place_repair_2,aou_slice,clock tree,39.0,0.0,7.3,0.099,,6378,global_placement -keep_resize_below_overflow 0.2; 913 placement repair cells after the tree; placement +5.0 ps
+aou_place_repair_1,aou,clock tree,9.2,0.0,7.5,0.098,,57424,global_placement -keep_resize_below_overflow 0 on the released slice views; 1563 placement repair cells after the tree against 3584; placement -160.9 ps
