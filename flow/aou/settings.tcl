@@ -57,7 +57,7 @@ set clock_max_slew 50
 set clock_port_buffer BUFx16f_ASAP7_75t_R
 set clock_root_wire 50
 set hold_margin 3
-set eco_hold_margin 1
+set eco_hold_margin 3
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -92,7 +92,7 @@ proc repair_after_tree {} {
   estimate_parasitics -placement
 
   repair_timing -setup
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_hold $::hold_margin
   buffer_bare_inputs
   detailed_placement
   check_placement -verbose

@@ -13,7 +13,7 @@ global_route -verbose -congestion_report_file $out/groute_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 buffer_bare_inputs
 detailed_placement
 global_route -end_incremental

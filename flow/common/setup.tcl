@@ -51,6 +51,10 @@ foreach file [concat {*}[dict values $liberty_files]] {
 # cells kept out of the netlist
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* *ASRH*}
 
+# the hold delay cells are the only weak cells that the repairs may use: one gives a port path the 15 to
+# 35 ps at the fast corner that took three to five BUFx2
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 proc load_stage {stage} {
   read_db $::out/$stage.odb
   read_sdc $::env(SDC)
@@ -81,7 +85,7 @@ proc buffer_bare_inputs {} {
       continue
     }
     set first [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] == 1 && [string match BUF* [$first getName]]} {
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [$first getName]]} {
       continue
     }
     set_dont_touch [insert_buffer -buffer_cell $::port_buffer -net [get_nets [$net getName]] \
