@@ -17,14 +17,18 @@ SYNTH_CELL_LEFS := $(foreach vt,$(SYNTH_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x
 # DFFHQx4 has no scan twin, so flops map to DFFHQNx*, which the layout swaps for SDFHx*
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
+# a price on signals read in both phases moves readers of a flop onto QN and drops the inverter behind it
+SYNTH_WIRE_PRICE_aou_slice := 0.5
+SYNTH_WIRE_PRICE_aou := 0.1
+
 SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
   SYNTH_CELL_LIBS='$(SYNTH_CELL_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' \
   SYNTH_TECH_LEF='$(SYNTH_TECH_LEF)' SYNTH_CELL_LEFS='$(SYNTH_CELL_LEFS)'
 
-SYNTH_SETTINGS := $(shell $(SYNTH) --version) $(SYNTH_VT) $(SYNTH_DONT_USE)
+SYNTH_SETTINGS := $(shell $(SYNTH) --version) $(SYNTH_VT) $(SYNTH_DONT_USE) $(SYNTH_WIRE_PRICE_aou_slice) $(SYNTH_WIRE_PRICE_aou)
 
 # $(call synthesize,TOP,FILELIST,SDC,OUT_DIR,BLACKBOXES)
-synthesize = $(SYNTH_ENV) $(SYNTH) --run-record $(4)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1 \
+synthesize = $(SYNTH_ENV) SYNTH_WIRE_PRICE=$(SYNTH_WIRE_PRICE_$(1)) $(SYNTH) --run-record $(4)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1 \
   && grep -h 'FLOW-040' $(4)/synth.log || { tail -30 $(4)/synth.log; exit 1; }
 
 # place and route: OpenROAD's command line and Tcl
