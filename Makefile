@@ -83,6 +83,7 @@ include scripts/cell_classes.mk
 include scripts/handoff/views.mk
 include scripts/handoff/mbist_budgets.mk
 include scripts/handoff/unit_views.mk
+include scripts/handoff/constraints.mk
 
 SLICE_PLACED_DEF ?= build/aou_slice/place.def
 SLICE_PLACED_NETLIST ?= build/aou_slice/place.v

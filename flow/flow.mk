@@ -123,18 +123,20 @@ layout-aou: $(TOP_GDS)
 abstract-aou: $(TOP_LEF) $(TOP_VIEWS)
 
 # the views that chip integration takes, gathered by level: the released database beside its DEF, GDS,
-# netlist, parasitics, abstract and timing views, constraints, and the generated pin order, scan, MBIST and
-# budget descriptions; the unit's abstract is the one with the notch cut out of its outline
+# netlist, parasitics, abstract and timing views, constraints written from the final layout beside their
+# sources, and the generated pin order, scan, MBIST and budget descriptions; the unit's abstract is the one
+# with the notch cut out of its outline
 HANDOFF_DIR := build/handoff
-HANDOFF_VIEWS := pin-order scan-description mbist-description port-budgets unit-views
+HANDOFF_VIEWS := pin-order scan-description mbist-description port-budgets unit-views handoff-constraints
 
 handoff: layout-aou_slice layout-aou abstract-aou $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_DIR)
 	for level in aou_slice aou; do \
-	  mkdir -p $(HANDOFF_DIR)/$$level/constraints; \
+	  mkdir -p $(HANDOFF_DIR)/$$level/constraints/source; \
 	  for kind in odb def gds v spef; do cp build/$$level/final.$$kind $(HANDOFF_DIR)/$$level/$$level.$$kind; done; \
 	  cp build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
-	  cp constraints/$${level}_*.sdc constraints/$$level.sdc $(HANDOFF_DIR)/$$level/constraints/; \
+	  for mode in $(CONSTRAINT_MODES); do cp constraints/$${level}_$$mode.sdc $(HANDOFF_DIR)/$$level/constraints/source/; done; \
+	  cp constraints/$$level.sdc $(HANDOFF_DIR)/$$level/constraints/source/; \
 	  cp -r build/views/$$level/. $(HANDOFF_DIR)/$$level/; \
 	done
 	ls -R $(HANDOFF_DIR)
