@@ -40,9 +40,9 @@ passed at both levels (``runs/release_1_0.rst``).
    * - LEF and Liberty (slow, typical and fast)
      - ``aou_slice`` (read by the top's flow), ``aou`` (for the chip)
      - ``abstract-aou_slice``, ``abstract-aou``
-   * - SDC for ``func``, ``shift`` and ``mbist``
-     - both
-     - none (sources in ``constraints/``)
+   * - SDC for ``func``, ``shift`` and ``mbist``, written from the final layout
+     - ``aou_slice``, ``aou``
+     - ``handoff-constraints``
    * - released database (the ECO stage's output) beside its DEF
      - ``aou_slice``, ``aou``
      - ``layout-aou_slice``, ``layout-aou``
@@ -97,7 +97,10 @@ the layouts of runs ``aou_slice_route_9`` and ``aou_route_18``
        and the fast corner, and flat timing of both levels
        (``make flat-timing``)
    * - SDC
-     - sign-off's constraint, exception and budget checks
+     - sign-off's constraint, exception and budget checks on the source
+       constraints, and a clean read of each written file against sign-off's
+       own constraints (``make handoff-constraints-check``, see Timing
+       constraints)
    * - slice LEF and Liberty
      - read by the top's flow and sign-off in place of the slice, and held
        against flat timing by ``make clock-levels``
@@ -196,6 +199,96 @@ with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output.
 
 Minimum delays are 0 on every port. The same budgets apply in the ``mbist``
 and ``shift`` modes.
+
+Timing constraints
+------------------
+
+``build/handoff/LEVEL/constraints/LEVEL_MODE.sdc`` holds the constraints of
+each level and mode as plain SDC. Each file is written by the layout tool's
+timer (``write_sdc``) from the released database and its extracted
+parasitics, in a session of its own at the slow corner, with clocks
+propagated and the tree marked as built before the source constraints are
+read. The top is timed with the slice copies as macros by the slice's slow
+Liberty view. Times are in ps and loads in fF, the units of the kit's
+libraries, and the files hold no ``set_units`` line, so the kit's Liberty
+must be read first. The files source nothing and use no Tcl variable.
+``constraints/source/`` beside them holds the constraint files that the flow
+reads. Those need the sign-off command's SDC procedures and are kept as the
+record of intent, not for timing.
+
+Every input and output delay counts from a ``-reference_pin``. That is the
+clock pin of the register whose clock arrival lies nearest the mean arrival
+at the level's registers, with macros and clock gates left out. The pin is
+chosen on this layout and these parasitics at the slow corner, and is the
+same pin in all three modes of a level. The budgets are setup budgets, and
+setup is signed off at the slow corner, so the slow corner's pin is the one
+written. The figures below come from the clean read on the layouts of runs
+``aou_slice_route_9`` and ``aou_route_18``.
+
+.. list-table:: Reference pins and mean clock arrival, slow and fast corner
+   :header-rows: 1
+
+   * - level
+     - clock
+     - reference pin
+     - mean arrival, slow (ps)
+     - pin less mean, slow (ps)
+     - mean arrival, fast (ps)
+     - pin less mean, fast (ps)
+   * - ``aou_slice``
+     - ``clk``
+     - ``u_hazard.g_entry[18].word[24]$_DFF_P_/CLK``
+     - 259.555
+     - +0.013
+     - 148.991
+     - +4.733
+   * - ``aou``
+     - ``clk``
+     - ``g_fabric[1].u_port.g_waiting[0].entry_data[31]$_DFF_P_/CLK``
+     - 411.612
+     - -0.008
+     - 228.891
+     - -3.453
+   * - ``aou``
+     - ``hclk``
+     - ``u_ahb_regs.ahb_hrdata[22]$_SDFFE_PP0P_/CLK``
+     - 132.205
+     - -0.001
+     - 72.816
+     - -0.488
+
+At the fast corner the written pin lies up to 4.7 ps from that corner's
+mean, so a hold check at the fast corner against these files can differ by
+that much from sign-off's, which picks its pin at each corner.
+
+Sign-off reads the source constraints at each corner on its own extraction
+and picks its reference pin there, so its pins differ from the written ones.
+Every clock, side, edge and figure of the 1,554 port delays of the slice and
+the 5,113 of the top equals sign-off's at the same corner. The written pins
+lie 0.101 ps (slice), 1.058 ps (top, ``clk``) and 0.024 ps (top, ``hclk``)
+earlier than sign-off's own pins at the slow corner in the clean read, and
+sign-off's pins lie farther from the mean there.
+
+``make handoff-constraints-check`` reads each written file in a new session
+of OpenSTA with the kit's Liberty, the macros' Liberty, the slice's view for
+the top and the final netlist and parasitics, at the slow and the fast
+corner. It fails on any command that is not plain SDC, on any name that is
+not found, on a port delay that differs from sign-off's, and on a reference
+pin that gets no rising clock edge or lies more than 1 ps from the mean at
+the slow corner. It needs sign-off's constraints of a whole run in
+``build/signoff/`` (``CONSTRAINT_SIGNOFF_DIR``), and
+``make handoff-constraints-bad`` runs it on the cases in ``tests/cases/``.
+
+The ``func`` and ``mbist`` files pass at both levels. The ``shift`` files
+fail, because OpenSTA drops the rising clock edge behind every clock gate
+when it reads the kit's ``ICGx*`` views with ``scan_en`` held at 1, and both
+written reference pins sit behind a clock gate. The same read of sign-off's
+own shift constraints leaves 3,256 endpoints of the slice unconstrained.
+With the ``when`` condition ``(ENA) + (!ENA * SE)`` taken off the
+``combinational_fall`` arc from ``CLK`` to ``GCLK`` of the slow views, both
+written shift files pass the same read at the slow corner, and the slice has
+no unconstrained endpoint. The chip must time the unit's shift mode with such views, or the
+unit's port paths in shift mode are not timed.
 
 Clocks and resets
 -----------------

@@ -115,6 +115,9 @@ Open:
   shift simulation is zero-delay and covers shift, not capture.
 - Three mutants survive in the top run and are listed, with the reason that
   no port can show them, in the verification plan.
+- The written `shift` constraints of both levels fail their standalone read,
+  because OpenSTA drops the clock behind every clock gate of the kit's views
+  in shift mode (integration notes, Timing constraints).
 
 ## Building and testing
 
@@ -130,7 +133,8 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 | `make synth` | synthesis of both levels |
 | `make flow` | floorplan, power grid, scan and placement of both levels |
 | `make layout-aou_slice`, `make layout-aou` | clock tree, routing, extraction, GDS and the slice's LEF and Liberty views |
-| `make handoff` | the hand-off for chip integration, by level, in `build/handoff/`: databases, GDS, DEF, netlists, SPEF, LEF, Liberty, SDC, pin order, scan and MBIST descriptions, port budgets, the unit's LEF and port timing |
+| `make handoff` | the hand-off for chip integration, by level, in `build/handoff/`: databases, GDS, DEF, netlists, SPEF, LEF, Liberty, SDC written from the final layouts, pin order, scan and MBIST descriptions, port budgets, the unit's LEF and port timing |
+| `make handoff-constraints-check` | each written SDC read alone by OpenSTA on the final netlist and held against sign-off's constraints of a whole run |
 | `make bench-sim` | every testbench run in the simulator |
 | `make reset-sim`, `make scan-sim` | the four-state reset simulation, the scan shift simulation of the routed netlists |
 | `make flat-timing`, `make clock-levels` | flat timing of both levels in every mode at the slow and the fast corner, clock arrivals and skew across levels |
@@ -148,8 +152,9 @@ whole sign-off run (30 minutes one target at a time, at commit `0f215b2`).
 the layout stages at the four threads at which their results were made.
 Each own check has a `-bad` target that runs it on a bad input from
 `tests/cases/` and passes only when the check fails. The thirteen of the
-release were run once (`runs/own_checks_bad_1.rst`), and `ir-feeds-bad`,
-added after it, in `runs/ir_feeds_1.rst`.
+release were run once (`runs/own_checks_bad_1.rst`), `ir-feeds-bad`,
+added after it, in `runs/ir_feeds_1.rst`, and `handoff-constraints-bad` in
+`runs/handoff_constraints_1.rst`.
 
 ## What is here
 
