@@ -16,7 +16,41 @@ proc prepare_for_tree {} {
   }
   repair_design
   read_scenes
+  keep_case_trees $held
   detailed_placement
+}
+
+# later repairs see those nets as constants and size their buffers blind, down to a delay cell that broke the
+# slew limit at sign-off, so every buffer and inverter that they pass through is kept as built
+proc keep_case_trees {held} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach object $held {
+    set name [get_full_name [get_nets -of_objects $object]]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "keep_case_trees: no net $name in the database"
+    }
+    lappend nets $net
+  }
+  set kept {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [dict exists $kept [$inst getName]]} {
+        continue
+      }
+      $inst setDoNotTouch 1
+      dict set kept [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "keep_case_trees: [dict size $kept] buffers and inverters kept"
 }
 
 # the tree builder takes a clock port for an ideal source, while the constraints drive it with a small
