@@ -16,7 +16,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # flops have only QN, so where a flop's value is read in both phases the second phase costs an inverter
-set_layout_estimate -figures [list wire_price $::env(SYNTH_WIRE_PRICE)]
+if {$::env(SYNTH_WIRE_PRICE) ne ""} {
+    set_layout_estimate -figures [list wire_price $::env(SYNTH_WIRE_PRICE)]
+}
 
 set channel [open $filelist]
 set sources [lsearch -all -inline -not [split [read $channel] "\n"] {}]

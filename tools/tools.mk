@@ -18,7 +18,8 @@ SYNTH_CELL_LEFS := $(foreach vt,$(SYNTH_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
 # a price on signals read in both phases moves readers of a flop onto QN and drops the inverter behind it
-SYNTH_WIRE_PRICE_aou_slice := 0.5
+# none for the slice: its netlist at 0.5 outgrew the outline frozen with the rtl (tools/README.rst)
+SYNTH_WIRE_PRICE_aou_slice :=
 SYNTH_WIRE_PRICE_aou := 0.1
 
 SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
