@@ -23,5 +23,15 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 repeat_root_wire clk $clock_port_buffer $clock_root_wire
 repeat_root_wire hclk $clock_port_buffer $clock_root_wire
 
+# the tree counts each slice clock pin's insertion from the slice view's late clock-tree path, so the
+# slices' registers came out 15 ps (fast) to 23 ps (slow) ahead of the top's, and flat timing counts the
+# port budgets from a mean that lay that much early; one more buffer ahead of each slice clock pin takes
+# that back
+foreach {copy side row orientation} $slice_places {
+  set_dont_touch [insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $copy/clk] \
+    -buffer_name ${copy}_clock_delay -net_name ${copy}_clk]
+}
+detailed_placement
+
 repair_after_tree
 save_stage clock

@@ -56,8 +56,11 @@ set clock_max_skew 25
 set clock_max_slew 50
 set clock_port_buffer BUFx16f_ASAP7_75t_R
 set clock_root_wire 50
-set hold_margin 3
-set eco_hold_margin 3
+set slice_clock_buffer BUFx4f_ASAP7_75t_R
+# flat timing counts the port budgets from the mean over both levels, which lies about 2 ps from the
+# top's own at the fast corner, so the top's hold repair keeps 5 ps where the slice keeps 3
+set hold_margin 5
+set eco_hold_margin 5
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

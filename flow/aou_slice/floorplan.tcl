@@ -30,12 +30,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# outline: height from the queue column, width from the utilization
-set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
-set core_width [expr {ceil($core_width / 0.432) * 0.432}]
+# outline as frozen with the rtl, which the top's pin tracks and die rest on; the netlist must still fill
+# it to the starting utilization
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  error [format "floorplan: starting utilization %.2f%% is off the target of %.0f%%" [expr {100 * $utilization}] \
+    [expr {100 * $target_utilization}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

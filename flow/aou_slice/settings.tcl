@@ -2,6 +2,8 @@ set sram_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
 
 # floorplan
 set target_utilization 0.54
+set utilization_tolerance 0.005
+set core_width 108.864
 set core_height 102.6
 set core_margin 2.16
 set macro_halo 1.08
