@@ -8,19 +8,19 @@ aou,bench_request_latency_cycles,9
 aou,bench_return_latency_cycles,9
 aou,bench_single_stream_atomics_per_kcycle,2681
 aou,bench_stream_return_latency_cycles,10
-aou,cell_area_um2,8713.91
+aou,cell_area_um2,8032.87
 aou,core_area_um2,18184.2
 aou,die_area_um2,68233.5
 aou,excepted_endpoints,4336
 aou,exceptions,14
-aou,hold_slack_ns,0.003368
+aou,hold_slack_ns,0.00283
 aou,max_delays_ns,4
 aou,period_ns,1
-aou,power_mw,226.046
-aou,setup_slack_ns,0.058158
-aou,synth_cells,33306
+aou,power_mw,221.5
+aou,setup_slack_ns,0.040821
+aou,synth_cells,32960
 aou,timed_endpoints,95581
-aou,wire_length_um,667216
+aou,wire_length_um,650500
 aou_slice,bench_atomics_per_kcycle,4000
 aou_slice,bench_host_atomics_per_kcycle,500
 aou_slice,bench_line_atomics_per_kcycle,1000
@@ -30,15 +30,15 @@ aou_slice,bench_request_latency_cycles,9
 aou_slice,bench_return_latency_cycles,9
 aou_slice,bench_single_stream_atomics_per_kcycle,2681
 aou_slice,bench_stream_return_latency_cycles,10
-aou_slice,cell_area_um2,4603.52
+aou_slice,cell_area_um2,4452.22
 aou_slice,core_area_um2,10199.9
 aou_slice,die_area_um2,12101.6
 aou_slice,excepted_endpoints,0
 aou_slice,exceptions,8
-aou_slice,hold_slack_ns,0.008124
+aou_slice,hold_slack_ns,0.00113
 aou_slice,period_ns,1
-aou_slice,power_mw,46.5412
-aou_slice,setup_slack_ns,0.029554
+aou_slice,power_mw,45.8117
+aou_slice,setup_slack_ns,0.030342
 aou_slice,synth_cells,24029
 aou_slice,timed_endpoints,43743
-aou_slice,wire_length_um,216921
+aou_slice,wire_length_um,213082
