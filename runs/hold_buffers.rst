@@ -144,3 +144,8 @@ the run before ``aou_route_15`` (the same flow without the trunk repeater,
 setup +15.1 ps and hold +4.9 ps by the flow) and passed every item. A whole
 ``make signoff`` from a clean checkout of the committed flow was started and
 had not finished when these figures were written.
+
+The cause given above for the port class, port registers clocked about 30 ps
+after the mean, was found wrong in the work on release 1.1: those registers
+lie within 1.2 ps of the mean, and the 30 ps is the spread between early and
+late clock arrival that an input's hold check pays (``runs/port_hold.rst``).

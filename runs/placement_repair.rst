@@ -184,3 +184,43 @@ Open and unchecked
   own, and no driver was duplicated in the RTL. No report was made that shows
   either would pay.
 - The port kind was not attacked through pin or register placement.
+
+In release 1.1
+--------------
+
+The setting went into the flow and was routed with the rest of release 1.1,
+the top on the new slice's views. On the final layouts of runs
+``aou_slice_route_20`` and ``aou_route_31`` the unit holds 4,017 placement
+repair cells against 7,996, and 184 repair cells after placement against 19.
+Setup repair after the tree adds 882 buffers against 555 and rebuilds 424
+cells of logic against 3,596. The whole sign-off of both levels passed on
+those layouts (``runs/release_1_1.rst``), and CI runs the early sign-off and
+the placed slice's equivalence on the new placement.
+
+.. list-table:: Placement repair cells by kind, slice / top / unit, release 1.0 and 1.1
+   :header-rows: 1
+
+   * - kind
+     - release 1.0
+     - release 1.1
+   * - ``scan_en`` and test controls
+     - 24 / 17 / 113
+     - 0 / 0 / 0
+   * - port nets
+     - 180 / 586 / 1,306
+     - 67 / 332 / 600
+   * - slice pins
+     - 0 / 889 / 889
+     - 0 / 1,360 / 1,360
+   * - fan-out of enables and selects
+     - 522 / 719 / 2,807
+     - 224 / 383 / 1,279
+   * - long wires
+     - 0 / 41 / 41
+     - 0 / 84 / 84
+   * - others
+     - 377 / 1,332 / 2,840
+     - 67 / 426 / 694
+
+The remaining fan-out trees, the slice pin nets of the spine and the port
+nets were not attacked further, as listed above.

@@ -129,6 +129,26 @@ cell-classes``.
    slice, 421 in the top). The ``scan_en`` tree of the unit fell from 2,394 to
    1,316 cells with it, since setup repair no longer rebuilds it.
 
+``aou_route_26`` to ``aou_route_28``
+   Flat timing then missed hold on the top's input ports (``aou_route_25``:
+   -1.22 ps at the slow corner, 8 ends). Read flat, the constraints count the
+   port budgets from the mean arrival over both levels, and the slices'
+   registers were clocked 15 ps (fast corner) to 23 ps (slow corner) ahead of
+   the top's, so that mean lay 10 ps before the top's own and the reference
+   pin moved into a slice. A top margin of 8 ps alone (``aou_route_26``)
+   passed the slow corner and missed the fast one by 2.5 ps. A ``BUFx12f``
+   ahead of each slice clock pin (``aou_route_27``) took the gap to 2.4 ps
+   and missed by 0.8 ps, and a ``BUFx4f`` there with a top margin of 5 ps
+   (``aou_route_28``) passed at +2.3 ps.
+
+``aou_slice_route_18``, ``aou_route_29``, ``aou_slice_route_19``, ``aou_route_30``
+   The slice's outline had grown with its new netlist (below), so it is held
+   to the outline frozen with the RTL. With the synthesis price of the slice
+   the tree then came out a level deeper and the top missed flat hold again,
+   so the slice is synthesized as in release 1.0 (``tools/README.rst``,
+   Inverters behind flops). ``aou_route_30`` passed flat timing at +4.35 ps
+   (fast corner) with a boundary skew of -11.4 to -21.4 ps.
+
 Results
 -------
 
@@ -186,6 +206,18 @@ are the flow's own at the end of the ECO stage (slice / top).
      - 1 / 2 / 6
      - 0 / 0 / 0
      - 217 / 894 / 1,762
+   * - ``aou_route_28``
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 217 / 1,143 / 2,011
+   * - ``aou_route_30``
+     - 72 / 1,154 / 1,442
+     - 20 / 8 / 88
+     - 1 / 3 / 7
+     - 0 / 0 / 0
+     - 93 / 1,165 / 1,537
 
 .. list-table:: Cells and slack by run
    :header-rows: 1
@@ -230,17 +262,35 @@ are the flow's own at the end of the ECO stage (slice / top).
      - 5,417
      - +42.5 / +49.2
      - +3.3 / +3.2
+   * - ``aou_route_28``
+     - 152,340
+     - not kept
+     - +42.5 / +63.2
+     - +3.3 / +5.2
+   * - ``aou_route_30``
+     - 154,880
+     - 5,421
+     - +23.2 / +39.7
+     - +3.1 / +5.1
 
-The port buffers of ``aou_route_20`` include 1,434 that the check for bare
-inputs added behind delay cells, before a delay cell counted as a buffer.
+The classes of ``aou_route_28`` were not kept beyond the totals, because the
+next run overwrote its build. The port buffers of ``aou_route_20`` include
+1,434 that the check for bare inputs added behind delay cells, before a delay
+cell counted as a buffer.
 Hold repair also resizes port buffers into delay cells where one cell
 serves, and those stay in the class of port buffers.
 
 What was not run
 ----------------
 
-The runs before ``aou_route_25`` were judged by the flow's extraction and
-the project's cell count. Sign-off's ``power``, ``slack``, ``clocks`` and
-``electrical`` checks were run alone on the layouts of ``aou_slice_route_13``
-(slice only), ``aou_route_24`` and ``aou_route_25``, and the whole sign-off
-only on the release candidate (``runs/release_1_1.rst``).
+The runs were judged by the flow's extraction and the project's cell count.
+``make flat-timing`` and ``make clock-levels`` ran on ``aou_route_22`` and on
+``aou_route_25`` to ``aou_route_30``, and not on ``aou_route_20`` to
+``aou_route_24``.
+Sign-off's checks were run alone on some of them: ``power``, ``slack``,
+``clocks`` and ``electrical`` on ``aou_slice_route_13``, ``aou_route_24`` and
+``aou_route_25``, and ``size``, ``placement``, ``routing``, ``power``,
+``slack``, ``electrical``, ``constrained``, ``exceptions`` and ``sdc`` on
+``aou_slice_route_19`` and ``aou_route_30``, with ``gatesim`` and ``goals`` on
+the slice. The whole sign-off ran on the release candidate
+(``runs/release_1_1.rst``).

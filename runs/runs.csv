@@ -63,3 +63,5 @@ aou_slice_route_19,aou_slice,routed (ECO),23.2,0.0,3.1,,0,,slice synthesized wit
 aou_route_30,aou,routed (ECO),39.7,0.0,5.1,,0,,on aou_slice_route_19; 154880 cells and 1537 hold buffers in the unit; flat setup +23.2 ps hold +4.35 ps; boundary skew -11.4 and -21.4 ps
 aou_slice_gating_1,aou_slice,routed (flow through the ECO stage; sign-off slack and clocks passed),42.3,0.0,8.7,0,0,6261,inferred clock gates on 2203 enabled flops; 10.09 mW standard cells against 10.96; drop check fails on the released feed points (runs/clock_gating_1.rst); not adopted
 aou_gating_1,aou,routed (flow through the ECO stage; sign-off slack and clocks passed),9.7,0.0,6.2,0,0,56486,inferred clock gates on 405 enabled flops; 18.65 mW standard cells against 18.92; port skew 15.5 ps (runs/clock_gating_1.rst); not adopted
+aou_slice_route_20,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),30.3,0.0,1.1,0,0,,commit 90332d6; release 1.1; DEF equal to aou_slice_route_19; 45.8 mW; record 23 of 23
+aou_route_31,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),40.8,0.0,2.8,0,0,,commit 90332d6; release 1.1; DEF equal to aou_route_30; 154880 cells and 1537 hold buffers in the unit; 58.19 mW of standard cells; own checks and handoff passed but the top's shift SDC read
