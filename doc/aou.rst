@@ -1141,43 +1141,53 @@ Size
 The plan gave the unit about 41,000 unique cells, 24,000 in the slice and
 17,000 of top logic, and about 113,000 placed with 23 SRAM macros. That
 figure counted the synthesized logic of four slice copies and the top, and
-left out the cells that the layout adds. As built, the unit holds 167,719
-placed standard cells and 23 macros (``make cell-classes`` on the layouts of
-runs ``aou_slice_route_9`` and ``aou_route_18``).
+left out the cells that the layout adds. As built in release 1.1, the unit
+holds 154,880 placed standard cells and 23 macros (``make cell-classes`` on
+the layouts of runs ``aou_slice_route_20`` and ``aou_route_31``).
 
 .. list-table:: Placed standard cells against the plan
    :header-rows: 1
 
    * - part
      - plan
-     - as placed
+     - release 1.0
+     - release 1.1
    * - slice logic, four copies
      - 4 x 24,000
      - 4 x 22,944
+     - 4 x 23,911
    * - top logic
      - 17,000
      - 33,216
+     - 32,788
    * - tie cells
      - none
+     - 1,226
      - 1,226
    * - port buffers
      - none
      - 5,407
+     - 5,421
    * - clock and ``scan_en`` trees
      - none
      - 4,548
+     - 3,196
    * - hold buffers
      - none
      - 9,819
+     - 1,537
    * - slew, setup and fanout repair
      - none
      - 12,166
+     - 5,507
    * - tap and end cells
      - none
+     - 9,561
      - 9,561
    * - unit
      - 113,000
      - 167,719
+     - 154,880
 
 The top logic is twice the plan's estimate because its registers are spent
 in the host forward, the cache port registers, the fabric ports and the

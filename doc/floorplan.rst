@@ -352,19 +352,31 @@ setup and hold repaired. Repair sees the three modes (``func``, ``shift``
 and ``mbist``) at the slow and the fast corner together, because the test
 modes free paths that functional case analysis holds constant.
 
-Both levels are repaired to a hold margin of 3 ps before routing. The ECO
-stage (``flow/<level>/eco.tcl``) then repairs hold, setup, slew and
-capacitance on extracted parasitics in every mode at both corners to a hold
-margin of 1 ps, with incremental routing, mends the router's markers, fails
-on any that remain, and writes the released database. The margins rest on
-this unit's runs. The flow's extraction read hold within 0.6 ps of sign-off
-at the slice (5.9 against 5.3 ps, ``aou_slice_route_6``) and within 0.1 ps
-at the top (9.85 against 9.9 ps, ``aou_route_12``), and flat timing reads
-hold inside each slice copy exactly as in the slice alone
-(``flat_timing_1``), so no margin is kept for the slice's context.
+The slice is repaired to a hold margin of 3 ps and the top to 5 ps, before
+routing and again in the ECO stage (``flow/<level>/eco.tcl``), which repairs
+hold, setup, slew and capacitance on extracted parasitics in every mode at
+both corners with incremental routing, mends the router's markers, fails on
+any that remain, and writes the released database. Each stage mends only the
+ends below its margin, and leaves alone those that meet it narrowly, which
+the repair would otherwise pad as well. Hold repair may use the delay cells
+``HB1xp67`` to ``HB4xp67``, which the flow otherwise bars with the other
+weak cells of the kit, because one of them gives a port path the 15 to 35 ps
+at the fast corner that took three to five ``BUFx2``.
+
+An input's hold check starts at the early arrival of the reference pin of its
+budget and ends at the late arrival of its port register. The reference pin
+launches nothing, so the timer gives no credit for the clock path that the two
+share, and the port path pays the whole spread between early and late arrival,
+about 15% of the latency at the fast corner (``runs/port_hold.rst``). The
+margins rest on this unit's runs. Sign-off read hold 1.7 to 2.0 ps below the
+flow's last figure at the slice (run ``aou_slice_route_16``), and flat timing
+counts the top's port budgets from the mean arrival over both levels, which
+lay 10 ps before the top's own until each slice clock pin got its delay
+buffer (below). The top keeps 5 ps for that.
+
 ``scan_en`` reaches the scan flops through a buffer tree of its
-own (358 buffers in the slice, 648 in the top), which the clock tree leaves
-alone.
+own (198 buffers in the slice, 414 in the top), which the clock tree
+leaves alone.
 
 A port is buffered where it enters or leaves the level. Setup repair takes
 out a buffer that stands alone on a port's net, as it did at the core reset of
@@ -373,7 +385,16 @@ after each repair, kept by ``dont_touch``. Repair also passes over nets that
 case analysis holds constant in every mode, such as ``test_mode`` and the
 MBIST select, while sign-off holds them to the slew limit too. Before the
 tree, the case analysis of the modes is lifted from these pins for one repair
-of slew and capacitance.
+of slew and capacitance, and the buffers and inverters of those trees are then
+kept as built (``dont_touch``). Later repairs see the nets as constants and
+size their cells blind, and one had turned a ``scan_en`` buffer of the top
+into a delay cell that broke the slew limit at sign-off (``aou_route_24``).
+
+Global placement is timing driven but keeps none of the placer's own repair
+passes, which buffer for slack while the cells are still spreading. Those
+passes left 7,996 repair buffers in release 1.0, and many of them broke no
+limit once placement converged. ``repair_design`` after placement meets the
+limits on the converged placement instead (``runs/placement_repair.rst``).
 
 In the slice the tree reaches 6,854 sinks (registers, the 52 clock gates and
 the nine clock pins of the five macros).
@@ -383,10 +404,13 @@ down the spine to the top's registers, the three host-forward macros and the
 clock pins of the four slices near the centre. Each slice pin is a sink whose
 insertion delay the slice's timing view gives, so the tree reaches those pins
 earlier by that delay and the registers on both sides of a slice boundary are
-clocked together. ``hclk`` has a tree of its own that feeds only the AHB-Lite
+clocked together. The tree takes that delay from the view's late clock-tree
+path, so without more the slices' registers came out 15 ps (fast corner) to
+23 ps (slow corner) ahead of the top's. A ``BUFx4f`` ahead of each slice clock
+pin, put in after the tree is built, takes most of that back. ``hclk`` has a tree of its own that feeds only the AHB-Lite
 block at the north edge.
 
-.. list-table:: Clock trees of runs ``aou_slice_route_9`` and ``aou_route_18`` (``make clock-slew``, ``make clock-levels``, ``make cell-classes`` and sign-off's clock check)
+.. list-table:: Clock trees of release 1.1, runs ``aou_slice_route_20`` and ``aou_route_31`` (``make clock-slew``, ``make clock-levels``, ``make cell-classes`` and sign-off's clock check), with release 1.0 in brackets
    :header-rows: 1
 
    * - figure (slow corner)
@@ -396,45 +420,45 @@ block at the north edge.
      - 6,854
      - 14,430 on ``clk``, 143 on ``hclk``
    * - tree buffers
-     - 359
-     - 1,040 on both clocks
+     - 199 (359)
+     - 1,194 on both clocks (1,040)
    * - arrival at the slices' ``clk`` pins, flat
      -
-     - 144.2 to 147.0 ps
+     - 142.6 to 143.8 ps (144.2 to 147.0 ps)
    * - insertion delay inside a slice copy, flat
-     - 253.1 to 253.7 ps
+     - 172.3 to 172.4 ps (253.1 to 253.7 ps)
      -
-   * - mean arrival at the registers
-     - 260 ps (slice alone, sign-off)
-     - 411.5 ps (flat)
+   * - mean arrival at the registers, sign-off
+     - 178.5 ps (260.0 ps)
+     - 305.9 ps (412.3 ps)
    * - skew at sign-off
-     - 13.3 ps
-     - 17.9 ps
+     - 13.6 ps (13.3 ps)
+     - 15.4 ps (17.9 ps)
    * - largest clock-pin slew, typical corner
-     - 38.5 ps
-     - 38.8 ps
+     - 39.7 ps (38.5 ps)
+     - 46.6 ps (38.8 ps)
    * - largest clock-pin slew, slow corner
-     - 50.2 ps
-     - 51.6 ps
+     - 50.3 ps (50.2 ps)
+     - 52.9 ps (51.6 ps)
    * - hold buffers
-     - 1,124
-     - 5,323
+     - 93 (1,124)
+     - 1,165 (5,323)
 
 Cells as placed
 ---------------
 
 Every placed cell of each level falls in one class of the project's count
 (``make cell-classes``), here from the final layouts of
-``aou_slice_route_9`` and ``aou_route_18``. The unit holds 167,719 standard
-cells and 23 macros. The plan's 113,000 placed cells were four slices of
-24,000 and a top of 17,000 cells of logic. After synthesis the slice has
-22,944 cells as placed and the top 33,216, about twice the plan's, and scan
-replaces no cell but adds none either. Port buffers, the clock and
-``scan_en`` trees, hold buffers, repair buffers and taps add 42,727 cells
-over the unit, which the plan left out. Hold buffers were cut from 17,147 to
-9,819 (``runs/hold_buffers.rst``), and the largest class left is the top's
-4,822 on port paths, whose registers sit behind clock gates about 30 ps after
-the mean arrival that the budgets count from.
+``aou_slice_route_20`` and ``aou_route_31`` (release 1.1). The unit holds
+154,880 standard cells and 23 macros, against 167,719 in release 1.0. The
+plan's 113,000 placed cells were four slices of 24,000 and a top of 17,000
+cells of logic. After synthesis the slice has 23,911 cells as placed and the
+top 32,788, and scan replaces no cell but adds none either. Port buffers, the
+clock and ``scan_en`` trees, hold buffers, repair buffers and taps add the
+rest, which the plan left out. Hold buffers were cut from 17,147 to 9,819 in
+release 1.0 (``runs/hold_buffers.rst``) and to 1,537 in release 1.1
+(``runs/port_hold.rst``), and placement repair from 7,996 to 4,017
+(``runs/placement_repair.rst``).
 
 Every cell of the class of slew, capacitance and fanout repair at placement
 belongs to a buffer tree, which is followed back through buffers and
@@ -483,53 +507,53 @@ The full list of roots is written to ``build/cell_classes/repair_roots.rpt``.
      - aou
      - unit (top + 4 x slice)
    * - synthesized logic
-     - 22944
-     - 33216
-     - 124992
+     - 23911
+     - 32788
+     - 128432
    * - of which scan flops
      - 6845
      - 14553
      - 41933
    * - of which inverters behind flops
-     - 3208
-     - 3379
-     - 16211
+     - 3302
+     - 3109
+     - 16317
    * - tie cells
      - 255
      - 206
      - 1226
    * - port buffers
-     - 777
-     - 2299
-     - 5407
+     - 776
+     - 2317
+     - 5421
    * - clock tree
-     - 359
-     - 1040
-     - 2476
+     - 199
+     - 1194
+     - 1990
    * - scan_en tree
-     - 358
-     - 640
-     - 2072
+     - 198
+     - 414
+     - 1206
    * - hold buffers
-     - 1124
-     - 5323
-     - 9819
+     - 93
+     - 1165
+     - 1537
    * - slew, capacitance and fanout repair at placement
-     - 1103
-     - 3584
-     - 7996
+     - 358
+     - 2585
+     - 4017
    * - slew, capacitance and fanout repair after placement
-     - 3
-     - 7
-     - 19
+     - 21
+     - 100
+     - 184
    * - setup repair, buffers
-     - 28
-     - 443
-     - 555
-   * - setup repair, rebuilt logic
-     - 899
      - 0
-     - 3596
+     - 882
+     - 882
+   * - setup repair, rebuilt logic
+     - 77
+     - 116
+     - 424
    * - setup repair, cloned gates
      - 0
      - 0
@@ -539,9 +563,9 @@ The full list of roots is written to ``build/cell_classes/repair_roots.rpt``.
      - 3265
      - 9561
    * - standard cells placed
-     - 29424
-     - 50023
-     - 167719
+     - 27462
+     - 45032
+     - 154880
    * - SRAM macros
      - 5
      - 3
@@ -551,9 +575,9 @@ The full list of roots is written to ``build/cell_classes/repair_roots.rpt``.
      - 4
      - 4
    * - fillers (not counted)
-     - 158307
-     - 283317
-     - 916545
+     - 163299
+     - 303884
+     - 957080
    * - decaps (not counted)
      - 0
      - 0
@@ -568,21 +592,21 @@ The full list of roots is written to ``build/cell_classes/repair_roots.rpt``.
      - aou
      - unit (top + 4 x slice)
    * - scan connection
-     - 92
-     - 155
-     - 523
+     - 1
+     - 3
+     - 7
    * - functional
-     - 403
-     - 294
-     - 1906
+     - 20
+     - 8
+     - 88
    * - port
-     - 629
-     - 4822
-     - 7338
+     - 72
+     - 1154
+     - 1442
    * - slice boundary
      - 0
-     - 52
-     - 52
+     - 0
+     - 0
 
 .. list-table:: Slew, capacitance and fanout repair at placement by the net that it repairs
    :header-rows: 1
@@ -593,29 +617,29 @@ The full list of roots is written to ``build/cell_classes/repair_roots.rpt``.
      - aou
      - unit (top + 4 x slice)
    * - scan_en and test controls
-     - 24
-     - 17
-     - 113
+     - 0
+     - 0
+     - 0
    * - port nets
-     - 180
-     - 586
-     - 1306
+     - 67
+     - 332
+     - 600
    * - slice pins
      - 0
-     - 889
-     - 889
+     - 1360
+     - 1360
    * - fan-out of enables and selects
-     - 522
-     - 719
-     - 2807
+     - 224
+     - 383
+     - 1279
    * - long wires
      - 0
-     - 41
-     - 41
+     - 84
+     - 84
    * - others
-     - 377
-     - 1332
-     - 2840
+     - 67
+     - 426
+     - 694
 
 .. list-table:: Root nets of aou_slice with the most placement repair cells
    :header-rows: 1
@@ -629,64 +653,64 @@ The full list of roots is written to ``build/cell_classes/repair_roots.rpt``.
      - span (um)
    * - ``rst_n``
      - port
-     - 33
+     - 25
      - 553
-     - 466
-     - 162.0
-   * - ``bist_mode``
-     - test
-     - 24
-     - 262
-     - 112
-     - 133.3
-   * - ``_38695_/Y`` (loads in ``u_egress``)
+     - 476
+     - 147.7
+   * - ``_37982_/Y`` (loads in ``u_egress``)
      - fan-out
-     - 11
-     - 208
-     - 204
-     - 31.8
-   * - ``_25816_/Y``
-     - fan-out
-     - 10
-     - 188
-     - 0
-     - 57.2
+     - 6
+     - 181
+     - 181
+     - 32.6
    * - ``u_ingress.head_pointer[0]$_SDFFE_PP0P_/QN``
      - fan-out
-     - 10
-     - 231
-     - 1
-     - 57.8
-   * - ``u_ingress.head_pointer[2]$_SDFFE_PP0P_/QN``
-     - fan-out
-     - 10
+     - 5
      - 229
-     - 3
-     - 55.9
+     - 1
+     - 54.1
+   * - ``_27702_/Y`` (loads in ``u_egress``)
+     - fan-out
+     - 5
+     - 107
+     - 38
+     - 70.8
    * - ``_25474_/Y`` (loads in ``u_ingress``)
      - fan-out
-     - 9
+     - 5
      - 249
      - 230
-     - 64.7
-   * - ``u_issue.q2_fp$_DFF_P_/QN``
+     - 75.5
+   * - ``_27591_/Y`` (loads in ``u_egress``)
      - fan-out
-     - 8
-     - 130
-     - 105
-     - 32.1
-   * - ``_33717_/Y`` (loads in ``u_queues.g_stream[1]``)
+     - 5
+     - 126
+     - 51
+     - 66.3
+   * - ``_37985_/Y``
      - fan-out
-     - 8
-     - 129
-     - 129
-     - 99.1
+     - 4
+     - 192
+     - 0
+     - 43.6
+   * - ``_25816_/Y``
+     - fan-out
+     - 4
+     - 188
+     - 0
+     - 53.7
    * - ``_38696_/Y`` (loads in ``u_egress``)
      - fan-out
-     - 8
+     - 4
      - 195
      - 192
-     - 26.5
+     - 49.6
+   * - ``_25141_/Y``
+     - fan-out
+     - 4
+     - 192
+     - 0
+     - 52.3
 
 .. list-table:: Root nets of aou with the most placement repair cells
    :header-rows: 1
@@ -700,64 +724,64 @@ The full list of roots is written to ``build/cell_classes/repair_roots.rpt``.
      - span (um)
    * - ``u_core_reset.u_reset_select/Y``
      - fan-out
-     - 42
-     - 803
-     - 644
-     - 129.0
-   * - ``_41441_/Y`` (loads in ``g_llc[0].u_port``)
+     - 35
+     - 822
+     - 601
+     - 147.2
+   * - ``_40787_/Y`` (loads in ``g_llc[0].u_port``)
      - fan-out
-     - 18
+     - 11
      - 499
-     - 124
-     - 46.3
-   * - ``u_mbist_select.u_flop/QN``
-     - test
-     - 17
-     - 290
-     - 186
-     - 174.4
-   * - ``_43170_/Y`` (loads in ``g_llc[1].u_port``)
+     - 125
+     - 59.5
+   * - ``_42520_/Y`` (loads in ``g_llc[1].u_port``)
      - fan-out
-     - 14
+     - 11
      - 500
      - 125
-     - 46.5
-   * - ``_42308_/Y`` (loads in ``g_llc[3].u_port``)
+     - 44.4
+   * - ``_38017_/Y`` (loads in ``g_llc[2].u_port``)
      - fan-out
-     - 14
-     - 502
+     - 10
+     - 500
+     - 125
+     - 59.7
+   * - ``_41651_/Y`` (loads in ``g_llc[3].u_port``)
+     - fan-out
+     - 9
+     - 499
      - 123
-     - 37.3
-   * - ``_38705_/Y`` (loads in ``g_llc[2].u_port``)
+     - 32.8
+   * - ``u_host_forward.stage_entry[0]$_DFF_P_/QN``
      - fan-out
-     - 13
-     - 500
-     - 125
-     - 42.3
-   * - ``g_fabric[0].u_port.read_select[2]$_SDFF_PP0_/QN``
-     - fan-out
-     - 10
-     - 198
-     - 1
-     - 54.4
-   * - ``u_host_forward.stage_entry[10]$_DFF_P_/QN``
-     - fan-out
-     - 10
+     - 8
      - 192
      - 1
-     - 62.5
-   * - ``g_fabric[2].u_port.waiting[0]$_SDFFE_PP0P_/QN``
+     - 69.2
+   * - ``g_fabric[0].u_port.read_select[0]$_SDFF_PP1_/QN``
      - fan-out
-     - 10
-     - 177
-     - 5
-     - 27.6
-   * - ``g_fabric[1].u_port.read_select[0]$_SDFF_PP1_/QN``
-     - fan-out
-     - 10
-     - 201
+     - 7
+     - 200
      - 1
-     - 52.4
+     - 39.6
+   * - ``u_host_forward.stage_entry[2]$_DFF_P_/QN``
+     - fan-out
+     - 7
+     - 192
+     - 1
+     - 70.1
+   * - ``u_host_forward.stage_entry[3]$_DFF_P_/QN``
+     - fan-out
+     - 7
+     - 192
+     - 1
+     - 66.4
+   * - ``u_host_forward.stage_entry[6]$_DFF_P_/QN``
+     - fan-out
+     - 7
+     - 192
+     - 1
+     - 70.6
 
 Routing
 -------

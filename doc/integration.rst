@@ -16,8 +16,9 @@ Hand-off views
 Every view is built by make from a clean checkout and the installed tools.
 Outputs are written under ``build/``, which is not part of the repository,
 and ``make handoff`` gathers them by level in ``build/handoff/``. The views of
-release 1.0 are those built from commit ``79b8237``, whose whole sign-off
-passed at both levels (``runs/release_1_0.rst``).
+release 1.1 are those built from commit ``90332d6``, whose whole sign-off
+passed at both levels (``runs/release_1_1.rst``). Those of release 1.0 are
+built from commit ``79b8237`` (``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +76,8 @@ How the views were checked
 --------------------------
 
 Each view was checked by sign-off or by one of the project's own checks on
-the layouts of runs ``aou_slice_route_9`` and ``aou_route_18``
-(``runs/release_1_0.rst``).
+the layouts of runs ``aou_slice_route_20`` and ``aou_route_31``
+(``runs/release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +224,7 @@ chosen on this layout and these parasitics at the slow corner, and is the
 same pin in all three modes of a level. The budgets are setup budgets, and
 setup is signed off at the slow corner, so the slow corner's pin is the one
 written. The figures below come from the clean read on the layouts of runs
-``aou_slice_route_9`` and ``aou_route_18``.
+``aou_slice_route_20`` and ``aou_route_31``.
 
 .. list-table:: Reference pins and mean clock arrival, slow and fast corner
    :header-rows: 1
@@ -237,37 +238,36 @@ written. The figures below come from the clean read on the layouts of runs
      - pin less mean, fast (ps)
    * - ``aou_slice``
      - ``clk``
-     - ``u_hazard.g_entry[18].word[24]$_DFF_P_/CLK``
-     - 259.555
-     - +0.013
-     - 148.991
-     - +4.733
+     - ``u_ingress.buffer_match[4][2]$_DFF_P_/CLK``
+     - 178.480
+     - +0.002
+     - 111.954
+     - -1.835
    * - ``aou``
      - ``clk``
-     - ``g_fabric[1].u_port.g_waiting[0].entry_data[31]$_DFF_P_/CLK``
-     - 411.612
-     - -0.008
-     - 228.891
-     - -3.453
+     - ``u_rsp_steering.g_buffer[1].g_entry[2].entry_data[41]$_DFF_P_/CLK``
+     - 304.313
+     - +0.023
+     - 193.399
+     - -1.634
    * - ``aou``
      - ``hclk``
-     - ``u_ahb_regs.ahb_hrdata[22]$_SDFFE_PP0P_/CLK``
-     - 132.205
-     - -0.001
-     - 72.816
-     - -0.488
+     - ``u_ahb_regs.address[5]$_DFFE_PP_/CLK``
+     - 100.626
+     - +0.005
+     - 62.646
+     - +0.205
 
-At the fast corner the written pin lies up to 4.7 ps from that corner's
+At the fast corner the written pin lies up to 1.9 ps from that corner's
 mean, so a hold check at the fast corner against these files can differ by
 that much from sign-off's, which picks its pin at each corner.
 
 Sign-off reads the source constraints at each corner on its own extraction
 and picks its reference pin there, so its pins differ from the written ones.
 Every clock, side, edge and figure of the 1,554 port delays of the slice and
-the 5,113 of the top equals sign-off's at the same corner. The written pins
-lie 0.101 ps (slice), 1.058 ps (top, ``clk``) and 0.024 ps (top, ``hclk``)
-earlier than sign-off's own pins at the slow corner in the clean read, and
-sign-off's pins lie farther from the mean there.
+the 5,113 of the top equals sign-off's at the same corner. At the slow corner
+the written pins lie 0.388 ps (slice), 0.006 ps (top, ``clk``) and 0.094 ps
+(top, ``hclk``) later than sign-off's own pins in the clean read.
 
 ``make handoff-constraints-check`` reads each written file in a new session
 of OpenSTA with the kit's Liberty, the macros' Liberty, the slice's view for
@@ -279,16 +279,16 @@ the slow corner. It needs sign-off's constraints of a whole run in
 ``build/signoff/`` (``CONSTRAINT_SIGNOFF_DIR``), and
 ``make handoff-constraints-bad`` runs it on the cases in ``tests/cases/``.
 
-The ``func`` and ``mbist`` files pass at both levels. The ``shift`` files
-fail, because OpenSTA drops the rising clock edge behind every clock gate
-when it reads the kit's ``ICGx*`` views with ``scan_en`` held at 1, and both
-written reference pins sit behind a clock gate. The same read of sign-off's
-own shift constraints leaves 3,256 endpoints of the slice unconstrained.
-With the ``when`` condition ``(ENA) + (!ENA * SE)`` taken off the
-``combinational_fall`` arc from ``CLK`` to ``GCLK`` of the slow views, both
-written shift files pass the same read at the slow corner, and the slice has
-no unconstrained endpoint. The chip must time the unit's shift mode with such views, or the
-unit's port paths in shift mode are not timed.
+The ``func`` and ``mbist`` files pass at both levels, and the slice's
+``shift`` file passes too. The top's ``shift`` file fails, because OpenSTA
+drops the rising clock edge behind every clock gate when it reads the kit's
+``ICGx*`` views with ``scan_en`` held at 1, and the top's written reference
+pin sits behind a clock gate. On the layouts of release 1.0 both levels' pins
+sat behind clock gates and both shift files failed; there, with the ``when``
+condition ``(ENA) + (!ENA * SE)`` taken off the ``combinational_fall`` arc
+from ``CLK`` to ``GCLK`` of the slow views, both passed the same read at the
+slow corner. The chip must time the unit's shift mode with such views, or
+the unit's port paths in shift mode are not timed.
 
 Clocks and resets
 -----------------
@@ -320,12 +320,12 @@ Clocks and resets
 Both clocks have an uncertainty of 30 ps for setup and 8 ps for hold. Each
 clock pin drives one ``BUFx16f_ASAP7_75t_R`` next to the pin. The unit was
 timed with a ``BUFx4_ASAP7_75t_R`` driving each pin, which gives a transition
-of at most 20.1 ps at the pins at the slow corner, 13.5 ps at the typical and
-10.1 ps at the fast corner (``make clock-slew``, run ``aou_route_18``). The
+of at most 19.5 ps at the pins at the slow corner, 13.2 ps at the typical and
+9.9 ps at the fast corner (``make clock-slew``, run ``aou_route_31``). The
 chip's clock must reach the pins no slower than that. Inside the unit every
 pin of both trees stays under the clock-path limit of 60 ps.
 
-.. list-table:: Insertion delay from the clock pin to the register clock pins, flat over both levels (``make clock-levels``, runs ``aou_slice_route_9`` and ``aou_route_18``)
+.. list-table:: Insertion delay from the clock pin to the register clock pins, flat over both levels (``make clock-levels``, runs ``aou_slice_route_20`` and ``aou_route_31``)
    :header-rows: 1
 
    * - clock
@@ -335,24 +335,24 @@ pin of both trees stays under the clock-path limit of 60 ps.
      - maximum (ps)
    * - ``clk``
      - slow
-     - 390.9
-     - 403.3
-     - 419.5
+     - 298.5
+     - 311.7
+     - 322.4
    * - ``clk``
      - fast
-     - 219.2
-     - 228.5
-     - 236.5
+     - 186.7
+     - 193.9
+     - 201.6
    * - ``hclk``
      - slow
-     - 131.4
-     - 132.2
-     - 133.4
+     - 100.1
+     - 100.6
+     - 101.0
    * - ``hclk``
      - fast
-     - 71.8
-     - 72.8
-     - 74.5
+     - 60.7
+     - 62.6
+     - 63.3
 
 The chip's tree balances the ``clk`` pin against its other sinks by the mean
 insertion delay. The port budgets already count from the mean arrival at the
@@ -482,7 +482,7 @@ boundary.
 
 ``scan_in`` and ``scan_out`` are 125 bits wide. The chain lengths are those of
 the final layouts (6,845 flops in a slice, 14,415 on ``clk`` and 138 on
-``hclk`` in the top, runs ``aou_slice_route_9`` and ``aou_route_18``). The
+``hclk`` in the top, runs ``aou_slice_route_20`` and ``aou_route_31``). The
 scan description (``make scan-description``) lists every chain with its
 ports, clock, edge, length, polarity and flops in shift order.
 The floorplan check fails any chain of more than 400 flops or of two clocks,

@@ -548,7 +548,23 @@ beside it.
 
 The reset simulation and its bad inputs run in CI. The others read routed
 layouts and the reports of whole sign-off runs, so they run in
-``make signoff``, after the sign-off of both levels. The hand-off
+``make signoff``, after the sign-off of both levels.
+
+A weakness that no check holds: at power-up, before the first ``clk`` edges
+carry a held reset into its synchronizer, the fabric ports' ready outputs
+show the power-up values of ``ready_q`` and the synchronizer's open stage. A
+master that offers a request in that cycle can have it taken, and the reset
+then drops it. The reset run (``+test=reset``) offers four requests from time
+zero, and sign-off's gate-level run of it failed from one random start
+(``seed1``) on the slice netlist of run ``aou_slice_route_17``, with "no D2H
+pair sent with the two credits given 8 and 9 cycles after reset": the trace
+shows all four requests accepted at the first edge. The same run passed from
+44 other starts on that netlist (seeds 2 to 45) and from 30 on the slice
+netlist of release 1.0 (seeds 16 to 45). The four-state reset simulation
+allows an unknown output up to the third edge, so it does not see this
+either. Closing the ports before any clock edge needs the raw reset in the
+ready path, an asynchronous path that the reset's crossing scheme and the
+constraints do not have, so the RTL is left as it is in release 1.1. The hand-off
 generators (``pin-order``, ``scan-description``, ``mbist-description``,
 ``port-budgets``, ``unit-views``) each fail on the bad inputs of their
 ``-bad`` targets.

@@ -16,60 +16,67 @@ south edge.
 
 ## Status
 
-Release 1.0 is commit `79b8237`. A whole `make signoff` from a clean
+Release 1.1 is commit `90332d6`. A whole `make signoff` from a clean
 checkout of that commit gave SIGNOFF PASS for the slice and for the top, and
-every one of the project's own checks passed (runs `aou_slice_route_9` and
-`aou_route_18`, `runs/release_1_0.rst`). `make handoff` then built every
-view of both levels, and both levels passed again with sign-off's release
-bars (`--release`). After the release the reset simulation runs at five
-phases between the clocks (`runs/reset_phases.rst`) and the shared drop
-takes each slice copy under its own feed points (`runs/ir_feeds_1.rst`). A
-whole `make signoff` from a clean checkout of `583cb03` with both changes
-gave SIGNOFF PASS at both levels on the same layouts, and every own check
-passed (runs `aou_slice_route_10` and `aou_route_19`,
-`runs/signoff_clean_2.rst`).
+every one of the project's own checks passed (runs `aou_slice_route_20` and
+`aou_route_31`, `runs/release_1_1.rst`). `make handoff` then built every view
+of both levels, now with each level's constraints written as plain SDC from
+its final layout, and every written file but the top's `shift` constraints
+passed its standalone read (open below). Release 1.1 takes area and power out of the cells that the
+layout adds, with the RTL and the testbench of release 1.0 unchanged: the unit
+places 154,880 standard cells against 167,719, 1,537 hold buffers against
+9,819, and its standard cells draw 58.19 mW against 62.75 mW in the
+workload (`runs/port_hold.rst`, `runs/placement_repair.rst`,
+`runs/power_1_1.rst`). Release 1.0 is commit `79b8237` (runs
+`aou_slice_route_9` and `aou_route_18`, `runs/release_1_0.rst`) and builds
+from that commit as before.
 
 ## Targets and measured results
 
-The sign-off figures and those of the project's own checks come from the
-release run at commit `79b8237` (runs `aou_slice_route_9` and `aou_route_18`,
-`runs/release_1_0.rst`). Testbench figures come from sign-off's bench check
-of both levels in that run.
+Release 1.1 figures come from the whole sign-off of commit `90332d6` (runs
+`aou_slice_route_20` and `aou_route_31`, `runs/release_1_1.rst`), release 1.0
+figures from that of commit `79b8237` (runs `aou_slice_route_9` and
+`aou_route_18`, `runs/release_1_0.rst`). Testbench figures come from
+sign-off's bench check of both levels, on the same RTL and testbench in both
+releases.
 
-| target | limit | measured | status |
-|---|---|---|---|
-| atomics per kcycle, four ports on four slices | at least 3960 | 4000 (workload run) | met |
-| integer atomics per kcycle on one word | at least 990 | 1000 (workload run) | met |
-| fabric request to cache request | at most 11 cycles | 9 (latency run) | met |
-| cache return to fabric response | at most 9 cycles | 9 for FP32 add, 7 for integer (latency run) | met |
-| return latency under contention in a stream | 10 cycles (specification) | 10 (latency run) | met |
-| host-bias atomics per kcycle, ample link credits | 500 (specification) | 500 (workload run) | met |
-| MBIST, March C- on 23 macros | under 20,000 cycles | 7338 (MBIST run) | met |
-| slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +29.6 ps setup, +8.1 ps hold (run `aou_slice_route_9`) | met |
-| top setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +48.3 ps setup, +6.6 ps hold (run `aou_route_18`), the slices by their timing views | met |
-| flat timing of both levels, every mode, slow and fast corner | no negative slack | +19.1 ps setup, +6.6 ps hold, every slice copy as in the slice alone | met |
-| clock skew between registers joined through a slice pin | 30 ps (slice budgets) | -25.8 to +22.9 ps at the slow corner, -11.5 to +12.3 ps at the fast | met |
-| clock-path transition | at most 60 ps at every pin of the trees, every corner and mode | 50.2 ps slice, 51.6 ps top, both at the slow corner (`make clock-slew`) | met |
-| static IR drop, slice, fed at the top's vias | at most 1.0% | 0.75% VDD, 0.79% VSS | met |
-| static IR drop, top, fed from bumps every 43.2 um per rail | at most 2.0% | 1.64% VDD, 1.78% VSS | met |
-| static IR drop, both levels added | at most 3% per rail | 2.28% VDD, 2.57% VSS (`make ir-levels`); 2.27% VDD with each copy's own feed points (run `aou_route_19`) | met |
-| routing, DRC, LVS, both levels | clean | 0 router markers, 0 DRC markers judged, LVS clean | met |
-| SLVT share | at most 32% of cells | 4.26% of the unit's 158,158 standard cells, taps left out (`make cell-share`) | met |
-| cells as placed | about 113,000 | 167,719 standard cells and 23 macros (`make cell-classes`) | over the plan, see below |
-| slice cells | about 24,000 | 22,944 synthesized logic as placed (`HAZ_ENTRIES` 32) | met |
-| top cells | about 17,000 | 33,216 synthesized logic as placed | over the plan's estimate |
-| slice outline | 54% starting utilization | 113.184 x 106.920 um, 53.8% at the floorplan with scan flops | met |
-| top die | about 264 x 208 um | 312.768 x 218.160 um less a 20 x 24 um notch | wider than planned |
-| scan chains | at most 400 flops, one domain, within a slice | 20 per slice (longest 343), 44 on `clk` and 1 on `hclk` in the top (longest 328); every chain shifts in the routed netlists (`make scan-sim`) | met |
-| no control output unknown after reset | four-state simulation | every handshake output known from the third `clk` edge of a reset, RTL and synthesized netlists (`make reset-sim`) | met |
-| coverage, lines and branches | 90% | 100% and 100% in the slice run, 99.7% and 99.7% in the top run | met |
-| mutants | 85% of 30, 70% of 20 | 30 and 19 caught in the slice run, 28 and 19 in the top run | met |
-| power (workload, typical corner) | none | 46.5 mW a slice, 226.1 mW for the unit, most of it in the macros (an estimate) | |
+| target | limit | release 1.0 | release 1.1 | status |
+|---|---|---|---|---|
+| atomics per kcycle, four ports on four slices | at least 3960 | 4000 | 4000 (workload run) | met |
+| integer atomics per kcycle on one word | at least 990 | 1000 | 1000 (workload run) | met |
+| fabric request to cache request | at most 11 cycles | 9 | 9 (latency run) | met |
+| cache return to fabric response | at most 9 cycles | 9 for FP32 add, 7 for integer | 9 for FP32 add, 7 for integer (latency run) | met |
+| return latency under contention in a stream | 10 cycles (specification) | 10 | 10 (latency run) | met |
+| host-bias atomics per kcycle, ample link credits | 500 (specification) | 500 | 500 (workload run) | met |
+| MBIST, March C- on 23 macros | under 20,000 cycles | 7338 | 7338 (MBIST run) | met |
+| slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +29.6 ps, +8.1 ps | +30.3 ps, +1.1 ps | met |
+| top setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +48.3 ps, +6.6 ps | +40.8 ps, +2.8 ps, the slices by their timing views | met |
+| flat timing of both levels, every mode, slow and fast corner | no negative slack | +19.1 ps setup, +6.6 ps hold | +23.2 ps setup, +4.4 ps hold, every slice copy as in the slice alone | met |
+| clock skew between registers joined through a slice pin | 30 ps (slice budgets) | -25.8 to +22.9 ps slow, -11.5 to +12.3 ps fast | -21.4 to +19.9 ps slow, -11.4 to +9.8 ps fast (`make clock-levels`) | met |
+| clock-path transition | at most 60 ps at every pin of the trees, every corner and mode | 50.2 ps slice, 51.6 ps top (slow) | 50.3 ps slice, 52.9 ps top (slow, `make clock-slew`) | met |
+| static IR drop, slice, fed at the top's vias | at most 1.0% | 0.75% VDD, 0.79% VSS | 0.75% VDD, 0.79% VSS | met |
+| static IR drop, top, fed from bumps every 43.2 um per rail | at most 2.0% | 1.64% VDD, 1.78% VSS | 1.64% VDD, 1.75% VSS | met |
+| static IR drop, both levels added, each copy under its own feed points | at most 3% per rail | 2.27% VDD, 2.57% VSS (run `aou_route_19`) | 2.25% VDD, 2.54% VSS (`make ir-levels`) | met |
+| routing, DRC, LVS, both levels | clean | 0 router markers, 0 DRC markers judged, LVS clean | 0 router markers, 0 DRC markers judged, LVS clean | met |
+| SLVT share | at most 32% of cells | 4.26% of 158,158 standard cells | 2.58% of the unit's 145,319 standard cells, taps left out (`make cell-share`) | met |
+| standard cells placed in the unit | at most 155,000 (release 1.1) | 167,719 | 154,880 (`make cell-classes`) | met |
+| hold buffers in the unit | at most 3,000 (release 1.1) | 9,819 | 1,537 | met |
+| standard-cell power of the unit, workload, typical corner | at least 5% below release 1.0 (release 1.1) | 62.75 mW | 58.19 mW (7.3% less, an estimate) | met |
+| cells as placed | about 113,000 (plan) | 167,719 standard cells and 23 macros | 154,880 standard cells and 23 macros | over the plan, see below |
+| slice cells | about 24,000 | 22,944 synthesized logic as placed | 23,911 synthesized logic as placed (`HAZ_ENTRIES` 32) | met |
+| top cells | about 17,000 | 33,216 synthesized logic as placed | 32,788 synthesized logic as placed | over the plan's estimate |
+| slice outline | 54% starting utilization | 113.184 x 106.920 um, 53.8% at the floorplan | the same outline, 53.83% at the floorplan | met |
+| top die | about 264 x 208 um | 312.768 x 218.160 um less a 20 x 24 um notch | the same | wider than planned |
+| scan chains | at most 400 flops, one domain, within a slice | 20 per slice (longest 343), 44 on `clk` and 1 on `hclk` in the top (longest 328) | the same chains; every chain shifts in the routed netlists (`make scan-sim`) | met |
+| no control output unknown after reset | four-state simulation | every handshake output known from the third `clk` edge of a reset | every handshake output known from the third `clk` edge, RTL at five clock phases (`make reset-sim`) | met |
+| coverage, lines and branches | 90% | 100% and 100% slice run, 99.7% and 99.7% top run | 100% and 100% slice run, 99.7% and 99.7% top run | met |
+| mutants | 85% of 30, 70% of 20 | 30 and 19 slice run, 28 and 19 top run | 30 and 19 slice run, 28 and 19 top run | met |
+| power (workload, typical corner) | none | 46.5 mW a slice, 226.1 mW for the unit | 45.8 mW a slice, 221.5 mW for the unit, most of it in the macros (an estimate) | |
 
-The unit holds 167,719 placed standard cells against the plan's 113,000.
+The unit holds 154,880 placed standard cells against the plan's 113,000.
 The plan counted only synthesized logic. The top's logic is twice the
 plan's estimate, and the layout adds port, clock, `scan_en`, hold,
-repair, tie and tap cells (42,727). The specification (Size) and the floorplan
+repair, tie and tap cells. The specification (Size) and the floorplan
 document (Cells as placed) give the breakdown.
 
 Timing through the SRAM macros rests on their typical-only views with a 10%
@@ -85,26 +92,47 @@ reads N/A too.
 
 ## Closed and open
 
-Closed since the layouts of commit `62d53c4`: one whole sign-off from a
-clean checkout with SIGNOFF PASS at both levels, zero router markers at both
-levels (the notch pins stand 0.096 um back from the notch edge), a
-clock-path transition limit in every mode with its own check, every placed
-cell counted by class, hold buffers cut from 17,147 to 9,819, a clock and an
-ECO script per level, the host-forward rate (333 to 500 host atomics per
-kcycle), the two budget findings of the review of the changes
-(doc/design_review.rst), the hand-off views with their checks, the protocol
-models run on this machine's model checker, and CI in about 12 minutes.
-Closed after the release: the reset simulation at five clock phases, and
-each slice copy's drop under its own feed points.
+Closed in release 1.1:
+
+- The unit places 154,880 standard cells against 167,719 and 1,537 hold
+  buffers against 9,819. The port registers were never late: they are
+  clocked within 1.2 ps of the mean arrival, and an input's hold check pays
+  the whole spread between early and late clock arrival because its
+  reference pin launches nothing. Delay cells for hold, hold repair of the
+  ends that miss their margin alone, and a shorter clock tree took the port
+  paths from 7,338 to 1,442 hold buffers (`runs/port_hold.rst`).
+- Placement no longer keeps its own timing-driven repair passes, which left
+  7,996 repair buffers in the unit, and every placement repair cell is
+  counted by the net it repairs (`runs/placement_repair.rst`).
+- The top's synthesis moves the readers of a flop onto its inverted output
+  where it can. The slice's could not keep its outline with it, so the
+  inverters behind flops stay at 16,317 in the unit against 16,211
+  (`tools/README.rst`, Inverters behind flops).
+- The unit's standard cells draw 7.3% less power in the workload
+  (`runs/power_1_1.rst`).
+- Each slice clock pin gets a delay buffer in the top, which takes the
+  slices' registers from 15 to 23 ps ahead of the top's to 0.2 to 1.2 ps behind
+  them at the fast corner and 11 to 12 ps behind at the slow corner, and the
+  buffers of the test-control trees are kept as built after their repair.
+- Each level's constraints are handed over per mode as plain SDC, written by
+  the timer on the final layout with every reference pin resolved
+  (`runs/handoff_constraints_1.rst`, integration notes).
 
 Open:
 
 - The top holds about twice the plan's estimate of 17,000 cells of logic,
   and its die is 24 um wider than planned.
-- The top's port registers sit behind clock gates about 30 ps after the mean
-  clock arrival that the budgets count from, so 4,822 hold buffers stand on
-  its port paths; clocking them early moved the delay onto the slice
-  boundary and was taken back (`runs/hold_buffers.rst`).
+- At power-up, before the first `clk` edges carry the reset into its
+  synchronizer, each port's ready is the power-up value of its registers. A
+  master that offers a transfer then can have it taken and lost when the
+  reset takes effect. Sign-off's gate-level run of the reset test from one
+  random start showed it on the slice of run `aou_slice_route_17`
+  (verification plan, Checks on the netlists and layouts). The RTL is
+  unchanged since release 1.0, so release 1.0 has it too.
+- The top's written `shift` constraints fail their standalone read, because
+  OpenSTA drops the clock behind every clock gate of the kit's views in shift
+  mode and the top's reference pin sits behind one (integration notes,
+  Timing constraints). The slice's pass.
 - Sign-off's DRC deck runs on a random sample of windows. Earlier draws of
   other windows passed (`runs/drc_draws_1.rst`), but their overlap is not
   reported, so some windows may be unchecked.
@@ -115,9 +143,9 @@ Open:
   shift simulation is zero-delay and covers shift, not capture.
 - Three mutants survive in the top run and are listed, with the reason that
   no port can show them, in the verification plan.
-- The written `shift` constraints of both levels fail their standalone read,
-  because OpenSTA drops the clock behind every clock gate of the kit's views
-  in shift mode (integration notes, Timing constraints).
+- Clock gates inferred by synthesis would take the standard-cell power 6% lower
+  again, but they were studied on release 1.0 only and are not in the flow
+  (`runs/clock_gating_1.rst`).
 
 ## Building and testing
 
@@ -145,9 +173,9 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 | `make signoff` | the routed layouts, the whole sign-off of both levels and the project's own checks, outside CI; it fails where any of them fails |
 
 `.ci/run` installs what it needs and runs `make ci` with three targets side
-by side, which passed in a clean clone of commit `583cb03` with an empty
-home folder in 12.4 minutes on this machine, beside the slice stages of a
-whole sign-off run (30 minutes one target at a time, at commit `0f215b2`).
+by side, which passed in a clean clone of commit `90332d6` (release 1.1) with
+an empty home folder in 10.2 minutes on this machine (30 minutes one target
+at a time, at commit `0f215b2`).
 `make signoff THREADS=4 SIGNOFF_JOBS=8` gives sign-off eight cores and keeps
 the layout stages at the four threads at which their results were made.
 Each own check has a `-bad` target that runs it on a bad input from
@@ -176,12 +204,14 @@ added after it, in `runs/ir_feeds_1.rst`, and `handoff-constraints-bad` in
 ## RTL freeze
 
 The RTL is frozen at commit `ab0f609`. A later change to `rtl/` needs a
-reason from a sign-off report, a review or a failing test. The outline of
+reason from a sign-off report, a review or a failing test. Release 1.1
+changes no RTL and no testbench file: its cells and power come from
+synthesis settings and the layout scripts alone. The outline of
 each level is given in the specification (RTL freeze) and held by goals in
 the sign-off configurations.
 
 | level | die | core | utilization |
 |---|---|---|---|
-| `aou_slice` | 113.184 x 106.920 um | 108.864 x 102.600 um | 53.8% at the floorplan, 57.4% routed |
-| `aou` | 312.768 x 218.160 um less a 20.0 x 24.0 um notch | the die (67,753.5 um2) | 85.3% with the slices as macros, 48.6% outside them |
+| `aou_slice` | 113.184 x 106.920 um | 108.864 x 102.600 um | 53.8% at the floorplan, 55.8% routed (release 1.1) |
+| `aou` | 312.768 x 218.160 um less a 20.0 x 24.0 um notch | the die (67,753.5 um2) | 84.3% with the slices as macros, 45.2% outside them (release 1.1) |
 
