@@ -15,12 +15,10 @@ Cause
 The placed databases hold 5,654 ``rebuffer`` cells in the top and 1,468 in
 the slice, while ``repair_design`` after placement inserted only 199 and 22.
 The rest come from the two repair passes that timing-driven global placement
-runs while the cells are still spreading (top log of the release)::
-
-   [INFO GPL-0107] Timing-driven: repair_design delta area: 490.894 um^2 (+6.79%)
-   [INFO GPL-0107] Timing-driven: repair_design delta area: 38.550 um^2 (+0.50%)
-   [INFO GPL-1013] Total timing-driven delta area: 529.44 (+7.32%)
-   [INFO RSZ-0038] Inserted 199 buffers in 166 nets.
+runs while the cells are still spreading. In the top's placement log of the
+release the first pass added 490.9 um2 of cells (6.79%), the second 38.6 um2
+(0.50%), 529.4 um2 in all (7.32%), while ``repair_design`` afterwards
+inserted 199 buffers in 166 nets.
 
 The first pass runs near overflow 0.3, where wires are still far from their
 final length. Its buffers sit on nets of two to eight loads that span 60 to

@@ -98,9 +98,8 @@ cell-classes``.
 ``aou_slice_route_12``, ``aou_route_21``
    A delay cell counts as a port buffer, and hold repair before routing mends
    only the ends below its margin of 3 ps. Without that, the repair pads every
-   end that meets the margin narrowly, 1,846 ends in the top at global route
-   (``RSZ-9495``), which took 1,001 buffers in the top and 432 in the slice in
-   release 1.0. Hold buffers fell to 2,947.
+   end that meets the margin narrowly, 1,846 ends in the top at global route,
+   which took 1,001 buffers in the top and 432 in the slice in release 1.0. Hold buffers fell to 2,947.
 
 ``aou_slice_route_13``, ``aou_route_22``
    Placement keeps none of its own repair passes (``runs/placement_repair.rst``).
@@ -143,7 +142,7 @@ cell-classes``.
 
 ``aou_slice_route_18``, ``aou_route_29``, ``aou_slice_route_19``, ``aou_route_30``
    The slice's outline had grown with its new netlist (below), so it is held
-   to the outline frozen with the RTL. With the synthesis price of the slice
+   to the outline frozen with the RTL. With the slice's new synthesis setting
    the tree then came out a level deeper and the top missed flat hold again,
    so the slice is synthesized as in release 1.0 (``tools/README.rst``,
    Inverters behind flops). ``aou_route_30`` passed flat timing at +4.35 ps

@@ -47,7 +47,7 @@ aou_slice_route_12,aou_slice,routed (ECO),21.3,0.0,1.7,,0,,a delay cell counts a
 aou_route_21,aou,routed (ECO),15.5,0.0,4.0,,0,,as aou_slice_route_12; unit 2947 hold buffers and 162851 cells
 aou_slice_route_13,aou_slice,routed (ECO),35.5,0.0,6.9,,0,,placement keeps none of its own repair passes; sign-off power 10.25 mW of standard cells; slack and clocks pass
 aou_route_22,aou,routed (ECO),60.1,0.0,1.3,,0,,as aou_slice_route_13; unit 2121 hold buffers and 156214 cells; flat hold +2.85 ps
-aou_slice_route_14,aou_slice,routed (ECO),42.9,0.0,8.4,,0,,synthesis with the wire price 0.5 (slice) and 0.1 (top); ECO padded 273 ends
+aou_slice_route_14,aou_slice,routed (ECO),42.9,0.0,8.4,,0,,synthesis moves flop readers onto QN at both levels (tools/README.rst); ECO padded 273 ends
 aou_route_23,aou,routed (ECO),40.3,0.0,1.2,,0,,as aou_slice_route_14; unit 2997 hold buffers and 153909 cells
 aou_slice_route_15,aou_slice,routed (ECO),42.9,0.0,3.1,,0,,ECO mends only ends below its margin; margin 3 ps
 aou_route_24,aou,routed (ECO),56.2,0.0,3.2,,0,,as aou_slice_route_15; unit 1995 hold buffers and 152845 cells; sign-off electrical fails on a scan_en branch sized down to HB1xp67
@@ -57,9 +57,9 @@ aou_slice_route_17,aou_slice,routed (whole sign-off from a clean checkout: SIGNO
 aou_route_26,aou,routed (ECO),53.8,0.0,8.1,,0,,top hold margin 8 ps; flat hold +7.06 ps slow and -2.53 ps fast (86 ends); 2256 hold buffers in the unit
 aou_route_27,aou,routed (ECO),54.3,0.0,3.1,,0,,BUFx12f ahead of each slice clock pin; flat hold -0.78 ps fast (22 ends); boundary skew -12.5 and -14.4 ps
 aou_route_28,aou,routed (ECO),63.2,0.0,5.2,,0,,BUFx4f ahead of each slice clock pin and top hold margin 5 ps; flat hold +2.26 ps fast; 152340 cells and 2011 hold buffers
-aou_slice_route_18,aou_slice,routed (ECO),43.8,0.0,3.1,,0,,outline held at 113.184 x 106.920 um with the wire price netlist (54.03%); clock tree 303 buffers one level deeper
+aou_slice_route_18,aou_slice,routed (ECO),43.8,0.0,3.1,,0,,outline held at 113.184 x 106.920 um with the netlist of aou_slice_route_14 (54.03%); clock tree 303 buffers one level deeper
 aou_route_29,aou,routed (ECO),44.6,0.0,5.0,,0,,on aou_slice_route_18; 156275 cells and 2742 hold buffers; flat hold -1.73 ps fast; ECO repair of limits added 2360 buffers
-aou_slice_route_19,aou_slice,routed (ECO),23.2,0.0,3.1,,0,,slice synthesized without the wire price; outline 113.184 x 106.920 um at 53.83%; clock tree 198 buffers
+aou_slice_route_19,aou_slice,routed (ECO),23.2,0.0,3.1,,0,,slice synthesized as in release 1.0; outline 113.184 x 106.920 um at 53.83%; clock tree 198 buffers
 aou_route_30,aou,routed (ECO),39.7,0.0,5.1,,0,,on aou_slice_route_19; 154880 cells and 1537 hold buffers in the unit; flat setup +23.2 ps hold +4.35 ps; boundary skew -11.4 and -21.4 ps
 aou_slice_gating_1,aou_slice,routed (flow through the ECO stage; sign-off slack and clocks passed),42.3,0.0,8.7,0,0,6261,inferred clock gates on 2203 enabled flops; 10.09 mW standard cells against 10.96; drop check fails on the released feed points (runs/clock_gating_1.rst); not adopted
 aou_gating_1,aou,routed (flow through the ECO stage; sign-off slack and clocks passed),9.7,0.0,6.2,0,0,56486,inferred clock gates on 405 enabled flops; 18.65 mW standard cells against 18.92; port skew 15.5 ps (runs/clock_gating_1.rst); not adopted
