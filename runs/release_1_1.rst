@@ -20,10 +20,15 @@ Both verdicts::
 
 ``lock`` passed at both levels, with ``tb/`` and the bench's run list as
 released. ``record`` passed 23 of 23 items for the slice and 24 of 24 for
-the top, against the figures that ``runs/signoff.csv`` took from the partial
-sign-off of ``aou_slice_route_19`` and ``aou_route_30`` (the top's power,
-synthesized cells and wire length were set from that run's layout and its
-slice power, since its power run counted the slices by their views).
+the top, against the figures that ``runs/signoff.csv`` took before the run.
+The slice's came from the partial sign-off of ``aou_slice_route_19``. The
+top's partial sign-off of ``aou_route_30`` had not finished then, so its cell
+area, wire length and synthesized cells were summed from its layout and
+netlist, and its power was put together from its standard cells, the top
+macros' share of release 1.0 and four times the slice's power, because that
+partial run counted the slice copies by their views. The partial run's
+figures, which came later, agree with them to 0.02%, and this run's power
+(221.5005 mW) with the recorded 221.5 mW.
 
 .. list-table::
    :header-rows: 1
