@@ -51,7 +51,7 @@ releases.
 | MBIST, March C- on 23 macros | under 20,000 cycles | 7338 | 7338 (MBIST run) | met |
 | slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +29.6 ps, +8.1 ps | +30.3 ps, +1.1 ps | met |
 | top setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +48.3 ps, +6.6 ps | +40.8 ps, +2.8 ps, the slices by their timing views | met |
-| flat timing of both levels, every mode, slow and fast corner | no negative slack | +19.1 ps setup, +6.6 ps hold | +23.2 ps setup, +4.4 ps hold, every slice copy as in the slice alone | met |
+| flat timing of both levels, every mode, slow and fast corner | no negative slack | +19.1 ps setup, +6.6 ps hold | +23.2 ps setup, +4.4 ps hold (`make flat-timing`) | met |
 | clock skew between registers joined through a slice pin | 30 ps (slice budgets) | -25.8 to +22.9 ps slow, -11.5 to +12.3 ps fast | -21.4 to +19.9 ps slow, -11.4 to +9.8 ps fast (`make clock-levels`) | met |
 | clock-path transition | at most 60 ps at every pin of the trees, every corner and mode | 50.2 ps slice, 51.6 ps top (slow) | 50.3 ps slice, 52.9 ps top (slow, `make clock-slew`) | met |
 | static IR drop, slice, fed at the top's vias | at most 1.0% | 0.75% VDD, 0.79% VSS | 0.75% VDD, 0.79% VSS | met |
