@@ -566,5 +566,6 @@ either. Closing the ports before any clock edge needs the raw reset in the
 ready path, an asynchronous path that the reset's crossing scheme and the
 constraints do not have, so the RTL is left as it is in release 1.1. The hand-off
 generators (``pin-order``, ``scan-description``, ``mbist-description``,
-``port-budgets``, ``unit-views``) each fail on the bad inputs of their
-``-bad`` targets.
+``port-budgets``, ``unit-views``) and the standalone read of the written
+constraints (``handoff-constraints-check``) each fail on the bad inputs of
+their ``-bad`` targets.
