@@ -104,6 +104,13 @@ stays open in the README. Its bad cases were both caught.
 
 The layout pictures in ``doc/`` were made from this tree (``make images``).
 
+The whole sign-off of each level was run once more in the same tree with
+sign-off's release bars (``signoff run ... --release``), with its reports in
+a folder of their own, in 587 s and 1,624 s::
+
+    SIGNOFF PASS aou_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aou: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 ``.ci/run`` then passed in a clean clone of commit ``90332d6`` with an empty
 home folder in 614 s, after the run above.
 

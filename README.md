@@ -22,7 +22,8 @@ every one of the project's own checks passed (runs `aou_slice_route_20` and
 `aou_route_31`, `runs/release_1_1.rst`). `make handoff` then built every view
 of both levels, now with each level's constraints written as plain SDC from
 its final layout, and every written file but the top's `shift` constraints
-passed its standalone read (open below). Release 1.1 takes area and power out of the cells that the
+passed its standalone read (open below). Both levels passed again with
+sign-off's release bars (`--release`). Release 1.1 takes area and power out of the cells that the
 layout adds, with the RTL and the testbench of release 1.0 unchanged: the unit
 places 154,880 standard cells against 167,719, 1,537 hold buffers against
 9,819, and its standard cells draw 58.19 mW against 62.75 mW in the
