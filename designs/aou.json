@@ -66,6 +66,7 @@
     "files": [
       "tb/aou_tb_faults.sv",
       "tb/aou_ref_pkg.sv",
+      "tb/aou_tb_sync_pkg.sv",
       "tb/aou_tb_pkg.sv",
       "tb/aou_tb_cache.sv",
       "tb/aou_tb_host.sv",

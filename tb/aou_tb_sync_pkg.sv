@@ -1,0 +1,60 @@
+`timescale 1ns/1ps
+
+// Resolution of the synchronizer first stages. The design's bench never
+// reaches inside the design, so the stage that delays a change is compiled in
+// only by the late-resolution runs (tb/aou_tb_late.sv). Without it every
+// change resolves at its first edge and these tables stay empty.
+package aou_tb_sync_pkg;
+
+  typedef enum int {
+    RESOLVE_RANDOM,
+    RESOLVE_EARLY,
+    RESOLVE_LATE,
+    RESOLVE_MASK
+  } resolve_t;
+
+  // crossings, by the name of their first stage
+  localparam string CROSSINGS [6] = '{"core_reset", "fabric_reset", "core_up", "ahb_up", "request", "reply"};
+
+  // set by the late stage at time zero
+  bit late_present = 1'b0;
+  bit late_on = 1'b0;
+
+  // what the next changes of a crossing do; RESOLVE_MASK delays the bits of late_bits
+  resolve_t resolve [string];
+  logic [63:0] late_bits [string];
+
+  // counts of changed bits
+  longint first_cycle [string];
+  longint one_late [string];
+
+  // the latest change of each crossing: when its first stage first saw it, and
+  // whether any of its bits was delayed
+  longint changes [string];
+  realtime change_time [string];
+  bit change_late [string];
+
+  function automatic void set_resolve(string crossing, resolve_t mode, logic [63:0] bits = '0);
+    resolve[crossing] = mode;
+    late_bits[crossing] = bits;
+  endfunction
+
+  function automatic resolve_t resolve_of(string crossing);
+    return resolve.exists(crossing) ? resolve[crossing] : RESOLVE_RANDOM;
+  endfunction
+
+  function automatic bit last_change_late(string crossing);
+    return change_late.exists(crossing) ? change_late[crossing] : 1'b0;
+  endfunction
+
+  function automatic void report_counts();
+    if (!late_present) return;
+    foreach (CROSSINGS[index]) begin
+      string name;
+      name = CROSSINGS[index];
+      $display("crossing %-12s %0d changes resolved at the first edge, %0d one edge late", name,
+               first_cycle.exists(name) ? first_cycle[name] : 0, one_late.exists(name) ? one_late[name] : 0);
+    end
+  endfunction
+
+endpackage
