@@ -18,7 +18,7 @@ $(VIEWS_DIR)/$(1)/constraints/$(1)_$(2).sdc: scripts/handoff/constraints.tcl con
 	@mkdir -p $(CONSTRAINT_WORK) $$(@D)
 	@$(constraint_env_$(1)) CORNER=slow SDC=constraints/$(1)_$(2).sdc OUTPUT=$$@.part $(PNR) scripts/handoff/constraints.tcl \
 	  > $(CONSTRAINT_WORK)/$(1)_$(2).log 2>&1 || { tail -20 $(CONSTRAINT_WORK)/$(1)_$(2).log; rm -f $$@.part; exit 1; }
-	@grep -h 'mean arrival' $(CONSTRAINT_WORK)/$(1)_$(2).log
+	@grep -h 'mean arrival\|reference pin' $(CONSTRAINT_WORK)/$(1)_$(2).log
 	@mv $$@.part $$@
 endef
 $(foreach level,$(CONSTRAINT_LEVELS),$(foreach mode,$(CONSTRAINT_MODES),$(eval $(call written_constraints,$(level),$(mode)))))
