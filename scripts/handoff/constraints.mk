@@ -46,7 +46,7 @@ define constraint_check_run
 $(CONSTRAINT_WORK)/check_$(1)_$(2)_$(3).txt: $(VIEWS_DIR)/$(1)/constraints/$(1)_$(2).sdc scripts/handoff/constraints_check.tcl
 	@mkdir -p $$(@D)
 	@if $$(call constraint_check,$(1),$$<,$(3),$(4),$(CONSTRAINT_SIGNOFF_DIR)/$(1)/timing/$(2)/$(4)/effective.sdc,$(5),$$(@:.txt=.log)); \
-	then grep -h 'port delays\| ps\|PASS' $$(@:.txt=.log) > $$@; \
+	then grep -h 'port delays\| ps\|rising edge\|PASS' $$(@:.txt=.log) > $$@; \
 	else grep -h 'FAIL\| ps' $$(@:.txt=.log) | head -20; echo "$(1) $(2) $(3): FAIL, see $$(@:.txt=.log)"; exit 1; fi
 	@sed 's/^/$(1) $(2) $(3): /' $$@
 endef

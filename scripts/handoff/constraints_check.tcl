@@ -209,18 +209,21 @@ proc arrival {pin} {
 proc mean_arrival {clock} {
   set sum 0.0
   set count 0
+  set missing 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [[[$pin instance] liberty_cell] name]
     if {![string match *_ASAP7_75t_* $cell] || [string match ICG* $cell]} {
       continue
     }
     set time [arrival [get_full_name $pin]]
-    if {$time ne ""} {
+    if {$time eq ""} {
+      incr missing
+    } else {
       set sum [expr {$sum + $time}]
       incr count
     }
   }
-  return [expr {$count ? $sum / $count : ""}]
+  return [list [expr {$count ? $sum / $count : ""}] $count $missing]
 }
 
 # every reference pin must stand for the mean arrival of its clock in this session; sign-off's own pin is measured
@@ -233,7 +236,10 @@ dict for {key entry} $written {
   }
 }
 dict for {clock pins} $written_pins {
-  set mean [mean_arrival $clock]
+  lassign [mean_arrival $clock] mean count missing
+  if {$missing} {
+    puts "$clock at $corner: $missing of [expr {$count + $missing}] registers get no rising edge in this session and are left out of the mean"
+  }
   foreach pin [dict keys $pins] {
     set here [arrival $pin]
     if {$here eq "" || $mean eq ""} {
@@ -251,8 +257,11 @@ dict for {key unused} $pairs {
   lassign $key clock pin signed_pin
   set here [arrival $pin]
   set there [arrival $signed_pin]
-  if {$here eq "" || $there eq ""} {
-    puts "$clock at $corner: sign-off's reference pin $signed_pin, no rising edge at one of the two pins"
+  if {$there eq ""} {
+    puts "$clock at $corner: sign-off's reference pin $signed_pin gets no rising edge in this session"
+    continue
+  }
+  if {$here eq ""} {
     continue
   }
   puts [format "%s at %s: sign-off's reference pin %s %.3f ps, the written one less it %.3f ps" \
