@@ -221,10 +221,12 @@ Every input and output delay counts from a ``-reference_pin``. That is the
 clock pin of the register whose clock arrival lies nearest the mean arrival
 at the level's registers, with macros and clock gates left out. The pin is
 chosen on this layout and these parasitics at the slow corner, and is the
-same pin in all three modes of a level. The budgets are setup budgets, and
+same pin in all three modes of a level, except for ``clk`` in the top's
+``shift`` file (see Shift mode below). The budgets are setup budgets, and
 setup is signed off at the slow corner, so the slow corner's pin is the one
-written. The figures below come from the clean read on the layouts of runs
-``aou_slice_route_20`` and ``aou_route_31``.
+written. The figures below come from the clean read of the ``func`` files on
+the layouts of runs ``aou_slice_route_20`` and ``aou_route_31``, where every
+register is clocked.
 
 .. list-table:: Reference pins and mean clock arrival, slow and fast corner
    :header-rows: 1
@@ -250,6 +252,13 @@ written. The figures below come from the clean read on the layouts of runs
      - +0.023
      - 193.399
      - -1.634
+   * - ``aou``, ``shift`` only
+     - ``clk``
+     - ``g_fabric[3].u_port.filled[2]$_SDFF_PP0_/CLK``
+     - 304.313
+     - -0.002
+     - 193.399
+     - -0.150
    * - ``aou``
      - ``hclk``
      - ``u_ahb_regs.address[5]$_DFFE_PP_/CLK``
@@ -265,9 +274,56 @@ that much from sign-off's, which picks its pin at each corner.
 Sign-off reads the source constraints at each corner on its own extraction
 and picks its reference pin there, so its pins differ from the written ones.
 Every clock, side, edge and figure of the 1,554 port delays of the slice and
-the 5,113 of the top equals sign-off's at the same corner. At the slow corner
-the written pins lie 0.388 ps (slice), 0.006 ps (top, ``clk``) and 0.094 ps
-(top, ``hclk``) later than sign-off's own pins in the clean read.
+the 5,113 of the top equals sign-off's at the same corner, in every mode. At
+the slow corner the written pins lie 0.388 ps (slice), 0.006 ps (top,
+``clk``) and 0.094 ps (top, ``hclk``) later than sign-off's own pins in the
+clean read.
+
+Shift mode
+~~~~~~~~~~
+
+The kit's ``ICGx*`` views pass the rising clock edge from ``CLK`` to
+``GCLK`` only by an arc without a condition, beside two falling arcs with the
+conditions ``(ENA) + (!ENA * SE)`` and ``(!ENA * !SE)``. OpenSTA drops the
+arc without a condition wherever one of the conditions holds, so with
+``scan_en`` held at 1 a register behind a clock gate gets no rising edge in
+a read with the kit's views. In the ``shift`` mode that is 10,616 of the
+14,420 ``clk`` registers of the top and 3,256 of the 6,845 registers of the
+slice. The layout tool's timer keeps the arc, and so does sign-off, which
+reads every mode with its own copies of the kit's sequential views, in which
+the falling arc has lost its condition ``(ENA) + (!ENA * SE)``.
+
+Where a mode holds the ``SE`` pin of a clock gate at 1 and the usual
+reference pin sits behind that gate, the port delays of that clock count
+instead from the register nearest the mean that no clock gate feeds. It is
+chosen in the same session, at the slow corner, against the mean of every
+register. Only ``clk`` in the top's ``shift`` file is affected, and its
+port delays count from ``g_fabric[3].u_port.filled[2]$_SDFF_PP0_/CLK``.
+``hclk`` has no clock gate, and no clock gate feeds the slice's pin, so the
+other ``shift`` files count from the same pins as ``func``.
+
+Only the reference pin differs, so every figure of the top's ``shift`` file
+equals sign-off's at the slow and at the fast corner. Sign-off counts them
+from the same pins as in ``func``, ``u_host_forward.g_host_rsp[3].response[65]$_DFF_P_/CLK``
+at the slow corner and ``g_fabric[3].u_port.g_waiting[1].entry_data[28]$_DFF_P_/CLK``
+at the fast corner, both behind clock gates. In the clean read of the top's
+``func`` file the written ``shift`` pin lies 0.019 ps earlier than
+sign-off's slow pin and 0.402 ps later than its fast pin. In the clean read
+of the ``shift`` file itself, sign-off's pins get no rising edge and the mean
+counts only the 3,804 registers that no clock gate feeds. There the written
+pin lies 0.267 ps before that mean at the slow corner and 0.049 ps after it
+at the fast corner.
+
+With the kit's views the chip's own shift timing leaves every path to or
+from a register behind a clock gate untimed. In the top these paths start at
+804 of the 1,369 inputs other than the clocks and test controls and end at
+31 of the 1,188 outputs, and in the slice they start at 12 of 329 such
+inputs and end at 12 of 447 outputs. The chip must time the unit's shift
+mode with views that pass the rising edge through the gate with ``SE`` at 1,
+as sign-off's do, or those port paths are not timed.
+
+Standalone read
+~~~~~~~~~~~~~~~
 
 ``make handoff-constraints-check`` reads each written file in a new session
 of OpenSTA with the kit's Liberty, the macros' Liberty, the slice's view for
@@ -275,20 +331,13 @@ the top and the final netlist and parasitics, at the slow and the fast
 corner. It fails on any command that is not plain SDC, on any name that is
 not found, on a port delay that differs from sign-off's, and on a reference
 pin that gets no rising clock edge or lies more than 1 ps from the mean at
-the slow corner. It needs sign-off's constraints of a whole run in
-``build/signoff/`` (``CONSTRAINT_SIGNOFF_DIR``), and
-``make handoff-constraints-bad`` runs it on the cases in ``tests/cases/``.
-
-The ``func`` and ``mbist`` files pass at both levels, and the slice's
-``shift`` file passes too. The top's ``shift`` file fails, because OpenSTA
-drops the rising clock edge behind every clock gate when it reads the kit's
-``ICGx*`` views with ``scan_en`` held at 1, and the top's written reference
-pin sits behind a clock gate. On the layouts of release 1.0 both levels' pins
-sat behind clock gates and both shift files failed; there, with the ``when``
-condition ``(ENA) + (!ENA * SE)`` taken off the ``combinational_fall`` arc
-from ``CLK`` to ``GCLK`` of the slow views, both passed the same read at the
-slow corner. The chip must time the unit's shift mode with such views, or
-the unit's port paths in shift mode are not timed.
+the slow corner. The mean counts the registers that get a rising edge in
+that read, and the read reports how many it leaves out. It needs sign-off's
+constraints of a whole run in ``build/signoff/`` (``CONSTRAINT_SIGNOFF_DIR``),
+and ``make handoff-constraints-bad`` runs it on the cases in
+``tests/cases/``. All twelve reads pass on the layouts of runs
+``aou_slice_route_20`` and ``aou_route_31`` with sign-off's constraints of
+the release run.
 
 Clocks and resets
 -----------------

@@ -22,7 +22,9 @@ every one of the project's own checks passed (runs `aou_slice_route_20` and
 `aou_route_31`, `runs/release_1_1.rst`). `make handoff` then built every view
 of both levels, now with each level's constraints written as plain SDC from
 its final layout, and every written file but the top's `shift` constraints
-passed its standalone read (open below). Both levels passed again with
+passed its standalone read. The top's `shift` file now counts its `clk` port
+delays from a register that no clock gate feeds, and all twelve files pass
+(run record Written shift constraints of the top). Both levels passed again with
 sign-off's release bars (`--release`). Release 1.1 takes area and power out of the cells that the
 layout adds, with the RTL and the testbench of release 1.0 unchanged: the unit
 places 154,880 standard cells against 167,719, 1,537 hold buffers against
@@ -130,10 +132,12 @@ Open:
   random start showed it on the slice of run `aou_slice_route_17`
   (verification plan, Checks on the netlists and layouts). The RTL is
   unchanged since release 1.0, so release 1.0 has it too.
-- The top's written `shift` constraints fail their standalone read, because
-  OpenSTA drops the clock behind every clock gate of the kit's views in shift
-  mode and the top's reference pin sits behind one (integration notes,
-  Timing constraints). The slice's pass.
+- With the kit's clock gate views, OpenSTA gives no rising clock edge to the
+  10,616 of the top's 14,420 `clk` registers that sit behind a clock gate in
+  shift mode. A chip that times the unit's shift mode with those views leaves
+  every path to or from them untimed, the port paths of 804 inputs and 31
+  outputs among them. Sign-off reads its own copies of the views, and the
+  chip needs the same (integration notes, Timing constraints).
 - Sign-off's DRC deck runs on a random sample of windows. Earlier draws of
   other windows passed (`runs/drc_draws_1.rst`), but their overlap is not
   reported, so some windows may be unchecked.
@@ -183,7 +187,8 @@ Each own check has a `-bad` target that runs it on a bad input from
 `tests/cases/` and passes only when the check fails. The thirteen of the
 release were run once (`runs/own_checks_bad_1.rst`), `ir-feeds-bad`,
 added after it, in `runs/ir_feeds_1.rst`, and `handoff-constraints-bad` in
-`runs/handoff_constraints_1.rst`.
+`runs/handoff_constraints_1.rst`, and with its third case in the run record
+Written shift constraints of the top.
 
 ## What is here
 
