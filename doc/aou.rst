@@ -929,6 +929,14 @@ scanned. On ``hclk`` the AHB-Lite bus interface is the exception. It is reset
 by ``hresetn`` itself at every edge at which the pin is low, and
 ``sync_open`` only holds a decoded transfer in wait states.
 
+At power-up ``rst_n`` is low from time zero, but ``sync_open`` and the fabric
+ports' ``ready_q`` keep their power-up values until the held reset has passed
+the first stages, and ``sync_open`` closes the ports at edge 3. A request
+offered from time zero can therefore be taken at one of the first three
+``clk`` edges, and the core reset ends it without a response. Closing the
+ports before the first edge would need the raw pin in the ready path, an
+asynchronous path that the reset scheme and the constraints do not have.
+
 Every pipeline register that carries a valid bit has a synchronous reset, and
 every other data register is qualified by one, so one edge of reset clears
 each domain's pipelines. The minimum lengths are set by what crosses to the

@@ -368,6 +368,11 @@ chip must connect them as follows:
   response crosses a core reset.
 * The link layer must give its first D2H credit no earlier than 8 ``clk``
   cycles after ``rst_n`` is released. Earlier credits are lost.
+* The fabric masters must be held in reset, or must ignore the unit's ports,
+  until ``rst_n`` has been released once. At power-up a request offered while
+  ``rst_n`` is low can be taken at one of the first three ``clk`` edges, and
+  the reset then ends it without a response. The cache ports and the link
+  layer already share ``rst_n``.
 * ``hresetn`` must be released in step with ``hclk``, as the AHB-Lite bus
   reset is. A transfer may start in the first cycle after the release, and
   the target holds it with wait states until its logic has left reset.

@@ -579,6 +579,14 @@ first stage resolves late. The AHB-Lite bus interface (``ahb_hreadyout``,
 exception. It is reset by ``hresetn`` itself at every ``hclk`` edge at which
 the pin is low, from edge 1.
 
+At power-up ``rst_n`` is low from time zero and edge 1 is the first ``clk``
+edge. Until the ports close at edge 3 they show the power-up state of the
+synchronizer and of the port registers, so a request offered from time zero
+can be taken at edges 1 to 3. The core reset ends such a request without a
+response. After edge 3 and until the release no request is taken and no
+valid output is high, and every request taken after the ports open gets
+exactly one response.
+
 After ``rst_n`` is released, the request ports stay not ready until all four
 slices have cleared their 256 bias rows. Fabric request ready rises at edge 263
 (edge 264 when the first synchronizer stage resolves late), and never later

@@ -76,7 +76,9 @@ no atomic has touched holds a fixed hash of its address.
 The cache port and host models, and the link credits, are reset with the core
 reset, so no return or H2D response crosses it. The fabric masters are not:
 a request offered before a reset stays offered, so the first request after
-each reset is offered in the first cycle in which a port is ready.
+each reset is offered in the first cycle in which a port is ready. In the
+reset run the masters offer requests from time zero, while ``rst_n`` is
+low.
 
 Checks
 ~~~~~~
@@ -121,9 +123,12 @@ open.
        in the next cycle. No tag is open twice, reserved bits are 0 and the
        address is aligned.
    * - reset
-     - From 6 cycles after ``rst_n`` falls until its release, every request
-       ready and every valid output is low. The ports are ready within 300
-       cycles of the release.
+     - Edge 1 is the first ``clk`` edge after ``rst_n`` falls, or after time
+       zero. In the reset run no request is taken and every valid output is
+       low after edge 3 until the release, or after edge 4 when the first
+       stage resolved the fall late. The other runs check the same from edge
+       6. A request taken in reset gets no response. The ports
+       are ready within 300 cycles of the release.
    * - registers
      - Values and OKAY or ERROR responses are as the interface specification
        gives them.
@@ -234,7 +239,8 @@ of the design review, first (R) and second (S), that the run covers.
      - opcode results through the order rule
      - R5, S2, opcodes
    * - ``+test=reset``
-     - Both resets at minimum length from the start, the core reset alone in
+     - Both resets at minimum length from time zero, with four requests
+       offered on every port from time zero, the core reset alone in
        traffic, the core reset held 150 cycles with register accesses, the
        fabric reset alone during a BIAS write, and both together in traffic.
        Then the core reset started in each cycle of a WINDOW write, and the
@@ -251,11 +257,13 @@ of the design review, first (R) and second (S), that the run covers.
        When the write completes, one atomic is offered to the page and one
        to the page of the next bit of its row, and a second atomic goes to
        the page after STATUS bit 2 has cleared.
-     - The first link credit comes exactly 8 cycles after release and
-       D2H_CREDITS reads 2, and 0 after a later reset. During a core reset
-       core-side registers answer ERROR while ID and STATUS answer OKAY. ID
-       reads correctly in the first cycle after a fabric reset. WINDOW reads
-       0 after a core reset, or the new value when the write completed OKAY.
+     - A request taken at the first three edges gets no response, and every
+       later one gets exactly one. The first link credit comes exactly 8
+       cycles after release and D2H_CREDITS reads 2, and 0 after a later
+       reset. During a core reset core-side registers answer ERROR while ID
+       and STATUS answer OKAY. ID reads correctly in the first cycle after a
+       fabric reset. WINDOW reads 0 after a core reset, or the new value when
+       the write completed OKAY.
        Requests to the bit 63 pages offered in the first ready cycle take the
        host path.
 
@@ -550,22 +558,35 @@ The reset simulation and its bad inputs run in CI. The others read routed
 layouts and the reports of whole sign-off runs, so they run in
 ``make signoff``, after the sign-off of both levels.
 
-A weakness that no check holds: at power-up, before the first ``clk`` edges
-carry a held reset into its synchronizer, the fabric ports' ready outputs
-show the power-up values of ``ready_q`` and the synchronizer's open stage. A
-master that offers a request in that cycle can have it taken, and the reset
-then drops it. The reset run (``+test=reset``) offers four requests from time
-zero, and sign-off's gate-level run of it failed from one random start
-(``seed1``) on the slice netlist of run ``aou_slice_route_17``, with "no D2H
-pair sent with the two credits given 8 and 9 cycles after reset": the trace
-shows all four requests accepted at the first edge. The same run passed from
-44 other starts on that netlist (seeds 2 to 45) and from 30 on the slice
-netlist of release 1.0 (seeds 16 to 45). The four-state reset simulation
-allows an unknown output up to the third edge, so it does not see this
-either. Closing the ports before any clock edge needs the raw reset in the
-ready path, an asynchronous path that the reset's crossing scheme and the
-constraints do not have, so the RTL is left as it is in release 1.1. The hand-off
-generators (``pin-order``, ``scan-description``, ``mbist-description``,
-``port-budgets``, ``unit-views``) and the standalone read of the written
-constraints (``handoff-constraints-check``) each fail on the bad inputs of
-their ``-bad`` targets.
+At power-up, before the first ``clk`` edges carry the held reset into its
+synchronizer, the fabric ports' ready outputs show the power-up values of
+``ready_q`` and of the synchronizer's open stage, so a request offered from
+time zero can be taken at edges 1 to 3 and is then ended by the reset. The
+interface specification states this (Resets), and the integration notes
+require the fabric side to be held in reset, or to ignore the unit's ports,
+until ``rst_n`` has been released once. Closing the ports before any clock
+edge would need the raw reset in the ready path, an asynchronous path that
+the reset's crossing scheme and the constraints do not have, so the RTL is
+left as it is in release 1.1.
+
+The reset run offers four requests on every port from time zero and samples
+the first edge itself, because the common sampling starts at the second.
+Outputs at edges 1 to 3 are ignored, a request taken there must get no
+response, and after edge 3 no request may be taken and no valid output may
+be high. At most three requests of a port can be taken, so the fourth still
+carries the D2H pair that the two early link credits are checked with. The
+reset run of release 1.1 offered one request on each port, and sign-off's
+gate-level run of it failed from one random start (``seed1``) on the slice
+netlist of run ``aou_slice_route_17``, with "no D2H pair sent with the two
+credits given 8 and 9 cycles after reset", because all four requests had
+been taken at the first edge and the reset had ended them. The same run
+passed from 44 other starts on that netlist (seeds 2 to 45) and from 30 on
+the slice netlist of release 1.0 (seeds 16 to 45). The present reset run
+has been run in Verilator on the RTL only, not yet on the netlists from
+random starts. The four-state reset simulation allows an unknown output up
+to the third edge, so it does not see requests taken there.
+
+The hand-off generators (``pin-order``, ``scan-description``,
+``mbist-description``, ``port-budgets``, ``unit-views``) and the standalone
+read of the written constraints (``handoff-constraints-check``) each fail on
+the bad inputs of their ``-bad`` targets.

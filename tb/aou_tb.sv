@@ -1137,6 +1137,82 @@ module aou_tb;
              started, applied);
   endtask
 
+  // next rising clk edge
+  function automatic realtime clk_edge_after(input realtime moment);
+    return ($floor(moment / clk_period - 0.5) + 1.5) * clk_period;
+  endfunction
+
+  // outputs closed after edge 3 of a core reset, or after edge 4 when the fall resolved late; edge 1 is
+  // the first clk edge after the fall or after time zero
+  task automatic watch_core_reset();
+    realtime first_edge;
+    forever begin
+      if (rst_n === 1'b1) @(negedge rst_n);
+      first_edge = clk_edge_after($realtime);
+      while (rst_n !== 1'b1) begin
+        int index;
+        int open_edges;
+        @(negedge clk);
+        #(clk_period * 0.4);
+        if (rst_n === 1'b1) break;
+        index = int'(($realtime + 0.1 * clk_period - first_edge) / clk_period) + 1;
+        open_edges = aou_tb_sync_pkg::last_change_late("core_reset") ? 4 : 3;
+        if (index > open_edges && (fab_req_ready !== 4'h0 || fab_rsp_valid !== 4'h0 || llc_req_valid !== 4'h0
+                                   || d2h_req_valid !== 1'b0))
+          fail($sformatf("edge %0d of the core reset: req_ready %b rsp_valid %b llc_valid %b d2h_valid %b", index,
+                         fab_req_ready, fab_rsp_valid, llc_req_valid, d2h_req_valid));
+      end
+    end
+  endtask
+
+  // Call between the last two hclk edges of a fabric reset. The master drives its address phase with
+  // the release, so the transfer is sampled at the first edge at which hresetn is high.
+  task automatic fabric_release_with_read(input logic [7:0] offset, output logic [31:0] data, output int resp);
+    #(hclk_period * 0.5);
+    fork
+      begin
+        @(posedge hclk);
+        #(hclk_period * 0.05);
+        hresetn = 1'b1;
+      end
+      u_ahb.read(offset, data, resp);
+    join
+  endtask
+
+  // Both resets at minimum length from time zero, with requests offered from time zero. The common
+  // sampling starts at edge 2, so edge 1 is sampled here.
+  task automatic power_up(input int per_port, output logic [31:0] id_data, output int id_resp);
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < per_port; index++)
+        send(port, port, OP_ADD, address_of(BASE, port, 3, 1 + index), 64'd7, 0);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    host.release_time = 1.0e9;
+    drive_inputs();
+    fork
+      watch_core_reset();
+    join_none
+    fork
+      begin
+        #(clk_period * 0.4);
+        sample_outputs();
+        #(clk_period * 0.2);
+        drive_inputs();
+      end
+      begin
+        repeat (7) @(posedge hclk);
+        fabric_release_with_read(REG_ID, id_data, id_resp);
+      end
+      begin
+        repeat (16) @(posedge clk);
+        #(clk_period * 0.1);
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+        host.release_time = $realtime;
+      end
+    join
+  endtask
+
   // resets
   task automatic run_reset();
     logic [31:0] data;
@@ -1144,32 +1220,12 @@ module aou_tb;
     longint seen;
     int crossing;
 
-    // both resets at minimum length from the start, link credits at exactly 8 cycles
+    // both resets at minimum length from time zero with four requests offered on every port, at most
+    // three of which the power-up state can take, and link credits at exactly 8 cycles
     host.credit_total = 2;
-    for (int port = 0; port < 4; port++) send(port, port, OP_ADD, address_of(BASE, port, 3, 1), 64'd7, 0);
-    hresetn = 1'b0;
-    rst_n = 1'b0;
-    host.release_time = 1.0e9;
-    fork
-      begin
-        @(posedge hclk);
-        #(hclk_period * 0.1);
-        hresetn = 1'b0;
-        #(8.0 * hclk_period);
-        hresetn = 1'b1;
-        u_ahb.read(REG_ID, data, resp);
-        if (resp != AHB_OKAY || data != ID_VALUE)
-          fail($sformatf("ID read in the first cycle after the fabric reset: response %0d data %h", resp, data));
-      end
-      begin
-        @(posedge clk);
-        #(clk_period * 0.1);
-        #(16.0 * clk_period);
-        rst_n = 1'b1;
-        core_release_time = $realtime;
-        host.release_time = $realtime;
-      end
-    join
+    power_up(4, data, resp);
+    if (resp != AHB_OKAY || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after the fabric reset: response %0d data %h", resp, data));
     for (int poll = 0; poll < 40; poll++) begin
       reg_read(REG_D2H_CREDITS, -1, data, resp);
       if (resp == AHB_OKAY) break;
