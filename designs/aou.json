@@ -84,6 +84,7 @@
       "+test=bias",
       "+test=fadd",
       "+test=reset",
+      "+test=crossing",
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2"

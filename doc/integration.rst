@@ -360,8 +360,10 @@ port registers, so the chip adds nothing for the spread inside the unit.
 
 Both resets may be asserted asynchronously, and neither needs the other in
 any order: each may be asserted and released alone or with the other. The
-reset simulation tests both at power-on and each alone in mid-traffic. The
-chip must connect them as follows:
+reset simulation tests both at power-on and each alone in mid-traffic, and
+the testbench's crossing run tests each at its minimum length alone and
+overlapping the other in traffic, and in every cycle of a register access.
+The chip must connect them as follows:
 
 * ``rst_n`` must be the same reset that resets the last-level cache ports and
   the CXL link layer of the same port, so that no cache return or H2D

@@ -77,8 +77,8 @@ The cache port and host models, and the link credits, are reset with the core
 reset, so no return or H2D response crosses it. The fabric masters are not:
 a request offered before a reset stays offered, so the first request after
 each reset is offered in the first cycle in which a port is ready. In the
-reset run the masters offer requests from time zero, while ``rst_n`` is
-low.
+reset and crossing runs the masters offer requests from time zero, while
+``rst_n`` is low.
 
 Checks
 ~~~~~~
@@ -124,10 +124,10 @@ open.
        address is aligned.
    * - reset
      - Edge 1 is the first ``clk`` edge after ``rst_n`` falls, or after time
-       zero. In the reset run no request is taken and every valid output is
-       low after edge 3 until the release, or after edge 4 when the first
-       stage resolved the fall late. The other runs check the same from edge
-       6. A request taken in reset gets no response. The ports
+       zero. In the reset and crossing runs no request is taken and every
+       valid output is low after edge 3 until the release, or after edge 4
+       when the first stage resolved the fall late. The other runs check the
+       same from edge 6. A request taken in reset gets no response. The ports
        are ready within 300 cycles of the release.
    * - registers
      - Values and OKAY or ERROR responses are as the interface specification
@@ -152,6 +152,24 @@ earlier value and make the chain ambiguous.
 After a core reset the reference takes each word from memory, because atomics
 in flight end without a response and may or may not have written. An answered
 result that is missing from memory at that point is reported as a note.
+
+Late resolution
+~~~~~~~~~~~~~~~
+
+A synchronizer's first stage that samples a changing input may resolve to
+the old value and take the new one an edge later. The runs choose this for
+each crossing through ``set_resolve`` of the package ``aou_tb_sync_pkg``:
+every change early, every change late, or only chosen bits late. The
+crossings are named by their first stages: ``core_reset`` and
+``fabric_reset`` (the reset synchronizers), ``core_up`` (the core's down flag
+on ``hclk``), ``ahb_up`` (the AHB-Lite side's down flag on ``clk``),
+``request`` and ``reply`` (the register crossing's toggle and data bits).
+The stage that acts on these settings is ``tb/aou_tb_late.sv``, which forces
+the first stages from outside the unit. It is compiled only into the
+late-resolution builds, where it is appended to the bench files, and a
+crossing that a run leaves unset resolves at random under the run's seed.
+In the design's own bench the settings do nothing and every change resolves
+at its first edge. A case holds the same expected outcome in both builds.
 
 Runs
 ----
@@ -274,6 +292,21 @@ of the design review, first (R) and second (S), that the run covers.
        each on the port of its slice and no D2H pair, and the atomic on the
        next bit makes one D2H pair. BIAS then reads back as written.
      - R6, R7, R8, S6, resets
+   * - ``+test=crossing``
+     - Both resets at minimum length from time zero with two requests
+       offered on every port. Each reset at minimum length alone and
+       overlapping the other in either order, at a random point of random
+       traffic with random device pages. A WINDOW read with ``rst_n`` falling
+       just before and just after its request toggle leaves. ``rst_n`` in
+       every ``clk`` cycle of a BIAS read and of a BIAS write, and
+       ``hresetn`` in every ``hclk`` cycle of a WINDOW read and of a WINDOW
+       write, at four ``hclk`` phases. ``hresetn`` right after an MBIST_CTRL
+       start write and in its address phase. Each case runs with its first
+       stages early and late.
+     - the outcomes that the interface specification gives for each case,
+       and that no access is left without a response, no atomic is lost or
+       answered twice and no register write is replayed after a reset
+     - resets, register crossing
    * - ``+test=errors``
      - Misaligned and reserved-opcode requests, error returns once and on
        every read of words with joined atomics, and error returns on every

@@ -1390,6 +1390,483 @@ module aou_tb;
     set_window(BASE);
   endtask
 
+  // register crossing against both resets
+
+  // data bits of the reply synchronizer {toggle, error, read data, STATUS} and of the request
+  // synchronizer {toggle, write, index, write data}
+  localparam logic [63:0] REPLY_DATA_BITS = 64'h1ffffff0;
+  localparam logic [63:0] REQUEST_DATA_BITS = 64'h01ffffff;
+
+  // resolution of the first stages for one case
+  localparam int EARLY = 0;
+  localparam int CORE_UP_LATE = 1;
+  localparam int REPLY_DATA_LATE = 2;
+  localparam int REQUEST_DATA_LATE = 3;
+  localparam int AHB_UP_LATE = 4;
+  localparam int CORE_RESET_LATE = 5;
+  localparam int FABRIC_RESET_LATE = 6;
+  localparam int RESETS_LATE = 7;
+
+  function automatic string resolve_first_stages(input int setting);
+    string crossings [6] = '{"core_reset", "fabric_reset", "core_up", "ahb_up", "request", "reply"};
+    string names [8] = '{"early", "core_up late", "reply data late", "request data late", "ahb_up late",
+                         "core_reset late", "fabric_reset late", "both resets late"};
+    foreach (crossings[index]) aou_tb_sync_pkg::set_resolve(crossings[index], aou_tb_sync_pkg::RESOLVE_EARLY);
+    case (setting)
+      CORE_UP_LATE: aou_tb_sync_pkg::set_resolve("core_up", aou_tb_sync_pkg::RESOLVE_LATE);
+      REPLY_DATA_LATE: aou_tb_sync_pkg::set_resolve("reply", aou_tb_sync_pkg::RESOLVE_MASK, REPLY_DATA_BITS);
+      REQUEST_DATA_LATE: aou_tb_sync_pkg::set_resolve("request", aou_tb_sync_pkg::RESOLVE_MASK, REQUEST_DATA_BITS);
+      AHB_UP_LATE: aou_tb_sync_pkg::set_resolve("ahb_up", aou_tb_sync_pkg::RESOLVE_LATE);
+      CORE_RESET_LATE: aou_tb_sync_pkg::set_resolve("core_reset", aou_tb_sync_pkg::RESOLVE_LATE);
+      FABRIC_RESET_LATE: aou_tb_sync_pkg::set_resolve("fabric_reset", aou_tb_sync_pkg::RESOLVE_LATE);
+      RESETS_LATE: begin
+        aou_tb_sync_pkg::set_resolve("core_reset", aou_tb_sync_pkg::RESOLVE_LATE);
+        aou_tb_sync_pkg::set_resolve("fabric_reset", aou_tb_sync_pkg::RESOLVE_LATE);
+      end
+      default: ;
+    endcase
+    return names[setting];
+  endfunction
+
+  // Moves hclk so that its rising edges come the given fraction of a clk period after a clk edge, or
+  // half a period later. Fractions of 0.1 to 0.4 keep every hclk edge 0.1 ns from a clk edge.
+  task automatic set_hclk_phase(input real fraction);
+    real position;
+    real shift;
+    @(posedge hclk);
+    position = $realtime / clk_period - 0.5;
+    position = position - 0.5 * $floor(position / 0.5);
+    shift = fraction - position;
+    if (shift < 0.0) shift = shift + 0.5;
+    #(hclk_period * 0.1);
+    hclk_shift = shift * clk_period;
+    repeat (3) @(posedge hclk);
+  endtask
+
+  // string literals of different lengths in a conditional operator would be padded
+  function automatic string pick(input bit condition, input string chosen, input string other);
+    if (condition) return chosen;
+    return other;
+  endfunction
+
+  function automatic string response_name(input int resp);
+    return pick(resp == AHB_OKAY, "OKAY", pick(resp == AHB_ERROR, "ERROR", "no response"));
+  endfunction
+
+  // the request toggle of the AHB-Lite side, counted by the bench: 0 while the core is down, and flipped
+  // by every core-side access that the core answers
+  bit request_toggle = 1'b0;
+
+  task automatic count_core_access(input int resp);
+    if (resp == AHB_OKAY) request_toggle = !request_toggle;
+  endtask
+
+  // rst_n falls fall_delay ns after hsel rises, and a read follows in the first hclk cycle after the
+  // release. The core cannot answer when the first clk edge after the fall comes no later than the first
+  // one after the request toggle leaves, at the second hclk edge after the address phase. With the toggle
+  // at 1 before the access, the core's reply toggle returning to 0 in reset looks like an answer.
+  task automatic core_reset_in_transfer(input logic [7:0] register, input bit write, input real fall_delay,
+                                        input int setting, input bit toggle_before, output string outcome,
+                                        output bit strict);
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] follow_data;
+    int resp;
+    int follow_resp;
+    realtime toggle_edge;
+    realtime first_edge;
+    realtime follow_gap;
+    bit released;
+    longint seen;
+    string name;
+    string access;
+
+    // WINDOW stays 0 from the last core reset, BIAS takes a value other than the last reply's
+    mask = (register == REG_BIAS) ? 32'h8000ffff : 32'h000fffff;
+    value = (register == REG_BIAS) ? {1'b1, 15'd0, 16'h5a00 + 16'($urandom_range(255))} : 32'd0;
+    access = $sformatf("%s of 0x%02h", pick(write, "write", "read"), register);
+    wait_status(0, 1'b0, 100, seen);
+    if (!write && register == REG_BIAS) reg_write(REG_BIAS, value, AHB_OKAY, resp);
+    else reg_read(REG_BIAS, AHB_OKAY, data, resp);
+    count_core_access(resp);
+    if (request_toggle != toggle_before) begin
+      reg_read(REG_MBIST_CTRL, AHB_OKAY, data, resp);
+      count_core_access(resp);
+    end
+
+    name = resolve_first_stages(setting);
+    released = 1'b0;
+    fork
+      begin
+        if (write) u_ahb.write(register, value, resp);
+        else u_ahb.read(register, data, resp);
+        wait (released);
+        u_ahb.read(register, follow_data, follow_resp);
+        follow_gap = u_ahb.start_time - core_release_time;
+      end
+      begin
+        @(posedge ahb_hsel);
+        repeat (3) @(posedge hclk);
+        toggle_edge = clk_edge_after($realtime);
+      end
+      begin
+        @(posedge ahb_hsel);
+        #(fall_delay);
+        first_edge = clk_edge_after($realtime);
+        core_reset(16, 0.0);
+        released = 1'b1;
+      end
+    join
+    strict = first_edge < toggle_edge + 0.01;
+    void'(resolve_first_stages(EARLY));
+    request_toggle = 1'b0;
+    count_core_access(follow_resp);
+
+    if (resp == AHB_ABORTED)
+      fail($sformatf("%s with rst_n falling %0.2f ns into it (%s): no response", access, fall_delay, name));
+    else if (strict && resp != AHB_ERROR)
+      fail($sformatf("%s with rst_n falling %0.2f ns into it, before the core could answer (%s): %s, expected ERROR",
+                     access, fall_delay, name, response_name(resp)));
+    else if (!write && resp == AHB_OKAY && (data & mask) != value)
+      fail($sformatf("%s with rst_n falling %0.2f ns into it (%s): OKAY with %h, the register held %h", access,
+                     fall_delay, name, data, value));
+    outcome = pick(resp == AHB_OKAY, "O", pick(resp == AHB_ERROR, "E", "-"));
+
+    // the AHB-Lite side cannot have seen the release within 1.5 hclk cycles of it
+    if (follow_gap <= 1.5 * hclk_period && follow_resp != AHB_ERROR)
+      fail($sformatf("read of 0x%02h %0.2f ns after rst_n rose (%s): %s, expected ERROR", register, follow_gap,
+                     name, response_name(follow_resp)));
+    else if (follow_resp == AHB_ABORTED || (follow_resp == AHB_OKAY && (follow_data & mask) != 0))
+      fail($sformatf("read of 0x%02h %0.2f ns after rst_n rose (%s): %s with %h", register, follow_gap, name,
+                     response_name(follow_resp), follow_data));
+
+    // cleared by the reset, and no write replayed after it
+    wait_status(0, 1'b0, 100, seen);
+    cycles(10);
+    reg_read(register, AHB_OKAY, data, resp);
+    count_core_access(resp);
+    if ((data & mask) != 0) fail($sformatf("register 0x%02h reads %h after rst_n (%s)", register, data, name));
+    reg_expect(REG_STATUS, 32'h0000001d, 32'h00000000);
+  endtask
+
+  // hresetn falls in step with hclk in cycle offset of a WINDOW read or write, counted from the master's
+  // address phase, and a WINDOW read is sampled at the first hclk edge after the release
+  task automatic fabric_reset_in_transfer(input bit write, input int offset, input int setting,
+                                          output string outcome);
+    logic [31:0] data;
+    logic [31:0] follow_data;
+    logic [19:0] previous;
+    logic [19:0] written;
+    logic [19:0] final_value;
+    int resp;
+    int follow_resp;
+    longint seen;
+    string name;
+
+    previous = board.window_base;
+    written = previous ^ 20'h0f0f0 ^ 20'(offset + 1);
+    name = resolve_first_stages(setting);
+    send(offset % 4, 1, OP_XOR, address_of(BASE, offset % 4, 5, offset), random_word(), 0);
+    board.update_open = 1'b1;
+    fork
+      begin
+        if (write) u_ahb.write(REG_WINDOW, {12'd0, written}, resp);
+        else u_ahb.read(REG_WINDOW, data, resp);
+      end
+      begin
+        @(posedge ahb_hsel);
+        repeat (offset) @(posedge hclk);
+        #(hclk_period * 0.05);
+        hresetn = 1'b0;
+        repeat (7) @(posedge hclk);
+        fabric_release_with_read(REG_WINDOW, follow_data, follow_resp);
+      end
+    join
+
+    if (resp == AHB_ERROR || (!write && resp == AHB_OKAY && data[19:0] != previous))
+      fail($sformatf("WINDOW %s with hresetn falling in hclk cycle %0d (%s): %s with %h",
+                     pick(write, "write", "read"), offset, name, response_name(resp), data));
+    if (follow_resp != AHB_OKAY || (follow_data[19:0] != previous && (!write || follow_data[19:0] != written)))
+      fail($sformatf("WINDOW read at the first hclk edge after hresetn rose (%s): %s with %h, expected %h%s", name,
+                     response_name(follow_resp), follow_data, previous,
+                     pick(write, $sformatf(" or %h", written), "")));
+
+    // carried out or dropped, and never replayed later
+    void'(resolve_first_stages(EARLY));
+    wait_status(2, 1'b0, 100, seen);
+    reg_read(REG_WINDOW, AHB_OKAY, data, follow_resp);
+    final_value = data[19:0];
+    if (final_value != previous && (!write || final_value != written))
+      fail($sformatf("WINDOW reads %h after hresetn fell in hclk cycle %0d of a %s (%s)", final_value, offset,
+                     pick(write, "write", "read"), name));
+    else if (write && resp == AHB_OKAY && final_value != written)
+      fail($sformatf("WINDOW write answered OKAY before hresetn fell, but WINDOW reads %h", final_value));
+    cycles(10);
+    reg_expect(REG_WINDOW, 32'h000fffff, {12'd0, final_value});
+    reg_expect(REG_STATUS, 32'h0000001f, 32'h00000002);
+    board.window_base = final_value;
+    board.update_open = 1'b0;
+    if (write) outcome = pick(final_value == written, "K", "D");
+    else outcome = pick(resp == AHB_OKAY, "O", "-");
+  endtask
+
+  // kind 0 core alone, 1 fabric alone during a WINDOW read, 2 core then fabric, 3 fabric then core
+  task automatic reset_in_traffic(input int kind, input int setting);
+    logic [31:0] data;
+    logic [31:0] follow_data;
+    int resp;
+    int follow_resp;
+    longint seen;
+    string name;
+    string kinds [4] = '{"rst_n alone", "hresetn alone", "rst_n then hresetn", "hresetn then rst_n"};
+
+    set_window(BASE);
+    for (int page = 0; page < 2; page++) set_bias(page_in_slice($urandom_range(3), $urandom_range(3)), 1'b1);
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 80; index++)
+        send_random(port, $urandom_range(7), address_of(BASE, $urandom_range(3), $urandom_range(3),
+                                                        $urandom_range(63)), 1'b1,
+                    ($urandom_range(3) == 0) ? $urandom_range(3) : 0);
+    cycles(20 + $urandom_range(80));
+    name = resolve_first_stages(setting);
+    resp = AHB_OKAY;
+
+    case (kind)
+      0: begin
+        core_reset(16, 0.01 * $urandom_range(99) * clk_period);
+        u_ahb.read(REG_STATUS, follow_data, follow_resp);
+        if (follow_resp != AHB_OKAY || follow_data[4:0] != 5'b00001)
+          fail($sformatf("STATUS read in the first hclk cycle after rst_n rose (%s): %s with %h, expected 0x01",
+                         name, response_name(follow_resp), follow_data));
+      end
+      1: begin
+        fork
+          u_ahb.read(REG_WINDOW, data, resp);
+          begin
+            @(posedge ahb_hsel);
+            repeat (1 + $urandom_range(2)) @(posedge hclk);
+            #(hclk_period * 0.05);
+            hresetn = 1'b0;
+            repeat (7) @(posedge hclk);
+            fabric_release_with_read(REG_WINDOW, follow_data, follow_resp);
+          end
+        join
+        if (resp != AHB_ABORTED) fail($sformatf("WINDOW read answered %s across hresetn", response_name(resp)));
+        if (follow_resp != AHB_OKAY || follow_data[19:0] != BASE)
+          fail($sformatf("WINDOW read at the first hclk edge after hresetn rose (%s): %s with %h", name,
+                         response_name(follow_resp), follow_data));
+      end
+      2: begin
+        fork
+          core_reset(16, 0.01 * $urandom_range(99) * clk_period);
+          begin
+            #((2.0 + 0.01 * $urandom_range(600)) * clk_period);
+            hresetn = 1'b0;
+            repeat (7) @(posedge hclk);
+            fabric_release_with_read(REG_WINDOW, follow_data, follow_resp);
+          end
+        join
+        if (follow_resp != AHB_OKAY || follow_data[19:0] != 0)
+          fail($sformatf("WINDOW read at the first hclk edge after hresetn rose last (%s): %s with %h, expected 0",
+                         name, response_name(follow_resp), follow_data));
+      end
+      default: begin
+        fork
+          begin
+            @(posedge hclk);
+            #(hclk_period * 0.05);
+            hresetn = 1'b0;
+            repeat (7) @(posedge hclk);
+            fabric_release_with_read(REG_WINDOW, follow_data, follow_resp);
+          end
+          core_reset(16, (15.0 + 0.01 * $urandom_range(200)) * clk_period);
+        join
+        if (follow_resp != AHB_ERROR)
+          fail($sformatf("WINDOW read at the first hclk edge after hresetn rose, rst_n still low (%s): %s", name,
+                         response_name(follow_resp)));
+      end
+    endcase
+
+    wait_status(0, 1'b0, 100, seen);
+    if (kind != 1) begin
+      reg_expect(REG_WINDOW, 32'h000fffff, 32'd0);
+      reg_expect(REG_BIAS, 32'h8000ffff, 32'd0);
+      wait_ports_open(core_release_time);
+      wait_status(1, 1'b1, 10, seen);
+      reg_expect(REG_STATUS, 32'h0000001f, 32'h00000002);
+    end else begin
+      reg_expect(REG_WINDOW, 32'h000fffff, {12'd0, BASE});
+      reg_expect(REG_STATUS, 32'h0000001b, 32'h00000002);
+    end
+    wait_drained();
+    $display("%s in traffic (%s): accepted %0d answered %0d", kinds[kind], name, board.accepted, board.answered);
+  endtask
+
+  // hresetn in the first hclk cycle after an MBIST_CTRL start write (offset -1) or in hclk cycle offset
+  // of it; while the run is busy, refused writes and reads with the reply's data bits late
+  task automatic fabric_reset_at_mbist_start(input int offset, input int setting);
+    logic [31:0] status;
+    logic [31:0] data;
+    int resp;
+    int status_resp;
+    longint seen;
+    longint fall_edge;
+    bit written;
+    string name;
+
+    name = resolve_first_stages(setting);
+    fall_edge = ready_fall_edge;
+    board.update_open = 1'b1;
+    written = 1'b0;
+    fork
+      begin
+        u_ahb.write(REG_MBIST_CTRL, 32'd1, resp);
+        written = 1'b1;
+      end
+      begin
+        if (offset < 0) begin
+          wait (written);
+        end else begin
+          @(posedge ahb_hsel);
+          repeat (offset) @(posedge hclk);
+        end
+        #(hclk_period * 0.05);
+        hresetn = 1'b0;
+        repeat (7) @(posedge hclk);
+        fabric_release_with_read(REG_STATUS, status, status_resp);
+      end
+    join
+    if (status[3]) board.device_page.delete();
+    board.update_open = 1'b0;
+    if (status_resp != AHB_OKAY)
+      fail($sformatf("STATUS read at the first hclk edge after hresetn rose: %s", response_name(status_resp)));
+    if (offset < 0 && (resp != AHB_OKAY || !status[3]))
+      fail($sformatf("MBIST start write answered %s, STATUS %h after the fabric reset (%s)", response_name(resp),
+                     status, name));
+
+    if (status[3]) begin
+      void'(resolve_first_stages(REPLY_DATA_LATE));
+      for (int phase = 1; phase <= 4; phase++)
+        for (int parity = 0; parity < 2; parity++) begin
+          set_hclk_phase(0.1 * phase);
+          repeat (parity) @(posedge hclk);
+          reg_write(REG_WINDOW, {12'd0, OTHER_BASE}, AHB_ERROR, resp);
+          reg_read(REG_BIAS, AHB_OKAY, data, resp);
+          reg_expect(REG_WINDOW, 32'h000fffff, {12'd0, board.window_base});
+        end
+      void'(resolve_first_stages(setting));
+      wait_status(4, 1'b1, 5000, seen);
+      if (ready_rise_edge - ready_fall_edge != longint'(MBIST_CYCLES) + 1)
+        fail($sformatf("request ports closed for %0d cycles by an MBIST start before hresetn, expected %0d",
+                       ready_rise_edge - ready_fall_edge, MBIST_CYCLES + 1));
+      reg_expect(REG_MBIST_FAIL, 32'hffffffff, 32'd0);
+    end
+
+    // no second run, and no late start of a dropped write
+    for (int check = 0; check < 3; check++) begin
+      cycles(150);
+      reg_expect(REG_STATUS, 32'h0000000e, 32'h00000002);
+    end
+    if (!status[3] && ready_fall_edge != fall_edge) fail("request ports closed after a dropped MBIST start");
+    reg_write(REG_WINDOW, {12'd0, board.window_base}, AHB_OKAY, resp);
+    wait_status(2, 1'b0, 100, seen);
+    $display("MBIST start with hresetn %s (%s): %s",
+             pick(offset < 0, "right after the response", $sformatf("in hclk cycle %0d", offset)), name,
+             pick(status[3], "ran once", "dropped, never started"));
+  endtask
+
+  task automatic run_crossing();
+    logic [31:0] data;
+    int resp;
+    int read_cycles;
+    longint seen;
+    string outcome;
+    string strictness;
+    string one;
+    bit strict;
+    int read_settings [3] = '{EARLY, CORE_UP_LATE, REPLY_DATA_LATE};
+    int write_settings [3] = '{EARLY, CORE_UP_LATE, REQUEST_DATA_LATE};
+    int fabric_settings [3] = '{EARLY, AHB_UP_LATE, REQUEST_DATA_LATE};
+
+    power_up(2, data, resp);
+    if (resp != AHB_OKAY || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after the fabric reset: response %0d data %h", resp, data));
+    wait_ports_open(core_release_time);
+    wait_drained();
+
+    // resets in traffic
+    for (int kind = 0; kind < 4; kind++) begin
+      reset_in_traffic(kind, EARLY);
+      reset_in_traffic(kind, kind == 0 ? CORE_RESET_LATE : (kind == 1 ? FABRIC_RESET_LATE : RESETS_LATE));
+    end
+
+    // length of a core-side read in clk cycles
+    reg_read(REG_BIAS, AHB_OKAY, data, resp);
+    read_cycles = int'((u_ahb.end_time - u_ahb.start_time) / clk_period) + 1;
+    $display("a BIAS read takes %0d clk cycles", read_cycles);
+
+    // A WINDOW read waiting for its reply when rst_n falls, just before and just after its request
+    // toggle leaves (2.9 hclk cycles after hsel rises), with either value of the toggle before it.
+    core_reset(16, 0.3 * clk_period);
+    wait_status(0, 1'b0, 100, seen);
+    request_toggle = 1'b0;
+    foreach (read_settings[index]) begin
+      if (read_settings[index] == REPLY_DATA_LATE) continue;
+      outcome = "";
+      for (int phase = 1; phase <= 4; phase++)
+        for (int position = 0; position < 3; position++) begin
+          set_hclk_phase(0.1 * phase);
+          core_reset_in_transfer(REG_WINDOW, 1'b0, 2.9 * hclk_period + (position == 0 ? -0.6 : 0.05) * clk_period,
+                                 read_settings[index], position != 2, one, strict);
+          outcome = {outcome, one};
+        end
+      $display("WINDOW read waiting for its reply at rst_n (%s): %s", resolve_first_stages(read_settings[index]),
+               outcome);
+    end
+
+    // rst_n in every clk cycle of a read and of a write of a core-side register
+    for (int write = 0; write < 2; write++)
+      for (int index = 0; index < 3; index++) begin
+        int setting;
+        setting = write ? write_settings[index] : read_settings[index];
+        outcome = "";
+        strictness = "";
+        for (int offset = 0; offset <= read_cycles; offset++) begin
+          set_hclk_phase(0.1 * (1 + offset % 4));
+          core_reset_in_transfer(REG_BIAS, write[0], offset * clk_period, setting, (offset / 4) % 2 == 0, one,
+                                 strict);
+          outcome = {outcome, one};
+          strictness = {strictness, pick(strict, "*", ".")};
+        end
+        $display("rst_n in clk cycles 0 to %0d of a BIAS %s (%s): %s, ERROR required at %s", read_cycles,
+                 pick(write[0], "write", "read"), resolve_first_stages(setting), outcome, strictness);
+      end
+    wait_ports_open(core_release_time);
+    wait_drained();
+
+    // hresetn in every hclk cycle of a read and of a write of WINDOW
+    set_window(BASE);
+    for (int write = 0; write < 2; write++)
+      foreach (fabric_settings[index]) begin
+        outcome = "";
+        for (int offset = 0; offset <= read_cycles * 2 / 5 + 1; offset++) begin
+          set_hclk_phase(0.1 * (1 + offset % 4));
+          fabric_reset_in_transfer(write[0], offset, fabric_settings[index], one);
+          outcome = {outcome, one};
+        end
+        $display("hresetn in hclk cycles 0 to %0d of a WINDOW %s (%s): %s", read_cycles * 2 / 5 + 1,
+                 pick(write[0], "write", "read"), resolve_first_stages(fabric_settings[index]), outcome);
+      end
+    wait_drained();
+
+    // hresetn right after an MBIST start and during one
+    fabric_reset_at_mbist_start(-1, REQUEST_DATA_LATE);
+    fabric_reset_at_mbist_start(0, REQUEST_DATA_LATE);
+    void'(resolve_first_stages(EARLY));
+    set_window(BASE);
+  endtask
+
   // error handling
   task automatic run_errors();
     logic [31:0] data;
@@ -1570,6 +2047,7 @@ module aou_tb;
       "bias": run_bias();
       "fadd": run_fadd();
       "reset": run_reset();
+      "crossing": run_crossing();
       "errors": run_errors();
       "random": run_random();
       default: begin
