@@ -301,11 +301,11 @@ of the design review, first (R) and second (S), that the run covers.
        every ``clk`` cycle of a BIAS read and of a BIAS write, and
        ``hresetn`` in every ``hclk`` cycle of a WINDOW read and of a WINDOW
        write, at four ``hclk`` phases. ``hresetn`` right after an MBIST_CTRL
-       start write and in its address phase. Each case runs with its first
-       stages early and late.
-     - the outcomes that the interface specification gives for each case,
-       and that no access is left without a response, no atomic is lost or
-       answered twice and no register write is replayed after a reset
+       start write and in its address phase. Each case runs under the
+       resolutions of the first stages that the table below gives.
+     - the outcomes of Reset and crossing cases below, and that no access
+       is left without a response, no atomic is lost or answered twice and
+       no register write is replayed after a reset
      - resets, register crossing
    * - ``+test=errors``
      - Misaligned and reserved-opcode requests, error returns once and on
@@ -323,6 +323,126 @@ of the design review, first (R) and second (S), that the run covers.
        port, and bias flips.
      - the common checks
      - mixed
+
+Reset and crossing cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case below is run in the design's own bench, where every first stage
+resolves at its first edge, and in a late-resolution build under the
+resolutions named in the last column. The expected outcomes are those of the
+interface specification (Resets, Registers). A core-side access counts as
+unanswerable by the core when the first ``clk`` edge after ``rst_n`` falls
+comes no later than the first ``clk`` edge after the access's request toggle
+leaves the AHB-Lite side, because the core answers three edges after the
+toggle arrives and its logic is reset from edge 5. The toggle's value before
+the access matters because the core's reset returns its reply toggle to 0,
+which matches a request toggle of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected outcome
+     - run
+     - late-resolution build (seeds 1 to 3)
+   * - Both resets low from time zero, released after 16 ``clk`` and 8
+       ``hclk`` edges, requests offered on every port from time zero
+     - A request taken at edges 1 to 3 gets no response. After edge 3 and
+       until the release no request is taken and no valid output is high.
+       Every later request gets exactly one response. ID read at the first
+       ``hclk`` edge after the release answers OKAY.
+     - reset, crossing
+     - Holds, but not exercised: every flop starts at 0 in Verilator, so the
+       held pin is no change at the first stage.
+   * - ``rst_n`` alone for 16 cycles at a random point of random traffic
+     - Atomics in flight end without a response and later ones get exactly
+       one. A STATUS read started in the first ``hclk`` cycle after the
+       release answers OKAY with 0x01. WINDOW and BIAS read 0, and the ports
+       open within 300 cycles.
+     - crossing
+     - Holds, early and with ``core_reset`` late.
+   * - ``hresetn`` alone for 8 cycles during a WINDOW read, in random
+       traffic
+     - The read ends without a response. A WINDOW read sampled at the first
+       ``hclk`` edge after the release is held in wait states and answers
+       OKAY with the window. Atomics are not disturbed.
+     - crossing
+     - Holds, early and with ``fabric_reset`` late.
+   * - ``rst_n``, then ``hresetn`` 2 to 8 ns later, in random traffic
+     - As for ``rst_n`` alone. A WINDOW read sampled at the first ``hclk``
+       edge after ``hresetn`` rises answers OKAY with 0.
+     - crossing
+     - Holds, early and with both reset stages late.
+   * - ``hresetn``, then ``rst_n`` 15 to 17 ns later, in random traffic
+     - A WINDOW read sampled at the first ``hclk`` edge after ``hresetn``
+       rises, with ``rst_n`` still low, answers ERROR.
+     - crossing
+     - Holds, early and with both reset stages late.
+   * - A WINDOW read waiting for its reply when ``rst_n`` falls, 0.6 ``clk``
+       cycles before or 0.05 after its request toggle leaves, at four
+       ``hclk`` phases, with the toggle at 1 or 0 before the read
+     - ERROR, never OKAY
+     - crossing
+     - Holds early. With ``core_up`` late, 8 of the 12 reads answer OKAY.
+   * - ``rst_n`` in each ``clk`` cycle of a BIAS read, from its address phase
+       to its response (22 cycles), at four ``hclk`` phases
+     - ERROR where the core cannot answer (the first 8 cycles), elsewhere
+       ERROR or OKAY with the register's value. A read started in the first
+       ``hclk`` cycle after the release answers ERROR. BIAS then reads 0.
+     - crossing
+     - Holds early. With ``core_up`` late, OKAY in 2 cycles where ERROR is
+       required. With the reply's data bits late and its toggle early, OKAY
+       with the previous reply's data in 6 cycles.
+   * - ``rst_n`` in each ``clk`` cycle of a BIAS write
+     - The response as for the read. Once the AHB-Lite side has seen the
+       release, BIAS reads 0 and STATUS bit 2 is clear, so the write is not
+       carried out after the reset.
+     - crossing
+     - Holds early and with the request's data bits late. With ``core_up``
+       late, OKAY in 2 cycles where ERROR is required.
+   * - ``hresetn`` in each ``hclk`` cycle of a WINDOW read (10 cycles)
+     - No response, or OKAY with the window, never ERROR. A WINDOW read
+       sampled at the first ``hclk`` edge after the release answers OKAY
+       with the window.
+     - crossing
+     - Holds early, with ``ahb_up`` late and with the request's data bits
+       late. No response in cycles 0 to 7, OKAY in 8 and 9.
+   * - ``hresetn`` in each ``hclk`` cycle of a WINDOW write
+     - No response, or OKAY. The write is carried out or dropped, and
+       carried out when answered OKAY. The read at the first ``hclk`` edge
+       after the release shows the old or the new value, and WINDOW keeps
+       its value from then on.
+     - crossing
+     - Holds under the same three resolutions. Dropped in cycles 0 and 1,
+       carried out from cycle 2.
+   * - ``hresetn`` in the first ``hclk`` cycle after the response of an
+       MBIST_CTRL start write
+     - The write is kept and never replayed. STATUS bit 3 is set at the
+       first ``hclk`` edge after the release, the request ports are closed
+       for exactly 7,337 cycles, MBIST_FAIL reads 0, no second run follows
+       and WINDOW can be written afterwards.
+     - crossing
+     - Holds with the request's data bits late and its toggle early.
+   * - ``hresetn`` in the address phase of an MBIST_CTRL start write
+     - The write is dropped. STATUS bit 3 stays clear and the ports never
+       close.
+     - crossing
+     - Holds with the request's data bits late and its toggle early.
+   * - Refused WINDOW writes and reads of BIAS and WINDOW during that MBIST
+       run, at four ``hclk`` phases, each started on two successive ``hclk``
+       edges
+     - ERROR for the writes, OKAY with the register's value for the reads
+     - crossing
+     - Holds early. With the reply's data bits late and its toggle early,
+       every WINDOW read returns the BIAS read's data and 4 of the 8 writes
+       answer OKAY.
+   * - Both resets together in traffic, ``rst_n`` in each cycle of a WINDOW
+       write and ``hresetn`` in each ``hclk`` cycle of it, ``rst_n`` held 150
+       cycles with register accesses, BIAS writes across the bias clear
+     - as the Runs table gives
+     - reset
+     - Holds early. With every first stage at random, register reads return
+       wrong data.
 
 Figures
 ~~~~~~~
@@ -398,7 +518,9 @@ Verilator. The latency run measures 9 cycles for every request, 7 for the
 return of an integer atomic and 9 for that of an FP32 add. Under contention
 in the stream the FP32 add Y takes 9 cycles, 8 where its fill is bypassed to
 its read, and 10 where its fill reaches the slice in the cycle of its issue
-decision. All eleven runs pass in Verilator, in 11.6 s together. On the RTL
+decision. All twelve runs pass in Verilator (``make bench-verilator`` with
+the twelve runs of the design description), in 12.9 s together, of which the
+crossing run takes 3.5 s. On the RTL
 before the host-forward read port was shared in turns, the host rate was 333
 and the workload run failed.
 
