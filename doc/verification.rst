@@ -383,7 +383,8 @@ which matches a request toggle of 0.
        ``hclk`` phases, with the toggle at 1 or 0 before the read
      - ERROR, never OKAY
      - crossing
-     - Holds early. With ``core_up`` late, 8 of the 12 reads answer OKAY.
+     - Holds early. With ``core_up`` late, 8 of the 12 reads answer OKAY
+       (listed miss).
    * - ``rst_n`` in each ``clk`` cycle of a BIAS read, from its address phase
        to its response (22 cycles), at four ``hclk`` phases
      - ERROR where the core cannot answer (the first 8 cycles), elsewhere
@@ -392,14 +393,14 @@ which matches a request toggle of 0.
      - crossing
      - Holds early. With ``core_up`` late, OKAY in 2 cycles where ERROR is
        required. With the reply's data bits late and its toggle early, OKAY
-       with the previous reply's data in 6 cycles.
+       with the previous reply's data in 6 cycles (listed misses).
    * - ``rst_n`` in each ``clk`` cycle of a BIAS write
      - The response as for the read. Once the AHB-Lite side has seen the
        release, BIAS reads 0 and STATUS bit 2 is clear, so the write is not
        carried out after the reset.
      - crossing
      - Holds early and with the request's data bits late. With ``core_up``
-       late, OKAY in 2 cycles where ERROR is required.
+       late, OKAY in 2 cycles where ERROR is required (listed miss).
    * - ``hresetn`` in each ``hclk`` cycle of a WINDOW read (10 cycles)
      - No response, or OKAY with the window, never ERROR. A WINDOW read
        sampled at the first ``hclk`` edge after the release answers OKAY
@@ -435,14 +436,50 @@ which matches a request toggle of 0.
      - crossing
      - Holds early. With the reply's data bits late and its toggle early,
        every WINDOW read returns the BIAS read's data and 4 of the 8 writes
-       answer OKAY.
+       answer OKAY (listed miss).
    * - Both resets together in traffic, ``rst_n`` in each cycle of a WINDOW
        write and ``hresetn`` in each ``hclk`` cycle of it, ``rst_n`` held 150
        cycles with register accesses, BIAS writes across the bias clear
      - as the Runs table gives
      - reset
      - Holds early. With every first stage at random, register reads return
-       wrong data.
+       wrong data (listed miss).
+
+Two causes lie behind every listed miss, both in the reply crossing from
+``clk`` to ``hclk``. The core sets its reply data one ``clk`` cycle before
+the reply toggle, and its down flag (``core_up_launch``) falls one ``clk``
+cycle before the core reset returns the toggle to 0. One ``clk`` cycle is
+less than one ``hclk`` period, so the data or the down flag and the toggle
+often reach their first stages between the same two ``hclk`` edges. When the
+data or the down flag then resolves late and the toggle early, the AHB-Lite
+side takes the reply before it has the data, or before it has seen the core
+go down. A read returns the previous reply's data, a refused write is
+answered OKAY, and an access under ``rst_n`` is answered OKAY instead of
+ERROR. With every first stage at random, the reset and errors runs (seeds 1
+to 3) and the mbist run (seeds 1 and 2) fail on register reads by the same
+cause. The request crossing sets its data one ``hclk`` cycle ahead of its
+toggle, more than a ``clk`` period, and every case of it holds.
+
+The late-resolution stage delays a changed bit wherever in the cycle it
+changed. A real first stage resolves late only for a change close to its
+edge, and with the crossing paths held to 500 ps by the constraints, the
+toggle, launched a ``clk`` cycle after the data or the down flag, then
+arrives after that edge and is taken together with the late bit. The reply
+crossing is therefore correct only while that bound holds. The misses are
+kept in ``tb/pending`` and the RTL is left as released.
+
+A change that removes them was tried on a copy of the RTL, outside the
+repository. The AHB-Lite side takes the reply one ``hclk`` edge after it
+sees the toggle match, with ``core_up`` and ``reply_error``, and completes
+the access only if ``core_up`` is still high one edge later, in two more
+states of ``aou_ahb_regs``. Every core-side access then takes two ``hclk``
+cycles more. With it the crossing run passed in the late-resolution build at
+seeds 1 to 3, and so did the reset and errors runs with every first stage at
+random. The mbist run passed at seeds 2 and 3 and failed at seed 1 on its
+check that no request is taken more than three ``hclk`` cycles before the
+STATUS read that shows MBIST done, an allowance that a STATUS bit resolving
+late can exceed; that failure was not examined further. All twelve runs
+passed with the late stage switched off, where ``mbist_cycles`` reads 7,330.
 
 Figures
 ~~~~~~~
