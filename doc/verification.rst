@@ -330,11 +330,12 @@ Reset and crossing cases
 Each case below is run in the design's own bench, where every first stage
 resolves at its first edge, and in a late-resolution build under the
 resolutions named in the last column. The expected outcomes are those of the
-interface specification (Resets, Registers). A core-side access counts as
-unanswerable by the core when the first ``clk`` edge after ``rst_n`` falls
-comes no later than the first ``clk`` edge after the access's request toggle
-leaves the AHB-Lite side, because the core answers three edges after the
-toggle arrives and its logic is reset from edge 5. The toggle's value before
+interface specification (Resets, Registers). A core-side access must end
+with ERROR when the first ``clk`` edge after ``rst_n`` falls comes no later
+than the first ``clk`` edge after the access's request toggle leaves the
+AHB-Lite side. The core launches an answer three edges after it takes the
+toggle, so its answer then leaves no earlier than its down flag at edge 4,
+and the AHB-Lite side checks the down flag first. The toggle's value before
 the access matters because the core's reset returns its reply toggle to 0,
 which matches a request toggle of 0.
 
@@ -556,8 +557,8 @@ return of an integer atomic and 9 for that of an FP32 add. Under contention
 in the stream the FP32 add Y takes 9 cycles, 8 where its fill is bypassed to
 its read, and 10 where its fill reaches the slice in the cycle of its issue
 decision. All twelve runs pass in Verilator (``make bench-verilator`` with
-the twelve runs of the design description), in 12.9 s together, of which the
-crossing run takes 3.5 s. On the RTL
+the twelve runs of the design description), in 12.3 s together, of which the
+crossing run takes 3.2 s. On the RTL
 before the host-forward read port was shared in turns, the host rate was 333
 and the workload run failed.
 
