@@ -409,14 +409,21 @@ port registers, so the chip adds nothing for the spread inside the unit.
 
 Both resets may be asserted asynchronously, and neither needs the other in
 any order: each may be asserted and released alone or with the other. The
-reset simulation tests both at power-on and each alone in mid-traffic. The
-chip must connect them as follows:
+reset simulation tests both at power-on and each alone in mid-traffic, and
+the testbench's crossing run tests each at its minimum length alone and
+overlapping the other in traffic, and in every cycle of a register access.
+The chip must connect them as follows:
 
 * ``rst_n`` must be the same reset that resets the last-level cache ports and
   the CXL link layer of the same port, so that no cache return or H2D
   response crosses a core reset.
 * The link layer must give its first D2H credit no earlier than 8 ``clk``
   cycles after ``rst_n`` is released. Earlier credits are lost.
+* The fabric masters must be held in reset, or must ignore the unit's ports,
+  until ``rst_n`` has been released once. At power-up a request offered while
+  ``rst_n`` is low can be taken at one of the first three ``clk`` edges, and
+  the reset then ends it without a response. The cache ports and the link
+  layer already share ``rst_n``.
 * ``hresetn`` must be released in step with ``hclk``, as the AHB-Lite bus
   reset is. A transfer may start in the first cycle after the release, and
   the target holds it with wait states until its logic has left reset.

@@ -76,7 +76,9 @@ no atomic has touched holds a fixed hash of its address.
 The cache port and host models, and the link credits, are reset with the core
 reset, so no return or H2D response crosses it. The fabric masters are not:
 a request offered before a reset stays offered, so the first request after
-each reset is offered in the first cycle in which a port is ready.
+each reset is offered in the first cycle in which a port is ready. In the
+reset and crossing runs the masters offer requests from time zero, while
+``rst_n`` is low.
 
 Checks
 ~~~~~~
@@ -121,9 +123,12 @@ open.
        in the next cycle. No tag is open twice, reserved bits are 0 and the
        address is aligned.
    * - reset
-     - From 6 cycles after ``rst_n`` falls until its release, every request
-       ready and every valid output is low. The ports are ready within 300
-       cycles of the release.
+     - Edge 1 is the first ``clk`` edge after ``rst_n`` falls, or after time
+       zero. In the reset and crossing runs no request is taken and every
+       valid output is low after edge 3 until the release, or after edge 4
+       when the first stage resolved the fall late. The other runs check the
+       same from edge 6. A request taken in reset gets no response. The ports
+       are ready within 300 cycles of the release.
    * - registers
      - Values and OKAY or ERROR responses are as the interface specification
        gives them.
@@ -147,6 +152,24 @@ earlier value and make the chain ambiguous.
 After a core reset the reference takes each word from memory, because atomics
 in flight end without a response and may or may not have written. An answered
 result that is missing from memory at that point is reported as a note.
+
+Late resolution
+~~~~~~~~~~~~~~~
+
+A synchronizer's first stage that samples a changing input may resolve to
+the old value and take the new one an edge later. The runs choose this for
+each crossing through ``set_resolve`` of the package ``aou_tb_sync_pkg``:
+every change early, every change late, or only chosen bits late. The
+crossings are named by their first stages: ``core_reset`` and
+``fabric_reset`` (the reset synchronizers), ``core_up`` (the core's down flag
+on ``hclk``), ``ahb_up`` (the AHB-Lite side's down flag on ``clk``),
+``request`` and ``reply`` (the register crossing's toggle and data bits).
+The stage that acts on these settings is ``tb/aou_tb_late.sv``, which forces
+the first stages from outside the unit. It is compiled only into the
+late-resolution builds, where it is appended to the bench files, and a
+crossing that a run leaves unset resolves at random under the run's seed.
+In the design's own bench the settings do nothing and every change resolves
+at its first edge. A case holds the same expected outcome in both builds.
 
 Runs
 ----
@@ -234,7 +257,8 @@ of the design review, first (R) and second (S), that the run covers.
      - opcode results through the order rule
      - R5, S2, opcodes
    * - ``+test=reset``
-     - Both resets at minimum length from the start, the core reset alone in
+     - Both resets at minimum length from time zero, with four requests
+       offered on every port from time zero, the core reset alone in
        traffic, the core reset held 150 cycles with register accesses, the
        fabric reset alone during a BIAS write, and both together in traffic.
        Then the core reset started in each cycle of a WINDOW write, and the
@@ -251,11 +275,13 @@ of the design review, first (R) and second (S), that the run covers.
        When the write completes, one atomic is offered to the page and one
        to the page of the next bit of its row, and a second atomic goes to
        the page after STATUS bit 2 has cleared.
-     - The first link credit comes exactly 8 cycles after release and
-       D2H_CREDITS reads 2, and 0 after a later reset. During a core reset
-       core-side registers answer ERROR while ID and STATUS answer OKAY. ID
-       reads correctly in the first cycle after a fabric reset. WINDOW reads
-       0 after a core reset, or the new value when the write completed OKAY.
+     - A request taken at the first three edges gets no response, and every
+       later one gets exactly one. The first link credit comes exactly 8
+       cycles after release and D2H_CREDITS reads 2, and 0 after a later
+       reset. During a core reset core-side registers answer ERROR while ID
+       and STATUS answer OKAY. ID reads correctly in the first cycle after a
+       fabric reset. WINDOW reads 0 after a core reset, or the new value when
+       the write completed OKAY.
        Requests to the bit 63 pages offered in the first ready cycle take the
        host path.
 
@@ -266,6 +292,21 @@ of the design review, first (R) and second (S), that the run covers.
        each on the port of its slice and no D2H pair, and the atomic on the
        next bit makes one D2H pair. BIAS then reads back as written.
      - R6, R7, R8, S6, resets
+   * - ``+test=crossing``
+     - Both resets at minimum length from time zero with two requests
+       offered on every port. Each reset at minimum length alone and
+       overlapping the other in either order, at a random point of random
+       traffic with random device pages. A WINDOW read with ``rst_n`` falling
+       just before and just after its request toggle leaves. ``rst_n`` in
+       every ``clk`` cycle of a BIAS read and of a BIAS write, and
+       ``hresetn`` in every ``hclk`` cycle of a WINDOW read and of a WINDOW
+       write, at four ``hclk`` phases. ``hresetn`` right after an MBIST_CTRL
+       start write and in its address phase. Each case runs under the
+       resolutions of the first stages that the table below gives.
+     - the outcomes of Reset and crossing cases below, and that no access
+       is left without a response, no atomic is lost or answered twice and
+       no register write is replayed after a reset
+     - resets, register crossing
    * - ``+test=errors``
      - Misaligned and reserved-opcode requests, error returns once and on
        every read of words with joined atomics, and error returns on every
@@ -282,6 +323,164 @@ of the design review, first (R) and second (S), that the run covers.
        port, and bias flips.
      - the common checks
      - mixed
+
+Reset and crossing cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case below is run in the design's own bench, where every first stage
+resolves at its first edge, and in a late-resolution build under the
+resolutions named in the last column. The expected outcomes are those of the
+interface specification (Resets, Registers). A core-side access must end
+with ERROR when the first ``clk`` edge after ``rst_n`` falls comes no later
+than the first ``clk`` edge after the access's request toggle leaves the
+AHB-Lite side. The core launches an answer three edges after it takes the
+toggle, so its answer then leaves no earlier than its down flag at edge 4,
+and the AHB-Lite side checks the down flag first. The toggle's value before
+the access matters because the core's reset returns its reply toggle to 0,
+which matches a request toggle of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected outcome
+     - run
+     - late-resolution build (seeds 1 to 3)
+   * - Both resets low from time zero, released after 16 ``clk`` and 8
+       ``hclk`` edges, requests offered on every port from time zero
+     - A request taken at edges 1 to 3 gets no response. After edge 3 and
+       until the release no request is taken and no valid output is high.
+       Every later request gets exactly one response. ID read at the first
+       ``hclk`` edge after the release answers OKAY.
+     - reset, crossing
+     - Holds, but not exercised: every flop starts at 0 in Verilator, so the
+       held pin is no change at the first stage.
+   * - ``rst_n`` alone for 16 cycles at a random point of random traffic
+     - Atomics in flight end without a response and later ones get exactly
+       one. A STATUS read started in the first ``hclk`` cycle after the
+       release answers OKAY with 0x01. WINDOW and BIAS read 0, and the ports
+       open within 300 cycles.
+     - crossing
+     - Holds, early and with ``core_reset`` late.
+   * - ``hresetn`` alone for 8 cycles during a WINDOW read, in random
+       traffic
+     - The read ends without a response. A WINDOW read sampled at the first
+       ``hclk`` edge after the release is held in wait states and answers
+       OKAY with the window. Atomics are not disturbed.
+     - crossing
+     - Holds, early and with ``fabric_reset`` late.
+   * - ``rst_n``, then ``hresetn`` 2 to 8 ns later, in random traffic
+     - As for ``rst_n`` alone. A WINDOW read sampled at the first ``hclk``
+       edge after ``hresetn`` rises answers OKAY with 0.
+     - crossing
+     - Holds, early and with both reset stages late.
+   * - ``hresetn``, then ``rst_n`` 15 to 17 ns later, in random traffic
+     - A WINDOW read sampled at the first ``hclk`` edge after ``hresetn``
+       rises, with ``rst_n`` still low, answers ERROR.
+     - crossing
+     - Holds, early and with both reset stages late.
+   * - A WINDOW read waiting for its reply when ``rst_n`` falls, 0.6 ``clk``
+       cycles before or 0.05 after its request toggle leaves, at four
+       ``hclk`` phases, with the toggle at 1 or 0 before the read
+     - ERROR, never OKAY
+     - crossing
+     - Holds early. With ``core_up`` late, 8 of the 12 reads answer OKAY
+       (listed miss).
+   * - ``rst_n`` in each ``clk`` cycle of a BIAS read, from its address phase
+       to its response (22 cycles), at four ``hclk`` phases
+     - ERROR where the core cannot answer (the first 8 cycles), elsewhere
+       ERROR or OKAY with the register's value. A read started in the first
+       ``hclk`` cycle after the release answers ERROR. BIAS then reads 0.
+     - crossing
+     - Holds early. With ``core_up`` late, OKAY in 2 cycles where ERROR is
+       required. With the reply's data bits late and its toggle early, OKAY
+       with the previous reply's data in 6 cycles (listed misses).
+   * - ``rst_n`` in each ``clk`` cycle of a BIAS write
+     - The response as for the read. Once the AHB-Lite side has seen the
+       release, BIAS reads 0 and STATUS bit 2 is clear, so the write is not
+       carried out after the reset.
+     - crossing
+     - Holds early and with the request's data bits late. With ``core_up``
+       late, OKAY in 2 cycles where ERROR is required (listed miss).
+   * - ``hresetn`` in each ``hclk`` cycle of a WINDOW read (10 cycles)
+     - No response, or OKAY with the window, never ERROR. A WINDOW read
+       sampled at the first ``hclk`` edge after the release answers OKAY
+       with the window.
+     - crossing
+     - Holds early, with ``ahb_up`` late and with the request's data bits
+       late. No response in cycles 0 to 7, OKAY in 8 and 9.
+   * - ``hresetn`` in each ``hclk`` cycle of a WINDOW write
+     - No response, or OKAY. The write is carried out or dropped, and
+       carried out when answered OKAY. The read at the first ``hclk`` edge
+       after the release shows the old or the new value, and WINDOW keeps
+       its value from then on.
+     - crossing
+     - Holds under the same three resolutions. Dropped in cycles 0 and 1,
+       carried out from cycle 2.
+   * - ``hresetn`` in the first ``hclk`` cycle after the response of an
+       MBIST_CTRL start write
+     - The write is kept and never replayed. STATUS bit 3 is set at the
+       first ``hclk`` edge after the release, the request ports are closed
+       for exactly 7,337 cycles, MBIST_FAIL reads 0, no second run follows
+       and WINDOW can be written afterwards.
+     - crossing
+     - Holds with the request's data bits late and its toggle early.
+   * - ``hresetn`` in the address phase of an MBIST_CTRL start write
+     - The write is dropped. STATUS bit 3 stays clear and the ports never
+       close.
+     - crossing
+     - Holds with the request's data bits late and its toggle early.
+   * - Refused WINDOW writes and reads of BIAS and WINDOW during that MBIST
+       run, at four ``hclk`` phases, each started on two successive ``hclk``
+       edges
+     - ERROR for the writes, OKAY with the register's value for the reads
+     - crossing
+     - Holds early. With the reply's data bits late and its toggle early,
+       every WINDOW read returns the BIAS read's data and 4 of the 8 writes
+       answer OKAY (listed miss).
+   * - Both resets together in traffic, ``rst_n`` in each cycle of a WINDOW
+       write and ``hresetn`` in each ``hclk`` cycle of it, ``rst_n`` held 150
+       cycles with register accesses, BIAS writes across the bias clear
+     - as the Runs table gives
+     - reset
+     - Holds early. With every first stage at random, register reads return
+       wrong data (listed miss).
+
+Two causes lie behind every listed miss, both in the reply crossing from
+``clk`` to ``hclk``. The core sets its reply data one ``clk`` cycle before
+the reply toggle, and its down flag (``core_up_launch``) falls one ``clk``
+cycle before the core reset returns the toggle to 0. One ``clk`` cycle is
+less than one ``hclk`` period, so the data or the down flag and the toggle
+often reach their first stages between the same two ``hclk`` edges. When the
+data or the down flag then resolves late and the toggle early, the AHB-Lite
+side takes the reply before it has the data, or before it has seen the core
+go down. A read returns the previous reply's data, a refused write is
+answered OKAY, and an access under ``rst_n`` is answered OKAY instead of
+ERROR. With every first stage at random, the reset and errors runs (seeds 1
+to 3) and the mbist run (seeds 1 and 2) fail on register reads by the same
+cause. The request crossing sets its data one ``hclk`` cycle ahead of its
+toggle, more than a ``clk`` period, and every case of it holds.
+
+The late-resolution stage delays a changed bit wherever in the cycle it
+changed. A real first stage resolves late only for a change close to its
+edge, and with the crossing paths held to 500 ps by the constraints, the
+toggle, launched a ``clk`` cycle after the data or the down flag, then
+arrives after that edge and is taken together with the late bit. The reply
+crossing is therefore correct only while that bound holds. The misses are
+kept in ``tb/pending`` and the RTL is left as released.
+
+A change that removes them was tried on a copy of the RTL, outside the
+repository. The AHB-Lite side takes the reply one ``hclk`` edge after it
+sees the toggle match, with ``core_up`` and ``reply_error``, and completes
+the access only if ``core_up`` is still high one edge later, in two more
+states of ``aou_ahb_regs``. Every core-side access then takes two ``hclk``
+cycles more. With it the crossing run passed in the late-resolution build at
+seeds 1 to 3, and so did the reset and errors runs with every first stage at
+random. The mbist run passed at seeds 2 and 3 and failed at seed 1 on its
+check that no request is taken more than three ``hclk`` cycles before the
+STATUS read that shows MBIST done, an allowance that a STATUS bit resolving
+late can exceed; that failure was not examined further. All twelve runs
+passed with the late stage switched off, where ``mbist_cycles`` reads 7,330.
 
 Figures
 ~~~~~~~
@@ -357,7 +556,9 @@ Verilator. The latency run measures 9 cycles for every request, 7 for the
 return of an integer atomic and 9 for that of an FP32 add. Under contention
 in the stream the FP32 add Y takes 9 cycles, 8 where its fill is bypassed to
 its read, and 10 where its fill reaches the slice in the cycle of its issue
-decision. All eleven runs pass in Verilator, in 11.6 s together. On the RTL
+decision. All twelve runs pass in Verilator (``make bench-verilator`` with
+the twelve runs of the design description), in 12.3 s together, of which the
+crossing run takes 3.2 s. On the RTL
 before the host-forward read port was shared in turns, the host rate was 333
 and the workload run failed.
 
@@ -550,22 +751,35 @@ The reset simulation and its bad inputs run in CI. The others read routed
 layouts and the reports of whole sign-off runs, so they run in
 ``make signoff``, after the sign-off of both levels.
 
-A weakness that no check holds: at power-up, before the first ``clk`` edges
-carry a held reset into its synchronizer, the fabric ports' ready outputs
-show the power-up values of ``ready_q`` and the synchronizer's open stage. A
-master that offers a request in that cycle can have it taken, and the reset
-then drops it. The reset run (``+test=reset``) offers four requests from time
-zero, and sign-off's gate-level run of it failed from one random start
-(``seed1``) on the slice netlist of run ``aou_slice_route_17``, with "no D2H
-pair sent with the two credits given 8 and 9 cycles after reset": the trace
-shows all four requests accepted at the first edge. The same run passed from
-44 other starts on that netlist (seeds 2 to 45) and from 30 on the slice
-netlist of release 1.0 (seeds 16 to 45). The four-state reset simulation
-allows an unknown output up to the third edge, so it does not see this
-either. Closing the ports before any clock edge needs the raw reset in the
-ready path, an asynchronous path that the reset's crossing scheme and the
-constraints do not have, so the RTL is left as it is in release 1.1. The hand-off
-generators (``pin-order``, ``scan-description``, ``mbist-description``,
-``port-budgets``, ``unit-views``) and the standalone read of the written
-constraints (``handoff-constraints-check``) each fail on the bad inputs of
-their ``-bad`` targets.
+At power-up, before the first ``clk`` edges carry the held reset into its
+synchronizer, the fabric ports' ready outputs show the power-up values of
+``ready_q`` and of the synchronizer's open stage, so a request offered from
+time zero can be taken at edges 1 to 3 and is then ended by the reset. The
+interface specification states this (Resets), and the integration notes
+require the fabric side to be held in reset, or to ignore the unit's ports,
+until ``rst_n`` has been released once. Closing the ports before any clock
+edge would need the raw reset in the ready path, an asynchronous path that
+the reset's crossing scheme and the constraints do not have, so the RTL is
+left as it is in release 1.1.
+
+The reset run offers four requests on every port from time zero and samples
+the first edge itself, because the common sampling starts at the second.
+Outputs at edges 1 to 3 are ignored, a request taken there must get no
+response, and after edge 3 no request may be taken and no valid output may
+be high. At most three requests of a port can be taken, so the fourth still
+carries the D2H pair that the two early link credits are checked with. The
+reset run of release 1.1 offered one request on each port, and sign-off's
+gate-level run of it failed from one random start (``seed1``) on the slice
+netlist of run ``aou_slice_route_17``, with "no D2H pair sent with the two
+credits given 8 and 9 cycles after reset", because all four requests had
+been taken at the first edge and the reset had ended them. The same run
+passed from 44 other starts on that netlist (seeds 2 to 45) and from 30 on
+the slice netlist of release 1.0 (seeds 16 to 45). The present reset run
+has been run in Verilator on the RTL only, not yet on the netlists from
+random starts. The four-state reset simulation allows an unknown output up
+to the third edge, so it does not see requests taken there.
+
+The hand-off generators (``pin-order``, ``scan-description``,
+``mbist-description``, ``port-budgets``, ``unit-views``) and the standalone
+read of the written constraints (``handoff-constraints-check``) each fail on
+the bad inputs of their ``-bad`` targets.
