@@ -5,6 +5,12 @@
 // more edge, at random per changed bit, and takes the change at the next edge.
 // The stage is held by a force that starts just after the edge, once the
 // second stage has sampled, and ends before the next edge.
+//
+// +late_resolution=1, the default, lets a bit resolve late only where it can
+// be metastable: a register crossing bit that changed within the 500 ps bound
+// of the constraints before the edge, and any change of a reset pin, which is
+// asynchronous. +late_resolution=2 lets every changed bit resolve late, as if
+// the crossing paths had no bound, and 0 turns the stage off.
 
 module aou_tb_late_stage #(
   parameter int WIDTH = 1
@@ -19,10 +25,14 @@ module aou_tb_late_stage #(
   import aou_tb_sync_pkg::*;
 
   string crossing;
-  bit enabled = 1'b1;
+  int mode = 1;
+  realtime bound = 0.0;
   logic [WIDTH-1:0] delayed = '0;
   logic [WIDTH-1:0] changed;
+  logic [WIDTH-1:0] eligible;
   logic [WIDTH-1:0] late;
+  logic [WIDTH-1:0] last_d = '0;
+  realtime changed_at [WIDTH];
   logic [31:0] state;
 
   initial begin
@@ -44,13 +54,27 @@ module aou_tb_late_stage #(
     end
     if (crossing == "") $error("late stage at %s belongs to no known crossing", path);
 
+    // register crossing paths are bounded, reset pins are not
+    if (crossing == "core_reset" || crossing == "fabric_reset") bound = 0.0;
+    else bound = CROSSING_BOUND_NS;
+
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    if ($value$plusargs("late_resolution=%d", setting)) enabled = setting != 0;
+    if ($value$plusargs("late_resolution=%d", setting)) mode = setting;
+    if (mode < 0 || mode > 2) $error("+late_resolution=%0d: 0 turns the late stage off, 1 bounds it, 2 lets every change resolve late", mode);
+    foreach (changed_at[bit_index]) changed_at[bit_index] = -1.0e9;
     state = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b) ^ name_hash(crossing);
     if (state == 0) state = 32'h1;
     late_present = 1'b1;
-    late_on = enabled;
+    late_on = mode != 0;
+    late_mode = mode;
+  end
+
+  // time of each bit's latest change
+  always @(d) begin
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++)
+      if (d[bit_index] !== last_d[bit_index]) changed_at[bit_index] = $realtime;
+    last_d = d;
   end
 
   function automatic bit has_part(string path, string part);
@@ -86,12 +110,16 @@ module aou_tb_late_stage #(
     old_value = stage;
     changed = (d ^ stage) & ~delayed;
     late = '0;
-    if (enabled && changed != 0) begin
+    eligible = '0;
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++)
+      eligible[bit_index] = mode == 2 || bound == 0.0 || $realtime - changed_at[bit_index] <= bound;
+    eligible &= changed;
+    if (mode != 0 && eligible != 0) begin
       case (resolve_of(crossing))
         RESOLVE_EARLY: late = '0;
-        RESOLVE_LATE: late = changed;
-        RESOLVE_MASK: late = changed & WIDTH'(late_bits[crossing]);
-        default: late = changed & random_bits();
+        RESOLVE_LATE: late = eligible;
+        RESOLVE_MASK: late = eligible & WIDTH'(late_bits[crossing]);
+        default: late = eligible & random_bits();
       endcase
     end
     if (changed != 0) begin
@@ -100,6 +128,7 @@ module aou_tb_late_stage #(
       changes[crossing] = (changes.exists(crossing) ? changes[crossing] : 0) + 1;
       change_time[crossing] = $realtime;
       change_late[crossing] = late != 0;
+      change_eligible[crossing] = eligible != 0;
     end
     delayed = late;
 

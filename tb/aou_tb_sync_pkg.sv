@@ -16,9 +16,13 @@ package aou_tb_sync_pkg;
   // crossings, by the name of their first stage
   localparam string CROSSINGS [6] = '{"core_reset", "fabric_reset", "core_up", "ahb_up", "request", "reply"};
 
+  // max delay of the register crossing paths in the constraints
+  localparam realtime CROSSING_BOUND_NS = 0.5;
+
   // set by the late stage at time zero
   bit late_present = 1'b0;
   bit late_on = 1'b0;
+  int late_mode = 0;
 
   // what the next changes of a crossing do; RESOLVE_MASK delays the bits of late_bits
   resolve_t resolve [string];
@@ -28,10 +32,11 @@ package aou_tb_sync_pkg;
   longint first_cycle [string];
   longint one_late [string];
 
-  // the latest change of each crossing: when its first stage first saw it, and
-  // whether any of its bits was delayed
+  // the latest change of each crossing: when its first stage first saw it,
+  // whether any of its bits could resolve late and whether one did
   longint changes [string];
   realtime change_time [string];
+  bit change_eligible [string];
   bit change_late [string];
 
   function automatic void set_resolve(string crossing, resolve_t mode, logic [63:0] bits = '0);
