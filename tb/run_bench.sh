@@ -8,8 +8,12 @@ shift || true
 bench_dir=${BENCH_DIR:-build/bench}
 mkdir -p "$bench_dir"
 
-runs=("+test=workload" "+test=latency" "+test=mbist" "+test=hazard" "+test=backpressure" "+test=bias"
-      "+test=fadd" "+test=reset" "+test=errors" "+test=random +seed=1" "+test=random +seed=2")
+# the runs of the design's own bench
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/aou.json"))["bench"]["plusargs"]))')
+if [ "${#runs[@]}" -eq 0 ] || [ -z "${runs[0]}" ]; then
+  echo "no runs in the bench plusargs of designs/aou.json"
+  exit 1
+fi
 if [ $# -gt 0 ]; then
   runs=()
   for name in "$@"; do runs+=("+${name//,/ +}"); done
