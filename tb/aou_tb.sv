@@ -31,12 +31,19 @@ module aou_tb;
     forever #(clk_period / 2.0) clk = !clk;
   end
 
+  // a shift is taken at the rising edge after it is set, so one set while hclk is high is not lost
+  realtime hclk_rise_time = -1.0;
+  realtime hclk_next_rise = -1.0;
   initial begin
     #(hclk_phase);
     forever begin
+      real shift;
       #(hclk_period / 2.0) hclk = 1'b1;
-      #(hclk_period / 2.0 + hclk_shift);
+      shift = hclk_shift;
       hclk_shift = 0.0;
+      hclk_rise_time = $realtime;
+      hclk_next_rise = $realtime + hclk_period + shift;
+      #(hclk_period / 2.0 + shift);
       hclk = 1'b0;
     end
   end
@@ -507,10 +514,26 @@ module aou_tb;
                      ($realtime - release_time) / clk_period));
   endtask
 
+  // A reset pin that changes in the time step of an edge of its clock races the synchronizer's first
+  // stage, and the hclk phase moves of the reset run can bring a change there, so such a change is moved
+  // 50 ps after the edge.
+  task automatic off_clk_edge();
+    real phase;
+    phase = $realtime / clk_period - $floor($realtime / clk_period);
+    if (phase > 0.49 && phase < 0.51) #(0.05);
+  endtask
+
+  task automatic off_hclk_edge();
+    if ($realtime - hclk_rise_time < 0.01 || ($realtime > hclk_next_rise - 0.01 && $realtime < hclk_next_rise + 0.01))
+      #(0.05);
+  endtask
+
   task automatic core_reset(input int length, input real offset);
     #(offset);
+    off_clk_edge();
     rst_n = 1'b0;
     #(length * clk_period);
+    off_clk_edge();
     rst_n = 1'b1;
     core_release_time = $realtime;
     host.release_time = $realtime;
@@ -518,8 +541,10 @@ module aou_tb;
 
   task automatic fabric_reset(input int length, input real offset);
     #(offset);
+    off_hclk_edge();
     hresetn = 1'b0;
     #(length * hclk_period);
+    off_hclk_edge();
     hresetn = 1'b1;
   endtask
 
