@@ -59,6 +59,7 @@
       "tb/aou_tb_cache.sv",
       "tb/aou_tb_host.sv",
       "tb/aou_tb_ahb.sv",
+      "tb/aou_tb_reset_monitor.sv",
       "tb/aou_tb.sv"
     ],
     "inc": [],

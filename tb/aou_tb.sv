@@ -163,6 +163,26 @@ module aou_tb;
     .hresp(ahb_hresp)
   );
 
+  aou_tb_reset_monitor u_reset_monitor (
+    .clk(clk),
+    .hclk(hclk),
+    .rst_n(rst_n),
+    .hresetn(hresetn),
+    .req_ready(fab_req_ready),
+    .rsp_valid(fab_rsp_valid),
+    .llc_valid(llc_req_valid),
+    .d2h_valid(d2h_req_valid),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hready(ahb_hreadyout),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp),
+    .hrdata(ahb_hrdata)
+  );
+
   // fabric masters
   typedef struct {
     logic [2:0] stream;
@@ -587,6 +607,8 @@ module aou_tb;
     if (host.pending.size() != 0) fail("host responses still waiting at the end");
     $display("accepted %0d answered %0d host pairs %0d cache reads %0d %0d %0d %0d", board.accepted, board.answered,
              host.pairs, caches[0].reads, caches[1].reads, caches[2].reads, caches[3].reads);
+    u_reset_monitor.report();
+    aou_tb_sync_pkg::report_counts();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1513,6 +1535,8 @@ module aou_tb;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail("watchdog: the run did not finish");
+    u_reset_monitor.report();
+    aou_tb_sync_pkg::report_counts();
     $display("BENCH FAIL");
     $finish;
   end
