@@ -15,7 +15,9 @@ Testbench
 The core clock runs at the period given by ``+period_ns`` (1.0 ns) and
 ``hclk`` at 2.5 times that period, with a phase offset that the reset run
 changes between its steps. Inputs are driven 10% of a period after the rising
-edge and outputs are sampled 10% of a period before it. Every model is updated
+edge and outputs are sampled 10% of a period before it. A reset pin that would
+change in the time step of an edge of its clock, which would race the first
+stage of its synchronizer, changes 50 ps later. Every model is updated
 once per cycle in a fixed order, so a run is repeatable for a given seed.
 
 .. list-table:: Bench files
@@ -38,6 +40,11 @@ once per cycle in a fixed order, so a run is repeatable for a given seed.
      - AHB-Lite master on ``hclk``
    * - ``tb/aou_tb_faults.sv``
      - stuck-at faults for the macro models
+   * - ``tb/aou_tb_sync_pkg.sv``
+     - resolution of the synchronizer first stages: directives, counts and
+       the last change of each crossing
+   * - ``tb/aou_tb_reset_monitor.sv``
+     - edge counts of the resets and the register crossing at the pins
    * - ``tb/aou_tb_ref_check.sv``
      - check of the reference model against ``tests/cases/fadd_vectors.hex``
 
@@ -123,14 +130,16 @@ open.
    * - reset
      - From 6 cycles after ``rst_n`` falls until its release, every request
        ready and every valid output is low. The ports are ready within 300
-       cycles of the release.
+       cycles of the release. The reset monitor below counts the edges.
    * - registers
      - Values and OKAY or ERROR responses are as the interface specification
        gives them.
 
 STATUS is read on the ``hclk`` side behind a synchronizer, so a request
 accepted up to three ``hclk`` cycles before the first STATUS read that shows
-MBIST done is not counted as accepted during MBIST.
+MBIST done is not counted as accepted during MBIST. In the late-resolution
+runs the allowance is four cycles, because a status bit can reach the second
+stage one edge later.
 
 During a bias, window or MBIST update the bench accepts either path for an
 atomic accepted between the start of the AHB write and the read of STATUS
@@ -147,6 +156,84 @@ earlier value and make the chain ambiguous.
 After a core reset the reference takes each word from memory, because atomics
 in flight end without a response and may or may not have written. An answered
 result that is missing from memory at that point is reported as a note.
+
+Reset monitor
+~~~~~~~~~~~~~
+
+The monitor ``u_reset_monitor`` judges every change of ``rst_n`` and
+``hresetn`` in every run from the pins alone. Edge 1 is the first rising edge
+of the domain's clock after the pin changes, and an output is taken as it
+stands just before the next edge, so "after edge n" is the value that edge n
+left. Where the late-resolution stage is compiled in, each count below is one
+later when the record of the change shows that its first stage resolved late.
+In the design's own bench no record exists and only the first-edge counts are
+accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule (first-edge count)
+     - bad input that trips it
+   * - reset length
+     - ``rst_n`` is low at 16 ``clk`` edges at least, ``hresetn`` at 8
+       ``hclk`` edges
+     - ``fall_late``
+   * - record
+     - with the late stage present, each pin change and the first ``hclk``
+       edge after the request ports open have a record of their crossing
+     - ``record_missing``, ``reply_record_missing``
+   * - closed
+     - every request ready and every valid output is low after edge 3 of a
+       fall of ``rst_n``, while the pin is low, and after edges 1 to 4 of its
+       rise
+     - ``ready_delay``, ``late_as_early``
+   * - ready
+     - every request ready is low after edges 5 to 262 of the rise and high
+       after edge 263
+     - ``early_as_late``, ``ready_delay``, ``late_as_early``
+   * - bus reset
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` low after every ``hclk``
+       edge at which ``hresetn`` is low
+     - ``hready_delay``
+   * - transfer after release
+     - a transfer whose address phase is at edge 1 to 5 after ``hresetn``
+       rises has ``ahb_hreadyout`` low after each edge up to edge 5, and an ID
+       or STATUS read completes OKAY with ``ahb_hreadyout`` high after edge 6
+     - ``early_as_late``, ``hready_delay``
+   * - STATUS ready
+     - after a release of ``rst_n``, a STATUS read whose data is taken at
+       ``hclk`` edge D shows bit 1 clear while D is before edge h+2 and set
+       from h+2 to h+4, where h is the first ``hclk`` edge after the request
+       ports open
+     - ``status_invert``
+
+The bad inputs are given with ``+reset_monitor_fault=NAME``. ``fall_late``
+shows the monitor each fall of a reset pin one period late, ``record_missing``
+hides the records (``reply_record_missing`` those of the reply crossing
+alone), ``late_as_early`` and ``early_as_late`` report every change
+as resolved at the first edge or late, ``ready_delay`` and ``hready_delay``
+show request ready or ``ahb_hreadyout`` one edge late, and ``status_invert``
+inverts STATUS bit 1. ``make bench-late-bad`` gives each of them to the reset
+run of the late-resolution bench, with late resolution off except for the
+two record faults and ``late_as_early``, and passes only when every check
+of the table fails on its bad inputs.
+
+With ``rst_n`` low from time zero there is no change to count from, and the
+outputs at the first three ``clk`` edges are not judged (the power-up case).
+A STATUS read taken at edge h+2 is judged only when the record shows that the
+reply bits changed at edge h resolved at their first edge, because the record
+does not say which bit was late. The monitor judges at each rising edge,
+before the edge takes effect, in processes without delays. A process that
+waited on a clock edge between two delays missed one edge in Verilator when
+another process woke in the same time step.
+
+The monitor cannot see the AHB-Lite address decode close at edge 3 of a fall
+of ``hresetn``, because the bus interface is then already held in reset by
+the pin, nor the reset of the D2H credit counter up to edge 5 after a
+release, because the link model gives its first credit 8 cycles after it. The
+edge at which a register write takes effect, STATUS bits 0 and 2 to 4, and the
+fall of STATUS bit 1 are not judged by edge counts.
 
 Runs
 ----
@@ -357,7 +444,7 @@ Verilator. The latency run measures 9 cycles for every request, 7 for the
 return of an integer atomic and 9 for that of an FP32 add. Under contention
 in the stream the FP32 add Y takes 9 cycles, 8 where its fill is bypassed to
 its read, and 10 where its fill reaches the slice in the cycle of its issue
-decision. All eleven runs pass in Verilator, in 11.6 s together. On the RTL
+decision. All eleven runs pass in Verilator, in 9.7 s together. On the RTL
 before the host-forward read port was shared in turns, the host rate was 333
 and the workload run failed.
 
@@ -433,6 +520,71 @@ values, random operands, operands a few binades apart and exact ties. It also
 checks the integer opcodes at their bounds and the page hash. With
 ``+corrupt=N`` it flips one expected bit and must fail.
 
+Late resolution
+~~~~~~~~~~~~~~~
+
+In the runs above every synchronizer first stage takes a changed input at
+the first edge that samples it. The late-resolution runs bind a stage from
+``tb/aou_tb_late.sv`` into every ``aou_sync`` (its ``first_stage``) and every
+``aou_reset_sync`` (its ``sync_meta``). At each edge, each changed bit keeps
+its old value for one more edge at random under the run's ``+seed``, and
+takes the change at the next edge. The file reaches inside the unit, so it is
+compiled only into these runs and never into the bench files of the design
+descriptions. Without it the package ``aou_tb_sync_pkg`` stays empty and
+prints nothing.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - synchronizer
+     - into
+     - bits
+   * - ``core_reset``
+     - ``u_core_reset``
+     - ``clk``
+     - ``rst_n``
+   * - ``fabric_reset``
+     - ``u_ahb_reset``
+     - ``hclk``
+     - ``hresetn``
+   * - ``core_up``
+     - ``u_reg_crossing.u_core_reset_sync``
+     - ``hclk``
+     - core side up
+   * - ``ahb_up``
+     - ``u_reg_crossing.u_ahb_reset_sync``
+     - ``clk``
+     - AHB-Lite side up
+   * - ``request``
+     - ``u_reg_crossing.u_request_sync``
+     - ``clk``
+     - request toggle, write flag, index, write data (26)
+   * - ``reply``
+     - ``u_reg_crossing.u_reply_sync``
+     - ``hclk``
+     - acknowledge toggle, error flag, read data, four status bits (30)
+
+The bench prints, ahead of its verdict, for each crossing the number of
+changed bits resolved at the first edge and one edge late. The reset monitor
+reads the record of the last change of each crossing. A run can direct the
+stages with ``set_resolve`` of the package, as the directed run
+``+test=crossing`` does: it holds every read data bit of the reply crossing
+one edge late, resolves every other bit at its first edge, and writes and
+reads back WINDOW ten times while the ``hclk`` phase moves by a quarter
+``clk`` period per step. This run belongs to the late-resolution runs only.
+
+``make bench-late`` builds the bench with the late stage in Verilator on at
+most 4 threads and keeps the build while its sources are unchanged. It runs
+every run of the design description, each run without a seed of its own again
+for every seed of ``LATE_SEEDS`` (2, 3 and 4), then ``+test=crossing``, all with
+``+late_resolution=1``. It prints each run's verdict and counts and fails when
+a run fails that ``tb/pending`` does not list under the key ``late/RUN``, when
+a listed run passes, when a ``late/`` row names no run, when a run prints no
+counts, or when over all runs a crossing lacks a change resolved at the first
+edge or one resolved late. The results are given in the run record Late
+resolution of the synchronizer first stages.
+
 Running
 -------
 
@@ -463,6 +615,19 @@ Running
    * - ``+ahb_trace``
      - off
      - prints every AHB-Lite transfer
+   * - ``+late_resolution=N``
+     - 1
+     - 0 resolves every change at its first edge, in the late-resolution runs
+   * - ``+resolve_CROSSING=M``
+     - random
+     - ``early``, ``late``, or a hex mask of the crossing's bits held one edge
+       late, in the late-resolution runs
+   * - ``+reply_late_bits=M``
+     - ``0ffffff0``
+     - hex mask of the reply bits held one edge late in ``+test=crossing``
+   * - ``+reset_monitor_fault=NAME``
+     - none
+     - a bad input of the reset monitor
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +642,11 @@ Running
      - every run in the simulator from random start states
    * - ``make bench-ref``
      - the reference model check
+   * - ``make bench-late``
+     - builds the bench with late-resolving first stages in Verilator and
+       runs every run with them
+   * - ``make bench-late-bad``
+     - the reset run with each bad input of the reset monitor
 
 ``BENCH_RUNS`` selects runs by name, for example
 ``BENCH_RUNS="test=reset test=random,seed=2"``. The simulator command is set

@@ -816,8 +816,9 @@ module aou_tb;
       fail($sformatf("request ports closed for %0d cycles by MBIST, expected %0d", closed, MBIST_CYCLES + 1));
 
     // STATUS is read behind a synchronizer on the hclk side, so it may show MBIST running for up to
-    // three hclk cycles after the ports have opened again
-    if (closed_accept_time >= 0.0 && closed_accept_time < last_miss_time - 3.0 * hclk_period)
+    // three hclk cycles after the ports have opened again, four where a first stage can resolve late
+    if (closed_accept_time >= 0.0
+        && closed_accept_time < last_miss_time - (aou_tb_sync_pkg::late_on ? 4.0 : 3.0) * hclk_period)
       fail($sformatf("a request was accepted at %t, before STATUS showed MBIST done", closed_accept_time));
     aou_tb_faults::stuck_instances.delete();
     aou_tb_faults::generation++;
@@ -1501,6 +1502,36 @@ module aou_tb;
     for (int port = 0; port < 4; port++) send_random(port, 0, address_of(BASE, 3, 7, 70), 1'b1);
   endtask
 
+  // Register crossing with the first stages of the reply crossing directed: the data bits of
+  // +reply_late_bits (default every read data bit) resolve one edge late, the rest at their first edge.
+  // Each step moves the hclk phase by a quarter clk period, so the hclk edges fall at every place between
+  // the reply data and its toggle.
+  task automatic run_crossing();
+    logic [63:0] late_bits;
+    int stale;
+    late_bits = 64'h0ffffff0;
+    void'($value$plusargs("reply_late_bits=%h", late_bits));
+    foreach (aou_tb_sync_pkg::CROSSINGS[index])
+      aou_tb_sync_pkg::set_resolve(aou_tb_sync_pkg::CROSSINGS[index], aou_tb_sync_pkg::RESOLVE_EARLY);
+    aou_tb_sync_pkg::set_resolve("reply", aou_tb_sync_pkg::RESOLVE_MASK, late_bits);
+    start_unit();
+
+    stale = 0;
+    for (int step = 0; step < 10; step++) begin
+      logic [19:0] base;
+      logic [31:0] data;
+      int resp;
+      base = 20'(32'h01111 * (step + 1));
+      hclk_shift = 0.25 * clk_period;
+      set_window(base);
+      reg_read(REG_WINDOW, AHB_OKAY, data, resp);
+      $display("step %0d: WINDOW reads %h, written %h, toggle and late data at one hclk edge %0d (%t)", step, data,
+               base, aou_tb_sync_pkg::last_change_late("reply"), aou_tb_sync_pkg::change_time["reply"]);
+      if (data[19:0] != base) stale++;
+    end
+    if (stale != 0) fail($sformatf("%0d of 10 WINDOW reads returned the data of the access before", stale));
+  endtask
+
   // mixed random traffic
   task automatic run_random();
     start_unit();
@@ -1541,6 +1572,21 @@ module aou_tb;
     $finish;
   end
 
+  // +resolve_CROSSING=early, late or a hex mask of the bits held one edge late directs the first stages
+  // of the late-resolution runs
+  initial begin
+    foreach (aou_tb_sync_pkg::CROSSINGS[index]) begin
+      string name;
+      string value;
+      name = aou_tb_sync_pkg::CROSSINGS[index];
+      if ($value$plusargs({"resolve_", name, "=%s"}, value)) begin
+        if (value == "early") aou_tb_sync_pkg::set_resolve(name, aou_tb_sync_pkg::RESOLVE_EARLY);
+        else if (value == "late") aou_tb_sync_pkg::set_resolve(name, aou_tb_sync_pkg::RESOLVE_LATE);
+        else aou_tb_sync_pkg::set_resolve(name, aou_tb_sync_pkg::RESOLVE_MASK, 64'(value.atohex()));
+      end
+    end
+  end
+
   initial begin
     $timeformat(-9, 1, " ns", 1);
     void'($value$plusargs("test=%s", test_name));
@@ -1565,6 +1611,7 @@ module aou_tb;
       "reset": run_reset();
       "errors": run_errors();
       "random": run_random();
+      "crossing": run_crossing();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

@@ -2,13 +2,22 @@
 
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?=
+LATE_SEEDS ?= 2 3 4
 
-.PHONY: bench bench-verilator bench-sim bench-random bench-ref
+.PHONY: bench bench-verilator bench-late bench-late-bad bench-sim bench-random bench-ref
 
 bench: bench-ref bench-verilator
 
 bench-verilator:
 	BENCH_DIR=$(BENCH_DIR) tb/run_bench.sh verilator $(BENCH_RUNS)
+
+# every run with late-resolving synchronizer first stages, in Verilator on at most 4 threads
+bench-late:
+	BENCH_DIR=$(BENCH_DIR) BENCH_THREADS=$(or $(BENCH_THREADS),4) LATE_SEEDS="$(LATE_SEEDS)" tb/run_bench.sh late $(BENCH_RUNS)
+
+# each check of the reset monitor on a bad input; passes only when every one fails
+bench-late-bad:
+	BENCH_DIR=$(BENCH_DIR) BENCH_THREADS=$(or $(BENCH_THREADS),4) tb/run_bench.sh late-bad
 
 bench-sim:
 	BENCH_DIR=$(BENCH_DIR) SIM_CMD="$(SIM_CMD)" tb/run_bench.sh sim $(BENCH_RUNS)

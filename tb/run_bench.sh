@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tb/run_bench.sh verilator|sim|random|ref [RUN...], a RUN written as test=random,seed=2
+# usage: tb/run_bench.sh verilator|late|late-bad|sim|random|ref [RUN...], a RUN written as test=random,seed=2
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,6 +30,24 @@ sources=("${rtl[@]}" "${models[@]}" "${bench[@]}")
 run_name() {
   local name=${1//+/}
   echo "${name// /,}"
+}
+
+# the bench with the late-resolution stage; a build takes minutes, so it is kept while its inputs stay the same
+late_dir="$bench_dir/late"
+build_late() {
+  local threads=${BENCH_THREADS:-4}
+  local late_sources=("${sources[@]}" tb/aou_tb_late.sv)
+  local stamp
+  [ "$threads" -gt 4 ] && threads=4
+  stamp=$({ sha256sum "${late_sources[@]}"; echo "${cells[@]}"; verilator --version; } | sha256sum | cut -d' ' -f1)
+  if [ ! -x "$late_dir/aou_tb" ] || [ "$(cat "$late_dir/inputs.sha256" 2>/dev/null)" != "$stamp" ]; then
+    rm -f "$late_dir/inputs.sha256"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
+      --Mdir "$late_dir" -j "$threads" -o aou_tb --top-module aou_tb \
+      "${cells[@]}" "${late_sources[@]}" > "$bench_dir/late_build.log" 2>&1 \
+      || { echo "late-resolution bench did not build, see $bench_dir/late_build.log"; exit 1; }
+    echo "$stamp" > "$late_dir/inputs.sha256"
+  fi
 }
 
 failures=0
@@ -68,6 +86,148 @@ case $mode in
       report "$name" "$log" "$seconds"
     done
     printf 'all runs together %.1f s (limit 40 s)\n' "$total"
+    ;;
+  late)
+    # the bench with a first stage bound into every synchronizer, which takes a changed bit one edge late at
+    # random under the run's seed; runs listed in tb/pending under late/RUN are expected to fail
+    build_late
+
+    # runs without a seed of their own are repeated for each of LATE_SEEDS, and the directed run of the
+    # register crossing follows the design's runs
+    late_runs=()
+    for plusargs in "${runs[@]}"; do
+      late_runs+=("$plusargs")
+      [[ $plusargs == *+seed=* ]] && continue
+      for seed in ${LATE_SEEDS:-}; do
+        [ "$seed" = 1 ] || late_runs+=("$plusargs +seed=$seed")
+      done
+    done
+    [ $# -eq 0 ] && late_runs+=("+test=crossing")
+
+    declare -A pending=()
+    problems=0
+    if [ -f tb/pending ]; then
+      while read -r key reason; do
+        [[ $key == late/* ]] || continue
+        if [[ $key == *:* ]] || [ -z "$reason" ]; then
+          echo "tb/pending: the row $key needs a key without a colon, then the case and its cause"
+          problems=$((problems + 1))
+        fi
+        pending[$key]=$reason
+      done < tb/pending
+    fi
+
+    crossings=(core_reset fabric_reset core_up ahb_up request reply)
+    declare -A first_total=() late_total=() listed=()
+    for crossing in "${crossings[@]}"; do
+      first_total[$crossing]=0
+      late_total[$crossing]=0
+    done
+    expected_failures=0
+    total=0
+    for plusargs in "${late_runs[@]}"; do
+      name=$(run_name "$plusargs")
+      key="late/$name"
+      listed[$key]=1
+      log="$bench_dir/late_$name.log"
+      start=$(date +%s.%N)
+      # shellcheck disable=SC2086
+      timeout 300 "$late_dir/aou_tb" $plusargs +late_resolution=1 +period_ns=1 > "$log" 2>&1
+      seconds=$(echo "$(date +%s.%N) - $start" | bc)
+      total=$(echo "$total + $seconds" | bc)
+
+      verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+      [ -z "$verdict" ] && verdict="BENCH FAIL (no verdict)"
+      note=""
+      if [ "$verdict" = "BENCH PASS" ]; then
+        if [ -n "${pending[$key]+set}" ]; then
+          note="passes, but is listed in tb/pending"
+          failures=$((failures + 1))
+        fi
+      elif [ -n "${pending[$key]+set}" ]; then
+        note="pending: ${pending[$key]}"
+        expected_failures=$((expected_failures + 1))
+      else
+        failures=$((failures + 1))
+      fi
+      printf '%-24s %-26s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$note"
+      [ "$verdict" != "BENCH PASS" ] && grep -m 3 '^ERROR' "$log" | sed 's/^/    /'
+
+      # first-edge and late counts per crossing
+      line="    first/late"
+      for crossing in "${crossings[@]}"; do
+        read -r first late < <(awk -v name="$crossing" \
+          '$1 == "crossing" && $2 == name { print $3, $10; found = 1 } END { if (!found) print "-", "-" }' "$log")
+        if [[ $first =~ ^[0-9]+$ && $late =~ ^[0-9]+$ ]]; then
+          first_total[$crossing]=$((first_total[$crossing] + first))
+          late_total[$crossing]=$((late_total[$crossing] + late))
+        else
+          problems=$((problems + 1))
+        fi
+        line+=" $crossing $first/$late"
+      done
+      echo "$line"
+    done
+
+    # every crossing must have had changes resolved both ways over all runs
+    echo "all runs together, changes resolved at the first edge / one edge late:"
+    for crossing in "${crossings[@]}"; do
+      printf '  %-12s %8d %8d\n' "$crossing" "${first_total[$crossing]}" "${late_total[$crossing]}"
+      if [ "${first_total[$crossing]}" -eq 0 ] || [ "${late_total[$crossing]}" -eq 0 ]; then
+        echo "  crossing $crossing lacks a change resolved at the first edge or one resolved late"
+        problems=$((problems + 1))
+      fi
+    done
+
+    # a pending row must name a run of the full list
+    if [ $# -eq 0 ]; then
+      for key in "${!pending[@]}"; do
+        if [ -z "${listed[$key]+set}" ]; then
+          echo "tb/pending: $key names no late-resolution run"
+          problems=$((problems + 1))
+        fi
+      done
+    fi
+    printf 'all runs together %.1f s, %d failed as listed in tb/pending, %d problems with the records\n' \
+      "$total" "$expected_failures" "$problems"
+    failures=$((failures + problems))
+    ;;
+  late-bad)
+    # every check of the reset monitor must fail on one of its bad inputs, given to the reset run
+    build_late
+    caught=0
+    cases=0
+    while IFS='|' read -r check fault setting message; do
+      log="$bench_dir/late_bad_${fault}_$setting.log"
+      if [ ! -s "$log" ] || [ "$log" -ot "$late_dir/aou_tb" ]; then
+        timeout 300 "$late_dir/aou_tb" +test=reset +reset_monitor_fault="$fault" +late_resolution="$setting" \
+          +period_ns=1 > "$log" 2>&1
+      fi
+      cases=$((cases + 1))
+      if grep -q "^ERROR.*reset monitor: $message" "$log"; then
+        caught=$((caught + 1))
+        printf '%-24s %-16s late %s  caught: %s\n' "$check" "$fault" "$setting" \
+          "$(grep -m 1 "^ERROR.*reset monitor: $message" "$log" | sed 's/.*reset monitor: //')"
+      else
+        printf '%-24s %-16s late %s  NOT CAUGHT, see %s\n' "$check" "$fault" "$setting" "$log"
+        failures=$((failures + 1))
+      fi
+    done <<'EOF'
+reset length|fall_late|0|rst_n low for
+reset length|fall_late|0|hresetn low for
+record|record_missing|1|no record of the rst_n change
+record|record_missing|1|no record of the hresetn change
+record|reply_record_missing|1|no record of the ready change
+closed|ready_delay|0|outputs open after clk edge
+ready|ready_delay|0|req_ready .* expected 1111
+ready|early_as_late|0|req_ready .* expected closed until edge 264
+ready|late_as_early|1|req_ready .* expected 1111
+bus reset|hready_delay|0|hreadyout .* with hresetn low
+transfer after release|early_as_late|0|transfer from hclk edge
+transfer after release|hready_delay|0|ID or STATUS read
+STATUS ready|status_invert|0|STATUS bit 1 reads
+EOF
+    echo "$caught of $cases bad inputs caught"
     ;;
   sim|random)
     if [ -z "${SIM_CMD:-}" ]; then

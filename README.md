@@ -165,6 +165,7 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 | `make handoff` | the hand-off for chip integration, by level, in `build/handoff/`: databases, GDS, DEF, netlists, SPEF, LEF, Liberty, SDC written from the final layouts, pin order, scan and MBIST descriptions, port budgets, the unit's LEF and port timing |
 | `make handoff-constraints-check` | each written SDC read alone by OpenSTA on the final netlist and held against sign-off's constraints of a whole run |
 | `make bench-sim` | every testbench run in the simulator |
+| `make bench-late`, `make bench-late-bad` | every testbench run in Verilator with synchronizer first stages that resolve late at random, and the reset monitor's bad inputs |
 | `make reset-sim`, `make scan-sim` | the four-state reset simulation, the scan shift simulation of the routed netlists |
 | `make flat-timing`, `make clock-levels` | flat timing of both levels in every mode at the slow and the fast corner, clock arrivals and skew across levels |
 | `make cell-share`, `make ir-feeds`, `make ir-levels` | SLVT share and utilization, the slice's drop under the east copies' feed points, drop of each level and of both added, from the sign-off reports |
