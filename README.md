@@ -139,6 +139,13 @@ Open:
   reported, so some windows may be unchecked.
 - The unit's drop holds only for the bump array given in the integration
   notes.
+- A register read can return the data of the access before it when a reply
+  data bit of the register crossing resolves one `hclk` edge late while its
+  toggle does not, because the core sets the data only one `clk` cycle ahead
+  of the toggle. The mbist, reset and errors runs fail with late-resolving
+  first stages and are listed in `tb/pending`, with a proposed change of the
+  AHB-Lite side (run record Late resolution of the synchronizer first
+  stages).
 - The reset simulation runs five phases between the clocks, but resolves
   every synchronizer in its first cycle and leaves test mode out. The scan
   shift simulation is zero-delay and covers shift, not capture.
