@@ -187,7 +187,7 @@ accepted.
      - every request ready and every valid output is low after edge 3 of a
        fall of ``rst_n``, while the pin is low, and after edges 1 to 4 of its
        rise
-     - ``ready_delay``, ``late_as_early``
+     - ``ready_delay``
    * - ready
      - every request ready is low after edges 5 to 262 of the rise and high
        after edge 263
@@ -209,7 +209,7 @@ accepted.
      - ``status_invert``
 
 The bad inputs are given with ``+reset_monitor_fault=NAME``. ``fall_late``
-shows the monitor each fall of a reset pin one period late, ``record_missing``
+shows the monitor each fall of a reset pin one edge late, ``record_missing``
 hides the records (``reply_record_missing`` those of the reply crossing
 alone), ``late_as_early`` and ``early_as_late`` report every change
 as resolved at the first edge or late, ``ready_delay`` and ``hready_delay``

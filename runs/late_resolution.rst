@@ -6,9 +6,9 @@ that sampled its changed input. These runs bind a stage into all six
 synchronizers of the unit (verification plan, Late resolution) that keeps
 each changed bit at its old value for one more edge, at random under the
 run's seed. ``make bench-late`` built the bench with it in Verilator 5.046
-on 4 threads in 464 s and ran every run of the design description at seeds
+on 4 threads in 408 s and ran every run of the design description at seeds
 1 to 4 (the random runs at their own seeds) and the directed run
-``+test=crossing``, 40 runs in 34 s. The reset monitor judged every reset
+``+test=crossing``, 40 runs in 43 s. The reset monitor judged every reset
 change of these runs.
 
 Results
