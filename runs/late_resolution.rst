@@ -298,7 +298,11 @@ each bad input in the reset run, and every check failed::
     13 of 13 bad inputs caught
 
 In the design's own bench the monitor found nothing in any run, and
-``+reset_monitor_fault=early_as_late`` failed it there as it must.
+``+reset_monitor_fault=early_as_late`` failed it there as it must. Sign-off's
+design and bench checks of both levels, run alone, passed with the monitor in
+the bench files (design 14 of 14 items at each level, bench 15 of 15 at the
+top and 14 of 14 at the slice). Its coverage, mutant and gate-level checks
+were not run with the monitor.
 
 Not checked
 -----------
