@@ -31,12 +31,19 @@ module aou_tb;
     forever #(clk_period / 2.0) clk = !clk;
   end
 
+  // a shift is taken at the rising edge after it is set, so one set while hclk is high is not lost
+  realtime hclk_rise_time = -1.0;
+  realtime hclk_next_rise = -1.0;
   initial begin
     #(hclk_phase);
     forever begin
+      real shift;
       #(hclk_period / 2.0) hclk = 1'b1;
-      #(hclk_period / 2.0 + hclk_shift);
+      shift = hclk_shift;
       hclk_shift = 0.0;
+      hclk_rise_time = $realtime;
+      hclk_next_rise = $realtime + hclk_period + shift;
+      #(hclk_period / 2.0 + shift);
       hclk = 1'b0;
     end
   end
@@ -154,6 +161,26 @@ module aou_tb;
     .hreadyout(ahb_hreadyout),
     .hrdata(ahb_hrdata),
     .hresp(ahb_hresp)
+  );
+
+  aou_tb_reset_monitor u_reset_monitor (
+    .clk(clk),
+    .hclk(hclk),
+    .rst_n(rst_n),
+    .hresetn(hresetn),
+    .req_ready(fab_req_ready),
+    .rsp_valid(fab_rsp_valid),
+    .llc_valid(llc_req_valid),
+    .d2h_valid(d2h_req_valid),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hready(ahb_hreadyout),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp),
+    .hrdata(ahb_hrdata)
   );
 
   // fabric masters
@@ -507,10 +534,26 @@ module aou_tb;
                      ($realtime - release_time) / clk_period));
   endtask
 
+  // A reset pin that changes in the time step of an edge of its clock races the synchronizer's first
+  // stage, and the hclk phase moves of the reset run can bring a change there, so such a change is moved
+  // 50 ps after the edge.
+  task automatic off_clk_edge();
+    real phase;
+    phase = $realtime / clk_period - $floor($realtime / clk_period);
+    if (phase > 0.49 && phase < 0.51) #(0.05);
+  endtask
+
+  task automatic off_hclk_edge();
+    if ($realtime - hclk_rise_time < 0.01 || ($realtime > hclk_next_rise - 0.01 && $realtime < hclk_next_rise + 0.01))
+      #(0.05);
+  endtask
+
   task automatic core_reset(input int length, input real offset);
     #(offset);
+    off_clk_edge();
     rst_n = 1'b0;
     #(length * clk_period);
+    off_clk_edge();
     rst_n = 1'b1;
     core_release_time = $realtime;
     host.release_time = $realtime;
@@ -518,8 +561,10 @@ module aou_tb;
 
   task automatic fabric_reset(input int length, input real offset);
     #(offset);
+    off_hclk_edge();
     hresetn = 1'b0;
     #(length * hclk_period);
+    off_hclk_edge();
     hresetn = 1'b1;
   endtask
 
@@ -562,6 +607,8 @@ module aou_tb;
     if (host.pending.size() != 0) fail("host responses still waiting at the end");
     $display("accepted %0d answered %0d host pairs %0d cache reads %0d %0d %0d %0d", board.accepted, board.answered,
              host.pairs, caches[0].reads, caches[1].reads, caches[2].reads, caches[3].reads);
+    u_reset_monitor.report();
+    aou_tb_sync_pkg::report_counts();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -769,8 +816,9 @@ module aou_tb;
       fail($sformatf("request ports closed for %0d cycles by MBIST, expected %0d", closed, MBIST_CYCLES + 1));
 
     // STATUS is read behind a synchronizer on the hclk side, so it may show MBIST running for up to
-    // three hclk cycles after the ports have opened again
-    if (closed_accept_time >= 0.0 && closed_accept_time < last_miss_time - 3.0 * hclk_period)
+    // three hclk cycles after the ports have opened again, four where a first stage can resolve late
+    if (closed_accept_time >= 0.0
+        && closed_accept_time < last_miss_time - (aou_tb_sync_pkg::late_on ? 4.0 : 3.0) * hclk_period)
       fail($sformatf("a request was accepted at %t, before STATUS showed MBIST done", closed_accept_time));
     aou_tb_faults::stuck_instances.delete();
     aou_tb_faults::generation++;
@@ -1987,6 +2035,36 @@ module aou_tb;
     for (int port = 0; port < 4; port++) send_random(port, 0, address_of(BASE, 3, 7, 70), 1'b1);
   endtask
 
+  // Register crossing with the first stages of the reply crossing directed: the data bits of
+  // +reply_late_bits (default every read data bit) resolve one edge late, the rest at their first edge.
+  // Each step moves the hclk phase by a quarter clk period, so the hclk edges fall at every place between
+  // the reply data and its toggle.
+  task automatic run_reply_order();
+    logic [63:0] late_bits;
+    int stale;
+    late_bits = 64'h0ffffff0;
+    void'($value$plusargs("reply_late_bits=%h", late_bits));
+    foreach (aou_tb_sync_pkg::CROSSINGS[index])
+      aou_tb_sync_pkg::set_resolve(aou_tb_sync_pkg::CROSSINGS[index], aou_tb_sync_pkg::RESOLVE_EARLY);
+    aou_tb_sync_pkg::set_resolve("reply", aou_tb_sync_pkg::RESOLVE_MASK, late_bits);
+    start_unit();
+
+    stale = 0;
+    for (int step = 0; step < 10; step++) begin
+      logic [19:0] base;
+      logic [31:0] data;
+      int resp;
+      base = 20'(32'h01111 * (step + 1));
+      hclk_shift = 0.25 * clk_period;
+      set_window(base);
+      reg_read(REG_WINDOW, AHB_OKAY, data, resp);
+      $display("step %0d: WINDOW reads %h, written %h, toggle and late data at one hclk edge %0d (%t)", step, data,
+               base, aou_tb_sync_pkg::last_change_late("reply"), aou_tb_sync_pkg::change_time["reply"]);
+      if (data[19:0] != base) stale++;
+    end
+    if (stale != 0) fail($sformatf("%0d of 10 WINDOW reads returned the data of the access before", stale));
+  endtask
+
   // mixed random traffic
   task automatic run_random();
     start_unit();
@@ -2021,8 +2099,25 @@ module aou_tb;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail("watchdog: the run did not finish");
+    u_reset_monitor.report();
+    aou_tb_sync_pkg::report_counts();
     $display("BENCH FAIL");
     $finish;
+  end
+
+  // +resolve_CROSSING=early, late or a hex mask of the bits held one edge late directs the first stages
+  // of the late-resolution runs
+  initial begin
+    foreach (aou_tb_sync_pkg::CROSSINGS[index]) begin
+      string name;
+      string value;
+      name = aou_tb_sync_pkg::CROSSINGS[index];
+      if ($value$plusargs({"resolve_", name, "=%s"}, value)) begin
+        if (value == "early") aou_tb_sync_pkg::set_resolve(name, aou_tb_sync_pkg::RESOLVE_EARLY);
+        else if (value == "late") aou_tb_sync_pkg::set_resolve(name, aou_tb_sync_pkg::RESOLVE_LATE);
+        else aou_tb_sync_pkg::set_resolve(name, aou_tb_sync_pkg::RESOLVE_MASK, 64'(value.atohex()));
+      end
+    end
   end
 
   initial begin
@@ -2050,6 +2145,7 @@ module aou_tb;
       "crossing": run_crossing();
       "errors": run_errors();
       "random": run_random();
+      "reply_order": run_reply_order();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

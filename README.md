@@ -143,6 +143,13 @@ Open:
   reported, so some windows may be unchecked.
 - The unit's drop holds only for the bump array given in the integration
   notes.
+- A register read can return the data of the access before it when a reply
+  data bit of the register crossing resolves one `hclk` edge late while its
+  toggle does not, because the core sets the data only one `clk` cycle ahead
+  of the toggle. The mbist, reset and errors runs fail with late-resolving
+  first stages and are listed in `tb/pending`, with a proposed change of the
+  AHB-Lite side (run record Late resolution of the synchronizer first
+  stages).
 - The reset simulation runs five phases between the clocks, but resolves
   every synchronizer in its first cycle and leaves test mode out. The scan
   shift simulation is zero-delay and covers shift, not capture.
@@ -169,6 +176,7 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 | `make handoff` | the hand-off for chip integration, by level, in `build/handoff/`: databases, GDS, DEF, netlists, SPEF, LEF, Liberty, SDC written from the final layouts, pin order, scan and MBIST descriptions, port budgets, the unit's LEF and port timing |
 | `make handoff-constraints-check` | each written SDC read alone by OpenSTA on the final netlist and held against sign-off's constraints of a whole run |
 | `make bench-sim` | every testbench run in the simulator |
+| `make bench-late`, `make bench-late-bad` | every testbench run in Verilator with synchronizer first stages that resolve late at random, and the reset monitor's bad inputs |
 | `make reset-sim`, `make scan-sim` | the four-state reset simulation, the scan shift simulation of the routed netlists |
 | `make flat-timing`, `make clock-levels` | flat timing of both levels in every mode at the slow and the fast corner, clock arrivals and skew across levels |
 | `make cell-share`, `make ir-feeds`, `make ir-levels` | SLVT share and utilization, the slice's drop under the east copies' feed points, drop of each level and of both added, from the sign-off reports |
