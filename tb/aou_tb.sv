@@ -1476,6 +1476,45 @@ module aou_tb;
     return names[setting];
   endfunction
 
+  // Waits for an hclk edge in the first or the second half of a clk cycle. Edges of one half follow
+  // each other 5 ns apart, so this picks which of the two kinds of hclk edge the next steps start on.
+  task automatic align_hclk_half(input bit second_half);
+    real offset;
+    forever begin
+      @(posedge hclk);
+      offset = $realtime / clk_period - 0.5;
+      offset = offset - $floor(offset);
+      if ((offset >= 0.5) == second_half) break;
+    end
+  endtask
+
+  // changed bits of the crossings that a setting holds late, resolved late so far
+  function automatic longint late_count(input int setting);
+    string names [$];
+    longint total;
+    case (setting)
+      CORE_UP_LATE: names = '{"core_up"};
+      REPLY_DATA_LATE: names = '{"reply"};
+      REQUEST_DATA_LATE: names = '{"request"};
+      AHB_UP_LATE: names = '{"ahb_up"};
+      CORE_RESET_LATE: names = '{"core_reset"};
+      FABRIC_RESET_LATE: names = '{"fabric_reset"};
+      RESETS_LATE: names = '{"core_reset", "fabric_reset"};
+      default: ;
+    endcase
+    total = 0;
+    foreach (names[index])
+      if (aou_tb_sync_pkg::one_late.exists(names[index])) total += aou_tb_sync_pkg::one_late[names[index]];
+    return total;
+  endfunction
+
+  // In the late-resolution runs a bit resolves late only where it changed close enough to the edge, so a
+  // group of cases must show that its first stages did resolve late at least once.
+  task automatic expect_late(input int setting, input int hits, input int cases, input string group);
+    if (aou_tb_sync_pkg::late_on && setting != EARLY && hits == 0)
+      fail($sformatf("%s (%s): no case resolved its first stages late", group, resolve_first_stages(setting)));
+  endtask
+
   // Moves hclk so that its rising edges come the given fraction of a clk period after a clk edge, or
   // half a period later. Fractions of 0.1 to 0.4 keep every hclk edge 0.1 ns from a clk edge.
   task automatic set_hclk_phase(input real fraction);
@@ -1514,8 +1553,8 @@ module aou_tb;
   // one after the request toggle leaves, at the second hclk edge after the address phase. With the toggle
   // at 1 before the access, the core's reply toggle returning to 0 in reset looks like an answer.
   task automatic core_reset_in_transfer(input logic [7:0] register, input bit write, input real fall_delay,
-                                        input int setting, input bit toggle_before, output string outcome,
-                                        output bit strict);
+                                        input int setting, input bit toggle_before, input int half,
+                                        output string outcome, output bit strict, output bit late_hit);
     logic [31:0] mask;
     logic [31:0] value;
     logic [31:0] data;
@@ -1527,6 +1566,7 @@ module aou_tb;
     realtime follow_gap;
     bit released;
     longint seen;
+    longint late_before;
     string name;
     string access;
 
@@ -1544,7 +1584,9 @@ module aou_tb;
     end
 
     name = resolve_first_stages(setting);
+    late_before = late_count(setting);
     released = 1'b0;
+    if (half >= 0) align_hclk_half(half[0]);
     fork
       begin
         if (write) u_ahb.write(register, value, resp);
@@ -1563,6 +1605,7 @@ module aou_tb;
         #(fall_delay);
         first_edge = clk_edge_after($realtime);
         core_reset(16, 0.0);
+        late_hit = late_count(setting) > late_before;
         released = 1'b1;
       end
     join
@@ -1601,7 +1644,7 @@ module aou_tb;
   // hresetn falls in step with hclk in cycle offset of a WINDOW read or write, counted from the master's
   // address phase, and a WINDOW read is sampled at the first hclk edge after the release
   task automatic fabric_reset_in_transfer(input bit write, input int offset, input int setting,
-                                          output string outcome);
+                                          output string outcome, output bit late_hit);
     logic [31:0] data;
     logic [31:0] follow_data;
     logic [19:0] previous;
@@ -1610,6 +1653,7 @@ module aou_tb;
     int resp;
     int follow_resp;
     longint seen;
+    longint late_before;
     string name;
 
     previous = board.window_base;
@@ -1624,10 +1668,12 @@ module aou_tb;
       end
       begin
         @(posedge ahb_hsel);
+        late_before = late_count(setting);
         repeat (offset) @(posedge hclk);
         #(hclk_period * 0.05);
         hresetn = 1'b0;
         repeat (7) @(posedge hclk);
+        late_hit = late_count(setting) > late_before;
         fabric_release_with_read(REG_WINDOW, follow_data, follow_resp);
       end
     join
@@ -1753,16 +1799,21 @@ module aou_tb;
 
   // hresetn in the first hclk cycle after an MBIST_CTRL start write (offset -1) or in hclk cycle offset
   // of it; while the run is busy, refused writes and reads with the reply's data bits late
-  task automatic fabric_reset_at_mbist_start(input int offset, input int setting);
+  task automatic fabric_reset_at_mbist_start(input int offset, input int setting, input bit read_before,
+                                             input int half, output bit late_hit);
     logic [31:0] status;
     logic [31:0] data;
     int resp;
     int status_resp;
     longint seen;
     longint fall_edge;
+    longint late_before;
     bit written;
     string name;
 
+    // a core-side read ahead of the write flips the request toggle, so that the reset returns it to 0 from
+    // 1 in one of the two cases, which is where a core that misses the reset would replay the write
+    if (read_before) reg_read(REG_WINDOW, AHB_OKAY, data, resp);
     name = resolve_first_stages(setting);
     fall_edge = ready_fall_edge;
     board.update_open = 1'b1;
@@ -1775,13 +1826,16 @@ module aou_tb;
       begin
         if (offset < 0) begin
           wait (written);
+          if (half >= 0) align_hclk_half(half[0]);
         end else begin
           @(posedge ahb_hsel);
           repeat (offset) @(posedge hclk);
         end
         #(hclk_period * 0.05);
+        late_before = late_count(setting);
         hresetn = 1'b0;
         repeat (7) @(posedge hclk);
+        late_hit = late_count(setting) > late_before;
         fabric_release_with_read(REG_STATUS, status, status_resp);
       end
     join
@@ -1819,9 +1873,9 @@ module aou_tb;
     if (!status[3] && ready_fall_edge != fall_edge) fail("request ports closed after a dropped MBIST start");
     reg_write(REG_WINDOW, {12'd0, board.window_base}, AHB_OKAY, resp);
     wait_status(2, 1'b0, 100, seen);
-    $display("MBIST start with hresetn %s (%s): %s",
+    $display("MBIST start with hresetn %s (%s): %s, first stages late at the reset: %0d",
              pick(offset < 0, "right after the response", $sformatf("in hclk cycle %0d", offset)), name,
-             pick(status[3], "ran once", "dropped, never started"));
+             pick(status[3], "ran once", "dropped, never started"), late_hit);
   endtask
 
   task automatic run_crossing();
@@ -1833,6 +1887,9 @@ module aou_tb;
     string strictness;
     string one;
     bit strict;
+    bit late_hit;
+    int hits;
+    real early_offsets [5] = '{-0.6, 0.05, 0.05, -0.95, -0.95};
     int read_settings [3] = '{EARLY, CORE_UP_LATE, REPLY_DATA_LATE};
     int write_settings [3] = '{EARLY, CORE_UP_LATE, REQUEST_DATA_LATE};
     int fabric_settings [3] = '{EARLY, AHB_UP_LATE, REQUEST_DATA_LATE};
@@ -1859,18 +1916,27 @@ module aou_tb;
     core_reset(16, 0.3 * clk_period);
     wait_status(0, 1'b0, 100, seen);
     request_toggle = 1'b0;
+    // The down flag leaves at edge 4 of the fall. It can be metastable only when an hclk edge follows
+    // within the crossing's bound, which needs the fall just ahead of the clk edge before the toggle
+    // leaves and the toggle on an hclk edge in the second half of a clk cycle, hence the fall 0.95
+    // cycles early and accesses started on both kinds of hclk edge.
     foreach (read_settings[index]) begin
       if (read_settings[index] == REPLY_DATA_LATE) continue;
       outcome = "";
+      hits = 0;
       for (int phase = 1; phase <= 4; phase++)
-        for (int position = 0; position < 3; position++) begin
-          set_hclk_phase(0.1 * phase);
-          core_reset_in_transfer(REG_WINDOW, 1'b0, 2.9 * hclk_period + (position == 0 ? -0.6 : 0.05) * clk_period,
-                                 read_settings[index], position != 2, one, strict);
-          outcome = {outcome, one};
-        end
-      $display("WINDOW read waiting for its reply at rst_n (%s): %s", resolve_first_stages(read_settings[index]),
-               outcome);
+        for (int parity = 0; parity < 2; parity++)
+          for (int position = 0; position < 5; position++) begin
+            set_hclk_phase(0.1 * phase);
+            core_reset_in_transfer(REG_WINDOW, 1'b0, 2.9 * hclk_period + early_offsets[position] * clk_period,
+                                   read_settings[index], position != 2 && position != 4, parity, one, strict,
+                                   late_hit);
+            outcome = {outcome, one};
+            hits += late_hit;
+          end
+      $display("WINDOW read waiting for its reply at rst_n (%s): %s, first stages late in %0d of 40",
+               resolve_first_stages(read_settings[index]), outcome, hits);
+      expect_late(read_settings[index], hits, 40, "WINDOW read waiting for its reply at rst_n");
     end
 
     // rst_n in every clk cycle of a read and of a write of a core-side register
@@ -1880,15 +1946,19 @@ module aou_tb;
         setting = write ? write_settings[index] : read_settings[index];
         outcome = "";
         strictness = "";
+        hits = 0;
         for (int offset = 0; offset <= read_cycles; offset++) begin
           set_hclk_phase(0.1 * (1 + offset % 4));
-          core_reset_in_transfer(REG_BIAS, write[0], offset * clk_period, setting, (offset / 4) % 2 == 0, one,
-                                 strict);
+          core_reset_in_transfer(REG_BIAS, write[0], offset * clk_period, setting, (offset / 4) % 2 == 0, -1, one,
+                                 strict, late_hit);
           outcome = {outcome, one};
           strictness = {strictness, pick(strict, "*", ".")};
+          hits += late_hit;
         end
-        $display("rst_n in clk cycles 0 to %0d of a BIAS %s (%s): %s, ERROR required at %s", read_cycles,
-                 pick(write[0], "write", "read"), resolve_first_stages(setting), outcome, strictness);
+        $display("rst_n in clk cycles 0 to %0d of a BIAS %s (%s): %s, ERROR required at %s, first stages late in %0d",
+                 read_cycles, pick(write[0], "write", "read"), resolve_first_stages(setting), outcome, strictness,
+                 hits);
+        expect_late(setting, hits, read_cycles + 1, $sformatf("rst_n in a BIAS %s", pick(write[0], "write", "read")));
       end
     wait_ports_open(core_release_time);
     wait_drained();
@@ -1898,19 +1968,32 @@ module aou_tb;
     for (int write = 0; write < 2; write++)
       foreach (fabric_settings[index]) begin
         outcome = "";
+        hits = 0;
         for (int offset = 0; offset <= read_cycles * 2 / 5 + 1; offset++) begin
           set_hclk_phase(0.1 * (1 + offset % 4));
-          fabric_reset_in_transfer(write[0], offset, fabric_settings[index], one);
+          fabric_reset_in_transfer(write[0], offset, fabric_settings[index], one, late_hit);
           outcome = {outcome, one};
+          hits += late_hit;
         end
-        $display("hresetn in hclk cycles 0 to %0d of a WINDOW %s (%s): %s", read_cycles * 2 / 5 + 1,
-                 pick(write[0], "write", "read"), resolve_first_stages(fabric_settings[index]), outcome);
+        $display("hresetn in hclk cycles 0 to %0d of a WINDOW %s (%s): %s, first stages late in %0d",
+                 read_cycles * 2 / 5 + 1, pick(write[0], "write", "read"), resolve_first_stages(fabric_settings[index]),
+                 outcome, hits);
+        expect_late(fabric_settings[index], hits, read_cycles * 2 / 5 + 2,
+                    $sformatf("hresetn in a WINDOW %s", pick(write[0], "write", "read")));
       end
     wait_drained();
 
-    // hresetn right after an MBIST start and during one
-    fabric_reset_at_mbist_start(-1, REQUEST_DATA_LATE);
-    fabric_reset_at_mbist_start(0, REQUEST_DATA_LATE);
+    // hresetn right after an MBIST start, its fall on either kind of hclk edge so that the request
+    // crossing's reset is close to a clk edge in one of them, and hresetn during an MBIST start
+    for (int read_before = 0; read_before < 2; read_before++) begin
+      hits = 0;
+      for (int half = 0; half < 2; half++) begin
+        fabric_reset_at_mbist_start(-1, REQUEST_DATA_LATE, read_before[0], half, late_hit);
+        hits += late_hit;
+      end
+      expect_late(REQUEST_DATA_LATE, hits, 2, "hresetn right after an MBIST start");
+    end
+    fabric_reset_at_mbist_start(0, REQUEST_DATA_LATE, 1'b0, -1, late_hit);
     void'(resolve_first_stages(EARLY));
     set_window(BASE);
   endtask
