@@ -244,3 +244,77 @@ budget faults.
        latency section of the specification gives the case and its 10
        cycles.
      - ``latency`` run, ``stream_return_latency_cycles`` 10
+
+Review of a reset change for release 1.2
+----------------------------------------
+
+At power-up, with ``rst_n`` low from time zero, ``sync_open`` and the port
+registers hold their power-up values until the synchronizer closes the ports
+at edge 3, so a request can be taken at one of the first three ``clk`` edges
+and is then ended by the reset without a response. A functional ECO on the
+top's routed database was drafted to close the ports from the pin itself, by
+clearing ``sync_open`` of each reset synchronizer asynchronously from its
+pin. The draft was reviewed against the requirements, the plan and the
+design as built, and withdrawn. The unit keeps the released behaviour, the
+specification states it as the power-up case of the reset timeline, and the
+integration notes give the rule that the fabric side follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - ``sync_open`` takes ``sync_stable & sync_reset_n``, which the pin does
+       not reach, so the crossing check takes a ``sync_open`` cleared by the
+       pin as a first stage, whose only load must be one flop. It drives
+       every ready and valid gate and ``core_up_launch``. Clearing the whole
+       chain from the pin instead leaves two chain members on its D. Either
+       form fails the crossing check's reset scheme in ``func`` and
+       ``mbist``.
+     - high
+     - None by ECO. No flop is cleared by the pin.
+     - sign-off's crossing check of the top in every whole run, which
+       passes on the released design (``runs/release_1_2.rst``)
+   * - P2
+     - The fallback, a logic reset asserted from the pin, makes
+       ``core_up_launch`` fall at the edge at which ``ack_toggle`` resets. A
+       ``core_up`` first stage that resolves one cycle late then lets a
+       WINDOW read in WAIT end OKAY with data 0 during a core reset, where the
+       specification answers ERROR. On ``hclk`` the request toggle and
+       ``ahb_up_launch`` fall together, and the core can replay the last
+       write, an MBIST start among them.
+     - high
+     - The logic reset keeps its synchronous assertion, one edge after the
+       down flag.
+     - ``crossing`` run (a WINDOW read waiting for its reply when ``rst_n``
+       falls, ``rst_n`` in every cycle of a BIAS read and write, ``hresetn``
+       right after an MBIST_CTRL start write) in the late-resolution runs
+       (``runs/late_resolution.rst``). Without the 500 ps bound on the
+       crossing paths the released design's one ``clk`` cycle of lead is
+       lost too, and those runs are listed misses.
+   * - P3
+     - ``rst_n`` falls 300 ps after an edge and a ``fab0_req_ready`` driven
+       from the pin falls 400 ps later. A fabric master that ``rst_n`` does
+       not reset reads ready through paths of 100 ps and 400 ps into two
+       registers, and at the next edge one sees the fall and the other does
+       not. The 1000 ps bound on ``rst_n`` times a launch at a clock edge,
+       which an asynchronous pin never makes.
+     - high
+     - The outputs stay synchronous. The integration notes require the
+       fabric side to be held in reset, or to ignore the unit's ports, until
+       ``rst_n`` has been released once.
+     - power-up case of the ``reset`` run on the RTL and, from 45 random
+       starts, on the released netlists of both levels
+       (``runs/power_up_reset.rst``)
+   * - P4
+     - A clear written in the RTL on the pin's falling edge never fires for a
+       pin that is low from time zero, as in the testbench, so ``sync_open``
+       keeps a random 1 and the first edge takes a request.
+     - medium
+     - None needed once the draft is withdrawn.
+     - power-up case of the ``reset`` run from random starts, as for P3

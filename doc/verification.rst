@@ -163,24 +163,6 @@ After a core reset the reference takes each word from memory, because atomics
 in flight end without a response and may or may not have written. An answered
 result that is missing from memory at that point is reported as a note.
 
-Late resolution
-~~~~~~~~~~~~~~~
-
-A synchronizer's first stage that samples a changing input may resolve to
-the old value and take the new one an edge later. The runs choose this for
-each crossing through ``set_resolve`` of the package ``aou_tb_sync_pkg``:
-every change early, every change late, or only chosen bits late. The
-crossings are named by their first stages: ``core_reset`` and
-``fabric_reset`` (the reset synchronizers), ``core_up`` (the core's down flag
-on ``hclk``), ``ahb_up`` (the AHB-Lite side's down flag on ``clk``),
-``request`` and ``reply`` (the register crossing's toggle and data bits).
-The stage that acts on these settings is ``tb/aou_tb_late.sv``, which forces
-the first stages from outside the unit. It is compiled only into the
-late-resolution builds, where it is appended to the bench files, and a
-crossing that a run leaves unset resolves at random under the run's seed.
-In the design's own bench the settings do nothing and every change resolves
-at its first edge. A case holds the same expected outcome in both builds.
-
 Reset monitor
 ~~~~~~~~~~~~~
 
@@ -416,8 +398,9 @@ Reset and crossing cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each case below is run in the design's own bench, where every first stage
-resolves at its first edge, and in a late-resolution build under the
-resolutions named in the last column. The expected outcomes are those of the
+resolves at its first edge, and in the late-resolution runs (Late resolution
+below) under the resolutions named in the last column, with the crossing
+paths' bound and without it. The expected outcomes are those of the
 interface specification (Resets, Registers). A core-side access must end
 with ERROR when the first ``clk`` edge after ``rst_n`` falls comes no later
 than the first ``clk`` edge after the access's request toggle leaves the
@@ -433,7 +416,7 @@ which matches a request toggle of 0.
    * - case
      - expected outcome
      - run
-     - late-resolution build (seeds 1 to 3)
+     - late-resolution runs (seeds 1 to 4)
    * - Both resets low from time zero, released after 16 ``clk`` and 8
        ``hclk`` edges, requests offered on every port from time zero
      - A request taken at edges 1 to 3 gets no response. After edge 3 and
@@ -441,8 +424,9 @@ which matches a request toggle of 0.
        Every later request gets exactly one response. ID read at the first
        ``hclk`` edge after the release answers OKAY.
      - reset, crossing
-     - Holds, but not exercised: every flop starts at 0 in Verilator, so the
-       held pin is no change at the first stage.
+     - Holds. From a zero start the held pin is no change at the first
+       stage, so the power-up case is judged from random starts on the
+       netlists (``runs/power_up_reset.rst``).
    * - ``rst_n`` alone for 16 cycles at a random point of random traffic
      - Atomics in flight end without a response and later ones get exactly
        one. A STATUS read started in the first ``hclk`` cycle after the
@@ -472,24 +456,28 @@ which matches a request toggle of 0.
        ``hclk`` phases, with the toggle at 1 or 0 before the read
      - ERROR, never OKAY
      - crossing
-     - Holds early. With ``core_up`` late, 8 of the 12 reads answer OKAY
-       (listed miss).
+     - Holds early, and with ``core_up`` late where it can be (accesses
+       started on both kinds of ``hclk`` edge, the fall up to 0.95 ``clk``
+       cycles before the toggle leaves). Without the bound, with ``core_up``
+       late, some reads answer OKAY (listed miss).
    * - ``rst_n`` in each ``clk`` cycle of a BIAS read, from its address phase
        to its response (22 cycles), at four ``hclk`` phases
      - ERROR where the core cannot answer (the first 8 cycles), elsewhere
        ERROR or OKAY with the register's value. A read started in the first
        ``hclk`` cycle after the release answers ERROR. BIAS then reads 0.
      - crossing
-     - Holds early. With ``core_up`` late, OKAY in 2 cycles where ERROR is
-       required. With the reply's data bits late and its toggle early, OKAY
-       with the previous reply's data in 6 cycles (listed misses).
+     - Holds early, with ``core_up`` late and with the reply's data bits
+       late. Without the bound, OKAY where ERROR is required with ``core_up``
+       late, and OKAY with the previous reply's data with the data bits late
+       and the toggle early (listed miss).
    * - ``rst_n`` in each ``clk`` cycle of a BIAS write
      - The response as for the read. Once the AHB-Lite side has seen the
        release, BIAS reads 0 and STATUS bit 2 is clear, so the write is not
        carried out after the reset.
      - crossing
-     - Holds early and with the request's data bits late. With ``core_up``
-       late, OKAY in 2 cycles where ERROR is required (listed miss).
+     - Holds early, with ``core_up`` late and with the request's data bits
+       late. Without the bound, OKAY where ERROR is required with ``core_up``
+       late (listed miss).
    * - ``hresetn`` in each ``hclk`` cycle of a WINDOW read (10 cycles)
      - No response, or OKAY with the window, never ERROR. A WINDOW read
        sampled at the first ``hclk`` edge after the release answers OKAY
@@ -512,7 +500,10 @@ which matches a request toggle of 0.
        for exactly 7,337 cycles, MBIST_FAIL reads 0, no second run follows
        and WINDOW can be written afterwards.
      - crossing
-     - Holds with the request's data bits late and its toggle early.
+     - Holds with the request's data bits late and its toggle early, the
+       fall on either kind of ``hclk`` edge and the toggle at 1 or 0 before
+       it, so that the toggle's return to 0 comes with late data in one
+       case. The request ports close for exactly 7,337 cycles in each.
    * - ``hresetn`` in the address phase of an MBIST_CTRL start write
      - The write is dropped. STATUS bit 3 stays clear and the ports never
        close.
@@ -523,52 +514,31 @@ which matches a request toggle of 0.
        edges
      - ERROR for the writes, OKAY with the register's value for the reads
      - crossing
-     - Holds early. With the reply's data bits late and its toggle early,
-       every WINDOW read returns the BIAS read's data and 4 of the 8 writes
+     - Holds early and with the reply's data bits late. Without the bound,
+       WINDOW reads return the BIAS read's data and some refused writes
        answer OKAY (listed miss).
    * - Both resets together in traffic, ``rst_n`` in each cycle of a WINDOW
        write and ``hresetn`` in each ``hclk`` cycle of it, ``rst_n`` held 150
        cycles with register accesses, BIAS writes across the bias clear
      - as the Runs table gives
      - reset
-     - Holds early. With every first stage at random, register reads return
-       wrong data (listed miss).
+     - Holds with every first stage at random. Without the bound, register
+       reads return wrong data (listed miss).
 
-Two causes lie behind every listed miss, both in the reply crossing from
-``clk`` to ``hclk``. The core sets its reply data one ``clk`` cycle before
-the reply toggle, and its down flag (``core_up_launch``) falls one ``clk``
-cycle before the core reset returns the toggle to 0. One ``clk`` cycle is
-less than one ``hclk`` period, so the data or the down flag and the toggle
-often reach their first stages between the same two ``hclk`` edges. When the
-data or the down flag then resolves late and the toggle early, the AHB-Lite
-side takes the reply before it has the data, or before it has seen the core
-go down. A read returns the previous reply's data, a refused write is
-answered OKAY, and an access under ``rst_n`` is answered OKAY instead of
-ERROR. With every first stage at random, the reset and errors runs (seeds 1
-to 3) and the mbist run (seeds 1 and 2) fail on register reads by the same
-cause. The request crossing sets its data one ``hclk`` cycle ahead of its
-toggle, more than a ``clk`` period, and every case of it holds.
-
-The late-resolution stage delays a changed bit wherever in the cycle it
-changed. A real first stage resolves late only for a change close to its
-edge, and with the crossing paths held to 500 ps by the constraints, the
-toggle, launched a ``clk`` cycle after the data or the down flag, then
-arrives after that edge and is taken together with the late bit. The reply
-crossing is therefore correct only while that bound holds. The misses are
-kept in ``tb/pending`` and the RTL is left as released.
-
-A change that removes them was tried on a copy of the RTL, outside the
-repository. The AHB-Lite side takes the reply one ``hclk`` edge after it
-sees the toggle match, with ``core_up`` and ``reply_error``, and completes
-the access only if ``core_up`` is still high one edge later, in two more
-states of ``aou_ahb_regs``. Every core-side access then takes two ``hclk``
-cycles more. With it the crossing run passed in the late-resolution build at
-seeds 1 to 3, and so did the reset and errors runs with every first stage at
-random. The mbist run passed at seeds 2 and 3 and failed at seed 1 on its
-check that no request is taken more than three ``hclk`` cycles before the
-STATUS read that shows MBIST done, an allowance that a STATUS bit resolving
-late can exceed; that failure was not examined further. All twelve runs
-passed with the late stage switched off, where ``mbist_cycles`` reads 7,330.
+The listed misses all come from the reply crossing without the bound, for
+the cause that Late resolution below gives. A change that removes them was
+tried on a copy of the RTL, outside the repository. The AHB-Lite side takes
+the reply one ``hclk`` edge after it sees the toggle match, with ``core_up``
+and ``reply_error``, and completes the access only if ``core_up`` is still
+high one edge later, in two more states of ``aou_ahb_regs``. Every core-side
+access then takes two ``hclk`` cycles more. With it the crossing run passed
+without the bound at seeds 1 to 3, and so did the reset and errors runs with
+every first stage at random. The mbist run passed at seeds 2 and 3 and
+failed at seed 1 on its check that no request is taken more than three
+``hclk`` cycles before the STATUS read that shows MBIST done, an allowance
+that a STATUS bit resolving late can exceed; that failure was not examined
+further. All twelve runs passed with the late stage switched off, where
+``mbist_cycles`` reads 7,330. The RTL stays as released.
 
 Figures
 ~~~~~~~
@@ -728,12 +698,21 @@ Late resolution
 In the runs above every synchronizer first stage takes a changed input at
 the first edge that samples it. The late-resolution runs bind a stage from
 ``tb/aou_tb_late.sv`` into every ``aou_sync`` (its ``first_stage``) and every
-``aou_reset_sync`` (its ``sync_meta``). At each edge, each changed bit keeps
-its old value for one more edge at random under the run's ``+seed``, and
-takes the change at the next edge. The file reaches inside the unit, so it is
-compiled only into these runs and never into the bench files of the design
-descriptions. Without it the package ``aou_tb_sync_pkg`` stays empty and
-prints nothing.
+``aou_reset_sync`` (its ``sync_meta``). At each edge a changed bit that can
+resolve late keeps its old value for one more edge, at random under the
+run's ``+seed``, and takes the change at the next edge. The file reaches
+inside the unit, so it is compiled only into these runs and never into the
+bench files of the design descriptions. Without it the package
+``aou_tb_sync_pkg`` stays empty and prints nothing.
+
+A first stage can only be metastable when its input changes close to its
+edge. The register crossing's paths are held to 500 ps by the constraints,
+so with ``+late_resolution=1`` (the default) a register-crossing bit may
+resolve late only at an edge that comes at most 500 ps after the bit
+changed. A reset pin is asynchronous, so any change of ``rst_n`` or
+``hresetn`` may resolve late. ``+late_resolution=2`` lets every changed bit
+resolve late wherever in the cycle it changed, as if the crossing paths had
+no bound, and ``+late_resolution=0`` turns the stage off.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -770,22 +749,44 @@ prints nothing.
 The bench prints, ahead of its verdict, for each crossing the number of
 changed bits resolved at the first edge and one edge late. The reset monitor
 reads the record of the last change of each crossing. A run can direct the
-stages with ``set_resolve`` of the package, as the directed run
-``+test=crossing`` does: it holds every read data bit of the reply crossing
-one edge late, resolves every other bit at its first edge, and writes and
-reads back WINDOW ten times while the ``hclk`` phase moves by a quarter
-``clk`` period per step. This run belongs to the late-resolution runs only.
+stages with ``set_resolve`` of the package, which acts only on bits that may
+resolve late. The crossing run directs them case by case, and in the
+late-resolution runs it fails a group of cases in which no directed first
+stage resolved late. The directed run ``+test=reply_order`` holds every read
+data bit of the reply crossing one edge late, resolves every other bit at its
+first edge, and writes and reads back WINDOW ten times while the ``hclk``
+phase moves by a quarter ``clk`` period per step. It belongs to the
+late-resolution runs only.
 
 ``make bench-late`` builds the bench with the late stage in Verilator on at
 most 4 threads and keeps the build while its sources are unchanged. It runs
 every run of the design description, each run without a seed of its own again
-for every seed of ``LATE_SEEDS`` (2, 3 and 4), then ``+test=crossing``, all with
-``+late_resolution=1``. It prints each run's verdict and counts and fails when
-a run fails that ``tb/pending`` does not list under the key ``late/RUN``, when
-a listed run passes, when a ``late/`` row names no run, when a run prints no
-counts, or when over all runs a crossing lacks a change resolved at the first
-edge or one resolved late. The results are given in the run record Late
-resolution of the synchronizer first stages.
+for every seed of ``LATE_SEEDS`` (2, 3 and 4), then ``+test=reply_order``,
+first with ``+late_resolution=1`` and then with ``+late_resolution=2``. It
+prints each run's verdict and counts and fails when a run fails that
+``tb/pending`` does not list under the key ``late/RUN`` (first pass) or
+``late-unbounded/RUN`` (second pass), when a listed run passes, when a row
+names no run, when a run prints no counts, or when over all runs a crossing
+lacks a change resolved at the first edge or one resolved late. The results
+are given in the run record Late resolution of the synchronizer first
+stages.
+
+Every run passes with the bound. Without it the reply crossing fails, and
+those runs are listed misses. The core sets its reply data one ``clk``
+cycle before the reply toggle, and its down flag (``core_up_launch``) falls
+one ``clk`` cycle before the core reset returns the toggle to 0. A ``clk``
+cycle is less than an ``hclk`` period, so the data or the down flag and the
+toggle can reach their first stages between the same two ``hclk`` edges.
+When the earlier change then resolves late and the toggle does not, the
+AHB-Lite side takes the reply before it has the data, or before it has seen
+the core go down. A read returns the previous reply's data, a refused write
+is answered OKAY, and an access under ``rst_n`` is answered OKAY instead of
+ERROR. With the bound, the earlier change can only be metastable at an edge
+within 500 ps of it, and the toggle, a ``clk`` cycle later, comes after that
+edge and is taken with the late bit at the next one. The reply crossing is
+therefore correct only while the bound holds, which sign-off's timing checks
+in every mode. The request crossing sets its data one ``hclk`` cycle ahead
+of its toggle, more than a ``clk`` period, and holds in both passes.
 
 Running
 -------
@@ -819,14 +820,16 @@ Running
      - prints every AHB-Lite transfer
    * - ``+late_resolution=N``
      - 1
-     - 0 resolves every change at its first edge, in the late-resolution runs
+     - in the late-resolution runs, 1 lets a crossing bit resolve late within
+       the crossing paths' bound, 2 lets every changed bit do so, 0 resolves
+       every change at its first edge
    * - ``+resolve_CROSSING=M``
      - random
      - ``early``, ``late``, or a hex mask of the crossing's bits held one edge
        late, in the late-resolution runs
    * - ``+reply_late_bits=M``
      - ``0ffffff0``
-     - hex mask of the reply bits held one edge late in ``+test=crossing``
+     - hex mask of the reply bits held one edge late in ``+test=reply_order``
    * - ``+reset_monitor_fault=NAME``
      - none
      - a bad input of the reset monitor
