@@ -435,7 +435,7 @@ an update, and STATUS bit 2 stays set until it is applied.
 
 STATUS bits 1 to 4 are sampled from the ``clk`` side through a two-stage
 synchronizer on ``hclk``, so a read shows a change in the core two to three
-``hclk`` cycles late. In particular the request ports can be ready before a
+``hclk`` cycles late, and four when the first stage resolves late. In particular the request ports can be ready before a
 read of STATUS shows bit 4 at the end of MBIST.
 
 A register write takes effect in the core at a single ``clk`` edge, which
