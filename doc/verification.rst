@@ -663,12 +663,16 @@ the check's bars.
        of the layout would.
    * - ``aou_reg_crossing.sv``, ``ahb_up_launch``
      - stuck at 1
-     - The core then misses the fabric reset. A write launched just before
-       that reset may take effect where the RTL would drop it, which the
-       specification allows. In simulation the toggle and data synchronizers
-       resolve in the same cycle, so the toggle's return to 0 brings cleared
-       data, and the core answers a read of no register whose reply the
-       AHB-Lite side ignores.
+     - The core then misses the fabric reset and takes the request toggle's
+       return to 0 as an access. At the first edge it comes with cleared
+       data, a read of no register whose reply the AHB-Lite side ignores.
+       In the late-resolution runs the data can resolve a cycle late, and
+       the core replays the last write. After an MBIST_CTRL start that
+       replay is refused because MBIST is busy, and a replayed WINDOW or
+       BIAS write writes the value already written, so no port shows it.
+       Those runs fail the mutant only because ``ahb_up`` never changes
+       (``runs/late_resolution.rst``), and sign-off's runs do not reach the
+       first stages.
    * - ``aou_top_control.sv``, ``bias_done_seen_low``
      - stuck at 1
      - The done pulse of a slice lasts one cycle and reaches the control
