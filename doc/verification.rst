@@ -953,9 +953,11 @@ credits given 8 and 9 cycles after reset", because all four requests had
 been taken at the first edge and the reset had ended them. The same run
 passed from 44 other starts on that netlist (seeds 2 to 45) and from 30 on
 the slice netlist of release 1.0 (seeds 16 to 45). The present reset run
-has been run in Verilator on the RTL only, not yet on the netlists from
-random starts. The four-state reset simulation allows an unknown output up
-to the third edge, so it does not see requests taken there.
+passed sign-off's gate-level runs on both levels' netlists, and from random
+starts 1 to 45 on the final netlists of both levels
+(``runs/power_up_reset.rst``). The four-state reset simulation allows an
+unknown output up to the third edge, so it does not see requests taken
+there.
 
 The hand-off generators (``pin-order``, ``scan-description``,
 ``mbist-description``, ``port-budgets``, ``unit-views``) and the standalone
