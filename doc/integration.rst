@@ -431,7 +431,8 @@ The chip must connect them as follows:
   STATUS get an ERROR response. STATUS bit 0 shows the core reset.
 
 The fabric request ports become ready 263 ``clk`` cycles after ``rst_n`` is
-released, when every slice has cleared its bias table (``make reset-sim``). Every page is host bias
+released (264 when the first synchronizer stage resolves late), when every
+slice has cleared its bias table (``make reset-sim``). Every page is host bias
 after a core reset and after MBIST, so software must set the device-bias pages
 again through the BIAS register.
 

@@ -65,3 +65,5 @@ aou_slice_gating_1,aou_slice,routed (flow through the ECO stage; sign-off slack 
 aou_gating_1,aou,routed (flow through the ECO stage; sign-off slack and clocks passed),9.7,0.0,6.2,0,0,56486,inferred clock gates on 405 enabled flops; 18.65 mW standard cells against 18.92; port skew 15.5 ps (runs/clock_gating_1.rst); not adopted
 aou_slice_route_20,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),30.3,0.0,1.1,0,0,,commit 90332d6; release 1.1; DEF equal to aou_slice_route_19; 45.8 mW; record 23 of 23
 aou_route_31,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),40.8,0.0,2.8,0,0,,commit 90332d6; release 1.1; DEF equal to aou_route_30; 154880 cells and 1537 hold buffers in the unit; 58.19 mW of standard cells; own checks and handoff passed but the top's shift SDC read
+aou_slice_route_21,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),30.3,0.0,1.1,0,0,,commit 19793c1; release 1.2; DEF netlist and SPEF equal to aou_slice_route_20; 12 bench runs; coverage 100/100; mutants 30 of 30 and 19 of 20; record 23 of 23
+aou_route_32,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),40.8,0.0,2.8,0,0,,commit 19793c1; release 1.2; DEF netlist and SPEF equal to aou_route_31; coverage 99.7/99.7; mutants 28 of 30 and 19 of 20; gate-level reset run passes from seeds 1 to 45 at both levels
