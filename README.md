@@ -16,65 +16,76 @@ south edge.
 
 ## Status
 
-Release 1.1 is commit `90332d6`. A whole `make signoff` from a clean
-checkout of that commit gave SIGNOFF PASS for the slice and for the top, and
-every one of the project's own checks passed (runs `aou_slice_route_20` and
-`aou_route_31`, `runs/release_1_1.rst`). `make handoff` then built every view
-of both levels, now with each level's constraints written as plain SDC from
-its final layout, and every written file but the top's `shift` constraints
-passed its standalone read. The top's `shift` file now counts its `clk` port
-delays from a register that no clock gate feeds, and all twelve files pass
-(run record Written shift constraints of the top). Both levels passed again with
-sign-off's release bars (`--release`). Release 1.1 takes area and power out of the cells that the
-layout adds, with the RTL and the testbench of release 1.0 unchanged: the unit
-places 154,880 standard cells against 167,719, 1,537 hold buffers against
-9,819, and its standard cells draw 58.19 mW against 62.75 mW in the
-workload (`runs/port_hold.rst`, `runs/placement_repair.rst`,
+Release 1.2 is verification work on the frozen design of release 1.1: its
+RTL, constraints, flow and layouts are those of release 1.1, and the
+testbench grows to cover late-resolving synchronizers, resets in every cycle
+of a register crossing and the power-up case. A whole `make signoff` from a
+clean checkout of commit `19793c1` gave SIGNOFF PASS for the slice and for
+the top, with `lock` passing and every one of the project's own checks
+passing, the late-resolution runs among them with their listed misses (runs
+`aou_slice_route_21` and `aou_route_32`, `runs/release_1_2.rst`). It rebuilt
+the final DEF, netlist and parasitics of both levels equal to those of
+release 1.1 (runs `aou_slice_route_20` and `aou_route_31`). Later commits
+change only documents and run records. `make handoff` built every view, and
+all twelve written SDC files now pass their standalone read
+(`runs/handoff_constraints_2.rst`).
+
+Release 1.1 is commit `90332d6` (runs `aou_slice_route_20` and
+`aou_route_31`, `runs/release_1_1.rst`), signed off with SIGNOFF PASS at
+both levels and again with sign-off's release bars. It took area and power
+out of the cells that the layout adds: 154,880 placed standard cells against
+167,719, 1,537 hold buffers against 9,819, and 58.19 mW of standard-cell
+power against 62.75 mW (`runs/port_hold.rst`, `runs/placement_repair.rst`,
 `runs/power_1_1.rst`). Release 1.0 is commit `79b8237` (runs
-`aou_slice_route_9` and `aou_route_18`, `runs/release_1_0.rst`) and builds
-from that commit as before.
+`aou_slice_route_9` and `aou_route_18`, `runs/release_1_0.rst`). Both build
+from their commits as before.
 
 ## Targets and measured results
 
-Release 1.1 figures come from the whole sign-off of commit `90332d6` (runs
-`aou_slice_route_20` and `aou_route_31`, `runs/release_1_1.rst`), release 1.0
-figures from that of commit `79b8237` (runs `aou_slice_route_9` and
-`aou_route_18`, `runs/release_1_0.rst`). Testbench figures come from
-sign-off's bench check of both levels, on the same RTL and testbench in both
-releases.
+Release 1.2 figures come from the whole sign-off of commit `19793c1` (runs
+`aou_slice_route_21` and `aou_route_32`, `runs/release_1_2.rst`), release 1.1
+figures from that of commit `90332d6` (runs `aou_slice_route_20` and
+`aou_route_31`, `runs/release_1_1.rst`). The two releases share their RTL and
+layouts, so every layout figure of release 1.2 is that of release 1.1, and
+`runs/release_1_0.rst` gives release 1.0's. Testbench figures come from
+sign-off's bench check of both levels.
 
-| target | limit | release 1.0 | release 1.1 | status |
+| target | limit | release 1.1 | release 1.2 | status |
 |---|---|---|---|---|
-| atomics per kcycle, four ports on four slices | at least 3960 | 4000 | 4000 (workload run) | met |
-| integer atomics per kcycle on one word | at least 990 | 1000 | 1000 (workload run) | met |
-| fabric request to cache request | at most 11 cycles | 9 | 9 (latency run) | met |
-| cache return to fabric response | at most 9 cycles | 9 for FP32 add, 7 for integer | 9 for FP32 add, 7 for integer (latency run) | met |
-| return latency under contention in a stream | 10 cycles (specification) | 10 | 10 (latency run) | met |
-| host-bias atomics per kcycle, ample link credits | 500 (specification) | 500 | 500 (workload run) | met |
-| MBIST, March C- on 23 macros | under 20,000 cycles | 7338 | 7338 (MBIST run) | met |
-| slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +29.6 ps, +8.1 ps | +30.3 ps, +1.1 ps | met |
-| top setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +48.3 ps, +6.6 ps | +40.8 ps, +2.8 ps, the slices by their timing views | met |
-| flat timing of both levels, every mode, slow and fast corner | no negative slack | +19.1 ps setup, +6.6 ps hold | +23.2 ps setup, +4.4 ps hold (`make flat-timing`) | met |
-| clock skew between registers joined through a slice pin | 30 ps (slice budgets) | -25.8 to +22.9 ps slow, -11.5 to +12.3 ps fast | -21.4 to +19.9 ps slow, -11.4 to +9.8 ps fast (`make clock-levels`) | met |
-| clock-path transition | at most 60 ps at every pin of the trees, every corner and mode | 50.2 ps slice, 51.6 ps top (slow) | 50.3 ps slice, 52.9 ps top (slow, `make clock-slew`) | met |
-| static IR drop, slice, fed at the top's vias | at most 1.0% | 0.75% VDD, 0.79% VSS | 0.75% VDD, 0.79% VSS | met |
-| static IR drop, top, fed from bumps every 43.2 um per rail | at most 2.0% | 1.64% VDD, 1.78% VSS | 1.64% VDD, 1.75% VSS | met |
-| static IR drop, both levels added, each copy under its own feed points | at most 3% per rail | 2.27% VDD, 2.57% VSS (run `aou_route_19`) | 2.25% VDD, 2.54% VSS (`make ir-levels`) | met |
-| routing, DRC, LVS, both levels | clean | 0 router markers, 0 DRC markers judged, LVS clean | 0 router markers, 0 DRC markers judged, LVS clean | met |
-| SLVT share | at most 32% of cells | 4.26% of 158,158 standard cells | 2.58% of the unit's 145,319 standard cells, taps left out (`make cell-share`) | met |
-| standard cells placed in the unit | at most 155,000 (release 1.1) | 167,719 | 154,880 (`make cell-classes`) | met |
-| hold buffers in the unit | at most 3,000 (release 1.1) | 9,819 | 1,537 | met |
-| standard-cell power of the unit, workload, typical corner | at least 5% below release 1.0 (release 1.1) | 62.75 mW | 58.19 mW (7.3% less, an estimate) | met |
-| cells as placed | about 113,000 (plan) | 167,719 standard cells and 23 macros | 154,880 standard cells and 23 macros | over the plan, see below |
-| slice cells | about 24,000 | 22,944 synthesized logic as placed | 23,911 synthesized logic as placed (`HAZ_ENTRIES` 32) | met |
-| top cells | about 17,000 | 33,216 synthesized logic as placed | 32,788 synthesized logic as placed | over the plan's estimate |
-| slice outline | 54% starting utilization | 113.184 x 106.920 um, 53.8% at the floorplan | the same outline, 53.83% at the floorplan | met |
+| atomics per kcycle, four ports on four slices | at least 3960 | 4000 (workload run) | 4000 (workload run) | met |
+| integer atomics per kcycle on one word | at least 990 | 1000 (workload run) | 1000 (workload run) | met |
+| fabric request to cache request | at most 11 cycles | 9 (latency run) | 9 (latency run) | met |
+| cache return to fabric response | at most 9 cycles | 9 for FP32 add, 7 for integer (latency run) | 9 for FP32 add, 7 for integer (latency run) | met |
+| return latency under contention in a stream | 10 cycles (specification) | 10 (latency run) | 10 (latency run) | met |
+| host-bias atomics per kcycle, ample link credits | 500 (specification) | 500 (workload run) | 500 (workload run) | met |
+| MBIST, March C- on 23 macros | under 20,000 cycles | 7338 (MBIST run) | 7338 (MBIST run) | met |
+| slice setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +30.3 ps, +1.1 ps | the same | met |
+| top setup and hold, every mode, SS/TT/FF, extracted | no negative slack | +40.8 ps, +2.8 ps, the slices by their timing views | the same | met |
+| flat timing of both levels, every mode, slow and fast corner | no negative slack | +23.2 ps setup, +4.4 ps hold (`make flat-timing`) | the same | met |
+| clock skew between registers joined through a slice pin | 30 ps (slice budgets) | -21.4 to +19.9 ps slow, -11.4 to +9.8 ps fast (`make clock-levels`) | the same | met |
+| clock-path transition | at most 60 ps at every pin of the trees, every corner and mode | 50.3 ps slice, 52.9 ps top (slow, `make clock-slew`) | the same | met |
+| static IR drop, slice, fed at the top's vias | at most 1.0% | 0.75% VDD, 0.79% VSS | the same | met |
+| static IR drop, top, fed from bumps every 43.2 um per rail | at most 2.0% | 1.64% VDD, 1.75% VSS | the same | met |
+| static IR drop, both levels added, each copy under its own feed points | at most 3% per rail | 2.25% VDD, 2.54% VSS (`make ir-levels`) | the same | met |
+| routing, DRC, LVS, both levels | clean | 0 router markers, 0 DRC markers judged, LVS clean | the same | met |
+| SLVT share | at most 32% of cells | 2.58% of the unit's 145,319 standard cells, taps left out (`make cell-share`) | the same | met |
+| standard cells placed in the unit | at most 155,000 (release 1.1) | 154,880 (`make cell-classes`) | the same | met |
+| hold buffers in the unit | at most 3,000 (release 1.1) | 1,537 | the same | met |
+| standard-cell power of the unit, workload, typical corner | at least 5% below release 1.0 (release 1.1) | 58.19 mW (7.3% less, an estimate) | the same | met |
+| cells as placed | about 113,000 (plan) | 154,880 standard cells and 23 macros | the same | over the plan, see below |
+| slice cells | about 24,000 | 23,911 synthesized logic as placed (`HAZ_ENTRIES` 32) | the same | met |
+| top cells | about 17,000 | 32,788 synthesized logic as placed | the same | over the plan's estimate |
+| slice outline | 54% starting utilization | 113.184 x 106.920 um, 53.83% at the floorplan | the same | met |
 | top die | about 264 x 208 um | 312.768 x 218.160 um less a 20 x 24 um notch | the same | wider than planned |
-| scan chains | at most 400 flops, one domain, within a slice | 20 per slice (longest 343), 44 on `clk` and 1 on `hclk` in the top (longest 328) | the same chains; every chain shifts in the routed netlists (`make scan-sim`) | met |
-| no control output unknown after reset | four-state simulation | every handshake output known from the third `clk` edge of a reset | every handshake output known from the third `clk` edge, RTL at five clock phases (`make reset-sim`) | met |
+| scan chains | at most 400 flops, one domain, within a slice | 20 per slice (longest 343), 44 on `clk` and 1 on `hclk` in the top (longest 328); every chain shifts in the routed netlists (`make scan-sim`) | the same | met |
+| no control output unknown after reset | four-state simulation | every handshake output known from the third `clk` edge, RTL at five clock phases (`make reset-sim`) | the same (`make reset-sim`) | met |
 | coverage, lines and branches | 90% | 100% and 100% slice run, 99.7% and 99.7% top run | 100% and 100% slice run, 99.7% and 99.7% top run | met |
 | mutants | 85% of 30, 70% of 20 | 30 and 19 slice run, 28 and 19 top run | 30 and 19 slice run, 28 and 19 top run | met |
-| power (workload, typical corner) | none | 46.5 mW a slice, 226.1 mW for the unit | 45.8 mW a slice, 221.5 mW for the unit, most of it in the macros (an estimate) | |
+| testbench runs | at most 12, under 40 s together (sign-off) | 11 runs, all pass | 12 runs with `crossing`, all pass, 9.2 s slice run and 7.1 s top run | met |
+| late-resolving first stages, within the crossing paths' 500 ps bound | every run passes (release 1.2) | not run | 43 runs pass, changes resolved late on every crossing: 192 `core_reset`, 116 `fabric_reset`, 113 `core_up`, 118 `ahb_up`, 4,830 `request`, 1,716 `reply` (`make bench-late`) | met |
+| late-resolving first stages, every change | every run passes, or a listed miss (release 1.2) | not run | 27 of 43 runs pass, 16 fail on the reply crossing and are listed in `tb/pending` | listed misses |
+| power-up case, gate-level reset run from random starts | seeds 1 to 45 on the release netlists (release 1.2) | one failure from one random start on the slice netlist of run `aou_slice_route_17` | 45 of 45 pass on each level's final netlist (`runs/power_up_reset.rst`) | met |
+| power (workload, typical corner) | none | 45.8 mW a slice, 221.5 mW for the unit, most of it in the macros (an estimate) | the same |  |
 
 The unit holds 154,880 placed standard cells against the plan's 113,000.
 The plan counted only synthesized logic. The top's logic is twice the
@@ -95,43 +106,60 @@ reads N/A too.
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- The unit places 154,880 standard cells against 167,719 and 1,537 hold
-  buffers against 9,819. The port registers were never late: they are
-  clocked within 1.2 ps of the mean arrival, and an input's hold check pays
-  the whole spread between early and late clock arrival because its
-  reference pin launches nothing. Delay cells for hold, hold repair of the
-  ends that miss their margin alone, and a shorter clock tree took the port
-  paths from 7,338 to 1,442 hold buffers (`runs/port_hold.rst`).
-- Placement no longer keeps its own timing-driven repair passes, which left
-  7,996 repair buffers in the unit, and every placement repair cell is
-  counted by the net it repairs (`runs/placement_repair.rst`).
-- The top's synthesis moves the readers of a flop onto its inverted output
-  where it can. The slice's could not keep its outline with it, so the
-  inverters behind flops stay at 16,317 in the unit against 16,211
-  (`tools/README.rst`, Inverters behind flops).
-- The unit's standard cells draw 7.3% less power in the workload
-  (`runs/power_1_1.rst`).
-- Each slice clock pin gets a delay buffer in the top, which takes the
-  slices' registers from 15 to 23 ps ahead of the top's to 0.2 to 1.2 ps behind
-  them at the fast corner and 11 to 12 ps behind at the slow corner, and the
-  buffers of the test-control trees are kept as built after their repair.
-- Each level's constraints are handed over per mode as plain SDC, written by
-  the timer on the final layout with every reference pin resolved
-  (`runs/handoff_constraints_1.rst`, integration notes).
+- Every synchronizer first stage can now take a changed bit one edge late,
+  at random under the run's seed, in `make bench-late`. The stage reaches
+  inside the unit, which sign-off's rules forbid for the design's own bench,
+  so it is compiled only into these runs. Within the 500 ps bound that the
+  constraints put on the register crossing's paths every run passes, and
+  every crossing shows changes resolved at the first edge and one edge late.
+  A reset monitor checks the specification's edge counts for both, the
+  reset-to-ready latency of 263 and 264 cycles among them
+  (`runs/late_resolution.rst`, verification plan, Late resolution and Reset
+  monitor).
+- A twelfth run, `crossing`, tests each reset at its minimum length alone and
+  overlapping the other in either order, from random traffic, in every
+  `clk` cycle of a core-side read and write and every `hclk` cycle of a
+  WINDOW read and write, with early and late first stages, each followed by
+  an access in the first cycle after the release (verification plan, Reset
+  and crossing cases). A WINDOW read waiting for its reply when `rst_n`
+  falls ends with ERROR, with `core_up` late in 8 of the 40 cases, and a
+  fabric reset right after an MBIST_CTRL start write never replays it.
+- The power-up case is the specification's: a request taken at one of the
+  first three `clk` edges with `rst_n` low from time zero is ended by the
+  reset without a response, and the integration notes require the fabric
+  side to be held in reset, or to ignore the unit's ports, until `rst_n` has
+  been released once. The reset run offers requests from time zero and
+  checks that timeline exactly, and sign-off's gate-level reset run passed
+  from random starts 1 to 45 on the final netlists of both levels (`runs/power_up_reset.rst`). The reset change that would
+  have closed the ports from the pin was withdrawn, and the design review
+  gives its four findings.
+- The top's written `shift` constraints count their `clk` port delays from a
+  register that no clock gate feeds, and all twelve written files pass their
+  standalone read (`runs/handoff_constraints_2.rst`).
+- A clean checkout rebuilds the layouts of release 1.1 exactly: equal final
+  DEF, netlist and parasitics at both levels, and GDS files that differ only
+  in their time stamps (`runs/release_1_2.rst`).
 
 Open:
 
+- The register crossing's reply is correct only while its paths meet the
+  500 ps bound of the constraints, which sign-off's timing holds. The core
+  sets the reply data, and drops its down flag, only one `clk` cycle ahead
+  of the reply toggle, less than an `hclk` period. With every change allowed
+  to resolve late, 16 late-resolution runs read stale data or answer OKAY
+  where ERROR is required, and they are listed in `tb/pending`. The proposed
+  fix is an ECO of the AHB-Lite side that takes the reply one `hclk` edge
+  after the toggle matches and checks `core_up` once more, at two `hclk`
+  cycles per core-side access (`runs/late_resolution.rst`). The RTL stays as
+  released.
+- The `ahb_up_launch` mutant still survives sign-off's mutant check. Its
+  replay of the last write shows at no port, and the late-resolution runs
+  fail it only because `ahb_up` never changes (verification plan, Mutants
+  without a visible effect).
 - The top holds about twice the plan's estimate of 17,000 cells of logic,
   and its die is 24 um wider than planned.
-- At power-up, before the first `clk` edges carry the reset into its
-  synchronizer, each port's ready is the power-up value of its registers. A
-  master that offers a transfer then can have it taken and lost when the
-  reset takes effect. Sign-off's gate-level run of the reset test from one
-  random start showed it on the slice of run `aou_slice_route_17`
-  (verification plan, Checks on the netlists and layouts). The RTL is
-  unchanged since release 1.0, so release 1.0 has it too.
 - With the kit's clock gate views, OpenSTA gives no rising clock edge to the
   10,616 of the top's 14,420 `clk` registers that sit behind a clock gate in
   shift mode. A chip that times the unit's shift mode with those views leaves
@@ -143,18 +171,15 @@ Open:
   reported, so some windows may be unchecked.
 - The unit's drop holds only for the bump array given in the integration
   notes.
-- A register read can return the data of the access before it when a reply
-  data bit of the register crossing resolves one `hclk` edge late while its
-  toggle does not, because the core sets the data only one `clk` cycle ahead
-  of the toggle. The mbist, reset and errors runs fail with late-resolving
-  first stages and are listed in `tb/pending`, with a proposed change of the
-  AHB-Lite side (run record Late resolution of the synchronizer first
-  stages).
-- The reset simulation runs five phases between the clocks, but resolves
-  every synchronizer in its first cycle and leaves test mode out. The scan
-  shift simulation is zero-delay and covers shift, not capture.
-- Three mutants survive in the top run and are listed, with the reason that
-  no port can show them, in the verification plan.
+- Sign-off's coverage, mutant and gate-level runs resolve every first stage
+  at its first edge, and so do the four-state reset simulation and the
+  netlist runs. The four-state reset simulation leaves test mode out, and
+  the scan shift simulation is zero-delay and covers shift, not capture.
+- The gate-level reset runs do not count how many random starts took a
+  request at the first three edges.
+- Two other mutants survive in the top run and one in the slice run, each
+  listed with the reason that no port can show it (verification plan,
+  Mutants without a visible effect). The new runs catch none of them.
 - Clock gates inferred by synthesis would take the standard-cell power 6% lower
   again, but they were studied on release 1.0 only and are not in the flow
   (`runs/clock_gating_1.rst`).
@@ -169,7 +194,7 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage, mutants, design and lock checks of both levels, the four-state reset simulation, the slice flow through placement with its checks, equivalence of the placed slice with its RTL, early sign-off of both levels, floorplan check |
+| `make ci` | the test command: testbench, coverage, mutants, design and lock checks of both levels, the late-resolution runs, the four-state reset simulation, the slice flow through placement with its checks, equivalence of the placed slice with its RTL, early sign-off of both levels, floorplan check |
 | `make synth` | synthesis of both levels |
 | `make flow` | floorplan, power grid, scan and placement of both levels |
 | `make layout-aou_slice`, `make layout-aou` | clock tree, routing, extraction, GDS and the slice's LEF and Liberty views |
@@ -186,9 +211,9 @@ layout, simulation and equivalence tools listed in `tools/README.rst`.
 | `make signoff` | the routed layouts, the whole sign-off of both levels and the project's own checks, outside CI; it fails where any of them fails |
 
 `.ci/run` installs what it needs and runs `make ci` with three targets side
-by side, which passed in a clean clone of commit `90332d6` (release 1.1) with
-an empty home folder in 10.2 minutes on this machine (30 minutes one target
-at a time, at commit `0f215b2`).
+by side, which passed in a clean clone of commit `200d9e5` (release 1.2) with
+an empty home folder in 12.2 minutes on this machine, against 10.2 minutes
+for release 1.1 without the late-resolution runs.
 `make signoff THREADS=4 SIGNOFF_JOBS=8` gives sign-off eight cores and keeps
 the layout stages at the four threads at which their results were made.
 Each own check has a `-bad` target that runs it on a bad input from
@@ -220,7 +245,9 @@ Written shift constraints of the top.
 The RTL is frozen at commit `ab0f609`. A later change to `rtl/` needs a
 reason from a sign-off report, a review or a failing test. Release 1.1
 changes no RTL and no testbench file: its cells and power come from
-synthesis settings and the layout scripts alone. The outline of
+synthesis settings and the layout scripts alone. Release 1.2 changes the
+testbench alone, and its proposed fix of the register crossing would be an
+ECO. The outline of
 each level is given in the specification (RTL freeze) and held by goals in
 the sign-off configurations.
 
