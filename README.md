@@ -28,7 +28,10 @@ the final DEF, netlist and parasitics of both levels equal to those of
 release 1.1 (runs `aou_slice_route_20` and `aou_route_31`). Later commits
 change only documents and run records. `make handoff` built every view, and
 all twelve written SDC files now pass their standalone read
-(`runs/handoff_constraints_2.rst`).
+(`runs/handoff_constraints_2.rst`). Late-resolving first stages found one
+weakness: the register crossing's reply is correct only within the 500 ps
+bound that the constraints put on its paths. It stays open with a proposed
+ECO (Closed and open, below).
 
 Release 1.1 is commit `90332d6` (runs `aou_slice_route_20` and
 `aou_route_31`, `runs/release_1_1.rst`), signed off with SIGNOFF PASS at
