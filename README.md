@@ -26,7 +26,8 @@ passing, the late-resolution runs among them with their listed misses (runs
 `aou_slice_route_21` and `aou_route_32`, `runs/release_1_2.rst`). It rebuilt
 the final DEF, netlist and parasitics of both levels equal to those of
 release 1.1 (runs `aou_slice_route_20` and `aou_route_31`). Later commits
-change only documents and run records. `make handoff` built every view, and
+change only documents and run records. Both levels passed sign-off's
+release bars (`--release`) on the same build. `make handoff` built every view, and
 all twelve written SDC files now pass their standalone read
 (`runs/handoff_constraints_2.rst`). Late-resolving first stages found one
 weakness: the register crossing's reply is correct only within the 500 ps
