@@ -67,6 +67,9 @@ include tests/scan/scan.mk
 # floorplan, power grid, placement and the later stages
 include flow/flow.mk
 
+# the functional ECO of the routed top, on a patched copy
+include eco/eco1.mk
+
 # flat timing and clock arrivals across both levels
 include scripts/flat.mk
 
