@@ -67,8 +67,9 @@ include tests/scan/scan.mk
 # floorplan, power grid, placement and the later stages
 include flow/flow.mk
 
-# the functional ECO of the routed top, on a patched copy
+# the functional ECO of the routed top, on a patched copy, and the own checks and hand-off of the ECO top
 include eco/eco1.mk
+include eco/checks.mk
 
 # flat timing and clock arrivals across both levels
 include scripts/flat.mk
@@ -121,8 +122,8 @@ early-aou: $(TOP_NETLIST)
 
 # what every landing runs; .ci/run runs three of these side by side, the longest first, and each
 # writes to a folder of its own
-ci: function-aou early-aou early-aou_slice equiv-placed-aou_slice check-floorplan function-aou_slice \
-  reset-sim reset-sim-bad reset-sim-netlist bench-late
+ci: bench-late bench-late-eco1 function-aou function-aou-eco1 early-aou early-aou_slice equiv-placed-aou_slice \
+  check-floorplan function-aou_slice reset-sim reset-sim-bad reset-sim-netlist
 
 function-aou_slice:
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
@@ -134,12 +135,16 @@ function-aou:
 # the project's own checks of what sign-off does not measure follow the two runs, whose drop reports
 # ir-levels reads
 signoff: signoff-aou_slice signoff-aou flat-timing clock-levels clock-slew scan-sim reset-sim cell-share cell-classes ir-feeds ir-levels \
-  bench-late
+  bench-late signoff-aou-eco1 eco1-checks eco1-copy-checks
 
 signoff-aou_slice: layout-aou_slice
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-aou: signoff-aou_slice layout-aou
 	$(SIGNOFF) run signoff/aou.toml -j $(SIGNOFF_JOBS)
+
+# the ECO top's views and their standalone constraint read come with the frozen ones
+handoff: handoff-eco1
+handoff-constraints-check: handoff-eco1-constraints-check
 
 all: synth flow

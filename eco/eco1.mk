@@ -71,3 +71,13 @@ layout-aou-eco1: $(ECO_GDS) $(ECO_DESIGN)
 
 signoff-aou-eco1: signoff-aou layout-aou-eco1
 	$(SIGNOFF) run signoff/aou_eco1.toml -j $(SIGNOFF_JOBS)
+
+.PHONY: function-aou-eco1 bench-late-eco1
+
+# the patched testbench, coverage and mutants, without the layout
+function-aou-eco1: $(ECO_DESIGN)
+	$(SIGNOFF) run signoff/aou_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
+
+# the late-resolution runs of the patched copy, by the copy's own bench script and list of misses
+bench-late-eco1: $(ECO_SRC)/patched
+	$(MAKE) -C $(ECO_SRC) bench-late

@@ -6,9 +6,12 @@ set out_dir [setting OUT_DIR build/cell_classes]
 set block_lef [setting BLOCK_LEF build/aou_slice/aou_slice.lef]
 set inputs [dict create \
   slice [dict create layout [setting SLICE_LAYOUT build/aou_slice/final.odb] \
-    placed [setting SLICE_PLACED build/aou_slice/place.odb] netlist [setting SLICE_NETLIST build/synth/aou_slice/aou_slice.v]] \
+    placed [setting SLICE_PLACED build/aou_slice/place.odb] netlist [setting SLICE_NETLIST build/synth/aou_slice/aou_slice.v] \
+    eco_netlist {}] \
   top [dict create layout [setting TOP_LAYOUT build/aou/final.odb] \
-    placed [setting TOP_PLACED build/aou/place.odb] netlist [setting TOP_NETLIST build/synth/aou/aou.v]]]
+    placed [setting TOP_PLACED build/aou/place.odb] netlist [setting TOP_NETLIST build/synth/aou/aou.v] \
+    eco_netlist [setting TOP_ECO_NETLIST ""]]]
+set eco_prefix [setting TOP_ECO_PREFIX eco1]
 set failures {}
 
 proc fail {message} {
@@ -490,8 +493,18 @@ proc count_level {role slice_master} {
   dict set counts endpoints {}
   dict set counts roots {}
   dict set counts longest 0
+  dict set counts eco_netlist [dict get $files eco_netlist]
+  dict set counts eco_placed 0
 
+  # an ECO on the routed database places the cells of its patched netlist under its prefix, and they count
+  # as synthesized logic
   set synthesized [netlist_names [dict get $files netlist]]
+  set eco_cells {}
+  if {[dict get $files eco_netlist] ne ""} {
+    dict for {cell master} [netlist_names [dict get $files eco_netlist]] {
+      dict set eco_cells $::eco_prefix[string trim $cell _] $master
+    }
+  }
   set placed {}
   if {[load_layout [dict get $files placed]]} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -520,8 +533,9 @@ proc count_level {role slice_master} {
   set classes {}
   set unclassified 0
   set matched {}
+  set named [dict merge $synthesized $eco_cells]
   foreach inst [$block getInsts] {
-    set class [classify $inst $synthesized $placed $clock_nets $cone $slice_master]
+    set class [classify $inst $named $placed $clock_nets $cone $slice_master]
     dict set classes [$inst getName] $class
     if {$class eq ""} {
       puts "unclassified $name: [plain_name $inst] ([[$inst getMaster] getName])"
@@ -531,6 +545,8 @@ proc count_level {role slice_master} {
     dict incr counts $class
     if {[dict exists $synthesized [plain_name $inst]]} {
       dict set matched [plain_name $inst] 1
+    } elseif {[dict exists $eco_cells [plain_name $inst]]} {
+      dict incr counts eco_placed
     }
     if {$class eq "synthesized" && [regexp {^SDF} [[$inst getMaster] getName]]} {
       dict incr counts scan_flops
@@ -541,6 +557,9 @@ proc count_level {role slice_master} {
   }
   if {[dict get $counts synthesized] == 0} {
     fail "$name: no placed instance is named as in [dict get $files netlist]"
+  }
+  if {[dict size $eco_cells] > 0 && [dict get $counts eco_placed] == 0} {
+    fail "$name: no placed instance is named as in [dict get $files eco_netlist] under the prefix $::eco_prefix"
   }
   dict set counts gone [expr {[dict size $synthesized] - [dict size $matched]}]
   dict set counts netlist [dict size $synthesized]
@@ -666,6 +685,9 @@ foreach {key label} $repair_kinds {
 emit $report ""
 foreach level [list $slice $top] {
   emit $report "[dict get $level name]: [dict get $level netlist] cells synthesized, [dict get $level gone] of them no longer placed"
+  if {[dict get $level eco_netlist] ne ""} {
+    emit $report "[dict get $level name]: [dict get $level eco_placed] cells of [dict get $level eco_netlist] placed by the ECO as $eco_prefix*"
+  }
 }
 emit $report ""
 foreach level [list $slice $top] {

@@ -2,6 +2,8 @@ CONSTRAINT_MODES := func shift mbist
 CONSTRAINT_LEVELS := aou_slice aou
 CONSTRAINT_WORK := $(VIEWS_WORK)/constraints
 CONSTRAINT_SIGNOFF_DIR ?= build/signoff
+constraint_signoff_aou_slice ?= $(CONSTRAINT_SIGNOFF_DIR)/aou_slice
+constraint_signoff_aou ?= $(CONSTRAINT_SIGNOFF_DIR)/aou
 CONSTRAINT_TOLERANCE := 1.0
 
 .PHONY: handoff-constraints handoff-constraints-check handoff-constraints-bad
@@ -11,6 +13,8 @@ constraint_env_aou_slice = LEVEL=aou_slice OUT=$(SLICE_DIR)
 constraint_env_aou = LEVEL=aou OUT=$(TOP_DIR) BLOCK_LIB=$(SLICE_DIR)/aou_slice_slow.lib
 constraint_inputs_aou_slice = $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef
 constraint_inputs_aou = $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(SLICE_DIR)/aou_slice_slow.lib
+constraint_dir_aou_slice = $(SLICE_DIR)
+constraint_dir_aou = $(TOP_DIR)
 
 define written_constraints
 $(VIEWS_DIR)/$(1)/constraints/$(1)_$(2).sdc: scripts/handoff/constraints.tcl constraints/$(1)_$(2).sdc constraints/$(1).sdc \
@@ -39,13 +43,13 @@ constraint_macros_aou = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_D
 # $(call constraint_check,LEVEL,SDC,CORNER,TAG,REFERENCE,TOLERANCE,LOG)
 constraint_check = LEVEL=$(1) SDC=$(2) CORNER=$(3) REFERENCE=$(5) TOLERANCE=$(6) \
   LIBERTY='$(call constraint_libs,$(4)) $(call constraint_macros_$(1),$(3))' \
-  NETLIST=build/$(1)/final.v SPEF=build/$(1)/final.spef sta -no_splash -exit scripts/handoff/constraints_check.tcl > $(7) 2>&1
+  NETLIST=$(constraint_dir_$(1))/final.v SPEF=$(constraint_dir_$(1))/final.spef sta -no_splash -exit scripts/handoff/constraints_check.tcl > $(7) 2>&1
 
 # the written corner is judged, and at the fast corner the figures are judged and the reference pins only measured
 define constraint_check_run
 $(CONSTRAINT_WORK)/check_$(1)_$(2)_$(3).txt: $(VIEWS_DIR)/$(1)/constraints/$(1)_$(2).sdc scripts/handoff/constraints_check.tcl
 	@mkdir -p $$(@D)
-	@if $$(call constraint_check,$(1),$$<,$(3),$(4),$(CONSTRAINT_SIGNOFF_DIR)/$(1)/timing/$(2)/$(4)/effective.sdc,$(5),$$(@:.txt=.log)); \
+	@if $$(call constraint_check,$(1),$$<,$(3),$(4),$(constraint_signoff_$(1))/timing/$(2)/$(4)/effective.sdc,$(5),$$(@:.txt=.log)); \
 	then grep -h 'port delays\| ps\|rising edge\|PASS' $$(@:.txt=.log) > $$@; \
 	else grep -h 'FAIL\| ps' $$(@:.txt=.log) | head -20; echo "$(1) $(2) $(3): FAIL, see $$(@:.txt=.log)"; exit 1; fi
 	@sed 's/^/$(1) $(2) $(3): /' $$@

@@ -23,8 +23,8 @@ $(VIEWS_DIR)/aou_slice/aou_slice_pins.txt: $(PIN_ORDER_INPUTS) build/aou_slice/f
   build/aou/final.def
 	$(PIN_ORDER) --def build/aou_slice/final.def --lef $(VIEWS_SLICE_LEF) --parent-def build/aou/final.def --out $@
 
-$(VIEWS_DIR)/aou/aou_pins.txt: $(PIN_ORDER_INPUTS) build/aou/final.def
-	$(PIN_ORDER) --def build/aou/final.def --out $@
+$(VIEWS_DIR)/aou/aou_pins.txt: $(PIN_ORDER_INPUTS) $(TOP_DIR)/final.def
+	$(PIN_ORDER) --def $(TOP_DIR)/final.def --out $@
 
 # scan description
 scan-description: $(VIEWS_DIR)/aou_slice/aou_slice_scan.txt $(VIEWS_DIR)/aou/aou_scan.txt
@@ -34,9 +34,11 @@ $(VIEWS_DIR)/aou_slice/aou_slice_scan.txt $(VIEWS_DIR)/aou_slice/aou_slice_scan.
 	$(SCAN_DESCRIBE) --netlist build/aou_slice/final.v --lef $(VIEWS_LEFS) --settings flow/aou_slice/settings.tcl \
 	  --stitch-log build/aou_slice/place.log --out $(VIEWS_DIR)/aou_slice/aou_slice_scan
 
+# an ECO on the routed top adds no flop and keeps the chains, so its description reads the stitch record of
+# the frozen top's place stage
 $(VIEWS_DIR)/aou/aou_scan.txt $(VIEWS_DIR)/aou/aou_scan.json &: $(SCAN_DESCRIBE_INPUTS) \
-  build/aou/final.v build/aou/place.def flow/aou/settings.tcl $(VIEWS_SLICE_LEF) $(VIEWS_DIR)/aou_slice/aou_slice_scan.json
-	$(SCAN_DESCRIBE) --netlist build/aou/final.v --lef $(VIEWS_LEFS) $(VIEWS_SLICE_LEF) \
+  $(TOP_DIR)/final.v build/aou/place.def flow/aou/settings.tcl $(VIEWS_SLICE_LEF) $(VIEWS_DIR)/aou_slice/aou_slice_scan.json
+	$(SCAN_DESCRIBE) --netlist $(TOP_DIR)/final.v --lef $(VIEWS_LEFS) $(VIEWS_SLICE_LEF) \
 	  --block-description $(VIEWS_DIR)/aou_slice/aou_slice_scan.json --settings flow/aou/settings.tcl \
 	  --stitch-log build/aou/place.log --out $(VIEWS_DIR)/aou/aou_scan
 
