@@ -27,6 +27,6 @@ cell-classes-bad: tests/cases/cell_classes_unknown.sed tests/cases/cell_classes_
 	@if SLICE_LAYOUT=$(CELL_CLASSES_DIR)/bad/aou_slice_rootless.def OUT_DIR=$(CELL_CLASSES_DIR)/bad \
 	  $(PNR) scripts/cell_classes.tcl > $(CELL_CLASSES_DIR)/bad/cell_classes_rootless.log 2>&1; then \
 	  echo "cell-classes-bad: the count passed a repair cell with no root"; exit 1; fi
-	@grep '^FAIL aou_slice: placement repair cell rebuffer[0-9]* has no driven root behind its buffers$$' \
+	@grep '^FAIL aou_slice: placement repair cell load_slew[0-9]* has no driven root behind its buffers$$' \
 	  $(CELL_CLASSES_DIR)/bad/cell_classes_rootless.log
 	@grep '^FAIL aou_slice: [0-9]* placement repair cells in no kind$$' $(CELL_CLASSES_DIR)/bad/cell_classes_rootless.log
