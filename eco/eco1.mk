@@ -69,8 +69,9 @@ $(ECO_GDS): $(ECO_TOP_DIR)/final.def $(SLICE_GDS) scripts/merge_gds.py
 .PHONY: layout-aou-eco1 signoff-aou-eco1
 layout-aou-eco1: $(ECO_GDS) $(ECO_DESIGN)
 
+# the ECO top is what the release hands over, so its whole sign-off is held to the release bars too
 signoff-aou-eco1: signoff-aou layout-aou-eco1
-	$(SIGNOFF) run signoff/aou_eco1.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/aou_eco1.toml -j $(SIGNOFF_JOBS) --release
 
 .PHONY: function-aou-eco1 bench-late-eco1
 

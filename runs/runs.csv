@@ -67,3 +67,4 @@ aou_slice_route_20,aou_slice,routed (whole sign-off from a clean checkout: SIGNO
 aou_route_31,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),40.8,0.0,2.8,0,0,,commit 90332d6; release 1.1; DEF equal to aou_route_30; 154880 cells and 1537 hold buffers in the unit; 58.19 mW of standard cells; own checks and handoff passed but the top's shift SDC read
 aou_slice_route_21,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),30.3,0.0,1.1,0,0,,commit 19793c1; release 1.2; DEF netlist and SPEF equal to aou_slice_route_20; 12 bench runs; coverage 100/100; mutants 30 of 30 and 19 of 20; record 23 of 23
 aou_route_32,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),40.8,0.0,2.8,0,0,,commit 19793c1; release 1.2; DEF netlist and SPEF equal to aou_route_31; coverage 99.7/99.7; mutants 28 of 30 and 19 of 20; gate-level reset run passes from seeds 1 to 45 at both levels
+aou_eco1_1,aou (ECO 1),routed (ECO stage on the database of aou_route_32; sign-off of logic timing layout and decks passed),40.6,0.0,2.7,0,0,,156 cells added 100 removed none moved or resized; 390 nets rerouted; frozen passed with the 100 removed gates listed; equiv and rtl passed on the patch without its testbench part

@@ -2,6 +2,11 @@ include = ["signoff/aou.limits.toml", "signoff/aou.sources.toml", "signoff/aou.c
 name = "aou-eco1"
 design = "build/eco1/aou.json"
 
+# the mutant check proves some mutants equivalent before it counts them; on the patched top the proof of
+# u_control.bias_done_seen_low stuck at 1, which finished in 11 s on release 1.2, ran out of time, so the
+# tools get twice their time-outs
+patience = 2
+
 [files]
 synth = "build/eco1/src/build/synth/aou/aou.v"
 def = "build/aou_eco1/final.def"
