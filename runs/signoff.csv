@@ -21,6 +21,28 @@ aou,setup_slack_ns,0.040821
 aou,synth_cells,32960
 aou,timed_endpoints,95581
 aou,wire_length_um,650500
+aou-eco1,bench_atomics_per_kcycle,4000
+aou-eco1,bench_host_atomics_per_kcycle,500
+aou-eco1,bench_line_atomics_per_kcycle,1000
+aou-eco1,bench_mbist_cycles,7330
+aou-eco1,bench_random_page_atomics_per_kcycle,2551
+aou-eco1,bench_request_latency_cycles,9
+aou-eco1,bench_return_latency_cycles,9
+aou-eco1,bench_single_stream_atomics_per_kcycle,2681
+aou-eco1,bench_stream_return_latency_cycles,10
+aou-eco1,cell_area_um2,8035.53
+aou-eco1,core_area_um2,18184.2
+aou-eco1,die_area_um2,68233.5
+aou-eco1,excepted_endpoints,4336
+aou-eco1,exceptions,14
+aou-eco1,hold_slack_ns,0.002729
+aou-eco1,max_delays_ns,4
+aou-eco1,period_ns,1
+aou-eco1,power_mw,221.42
+aou-eco1,setup_slack_ns,0.040573
+aou-eco1,synth_cells,32986
+aou-eco1,timed_endpoints,95581
+aou-eco1,wire_length_um,650955
 aou_slice,bench_atomics_per_kcycle,4000
 aou_slice,bench_host_atomics_per_kcycle,500
 aou_slice,bench_line_atomics_per_kcycle,1000
