@@ -639,6 +639,19 @@ between the bits (Timing constraints, Exceptions). A register write takes
 effect in the core at the clock edge at which the core side acts on the
 request, before the AHB-Lite data phase completes.
 
+The reply's data and error flag lead its toggle by one ``clk`` cycle only,
+less than an ``hclk`` period, and the core's down flag ``core_up_launch``
+leads the toggle's reset by as little. So the AHB-Lite side does not complete
+an access in the cycle in which the toggles match. It takes the reply's data
+and error flag at the next ``hclk`` edge, when every bit that changed before
+the toggle has reached its second stage even if its first stage resolved one
+edge late, and answers ERROR at once for a reply that carries an error. One
+edge later it tests ``core_up`` and completes the access, with ERROR if the
+core went into reset. A core-side access therefore takes two ``hclk`` cycles
+more than in release 1.2 (9 instead of 7 for OKAY), and every ERROR keeps its
+two cycles (AHB-Lite target in the interface document). This is ECO 1, made
+on the routed top of release 1.2 (RTL freeze).
+
 While the core is in reset the AHB-Lite side answers every core-side access
 with ERROR. While the AHB-Lite side is in reset the core side ignores the
 crossing and follows the request toggle, so that no access is seen when the
@@ -1245,6 +1258,13 @@ RTL freeze
 The RTL is frozen at commit ``ab0f609``. Every later change to ``rtl/`` needs
 a reason from a sign-off report, a design review or a failing test, and that
 reason is given in the change.
+
+Release 1.2 (commit ``19793c1``) is the frozen design of the layouts. ECO 1
+changes ``aou_ahb_regs`` alone, by the patch ``eco/aou_eco1.patch`` that the
+build applies to a copy of the checkout, and by an ECO stage on the routed
+top (``eco/``). The reason is the reply crossing's dependence on its path
+bound, found by the late-resolution runs (``runs/late_resolution.rst``). The
+slices and every other module keep the released RTL and layout.
 
 The outline of each level at the freeze is measured on the routed layouts by
 the project's cell-share script. Utilization is standard-cell and macro area

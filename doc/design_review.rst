@@ -318,3 +318,72 @@ integration notes give the rule that the fabric side follows.
      - medium
      - None needed once the draft is withdrawn.
      - power-up case of the ``reset`` run from random starts, as for P3
+
+Review of ECO 1: the reply taken one edge after the toggle
+-----------------------------------------------------------
+
+The late-resolution runs of release 1.2 showed that the reply half of the
+register crossing is correct only within the 500 ps bound of its paths
+(``runs/late_resolution.rst``). ECO 1 changes ``aou_ahb_regs`` alone. When
+WAIT sees the reply toggle match the request toggle, the target moves to TAKE,
+which takes ``reply_rdata`` and ``reply_error`` at the next ``hclk`` edge, and
+then to JUDGE, which tests ``core_up`` one edge later. The change was reviewed
+against the requirements, the plan and the design as built, through ordinary
+reads and writes, refused writes, core and fabric resets in WAIT, TAKE and
+JUDGE with early and late first stages, the scan and crossing checks, and the
+ECO's frozen goals. No case was found that returns stale data or OKAY where
+ERROR is required once ``core_up`` is tested in JUDGE. The review found three
+faults, fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - A BIAS write refused while an update is busy. WAIT sees the match at
+       edge E, the first new state takes ``reply_error`` = 1 at E+1, and an
+       ERROR decided in the second new state and completed at its edge E+2
+       raises ``ahb_hresp`` and ``ahb_hreadyout`` together, a one-cycle
+       ERROR. Testing ``core_up`` one state earlier does not help: with the
+       toggle and the reset data early and ``core_up`` late, ``core_up`` is
+       still high at E+1 and a WINDOW read would end OKAY with 0.
+     - medium
+     - Every ERROR goes through the existing ERROR state, so its first cycle
+       has ``ahb_hresp`` 1 and ``ahb_hreadyout`` 0. A reply that carries an
+       error is answered ERROR from TAKE, where the error is taken, because
+       ERROR is right whatever ``core_up`` shows. ``core_up`` is tested in
+       JUDGE and not earlier, and OKAY completes there. Holding the taken
+       error until JUDGE would have cost a flop.
+     - ``crossing`` run: a refused BIAS write, an errored BIAS read and a
+       WINDOW read under ``rst_n``, each with ``core_up`` early and late and
+       the reply data late, in the design's bench and in ``make
+       bench-late-eco1`` with and without the bound; the bench's check of
+       two-cycle ERROR responses, which caught a one-cycle ERROR in ``make
+       bench-bad`` (``runs/eco1.rst``)
+   * - C2
+     - The patch adds a load to ``core_up``, the second stage of
+       ``u_reg_crossing.u_core_reset_sync``. Timing repair sizes that flop or
+       a driver into the new logic up to a wider cell, legalization shifts it
+       beside its locked neighbour, and a start cell outside ``u_ahb_regs``
+       moves.
+     - medium
+     - The ECO stage repairs only by inserted buffers and by threshold-voltage
+       swaps that keep each cell's width, stops on a width change, repairs no
+       slew or capacitance limit by sizing, and legalizes only new cells with
+       every start cell locked.
+     - ``frozen`` (placement) and the goal of no moved start cell in the whole
+       sign-off of ``aou-eco1`` (``runs/eco1.rst``)
+   * - C3
+     - The bench script reads its own checkout's ``tb/pending`` and fails a
+       listed run that passes. Keeping the 16 ``late-unbounded`` rows fails
+       the ECO's late runs, and removing them fails the frozen design's.
+     - low
+     - The ECO's patch removes the rows from the patched copy, and the ECO's
+       late-resolution runs use the copy's bench script.
+     - ``make bench-late`` on the frozen design and ``make bench-late-eco1``
+       on the copy, both in ``make ci`` and ``make signoff``

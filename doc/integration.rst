@@ -64,6 +64,24 @@ built from commit ``79b8237`` (``runs/release_1_0.rst``).
      - ``aou``
      - ``unit-views``
 
+Release 1.3 is the top of release 1.2 changed by ECO 1 on its routed
+database. The chip takes the unit's top from ``build/handoff-eco1/aou/``: the
+database, DEF, GDS, netlist and SPEF of the ECO (``layout-aou-eco1``), its
+LEF and Liberty views, pin order, scan description and the SDC written from
+its final layout (``handoff-eco1``, which ``make handoff`` builds after the
+frozen views). The slice views in ``build/handoff/aou_slice/`` and the unit's
+MBIST description, port budgets and notch-cut LEF in ``build/handoff/aou/``
+stay those of release 1.2, because the ECO keeps the slices, the ports, the
+pins, the outline, the scan chains and every placed cell of the top. The
+top's own views in ``build/handoff/aou/`` remain the frozen design's and
+must not be mixed with the ECO's.
+
+At the AHB-Lite port the ECO changes only the number of wait states of a
+core-side register access: 9 ``hclk`` cycles for an OKAY access instead of 7,
+with every ERROR still two cycles long (interface document, AHB-Lite target).
+A bus master or software that times out a register access must allow 11
+cycles. Port timing, budgets and every other port are unchanged.
+
 Each Liberty view is written in a session of its own corner, from the
 constraints without their ``set_driving_cell`` lines, so that no view carries
 another corner's delays or the clock port's driver. The views leave out the

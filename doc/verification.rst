@@ -9,6 +9,14 @@ fabric, the last-level cache, the CXL link and an AHB-Lite master, and checks
 every response against a reference model. A run ends with ``BENCH PASS`` or
 ``BENCH FAIL`` as its last line.
 
+Release 1.3 has two versions of the bench. The bench in the checkout's
+``tb/`` is that of release 1.2 and runs on the frozen design (commit
+``19793c1``). The patch of ECO 1 (``eco/aou_eco1.patch``) changes the bench
+together with ``aou_ahb_regs`` in a copy of the checkout
+(``build/eco1/src``), and the ECO's sign-off, late-resolution runs and reset
+simulations use that copy. The patched bench keeps every check of release
+1.2. What it adds is marked ECO 1 below.
+
 Testbench
 ---------
 
@@ -140,12 +148,46 @@ open.
    * - registers
      - Values and OKAY or ERROR responses are as the interface specification
        gives them.
+   * - ERROR response (ECO 1)
+     - At every ``hclk`` edge with ``hresetn`` high, a cycle with
+       ``ahb_hresp`` 1 and ``ahb_hreadyout`` 1 must follow one with
+       ``ahb_hresp`` 1 and ``ahb_hreadyout`` 0, and every such first cycle
+       must be followed by that second cycle. The bench prints the number of
+       ERROR responses it judged.
+   * - access time (ECO 1)
+     - The ``hclk`` cycles from the edge that takes the address phase to the
+       edge at which ``ahb_hreadyout`` is seen high are those of the
+       interface specification (AHB-Lite target), where the bench measures
+       them.
+
+The access time is checked on a WINDOW write in the reset run, a BIAS read
+in the crossing run, a refused BIAS write in the errors run and two accesses
+during the 150-cycle core reset of the reset run. One cycle more is accepted
+only when the record of the reply toggle shows that its first stage resolved
+late during the access. A late request toggle adds no cycle. The runs
+measured 9 cycles for an OKAY access and for an ERROR from the reply, 10 for
+either with the reply toggle held late (seen only without the crossing
+paths' bound), and 3 for an access during a core reset.
+
+An ERROR response that completes in one cycle is the bad input of the
+ERROR response check. ``make bench-bad`` in the copy (``make -C
+build/eco1/src bench-bad`` once ``make eco-copy`` has made it) copies
+``rtl/aou_ahb_regs.sv`` into its build folder, edits TAKE and JUDGE so that
+they raise ``ahb_hreadyout`` together with ``ahb_hresp``, builds the design's
+own bench with that copy in Verilator and runs ``+test=errors``. It passes
+only when the run prints the check's own message, "AHB-Lite ERROR response
+without a first cycle of hresp 1 and hreadyout 0". It was run once and
+caught the bad input. Its build takes 10 minutes, so it is part of neither
+``make ci`` nor ``make signoff``.
 
 STATUS is read on the ``hclk`` side behind a synchronizer, so a request
 accepted up to three ``hclk`` cycles before the first STATUS read that shows
 MBIST done is not counted as accepted during MBIST. In the late-resolution
 runs the allowance is four cycles, because a status bit can reach the second
-stage one edge later.
+stage one edge later. The ECO 1 bench prints by how many ``hclk`` cycles the
+first request accepted after MBIST came ahead of the last STATUS read without
+done. With ECO 1 the allowance held in every run, and the worst case was 3.2
+cycles, without the bound.
 
 During a bias, window or MBIST update the bench accepts either path for an
 atomic accepted between the start of the AHB write and the read of STATUS
@@ -246,7 +288,8 @@ Runs
 
 The sign-off command runs each entry below in Verilator with ``+period_ns=1``
 added. Every run also makes the checks above. The last column names the cases
-of the design review, first (R) and second (S), that the run covers.
+of the design review, first (R), second (S) and of ECO 1 (C), that the run
+covers.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +346,10 @@ of the design review, first (R) and second (S), that the run covers.
        low in 150-cycle stretches. Host atomics from all four slices with one
        credit every 6 cycles and at most 4 held. Then 48 host atomics from
        each slice at once with credits to spare, and the same at full rate
-       with random response ready.
+       with random response ready. With ECO 1 a last phase follows, in which
+       each port sends 40 atomics to distinct device words of its own slice
+       while that slice's cache port holds ready low for 80 cycles, so that
+       the cache reads wait in the slice and leave one at a time.
      - No loss or duplicate under back-pressure and starved credits. While
        every slice still has 24 or more host atomics waiting, any eight
        header beats in a row carry atomics of all four slices, as the
@@ -361,6 +407,10 @@ of the design review, first (R) and second (S), that the run covers.
        the ports opened. The two atomics on the page make one cache read
        each on the port of its slice and no D2H pair, and the atomic on the
        next bit makes one D2H pair. BIAS then reads back as written.
+
+       With ECO 1 the WINDOW write that measures the crossing and a BIAS
+       write and a WINDOW read during the 150-cycle reset are held to their
+       access times.
      - R6, R7, R8, S6, resets
    * - ``+test=crossing``
      - Both resets at minimum length from time zero with two requests
@@ -372,11 +422,14 @@ of the design review, first (R) and second (S), that the run covers.
        ``hresetn`` in every ``hclk`` cycle of a WINDOW read and of a WINDOW
        write, at four ``hclk`` phases. ``hresetn`` right after an MBIST_CTRL
        start write and in its address phase. Each case runs under the
-       resolutions of the first stages that the table below gives.
+       resolutions of the first stages that the table below gives. With
+       ECO 1, ``rst_n`` also falls in each ``clk`` cycle of a refused BIAS
+       write, and two BIAS reads measure the access time, the second with
+       the reply toggle held one edge late.
      - the outcomes of Reset and crossing cases below, and that no access
        is left without a response, no atomic is lost or answered twice and
        no register write is replayed after a reset
-     - resets, register crossing
+     - resets, register crossing, C1
    * - ``+test=errors``
      - Misaligned and reserved-opcode requests, error returns once and on
        every read of words with joined atomics, and error returns on every
@@ -386,7 +439,8 @@ of the design review, first (R) and second (S), that the run covers.
        window, and register accesses of every refused kind.
      - REQUEST_ERROR and DATA_ERROR rules, and refused writes change nothing.
        Each update completes and the words answer OK once their error
-       returns stop.
+       returns stop. With ECO 1 a refused BIAS write is held to its access
+       time.
      - R9, register errors
    * - ``+test=random +seed=1``, ``+seed=2``
      - All ports to device and host pages, random ready and latency on every
@@ -453,38 +507,55 @@ which matches a request toggle of 0.
      - Holds, early and with both reset stages late.
    * - A WINDOW read waiting for its reply when ``rst_n`` falls, 0.6 ``clk``
        cycles before or 0.05 after its request toggle leaves, at four
-       ``hclk`` phases, with the toggle at 1 or 0 before the read
+       ``hclk`` phases, with the toggle at 1 or 0 before the read. With
+       ECO 1 a BIAS write with a nonzero value comes before the read, so that
+       a reply data bit held late shows.
      - ERROR, never OKAY
      - crossing
      - Holds early, and with ``core_up`` late where it can be (accesses
        started on both kinds of ``hclk`` edge, the fall up to 0.95 ``clk``
-       cycles before the toggle leaves). Without the bound, with ``core_up``
-       late, some reads answer OKAY (listed miss).
+       cycles before the toggle leaves). Release 1.2 without the bound, with
+       ``core_up`` late, answers OKAY in some reads (listed miss). ECO 1 holds
+       in both passes, also with the reply data late and with ``core_up`` and
+       the reply data late.
    * - ``rst_n`` in each ``clk`` cycle of a BIAS read, from its address phase
-       to its response (22 cycles), at four ``hclk`` phases
+       to its response (cycles 0 to 21 in release 1.2, 0 to 26 with ECO 1),
+       at four ``hclk`` phases
      - ERROR where the core cannot answer (the first 8 cycles), elsewhere
        ERROR or OKAY with the register's value. A read started in the first
        ``hclk`` cycle after the release answers ERROR. BIAS then reads 0.
      - crossing
      - Holds early, with ``core_up`` late and with the reply's data bits
-       late. Without the bound, OKAY where ERROR is required with ``core_up``
-       late, and OKAY with the previous reply's data with the data bits late
-       and the toggle early (listed miss).
+       late. Release 1.2 without the bound answers OKAY where ERROR is
+       required with ``core_up`` late, and OKAY with the previous reply's
+       data with the data bits late and the toggle early (listed miss). ECO 1
+       holds in both passes, also with ``core_up`` and the reply data late.
    * - ``rst_n`` in each ``clk`` cycle of a BIAS write
      - The response as for the read. Once the AHB-Lite side has seen the
        release, BIAS reads 0 and STATUS bit 2 is clear, so the write is not
        carried out after the reset.
      - crossing
      - Holds early, with ``core_up`` late and with the request's data bits
-       late. Without the bound, OKAY where ERROR is required with ``core_up``
-       late (listed miss).
-   * - ``hresetn`` in each ``hclk`` cycle of a WINDOW read (10 cycles)
+       late. Release 1.2 without the bound answers OKAY where ERROR is
+       required with ``core_up`` late (listed miss). ECO 1 holds in both
+       passes.
+   * - ``rst_n`` in each ``clk`` cycle 0 to 29 of a BIAS write refused
+       because an update is busy, the update started by a BIAS write in the
+       bias clear. The last cases fall after the response, so they are a
+       refused write without a reset.
+     - ERROR in every case
+     - crossing (ECO 1)
+     - Holds in both passes with the reply data late, and with ``core_up``
+       and the reply data late.
+   * - ``hresetn`` in each ``hclk`` cycle of a WINDOW read (cycles 0 to 9 in
+       release 1.2, 0 to 11 with ECO 1)
      - No response, or OKAY with the window, never ERROR. A WINDOW read
        sampled at the first ``hclk`` edge after the release answers OKAY
        with the window.
      - crossing
      - Holds early, with ``ahb_up`` late and with the request's data bits
-       late. No response in cycles 0 to 7, OKAY in 8 and 9.
+       late. No response in cycles 0 to 7 and OKAY in 8 and 9 in release
+       1.2, no response in cycles 0 to 9 and OKAY in 10 and 11 with ECO 1.
    * - ``hresetn`` in each ``hclk`` cycle of a WINDOW write
      - No response, or OKAY. The write is carried out or dropped, and
        carried out when answered OKAY. The read at the first ``hclk`` edge
@@ -514,31 +585,43 @@ which matches a request toggle of 0.
        edges
      - ERROR for the writes, OKAY with the register's value for the reads
      - crossing
-     - Holds early and with the reply's data bits late. Without the bound,
-       WINDOW reads return the BIAS read's data and some refused writes
-       answer OKAY (listed miss).
+     - Holds early and with the reply's data bits late. Release 1.2 without
+       the bound returns the BIAS read's data on WINDOW reads and answers
+       OKAY to some refused writes (listed miss). ECO 1 holds in both
+       passes.
    * - Both resets together in traffic, ``rst_n`` in each cycle of a WINDOW
        write and ``hresetn`` in each ``hclk`` cycle of it, ``rst_n`` held 150
        cycles with register accesses, BIAS writes across the bias clear
      - as the Runs table gives
      - reset
-     - Holds with every first stage at random. Without the bound, register
-       reads return wrong data (listed miss).
+     - Holds with every first stage at random. Release 1.2 without the
+       bound returns wrong data on register reads (listed miss). ECO 1 holds
+       in both passes.
 
-The listed misses all come from the reply crossing without the bound, for
-the cause that Late resolution below gives. A change that removes them was
-tried on a copy of the RTL, outside the repository. The AHB-Lite side takes
-the reply one ``hclk`` edge after it sees the toggle match, with ``core_up``
-and ``reply_error``, and completes the access only if ``core_up`` is still
-high one edge later, in two more states of ``aou_ahb_regs``. Every core-side
-access then takes two ``hclk`` cycles more. With it the crossing run passed
-without the bound at seeds 1 to 3, and so did the reset and errors runs with
-every first stage at random. The mbist run passed at seeds 2 and 3 and
-failed at seed 1 on its check that no request is taken more than three
-``hclk`` cycles before the STATUS read that shows MBIST done, an allowance
-that a STATUS bit resolving late can exceed; that failure was not examined
-further. All twelve runs passed with the late stage switched off, where
-``mbist_cycles`` reads 7,330. The RTL stays as released.
+The listed misses all come from the reply crossing of release 1.2 without
+the bound, for the cause that Late resolution below gives. They stay in the
+checkout's ``tb/pending`` because the frozen design keeps them. ECO 1 removes
+their cause, and its patch empties the copy's ``tb/pending``.
+
+The design review of ECO 1 (case C1) asked for three cases, which the
+crossing run of the ECO 1 bench covers: the refused BIAS write above, an
+errored read and a WINDOW read under ``rst_n``, the last two in existing
+groups with new resolutions. The errored read is the BIAS read with ``rst_n``
+falling where the core cannot answer. The core never sets a reply error on a
+read, so a read under core reset is the only read that errors through the
+reply. Each case of the three groups runs with the reply's data and error
+bits late and its toggle early, once with ``core_up`` early and once with
+``core_up`` late. A run of these cases on the release 1.2 RTL, made outside
+the project's targets, answered OKAY where ERROR is required without the
+bound.
+
+Two checks keep these groups from passing vacuously. With ``core_up`` and the
+reply data late, a case counts as late only when both crossings resolved
+late within it, and a group without such a case fails, as every directed
+group does. In the pass without the bound, every group that holds the reply
+data or ``core_up`` late must also have at least one case in which the reply
+toggle was taken at its first edge while the held data or ``core_up`` was
+still held, since that is where the AHB-Lite side has to wait for them.
 
 Figures
 ~~~~~~~
@@ -616,9 +699,9 @@ in the stream the FP32 add Y takes 9 cycles, 8 where its fill is bypassed to
 its read, and 10 where its fill reaches the slice in the cycle of its issue
 decision. All twelve runs pass in Verilator (``make bench-verilator`` with
 the twelve runs of the design description), in 12.3 s together, of which the
-crossing run takes 3.2 s. On the RTL
-before the host-forward read port was shared in turns, the host rate was 333
-and the workload run failed.
+crossing run takes 3.2 s. In the ECO 1 copy they pass in 15.6 s, of which the
+crossing run takes 7.7 s. On the RTL before the host-forward read port was
+shared in turns, the host rate was 333 and the workload run failed.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -627,6 +710,55 @@ The package ``aou_tb_faults`` lists macro instances by hierarchical name
 (``aou_tb.dut.u_slice_nw.u_queues.u_header_ram.u_macro`` and so on) and the
 bit that sticks at 1. The macro models look the list up whenever its
 generation count changes. The faults are removed before traffic resumes.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures line and branch coverage over the runs above and draws a
+sample of mutants from the RTL, for the frozen top in ``signoff/aou.toml``
+and for the ECO top in ``signoff/aou_eco1.toml`` (``make function-aou-eco1``,
+with the copy's RTL and bench).
+
+.. list-table:: Top level
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - ECO 1
+   * - lines covered
+     - 99.72%
+     - 99.72% (1,446 of 1,450)
+   * - branches covered
+     - 99.65%
+     - 99.65% (575 of 577)
+   * - mutants caught, whole sample
+     - 28 of 30 (1 equivalent)
+     - 28 of 30
+   * - mutants caught, control sample
+     - 19 of 20 (2 equivalent)
+     - 18 of 20
+
+The release 1.2 figures are those of its release run
+(``runs/release_1_2.rst``). The two branches that ECO 1 leaves uncovered are
+default arms of case statements in ``aou_ahb_regs.sv`` and
+``aou_mbist_seq.sv`` that no state value reaches.
+
+The two survivors of the whole sample are the inverted clock at one hazard
+entry's word register and ``ahb_up_launch`` stuck at 1, as in release 1.2.
+The ECO's sample also drew a mutant in the cache-read queue of
+``u_slice_ne`` (mutant 11), which survived every run until the last phase of
+the backpressure run was added and is caught by it now.
+
+The control sample of ECO 1 catches one mutant fewer than release 1.2's.
+Its survivors are the end-of-step condition of the top engine's fail bits,
+which survives in release 1.2 as well, and ``bias_done_seen_low`` stuck at 1.
+The mutant check proved the second one equivalent on release 1.2 in 10.6 s,
+but the proof ran out of time on the patched top, so it counts as a survivor
+there. No test can catch an equivalent mutant. The ECO's sign-off
+configuration therefore doubles the tools' time-outs (``patience = 2``) so
+that the proof can finish. Until a run with the longer time-outs proves it,
+the ECO misses its target that every mutant score be at least release 1.2's.
+The release run will show whether the proof finishes.
 
 Mutants without a visible effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -677,7 +809,9 @@ the check's bars.
      - stuck at 1
      - The done pulse of a slice lasts one cycle and reaches the control
        block six cycles after the update starts to wait for it, so the flag
-       is already set whenever the pulse is seen.
+       is already set whenever the pulse is seen. The mutant check proves it
+       equivalent on release 1.2, and counts it as a survivor on the ECO 1
+       top when the proof runs out of time.
    * - ``aou_top_bist.sv``, fail bits of the host-forward macros
      - the end-of-step condition always true for the fail bits alone
      - The fail bit of the macro under test then follows the engine's
@@ -751,15 +885,21 @@ no bound, and ``+late_resolution=0`` turns the stage off.
      - acknowledge toggle, error flag, read data, four status bits (30)
 
 The bench prints, ahead of its verdict, for each crossing the number of
-changed bits resolved at the first edge and one edge late. The reset monitor
-reads the record of the last change of each crossing. A run can direct the
-stages with ``set_resolve`` of the package, which acts only on bits that may
-resolve late. The crossing run directs them case by case, and in the
-late-resolution runs it fails a group of cases in which no directed first
-stage resolved late. The directed run ``+test=reply_order`` holds every read
-data bit of the reply crossing one edge late, resolves every other bit at its
-first edge, and writes and reads back WINDOW ten times while the ``hclk``
-phase moves by a quarter ``clk`` period per step. It belongs to the
+changed bits resolved at the first edge and one edge late. The ECO 1 bench
+also counts, for each crossing, the edges at which its toggle was held one
+edge late and those at which the toggle took its change at the first edge
+while a bit that changed with it was held, and for the reply crossing the
+edges at which its toggle was taken at the first edge while ``core_up`` was
+held. The access-time and vacuity checks read these counts. The reset
+monitor reads the record of the last change of each crossing. A run can
+direct the stages with ``set_resolve`` of the package, which acts only on
+bits that may resolve late. The crossing run directs them case by case,
+and in the late-resolution runs it fails a group of cases in which no
+directed first stage resolved late. The directed run
+``+test=reply_order`` holds every read data bit of the reply crossing one
+edge late, resolves every other bit at its first edge, and writes and reads
+back WINDOW ten times while the ``hclk`` phase moves by a quarter ``clk``
+period per step. It belongs to the
 late-resolution runs only.
 
 ``make bench-late`` builds the bench with the late stage in Verilator on at
@@ -773,10 +913,15 @@ prints each run's verdict and counts and fails when a run fails that
 names no run, when a run prints no counts, or when over all runs a crossing
 lacks a change resolved at the first edge or one resolved late. The results
 are given in the run record Late resolution of the synchronizer first
-stages.
+stages. ``make bench-late-eco1`` runs the same in the ECO 1 copy, with the
+copy's bench, bench script and ``tb/pending``. ``make ci`` runs both.
+``make signoff`` runs the frozen one itself and the copy's through
+``eco1-copy-checks``, which also runs the four-state reset simulation on the
+copy's RTL and netlist.
 
-Every run passes with the bound. Without it the reply crossing fails, and
-those runs are listed misses. The core sets its reply data one ``clk``
+On release 1.2 every run passes with the bound, 43 of 43. Without it 27 of
+43 pass, and the 16 that fail, all on the reply crossing, are listed misses
+under ``late-unbounded/``. The core sets its reply data one ``clk``
 cycle before the reply toggle, and its down flag (``core_up_launch``) falls
 one ``clk`` cycle before the core reset returns the toggle to 0. A ``clk``
 cycle is less than an ``hclk`` period, so the data or the down flag and the
@@ -791,6 +936,24 @@ edge and is taken with the late bit at the next one. The reply crossing is
 therefore correct only while the bound holds, which sign-off's timing checks
 in every mode. The request crossing sets its data one ``hclk`` cycle ahead
 of its toggle, more than a ``clk`` period, and holds in both passes.
+
+ECO 1 removes the dependence on the bound. ``aou_ahb_regs`` no longer
+completes an access in the cycle in which WAIT sees the toggles match. TAKE
+takes ``reply_rdata`` and ``reply_error`` at the next ``hclk`` edge and
+answers ERROR, through the ERROR state, for a reply that carries an error.
+JUDGE tests ``core_up`` one edge later and completes OKAY, or ERROR through
+the ERROR state. A bit that changed a ``clk`` cycle ahead of the toggle and
+resolved one edge late is then taken, and the copy's bench passes 43 of 43
+runs in both passes with no listed failure.
+
+In the simulator the reset monitor's record check ("no record of the ready
+change at its first ``hclk`` edge") fails the reset and crossing runs when
+the late stage is compiled in. It fails in the same way with the release
+1.2 bench and RTL, so it is not caused by ECO 1. The monitor and the late
+stage both act at that edge, and the simulator orders them differently from
+Verilator, which does not show the failure. The late-resolution runs are made
+in Verilator only. This race is a known weakness of the monitor and has not
+been fixed.
 
 Running
 -------
@@ -856,10 +1019,24 @@ Running
        runs every run with them
    * - ``make bench-late-bad``
      - the reset run with each bad input of the reset monitor
+   * - ``make bench-late-eco1``
+     - ``make bench-late`` in the ECO 1 copy
+   * - ``make function-aou-eco1``
+     - sign-off's bench, coverage and mutant checks of the ECO top, on the
+       copy's RTL and bench
+   * - ``make bench-bad``
+     - in the ECO 1 copy only, the design's own bench on an
+       ``aou_ahb_regs`` that ends ERROR in one cycle
 
 ``BENCH_RUNS`` selects runs by name, for example
 ``BENCH_RUNS="test=reset test=random,seed=2"``. The simulator command is set
-in ``tools/``. Logs are written to ``build/bench/``.
+in ``tools/``. Logs are written to ``build/bench/``, and in the ECO 1 copy to
+``build/eco1/src-build/bench/``.
+
+``make bench-bad`` is run by hand only, because its build takes 10 minutes,
+so neither ``make ci`` nor ``make signoff`` runs it. The frozen design's
+bench has neither the ERROR response check nor the access-time checks, so
+sign-off's runs of the frozen levels make neither.
 
 Checks on the netlists and layouts
 ----------------------------------
@@ -927,7 +1104,10 @@ beside it.
 
 The reset simulation and its bad inputs run in CI. The others read routed
 layouts and the reports of whole sign-off runs, so they run in
-``make signoff``, after the sign-off of both levels.
+``make signoff``, after the sign-off of both levels. ``make signoff`` then
+runs the layout checks again on the ECO 1 top (``eco1-checks``) and the
+reset simulations of RTL and netlist in the ECO 1 copy
+(``eco1-copy-checks``).
 
 At power-up, before the first ``clk`` edges carry the held reset into its
 synchronizer, the fabric ports' ready outputs show the power-up values of

@@ -183,3 +183,89 @@ first stage, so it is judged from random starts on the netlists
 resolution a read can show a change up to four ``hclk`` cycles late where the
 interface specification says two to three. The mbist run allows four in the
 late-resolution runs.
+
+ECO 1
+-----
+
+ECO 1 makes the change proposed above. ``aou_ahb_regs`` takes
+``reply_rdata`` and ``reply_error`` one ``hclk`` edge after WAIT sees the
+toggles match (TAKE) and tests ``core_up`` one edge later (JUDGE), and every
+ERROR keeps its two cycles. Release 1.2 stays the frozen design with its 16
+listed misses. The ECO's patch removes those rows from ``tb/pending`` in the
+patched copy, and ``make bench-late-eco1`` runs the same 43 runs in both
+passes with the copy's bench script. The copy's bench adds the groups of
+design review case C1 to the crossing run (verification plan, Reset and
+crossing cases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - ECO 1
+   * - ``make bench-verilator``
+     - 12 of 12 pass
+     - 12 of 12 pass in 15.6 s, crossing run 7.7 s
+   * - late-resolution runs within the bound
+     - 43 of 43 pass
+     - 43 of 43 pass
+   * - late-resolution runs without the bound
+     - 27 of 43 pass, 16 fail as listed
+     - 43 of 43 pass, 0 listed
+   * - ``make bench-late-bad``
+     - 13 of 13 caught
+     - 13 of 13 caught
+
+The new groups of the crossing run counted the cases below. A case of the
+setting with ``core_up`` and the reply data late counts as late only when
+both crossings resolved late within it. Toggle ahead counts the cases in
+which the reply toggle was taken at its first edge while the held data or
+``core_up`` was still held, which the pass without the bound requires at
+least once per group.
+
+.. list-table:: Cases late / toggle ahead
+   :header-rows: 1
+
+   * - group
+     - cases
+     - within the bound
+     - without the bound
+   * - refused BIAS write under ``rst_n``, reply data late
+     - 30
+     - 17 / 5
+     - 27 / 17
+   * - refused BIAS write under ``rst_n``, ``core_up`` and reply data late
+     - 30
+     - 2 / not recorded
+     - 27 / 9
+   * - WINDOW read waiting for its reply at ``rst_n``, ``core_up`` and reply
+       data late
+     - 40
+     - 8 / not recorded
+     - 40 / 12
+   * - BIAS read under ``rst_n``, ``core_up`` and reply data late
+     - 27
+     - 2 / not recorded
+     - 20 / 6
+
+Every case answered as required. The access times held: 9 ``hclk`` cycles
+for an OKAY access and for an ERROR from the reply, 10 for either with the
+reply toggle held late, which occurred only without the bound, and 3 during
+a core reset. The first request after MBIST came at most 3.2 ``hclk``
+cycles ahead of the last STATUS read without done, without the bound,
+against the allowance of 4. The changed-bit counts per crossing of the ECO's
+runs were not recorded.
+
+A run of the new cases on the release 1.2 RTL, outside the project's
+targets, answered OKAY where ERROR is required without the bound. The ERROR
+response check was seen to fail once on its bad input, an ``aou_ahb_regs``
+whose TAKE and JUDGE end ERROR in one cycle (``make bench-bad`` in the copy,
+"AHB-Lite ERROR response without a first cycle of hresp 1 and hreadyout
+0"). That target is not part of ``make ci`` or ``make signoff``, because its
+build takes 10 minutes.
+
+In the simulator the reset monitor's record check fails the reset and
+crossing runs with the late stage, with the release 1.2 bench and RTL as
+well, from a race between the monitor and the late stage at the same edge
+that Verilator does not show. The late-resolution runs were made in
+Verilator only, and the race is not fixed.
