@@ -68,3 +68,6 @@ aou_route_31,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),40.
 aou_slice_route_21,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),30.3,0.0,1.1,0,0,,commit 19793c1; release 1.2; DEF netlist and SPEF equal to aou_slice_route_20; 12 bench runs; coverage 100/100; mutants 30 of 30 and 19 of 20; record 23 of 23
 aou_route_32,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),40.8,0.0,2.8,0,0,,commit 19793c1; release 1.2; DEF netlist and SPEF equal to aou_route_31; coverage 99.7/99.7; mutants 28 of 30 and 19 of 20; gate-level reset run passes from seeds 1 to 45 at both levels
 aou_eco1_1,aou (ECO 1),routed (ECO stage on the database of aou_route_32; sign-off of logic timing layout and decks passed),40.6,0.0,2.7,0,0,,156 cells added 100 removed none moved or resized; 390 nets rerouted; frozen passed with the 100 removed gates listed; equiv and rtl passed on the patch without its testbench part
+aou_slice_route_22,aou_slice,routed (whole sign-off from a clean checkout: SIGNOFF PASS),30.3,0.0,1.1,0,0,,commit b6c75ea; release 1.3; DEF netlist and SPEF equal to aou_slice_route_21; record 23 of 23
+aou_route_33,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),40.8,0.0,2.8,0,0,,commit b6c75ea; release 1.3 frozen top; DEF netlist and SPEF equal to aou_route_32; GDS geometry equal to aou_route_31
+aou_eco1_2,aou (ECO 1),routed (ECO stage on aou_route_33; whole sign-off with the release bars from a clean checkout: SIGNOFF PASS),40.6,0.0,2.7,0,0,,commit b6c75ea; release 1.3; DEF netlist and SPEF equal to aou_eco1_1; frozen judged; 156 added 100 removed 0 moved 0 resized 390 nets rerouted; coverage 99.72/99.65; mutants 28 of 30 and 18 of 20; record 24 of 24; 221.4 mW

@@ -38,7 +38,7 @@ aou-eco1,exceptions,14
 aou-eco1,hold_slack_ns,0.002729
 aou-eco1,max_delays_ns,4
 aou-eco1,period_ns,1
-aou-eco1,power_mw,221.42
+aou-eco1,power_mw,221.429
 aou-eco1,setup_slack_ns,0.040573
 aou-eco1,synth_cells,32986
 aou-eco1,timed_endpoints,95581
