@@ -2,9 +2,9 @@ include = ["signoff/aou.limits.toml", "signoff/aou.sources.toml", "signoff/aou.c
 name = "aou-eco1"
 design = "build/eco1/aou.json"
 
-# the mutant check proves some mutants equivalent before it counts them; on the patched top the proof of
-# u_control.bias_done_seen_low stuck at 1, which finished in 11 s on release 1.2, ran out of time, so the
-# tools get twice their time-outs
+# the mutant check proves some mutants equivalent before it counts them. On the patched top it leaves
+# u_control.bias_done_seen_low stuck at 1 unproved, which it proved in 11 s on release 1.2, so the tools
+# get twice their time-outs; that mutant still counted as a survivor in CI and in the release run
 patience = 2
 
 [files]
