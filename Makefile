@@ -143,8 +143,11 @@ signoff-aou_slice: layout-aou_slice
 signoff-aou: signoff-aou_slice layout-aou
 	$(SIGNOFF) run signoff/aou.toml -j $(SIGNOFF_JOBS)
 
-# the ECO top's views and their standalone constraint read come with the frozen ones
+# the ECO top's views and their standalone constraint read come with the frozen ones; the ECO's own
+# checks run the frozen rules in a sub-make with TOP_DIR at the ECO top, which must not start them again
+ifeq ($(TOP_DIR),build/aou)
 handoff: handoff-eco1
 handoff-constraints-check: handoff-eco1-constraints-check
+endif
 
 all: synth flow
