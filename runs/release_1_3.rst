@@ -65,6 +65,21 @@ every change allowed to, 1,706 and 13,578. The frozen design's runs gave
 their release 1.2 result, 43 of 43 within the bound and 16 listed misses
 without it.
 
+Hand-off
+--------
+
+``make handoff`` built the frozen views in ``build/handoff/`` and the ECO
+top's in ``build/handoff-eco1/aou/`` (database, DEF, GDS, netlist, SPEF,
+LEF, Liberty of three corners, pin order, scan description and the SDC of
+each mode written from the final layout). The standalone read passed on all
+twelve written files of the frozen levels and on the ECO's three at both
+corners. After those reads the ECO's sub-make started the frozen rule again,
+which started the ECO's read again, without end, and the step was stopped.
+Commit ``6770c3e`` hangs the ECO's read and hand-off off the frozen targets
+in the top-level make only. ``make handoff-constraints-check
+handoff-constraints-bad`` was then run again in the same tree at that commit
+and passed, with the three bad cases caught.
+
 Not run
 -------
 

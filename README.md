@@ -27,7 +27,7 @@ the checkout, and an ECO stage on the frozen top's routed database that adds
 156 cells and removes 100, moves and resizes none, and leaves the slices
 untouched. Its sign-off configuration is `signoff/aou_eco1.toml`
 (`aou-eco1`), with a `[frozen]` table against the released top.
-A whole `make signoff THREADS=4 SIGNOFF_JOBS=8` from a clean checkout of commit `b6c75ea` gave SIGNOFF PASS for `aou_slice`, `aou` and `aou-eco1`, the last with the release bars and `frozen` judged, with `lock` passing and every own check passing on the frozen levels and on the ECO top (runs `aou_slice_route_22`, `aou_route_33` and `aou_eco1_2`, `runs/release_1_3.rst`). The frozen layouts came out byte for byte those of release 1.2, whose geometry is release 1.1's. Later commits change only documents, run records and one comment of the ECO's configuration.
+A whole `make signoff THREADS=4 SIGNOFF_JOBS=8` from a clean checkout of commit `b6c75ea` gave SIGNOFF PASS for `aou_slice`, `aou` and `aou-eco1`, the last with the release bars and `frozen` judged, with `lock` passing and every own check passing on the frozen levels and on the ECO top (runs `aou_slice_route_22`, `aou_route_33` and `aou_eco1_2`, `runs/release_1_3.rst`). The frozen layouts came out byte for byte those of release 1.2, whose geometry is release 1.1's. Later commits change only documents, run records, one comment of the ECO's configuration and the Makefile's wiring of the ECO's hand-off, after which the standalone constraint reads passed again in the same tree (`runs/release_1_3.rst`).
 The late-resolution runs of the patched copy pass 43 of 43 without the
 crossing paths' bound, against 27 of 43 for release 1.2
 (`runs/eco1.rst`). The chip takes the ECO's top views (integration notes,
