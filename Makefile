@@ -67,12 +67,11 @@ include tests/scan/scan.mk
 # floorplan, power grid, placement and the later stages
 include flow/flow.mk
 
-# the functional ECO of the routed top, on a patched copy, and the own checks and hand-off of the ECO top
-include eco/eco1.mk
-include eco/checks.mk
-
 # flat timing and clock arrivals across both levels
 include scripts/flat.mk
+
+# the synthesized netlists against release 1.2's
+include scripts/netlist_change.mk
 
 # cell shares, utilization, supply feed points and drop shared between levels
 include scripts/levels.mk
@@ -122,7 +121,7 @@ early-aou: $(TOP_NETLIST)
 
 # what every landing runs; .ci/run runs three of these side by side, the longest first, and each
 # writes to a folder of its own
-ci: bench-late bench-late-eco1 function-aou function-aou-eco1 early-aou early-aou_slice equiv-placed-aou_slice \
+ci: bench-late function-aou early-aou early-aou_slice equiv-placed-aou_slice \
   check-floorplan function-aou_slice reset-sim reset-sim-bad reset-sim-netlist
 
 function-aou_slice:
@@ -135,19 +134,12 @@ function-aou:
 # the project's own checks of what sign-off does not measure follow the two runs, whose drop reports
 # ir-levels reads
 signoff: signoff-aou_slice signoff-aou flat-timing clock-levels clock-slew scan-sim reset-sim cell-share cell-classes ir-feeds ir-levels \
-  bench-late signoff-aou-eco1 eco1-checks eco1-copy-checks
+  bench-late bench-bad
 
 signoff-aou_slice: layout-aou_slice
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-aou: signoff-aou_slice layout-aou
 	$(SIGNOFF) run signoff/aou.toml -j $(SIGNOFF_JOBS)
-
-# the ECO top's views and their standalone constraint read come with the frozen ones; the ECO's own
-# checks run the frozen rules in a sub-make with TOP_DIR at the ECO top, which must not start them again
-ifeq ($(TOP_DIR),build/aou)
-handoff: handoff-eco1
-handoff-constraints-check: handoff-eco1-constraints-check
-endif
 
 all: synth flow

@@ -21,6 +21,7 @@ module aou_tb_ahb (
   real hclk_period_ns = 2.5;
   realtime start_time;
   realtime end_time;
+  int data_cycles;
   int wait_limit = 2000;
   bit verbose = 1'b0;
 
@@ -99,6 +100,7 @@ module aou_tb_ahb (
       end
     end while (!sampled_ready && waited < wait_limit);
     end_time = $realtime;
+    data_cycles = waited;
     if (waited >= wait_limit) begin
       resp = RESP_ABORTED;
       return;
@@ -109,6 +111,31 @@ module aou_tb_ahb (
       $display("AHB %s 0x%08h size %0d data %h: response %0d, %t to %t", write ? "write" : "read", address, size,
                write ? wdata : rdata, resp, start_time, end_time);
   endtask
+
+  // every ERROR response takes two cycles, hreadyout low in the first and high in the second, judged at
+  // each edge before it takes effect
+  int error_responses = 0;
+  bit first_error_cycle = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      first_error_cycle = 1'b0;
+    end else begin
+      if (hresp === 1'b1 && hreadyout === 1'b1) begin
+        error_responses++;
+        if (!first_error_cycle)
+          aou_tb_pkg::fail("AHB-Lite ERROR response without a first cycle of hresp 1 and hreadyout 0");
+      end else if (first_error_cycle) begin
+        aou_tb_pkg::fail($sformatf("AHB-Lite ERROR response with hresp %b and hreadyout %b in its second cycle",
+                                   hresp, hreadyout));
+      end
+      first_error_cycle = hresp === 1'b1 && hreadyout === 1'b0;
+    end
+  end
+
+  function automatic void report();
+    $display("AHB-Lite: %0d ERROR responses judged", error_responses);
+  endfunction
 
   task automatic write(input logic [7:0] offset, input logic [31:0] data, output int resp);
     logic [31:0] unused;

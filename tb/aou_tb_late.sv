@@ -129,6 +129,7 @@ module aou_tb_late_stage #(
       change_time[crossing] = $realtime;
       change_late[crossing] = late != 0;
       change_eligible[crossing] = eligible != 0;
+      note_edge(crossing, $realtime, 64'(changed), 64'(late), WIDTH);
     end
     delayed = late;
 

@@ -39,6 +39,36 @@ package aou_tb_sync_pkg;
   bit change_eligible [string];
   bit change_late [string];
 
+  // edges at which a crossing's toggle, its top bit, was held one edge late, and edges at which it took a
+  // change at its first edge while a bit that changed with it was held
+  longint toggle_late [string];
+  longint toggle_ahead [string];
+
+  // edges at which the reply toggle took a change at its first edge while core_up held one
+  longint reply_ahead_of_core_up = 0;
+  realtime toggle_first_time [string];
+  realtime held_time [string];
+
+  function automatic void note_edge(string crossing, realtime now, logic [63:0] changed, logic [63:0] late,
+                                    int width);
+    bit toggle_first;
+    toggle_first = changed[width - 1] && !late[width - 1];
+    if (late[width - 1]) toggle_late[crossing] = count_of(toggle_late, crossing) + 1;
+    if (toggle_first && late != 0) toggle_ahead[crossing] = count_of(toggle_ahead, crossing) + 1;
+    if (toggle_first) toggle_first_time[crossing] = now;
+    if (late != 0) held_time[crossing] = now;
+
+    // both stages run at the same hclk edge in either order, so the second one counts the pair
+    if ((crossing == "reply" && toggle_first && held_time.exists("core_up") && held_time["core_up"] == now)
+        || (crossing == "core_up" && late != 0 && toggle_first_time.exists("reply")
+            && toggle_first_time["reply"] == now))
+      reply_ahead_of_core_up++;
+  endfunction
+
+  function automatic longint count_of(longint counts [string], string crossing);
+    return counts.exists(crossing) ? counts[crossing] : 0;
+  endfunction
+
   function automatic void set_resolve(string crossing, resolve_t mode, logic [63:0] bits = '0);
     resolve[crossing] = mode;
     late_bits[crossing] = bits;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tb/run_bench.sh verilator|late|late-bad|sim|random|ref [RUN...], a RUN written as test=random,seed=2
+# usage: tb/run_bench.sh verilator|late|late-bad|bad|sim|random|ref [RUN...], a RUN written as test=random,seed=2
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,22 +32,28 @@ run_name() {
   echo "${name// /,}"
 }
 
-# the bench with the late-resolution stage; a build takes minutes, so it is kept while its inputs stay the same
-late_dir="$bench_dir/late"
-build_late() {
+# a bench built into DIR from the given sources; a build takes minutes, so it is kept while its inputs stay the same
+build_kept() {
+  local dir=$1
+  shift
   local threads=${BENCH_THREADS:-4}
-  local late_sources=("${sources[@]}" tb/aou_tb_late.sv)
   local stamp
   [ "$threads" -gt 4 ] && threads=4
-  stamp=$({ sha256sum "${late_sources[@]}"; echo "${cells[@]}"; verilator --version; } | sha256sum | cut -d' ' -f1)
-  if [ ! -x "$late_dir/aou_tb" ] || [ "$(cat "$late_dir/inputs.sha256" 2>/dev/null)" != "$stamp" ]; then
-    rm -f "$late_dir/inputs.sha256"
+  stamp=$({ sha256sum "$@"; echo "${cells[@]}"; verilator --version; } | sha256sum | cut -d' ' -f1)
+  if [ ! -x "$dir/aou_tb" ] || [ "$(cat "$dir/inputs.sha256" 2>/dev/null)" != "$stamp" ]; then
+    rm -f "$dir/inputs.sha256"
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
-      --Mdir "$late_dir" -j "$threads" -o aou_tb --top-module aou_tb \
-      "${cells[@]}" "${late_sources[@]}" > "$bench_dir/late_build.log" 2>&1 \
-      || { echo "late-resolution bench did not build, see $bench_dir/late_build.log"; exit 1; }
-    echo "$stamp" > "$late_dir/inputs.sha256"
+      --Mdir "$dir" -j "$threads" -o aou_tb --top-module aou_tb \
+      "${cells[@]}" "$@" > "${dir}_build.log" 2>&1 \
+      || { echo "bench did not build in $dir, see ${dir}_build.log"; exit 1; }
+    echo "$stamp" > "$dir/inputs.sha256"
   fi
+}
+
+# the bench with the late-resolution stage
+late_dir="$bench_dir/late"
+build_late() {
+  build_kept "$late_dir" "${sources[@]}" tb/aou_tb_late.sv
 }
 
 failures=0
@@ -235,6 +241,34 @@ transfer after release|hready_delay|0|ID or STATUS read
 STATUS ready|status_invert|0|STATUS bit 1 reads
 EOF
     echo "$caught of $cases bad inputs caught"
+    ;;
+  bad)
+    # The design's own bench on a copy of the RTL in which an ERROR decided after the reply ends in one
+    # cycle, with hreadyout raised together with hresp. Its check of two-cycle ERROR responses must fail.
+    bad_dir="$bench_dir/bad"
+    mkdir -p "$bad_dir"
+    sed "/^ *TAKE: begin/,/^ *ERROR: begin/ s/state <= ERROR;/ahb_hreadyout <= 1'b1; state <= IDLE;/" \
+      rtl/aou_ahb_regs.sv > "$bad_dir/aou_ahb_regs.sv"
+    changed=$(diff rtl/aou_ahb_regs.sv "$bad_dir/aou_ahb_regs.sv" | grep -c '^>')
+    if [ "$changed" -eq 0 ]; then
+      echo "no ERROR after the reply found in rtl/aou_ahb_regs.sv, so the bad copy cannot be made"
+      exit 1
+    fi
+    bad_sources=("${sources[@]/#rtl\/aou_ahb_regs.sv/$bad_dir/aou_ahb_regs.sv}")
+    if [[ " ${bad_sources[*]} " != *" $bad_dir/aou_ahb_regs.sv "* ]]; then
+      echo "rtl/aou_ahb_regs.sv is not among the sources of designs/aou.json"
+      exit 1
+    fi
+    build_kept "$bad_dir/verilator" "${bad_sources[@]}"
+    log="$bench_dir/bad_one_cycle_error.log"
+    timeout 300 "$bad_dir/verilator/aou_tb" +test=errors +period_ns=1 > "$log" 2>&1
+    message="AHB-Lite ERROR response without a first cycle of hresp 1 and hreadyout 0"
+    if grep -q "^ERROR.*$message" "$log"; then
+      printf '%-24s %-16s caught: %s\n' "two-cycle ERROR" "test=errors" "$(grep -m 1 "^ERROR.*$message" "$log")"
+    else
+      printf '%-24s %-16s NOT CAUGHT, see %s\n' "two-cycle ERROR" "test=errors" "$log"
+      failures=$((failures + 1))
+    fi
     ;;
   sim|random)
     if [ -z "${SIM_CMD:-}" ]; then

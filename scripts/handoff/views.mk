@@ -1,4 +1,4 @@
-.PHONY: pin-order scan-description pin-order-bad scan-description-bad
+.PHONY: pin-order scan-description pin-order-bad scan-description-bad spare-lists spare-lists-bad
 
 VIEWS_DIR := build/views
 VIEWS_WORK := build/views_work
@@ -10,10 +10,15 @@ VIEWS_SLICE_LEF := build/aou_slice/aou_slice.lef
 PIN_ORDER := python3 scripts/handoff/pin_order.py
 PIN_ORDER_INPUTS := scripts/handoff/pin_order.py scripts/handoff/lef.py
 SCAN_DESCRIBE := python3 scripts/handoff/scan_description.py
-SCAN_DESCRIBE_INPUTS := scripts/handoff/scan_description.py scripts/handoff/lef.py
+SCAN_DESCRIBE_INPUTS := scripts/handoff/scan_description.py scripts/handoff/lef.py scripts/handoff/spares.py
+SPARE_LIST := python3 scripts/handoff/spare_cells.py
+SPARE_LIST_INPUTS := scripts/handoff/spare_cells.py scripts/handoff/lef.py scripts/handoff/spares.py
+VIEWS_CELL_LEFS := $(foreach vt,R L SL,$(VIEWS_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 build/aou_slice/final.v: build/aou_slice/final.def
 build/aou/final.v: build/aou/final.def
+build/aou_slice/spare_cells.txt: build/aou_slice/place.def
+build/aou/spare_cells.txt: build/aou/place.def
 
 # pin order
 pin-order: $(VIEWS_DIR)/aou_slice/aou_slice_pins.txt $(VIEWS_DIR)/aou/aou_pins.txt
@@ -30,20 +35,45 @@ $(VIEWS_DIR)/aou/aou_pins.txt: $(PIN_ORDER_INPUTS) $(TOP_DIR)/final.def
 scan-description: $(VIEWS_DIR)/aou_slice/aou_slice_scan.txt $(VIEWS_DIR)/aou/aou_scan.txt
 
 $(VIEWS_DIR)/aou_slice/aou_slice_scan.txt $(VIEWS_DIR)/aou_slice/aou_slice_scan.json &: $(SCAN_DESCRIBE_INPUTS) \
-  build/aou_slice/final.v build/aou_slice/place.def flow/aou_slice/settings.tcl
+  build/aou_slice/final.v build/aou_slice/place.def build/aou_slice/spare_cells.txt flow/aou_slice/settings.tcl
 	$(SCAN_DESCRIBE) --netlist build/aou_slice/final.v --lef $(VIEWS_LEFS) --settings flow/aou_slice/settings.tcl \
-	  --stitch-log build/aou_slice/place.log --out $(VIEWS_DIR)/aou_slice/aou_slice_scan
+	  --stitch-log build/aou_slice/place.log --spares build/aou_slice/spare_cells.txt \
+	  --out $(VIEWS_DIR)/aou_slice/aou_slice_scan
 
-# an ECO on the routed top adds no flop and keeps the chains, so its description reads the stitch record of
-# the frozen top's place stage
 $(VIEWS_DIR)/aou/aou_scan.txt $(VIEWS_DIR)/aou/aou_scan.json &: $(SCAN_DESCRIBE_INPUTS) \
-  $(TOP_DIR)/final.v build/aou/place.def flow/aou/settings.tcl $(VIEWS_SLICE_LEF) $(VIEWS_DIR)/aou_slice/aou_slice_scan.json
+  $(TOP_DIR)/final.v build/aou/place.def build/aou/spare_cells.txt flow/aou/settings.tcl $(VIEWS_SLICE_LEF) \
+  $(VIEWS_DIR)/aou_slice/aou_slice_scan.json
 	$(SCAN_DESCRIBE) --netlist $(TOP_DIR)/final.v --lef $(VIEWS_LEFS) $(VIEWS_SLICE_LEF) \
 	  --block-description $(VIEWS_DIR)/aou_slice/aou_slice_scan.json --settings flow/aou/settings.tcl \
-	  --stitch-log build/aou/place.log --out $(VIEWS_DIR)/aou/aou_scan
+	  --stitch-log build/aou/place.log --spares build/aou/spare_cells.txt --out $(VIEWS_DIR)/aou/aou_scan
 
-# Each case is a sed script on a copy of the routed slice's layout, abstract, netlist or stitch log,
-# and must stop its generator with the error that its comments give.
+# spare cells: the slice's in the master's coordinates, the top's own and every slice copy's in the top's
+spare-lists: $(VIEWS_DIR)/aou_slice/aou_slice_spare_cells.txt $(VIEWS_DIR)/aou/aou_spare_cells.txt
+
+$(VIEWS_DIR)/aou_slice/aou_slice_spare_cells.txt: $(SPARE_LIST_INPUTS) build/aou_slice/final.def build/aou_slice/spare_cells.txt
+	$(SPARE_LIST) --def build/aou_slice/final.def --spares build/aou_slice/spare_cells.txt --lef $(VIEWS_CELL_LEFS) --out $@
+
+$(VIEWS_DIR)/aou/aou_spare_cells.txt: $(SPARE_LIST_INPUTS) $(TOP_DIR)/final.def build/aou/spare_cells.txt \
+  build/aou_slice/final.def build/aou_slice/spare_cells.txt $(VIEWS_SLICE_LEF) flow/aou/settings.tcl
+	$(SPARE_LIST) --def $(TOP_DIR)/final.def --spares build/aou/spare_cells.txt --lef $(VIEWS_CELL_LEFS) \
+	  --block-def build/aou_slice/final.def --block-spares build/aou_slice/spare_cells.txt --block-lef $(VIEWS_SLICE_LEF) \
+	  --settings flow/aou/settings.tcl --out $@
+
+# a routed slice whose spare flop stands away from its listed place must stop the generator
+spare-lists-bad: $(SPARE_LIST_INPUTS) build/aou_slice/final.def build/aou_slice/spare_cells.txt tests/cases/spare_list_moved.sed
+	@mkdir -p $(VIEWS_WORK)/bad/spare_list_moved
+	@sed -f tests/cases/spare_list_moved.sed build/aou_slice/final.def > $(VIEWS_WORK)/bad/spare_list_moved/final.def
+	@! cmp -s build/aou_slice/final.def $(VIEWS_WORK)/bad/spare_list_moved/final.def \
+	  || { echo "spare_list_moved.sed changes nothing in build/aou_slice/final.def"; exit 1; }
+	@if $(SPARE_LIST) --def $(VIEWS_WORK)/bad/spare_list_moved/final.def --spares build/aou_slice/spare_cells.txt \
+	  --lef $(VIEWS_CELL_LEFS) --out $(VIEWS_WORK)/bad/spare_list_moved/aou_slice_spare_cells.txt \
+	  2> $(VIEWS_WORK)/bad/spare_list_moved/error.log; then \
+	  echo "spare-lists-bad: the generator accepted a spare away from its listed place"; exit 1; fi
+	@cat $(VIEWS_WORK)/bad/spare_list_moved/error.log
+	@grep -q "$$(sed -n 's/^# error: //p' tests/cases/spare_list_moved.sed)" $(VIEWS_WORK)/bad/spare_list_moved/error.log
+
+# Each case is a sed script on a copy of the routed slice's layout, abstract, netlist, stitch log or spare
+# list, and must stop its generator with the error that its comments give.
 PIN_ORDER_CASES := $(sort $(wildcard tests/cases/pin_order_*.sed))
 SCAN_CASES := $(sort $(wildcard tests/cases/scan_*.sed))
 
@@ -69,7 +99,7 @@ pin-order-bad: $(PIN_ORDER_INPUTS) build/aou_slice/final.def $(VIEWS_SLICE_LEF) 
 	done
 
 scan-description-bad: $(SCAN_DESCRIBE_INPUTS) tests/scan/scan_setup.py build/aou_slice/final.v \
-  $(VIEWS_DIR)/aou_slice/aou_slice_scan.json $(SCAN_CASES)
+  build/aou_slice/spare_cells.txt $(VIEWS_DIR)/aou_slice/aou_slice_scan.json $(SCAN_CASES)
 	@count=0; \
 	for case in $(SCAN_CASES); do \
 	  error=$$(sed -n 's/^# description error: //p' $$case); \
@@ -78,15 +108,16 @@ scan-description-bad: $(SCAN_DESCRIBE_INPUTS) tests/scan/scan_setup.py build/aou
 	  name=$$(basename $$case .sed); \
 	  dir=$(VIEWS_WORK)/bad/$$name; \
 	  mkdir -p $$dir; \
-	  netlist=build/aou_slice/final.v; log=build/aou_slice/place.log; \
+	  netlist=build/aou_slice/final.v; log=build/aou_slice/place.log; spares=build/aou_slice/spare_cells.txt; \
 	  if grep -q '^# edits: stitch log' $$case; then original=$$log; log=$$dir/place.log; copy=$$log; \
+	  elif grep -q '^# edits: spare list' $$case; then original=$$spares; spares=$$dir/spare_cells.txt; copy=$$spares; \
 	  else original=$$netlist; netlist=$$dir/aou_slice.v; copy=$$netlist; fi; \
 	  python3 tests/scan/scan_setup.py --description $(VIEWS_DIR)/aou_slice/aou_slice_scan.json \
 	    --resolve-case $$case > $$dir/case.sed || exit 1; \
 	  sed -f $$dir/case.sed $$original > $$copy || exit 1; \
 	  if cmp -s $$original $$copy; then echo "$$case changes nothing in $$original"; exit 1; fi; \
 	  if $(SCAN_DESCRIBE) --netlist $$netlist --lef $(VIEWS_LEFS) --settings flow/aou_slice/settings.tcl \
-	    --stitch-log $$log --out $$dir/aou_slice_scan 2> $$dir/error.log; then \
+	    --stitch-log $$log --spares $$spares --out $$dir/aou_slice_scan 2> $$dir/error.log; then \
 	    echo "$$case: the scan description accepted the edited $$original"; exit 1; \
 	  fi; \
 	  cat $$dir/error.log; \
