@@ -57,13 +57,13 @@ endef
 $(eval $(call flow_stage,aou_slice,floorplan,flow/aou_slice/floorplan.tcl,$(SLICE_NETLIST) $(SLICE_SDC_FILES) flow/common/tracks.tcl,$(SLICE_ENV)))
 $(eval $(call flow_stage,aou_slice,scan,flow/common/scan_swap.tcl,$(SLICE_DIR)/floorplan.def,$(SLICE_ENV)))
 $(eval $(call flow_stage,aou_slice,pdn,flow/aou_slice/pdn.tcl,$(SLICE_DIR)/scan.def,$(SLICE_ENV)))
-$(eval $(call flow_stage,aou_slice,place,flow/aou_slice/place.tcl,$(SLICE_DIR)/pdn.def flow/common/scan_stitch.tcl,$(SLICE_ENV)))
+$(eval $(call flow_stage,aou_slice,place,flow/aou_slice/place.tcl,$(SLICE_DIR)/pdn.def flow/common/scan_stitch.tcl flow/common/spare_cells.tcl,$(SLICE_ENV)))
 
 $(SLICE_PLACED_NETLIST): $(SLICE_PLACED_DEF)
 
 # clock tree and the repairs after it see the slow and the fast corner together; the ECO stage on the
 # routed database repairs on extracted parasitics and writes the released database (final)
-$(eval $(call flow_stage,aou_slice,clock,flow/aou_slice/clock.tcl,$(SLICE_PLACED_DEF) $(SLICE_MODE_SDC_FILES) flow/common/clock.tcl,$(SLICE_REPAIR_ENV)))
+$(eval $(call flow_stage,aou_slice,clock,flow/aou_slice/clock.tcl,$(SLICE_PLACED_DEF) $(SLICE_MODE_SDC_FILES) flow/common/clock.tcl flow/common/decaps.tcl,$(SLICE_REPAIR_ENV)))
 $(eval $(call flow_stage,aou_slice,groute,flow/common/groute.tcl,$(SLICE_DIR)/clock.def,$(SLICE_REPAIR_ENV)))
 $(eval $(call flow_stage,aou_slice,route,flow/common/route.tcl,$(SLICE_DIR)/groute.def,$(SLICE_REPAIR_ENV)))
 $(eval $(call flow_stage,aou_slice,final,flow/aou_slice/eco.tcl,$(SLICE_DIR)/route.def flow/common/eco.tcl,$(SLICE_REPAIR_ENV)))
@@ -88,8 +88,8 @@ $(SLICE_LEF): $(SLICE_DIR)/aou_slice_slow.lib
 $(eval $(call flow_stage,aou,floorplan,flow/aou/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC_FILES) $(SLICE_LEF) $(SLICE_VIEWS) flow/common/tracks.tcl,$(TOP_ENV)))
 $(eval $(call flow_stage,aou,scan,flow/common/scan_swap.tcl,$(TOP_DIR)/floorplan.def,$(TOP_ENV)))
 $(eval $(call flow_stage,aou,pdn,flow/aou/pdn.tcl,$(TOP_DIR)/scan.def,$(TOP_ENV)))
-$(eval $(call flow_stage,aou,place,flow/aou/place.tcl,$(TOP_DIR)/pdn.def flow/common/scan_stitch.tcl,$(TOP_ENV)))
-$(eval $(call flow_stage,aou,clock,flow/aou/clock.tcl,$(TOP_PLACED_DEF) $(TOP_MODE_SDC_FILES) flow/common/clock.tcl,$(TOP_REPAIR_ENV)))
+$(eval $(call flow_stage,aou,place,flow/aou/place.tcl,$(TOP_DIR)/pdn.def flow/common/scan_stitch.tcl flow/common/spare_cells.tcl,$(TOP_ENV)))
+$(eval $(call flow_stage,aou,clock,flow/aou/clock.tcl,$(TOP_PLACED_DEF) $(TOP_MODE_SDC_FILES) flow/common/clock.tcl flow/common/decaps.tcl,$(TOP_REPAIR_ENV)))
 $(eval $(call flow_stage,aou,groute,flow/common/groute.tcl,$(TOP_DIR)/clock.def,$(TOP_REPAIR_ENV)))
 $(eval $(call flow_stage,aou,route,flow/common/route.tcl,$(TOP_DIR)/groute.def,$(TOP_REPAIR_ENV)))
 $(eval $(call flow_stage,aou,final,flow/aou/eco.tcl,$(TOP_DIR)/route.def flow/common/eco.tcl,$(TOP_REPAIR_ENV)))

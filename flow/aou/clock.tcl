@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
 source [file join [file dirname [info script]] .. common clock.tcl]
+source [file join [file dirname [info script]] .. common decaps.tcl]
 
 read_db $out/place.odb
 read_scenes
@@ -18,6 +19,7 @@ detailed_placement
 # four slice copies near the centre. Each slice pin is a sink whose insertion delay the slice's timing view
 # gives, so the tree reaches it earlier by that delay. hclk reaches only the AHB-Lite block.
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+keep_spare_flops
 
 # the trunk from the north edge down the spine to the root
 repeat_root_wire clk $clock_port_buffer $clock_root_wire
@@ -34,4 +36,8 @@ foreach {copy side row orientation} $slice_places {
 detailed_placement
 
 repair_after_tree
+
+place_decaps $decap_target_pf
+check_placement -verbose
+
 save_stage clock

@@ -6,6 +6,8 @@ read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+
 # the placer's own repair passes buffer for slack while the cells are still spreading, and many of those
 # buffers are taken out again after the tree, so the passes only time the nets and repair_design below
 # meets the limits

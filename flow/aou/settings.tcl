@@ -47,6 +47,12 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set placement_density 0.5
+# spare cells: share of the synthesized cells, the band kept clear around pins, the farthest that a row
+# site may lie from an island, and clocks other than clk that take the flops of islands near their port
+set spare_share 0.015
+set spare_pin_keepout 5.0
+set spare_reach 30.0
+set spare_clock_reach {hclk 30.0}
 
 # clock tree and repair
 set port_buffer BUFx3_ASAP7_75t_SL
@@ -61,6 +67,9 @@ set slice_clock_buffer BUFx4f_ASAP7_75t_R
 # top's own at the fast corner, so the top's hold repair keeps 5 ps where the slice keeps 3
 set hold_margin 5
 set eco_hold_margin 5
+
+# decap capacitance, derived in the floorplan document from the clock network's charge per cycle
+set decap_target_pf 243
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

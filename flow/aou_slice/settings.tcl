@@ -37,6 +37,12 @@ set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 set placement_density 0.62
+# spare cells: share of the synthesized cells, the band kept clear around pins, the farthest that a row
+# site may lie from an island, and clocks other than clk that take the flops of islands near their port
+set spare_share 0.015
+set spare_pin_keepout 5.0
+set spare_reach 24.0
+set spare_clock_reach {}
 
 # clock tree and repair
 set port_buffer BUFx3_ASAP7_75t_SL
@@ -47,6 +53,9 @@ set clock_max_slew 50
 set clock_port_buffer BUFx16f_ASAP7_75t_R
 set hold_margin 3
 set eco_hold_margin 3
+
+# decap capacitance, derived in the floorplan document from the clock network's charge per cycle
+set decap_target_pf 163
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -141,3 +141,22 @@ proc repair_after_tree {} {
   report_worst_slack -min
   report_design_area
 }
+
+# spare flops join the tree as ordinary sinks, and only then are kept from the repairs like the other spares
+proc keep_spare_flops {} {
+  set block [ord::get_db_block]
+  set list [open $::out/spare_cells.txt]
+  set kept 0
+  while {[gets $list line] >= 0} {
+    if {[regexp {^(\S+) SDFH\S* } $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "spares: no instance $name"
+      }
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  close $list
+  puts "spares: $kept spare flops clocked by the tree and kept from repair"
+}

@@ -48,10 +48,21 @@ proc walk_place {x y} {
   set row [expr {$y / $stripe}]
   list $row [expr {$row % 2 ? -$x : $x}]
 }
+# spare flops stay out of the chains, by the list that the island placement wrote
+set spare_flops {}
+set spare_list [open $out/spare_cells.txt]
+while {[gets $spare_list line] >= 0} {
+  if {[regexp {^(\S+) SDFH\S* \S+ \S+ \d+ spare \S+$} $line -> name]} {
+    dict set spare_flops $name 1
+  }
+}
+close $spare_list
+puts "scan: [dict size $spare_flops] spare flops left out of the chains, as spares for metal-only fixes"
+
 set flops_by_clock {}
 set gated {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $spare_flops [$inst getName]]} {
     continue
   }
   set source [clock_source [[$inst findITerm CLK] getNet]]
