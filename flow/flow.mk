@@ -112,7 +112,7 @@ $(TOP_DIR)/aou_%.lib: $(TOP_DIR)/abstract.sha256
 $(TOP_LEF): $(TOP_DIR)/aou_slow.lib
 
 .PHONY: flow-aou_slice flow-aou abstract-aou_slice abstract-aou layout-aou_slice layout-aou handoff \
-  check-floorplan check-floorplan-aou_slice check-floorplan-aou images
+  check-floorplan check-floorplan-aou_slice check-floorplan-aou check-floorplan-bad images
 
 flow-aou_slice: $(SLICE_PLACED_DEF)
 abstract-aou_slice: $(SLICE_LEF) $(SLICE_VIEWS)
@@ -127,7 +127,7 @@ abstract-aou: $(TOP_LEF) $(TOP_VIEWS)
 # sources, and the generated pin order, scan, MBIST and budget descriptions; the unit's abstract is the one
 # with the notch cut out of its outline
 HANDOFF_DIR := build/handoff
-HANDOFF_VIEWS := pin-order scan-description mbist-description port-budgets unit-views handoff-constraints
+HANDOFF_VIEWS := pin-order scan-description mbist-description port-budgets unit-views handoff-constraints spare-lists
 
 handoff: layout-aou_slice layout-aou abstract-aou $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_DIR)
@@ -149,6 +149,30 @@ check-floorplan-aou_slice: $(SLICE_PLACED_DEF)
 
 check-floorplan-aou: $(TOP_PLACED_DEF)
 	LEVEL=aou DEF=$(TOP_PLACED_DEF) BLOCK_LEF=$(SLICE_LEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# the check must fail on a slice that breaks most of its rules, on a spare list that puts a chained flop among
+# the spares and leaves a spare flop out, and on chains that fork or stop short of their port
+check-floorplan-bad: $(SLICE_PLACED_DEF) tests/cases/floorplan_bad_slice.def tests/cases/floorplan_spare_list.sed \
+  tests/cases/floorplan_broken_chains.sed
+	@mkdir -p build/check_floorplan
+	@if LEVEL=aou_slice DEF=tests/cases/floorplan_bad_slice.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > build/check_floorplan/bad_slice.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed tests/cases/floorplan_bad_slice.def"; exit 1; fi
+	@grep '^FAIL scan: 2 flops outside the reset synchronizers are not scan flops$$' build/check_floorplan/bad_slice.log
+	@sed -f tests/cases/floorplan_spare_list.sed $(SLICE_DIR)/spare_cells.txt > build/check_floorplan/spare_cells.txt
+	@if LEVEL=aou_slice DEF=$(SLICE_PLACED_DEF) SPARES=build/check_floorplan/spare_cells.txt openroad -no_splash -exit \
+	  scripts/check_floorplan.tcl > build/check_floorplan/bad_spares.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a chained flop listed as a spare and a spare flop left off the list"; exit 1; fi
+	@grep -F 'FAIL scan: 1 listed spare flops are on a chain, for example u_egress.llc_req_data\[123\]$$_DFFE_PP_' \
+	  build/check_floorplan/bad_spares.log
+	@grep '^FAIL scan: 1 scan flops are on no chain and not listed as spares, for example spare_[0-9]*_flop$$' \
+	  build/check_floorplan/bad_spares.log
+	@sed -f tests/cases/floorplan_broken_chains.sed $(SLICE_PLACED_DEF) > build/check_floorplan/broken_chains.def
+	@if LEVEL=aou_slice DEF=build/check_floorplan/broken_chains.def SPARES=$(SLICE_DIR)/spare_cells.txt openroad -no_splash \
+	  -exit scripts/check_floorplan.tcl > build/check_floorplan/bad_chains.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a forked chain and a chain cut from its port"; exit 1; fi
+	@grep '^FAIL scan: chain 0 forks into 2 scan inputs after 0 flops$$' build/check_floorplan/bad_chains.log
+	@grep '^FAIL scan: chain 1 ends after [0-9]* flops without reaching scan_out\[1\]$$' build/check_floorplan/bad_chains.log
 
 # small pictures of the placed and routed levels for the documents
 images: doc/aou_slice_placed.png doc/aou_placed.png doc/aou_slice_routed.png doc/aou_routed.png

@@ -7,11 +7,10 @@ set block_lef [setting BLOCK_LEF build/aou_slice/aou_slice.lef]
 set inputs [dict create \
   slice [dict create layout [setting SLICE_LAYOUT build/aou_slice/final.odb] \
     placed [setting SLICE_PLACED build/aou_slice/place.odb] netlist [setting SLICE_NETLIST build/synth/aou_slice/aou_slice.v] \
-    eco_netlist {}] \
+    spares [setting SLICE_SPARES build/aou_slice/spare_cells.txt]] \
   top [dict create layout [setting TOP_LAYOUT build/aou/final.odb] \
     placed [setting TOP_PLACED build/aou/place.odb] netlist [setting TOP_NETLIST build/synth/aou/aou.v] \
-    eco_netlist [setting TOP_ECO_NETLIST ""]]]
-set eco_prefix [setting TOP_ECO_PREFIX eco1]
+    spares [setting TOP_SPARES build/aou/spare_cells.txt]]]
 set failures {}
 
 proc fail {message} {
@@ -59,6 +58,38 @@ proc netlist_names {path} {
   }
   close $channel
   return $names
+}
+
+# spare cells and their tie cells by instance, from the list that the island placement writes. The list
+# alone makes a cell a spare, because the rtl has registers and nets named spare too.
+proc read_spares {path} {
+  set spares {}
+  if {![file isfile $path]} {
+    fail "$path: no such file"
+    return $spares
+  }
+  set channel [open $path]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) -?[0-9]+\.[0-9]+ -?[0-9]+\.[0-9]+ ([0-9]+) (spare|tie) \S+$} $line -> name master island role]} {
+      fail "$path line $number: unparsed: $line"
+      continue
+    }
+    set name [string map {\\ {}} $name]
+    if {[dict exists $spares $name]} {
+      fail "$path line $number: $name is listed twice"
+    }
+    dict set spares $name [dict create master $master island $island role $role]
+  }
+  close $channel
+  if {[dict size $spares] == 0} {
+    fail "$path: lists no spare cell"
+  }
+  return $spares
 }
 
 proc plain_name {inst} {
@@ -139,6 +170,8 @@ set rows {
   setup_clones {setup repair, cloned gates}
   tap {tap and end cells}
   standard {standard cells placed}
+  spare {spare cells}
+  spare_tie {spare tie cells}
   macro {SRAM macros}
   block {slice copies}
   filler {fillers (not counted)}
@@ -164,11 +197,14 @@ set repair_kinds {
 # that an x1 flop's output may drive (46 fF)
 set fanout_limit 32
 
-proc classify {inst synthesized placed clock_nets cone slice_master} {
+proc classify {inst synthesized placed clock_nets cone slice_master spares} {
   set master [$inst getMaster]
   set cell [$master getName]
   set type [$master getType]
   set name [plain_name $inst]
+  if {[dict exists $spares $name]} {
+    return [expr {[dict get $spares $name role] eq "tie" ? "spare_tie" : "spare"}]
+  }
   if {$type eq "CORE_SPACER"} {
     return [expr {[string match DECAP* $cell] ? "decap" : "filler"}]
   }
@@ -493,18 +529,11 @@ proc count_level {role slice_master} {
   dict set counts endpoints {}
   dict set counts roots {}
   dict set counts longest 0
-  dict set counts eco_netlist [dict get $files eco_netlist]
-  dict set counts eco_placed 0
+  dict set counts spare_list [dict get $files spares]
+  dict set counts islands 0
 
-  # an ECO on the routed database places the cells of its patched netlist under its prefix, and they count
-  # as synthesized logic
   set synthesized [netlist_names [dict get $files netlist]]
-  set eco_cells {}
-  if {[dict get $files eco_netlist] ne ""} {
-    dict for {cell master} [netlist_names [dict get $files eco_netlist]] {
-      dict set eco_cells $::eco_prefix[string trim $cell _] $master
-    }
-  }
+  set spares [read_spares [dict get $files spares]]
   set placed {}
   if {[load_layout [dict get $files placed]]} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -533,9 +562,9 @@ proc count_level {role slice_master} {
   set classes {}
   set unclassified 0
   set matched {}
-  set named [dict merge $synthesized $eco_cells]
+  set spares_placed {}
   foreach inst [$block getInsts] {
-    set class [classify $inst $named $placed $clock_nets $cone $slice_master]
+    set class [classify $inst $synthesized $placed $clock_nets $cone $slice_master $spares]
     dict set classes [$inst getName] $class
     if {$class eq ""} {
       puts "unclassified $name: [plain_name $inst] ([[$inst getMaster] getName])"
@@ -543,10 +572,10 @@ proc count_level {role slice_master} {
       continue
     }
     dict incr counts $class
-    if {[dict exists $synthesized [plain_name $inst]]} {
+    if {$class in {spare spare_tie}} {
+      dict set spares_placed [plain_name $inst] [[$inst getMaster] getName]
+    } elseif {[dict exists $synthesized [plain_name $inst]]} {
       dict set matched [plain_name $inst] 1
-    } elseif {[dict exists $eco_cells [plain_name $inst]]} {
-      dict incr counts eco_placed
     }
     if {$class eq "synthesized" && [regexp {^SDF} [[$inst getMaster] getName]]} {
       dict incr counts scan_flops
@@ -558,9 +587,22 @@ proc count_level {role slice_master} {
   if {[dict get $counts synthesized] == 0} {
     fail "$name: no placed instance is named as in [dict get $files netlist]"
   }
-  if {[dict size $eco_cells] > 0 && [dict get $counts eco_placed] == 0} {
-    fail "$name: no placed instance is named as in [dict get $files eco_netlist] under the prefix $::eco_prefix"
+
+  # every listed spare placed, as the master that the list gives
+  set missing {}
+  set islands {}
+  dict for {spare entry} $spares {
+    dict set islands [dict get $entry island] 1
+    if {![dict exists $spares_placed $spare]} {
+      lappend missing $spare
+    } elseif {[dict get $spares_placed $spare] ne [dict get $entry master]} {
+      fail "$name: spare $spare is a [dict get $spares_placed $spare], the list gives [dict get $entry master]"
+    }
   }
+  if {[llength $missing] > 0} {
+    fail "$name: [llength $missing] listed spare cells are not placed, for example [lindex $missing 0]"
+  }
+  dict set counts islands [dict size $islands]
   dict set counts gone [expr {[dict size $synthesized] - [dict size $matched]}]
   dict set counts netlist [dict size $synthesized]
 
@@ -685,9 +727,8 @@ foreach {key label} $repair_kinds {
 emit $report ""
 foreach level [list $slice $top] {
   emit $report "[dict get $level name]: [dict get $level netlist] cells synthesized, [dict get $level gone] of them no longer placed"
-  if {[dict get $level eco_netlist] ne ""} {
-    emit $report "[dict get $level name]: [dict get $level eco_placed] cells of [dict get $level eco_netlist] placed by the ECO as $eco_prefix*"
-  }
+  emit $report "[dict get $level name]: [dict get $level spare] spare cells and [dict get $level spare_tie] tie cells in\
+    [dict get $level islands] islands, as listed in [dict get $level spare_list]"
 }
 emit $report ""
 foreach level [list $slice $top] {
@@ -731,7 +772,7 @@ if {[llength $failures] > 0} {
   exit 1
 }
 set table [open $out_dir/cell_classes.rst w]
-puts $table ".. generated by scripts/cell_classes.tcl from the final layouts and synthesized netlists"
+puts $table ".. generated by scripts/cell_classes.tcl from the final layouts, synthesized netlists and spare cell lists"
 puts $table ""
 puts $table ".. list-table:: Placed cells by class"
 puts $table "   :header-rows: 1"

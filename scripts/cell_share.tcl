@@ -2,10 +2,12 @@ set top_layout [expr {[info exists ::env(TOP_LAYOUT)] ? $::env(TOP_LAYOUT) : "bu
 set slice_layout [expr {[info exists ::env(SLICE_LAYOUT)] ? $::env(SLICE_LAYOUT) : "build/aou_slice/final.odb"}]
 set start_layout [expr {[info exists ::env(SLICE_START)] ? $::env(SLICE_START) : "build/aou_slice/floorplan.odb"}]
 set block_lef [expr {[info exists ::env(BLOCK_LEF)] ? $::env(BLOCK_LEF) : "build/aou_slice/aou_slice.lef"}]
+set slice_spares [expr {[info exists ::env(SLICE_SPARES)] ? $::env(SLICE_SPARES) : "build/aou_slice/spare_cells.txt"}]
+set top_spares [expr {[info exists ::env(TOP_SPARES)] ? $::env(TOP_SPARES) : "build/aou/spare_cells.txt"}]
 
 set slvt_limit 32.0
 set start_target 54.0
-set start_tolerance 1.0
+set start_tolerance 0.5
 set failures {}
 
 proc fail {message} {
@@ -36,6 +38,33 @@ proc load_layout {path} {
     read_def $path
   }
   return 1
+}
+
+# spare cells and their tie cells by instance, from the list that the island placement wrote
+proc read_spares {path} {
+  set spares {}
+  if {![file isfile $path]} {
+    fail "$path: no such file"
+    return $spares
+  }
+  set channel [open $path]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) -?[0-9]+\.[0-9]+ -?[0-9]+\.[0-9]+ [0-9]+ (spare|tie) \S+$} $line -> name master role]} {
+      fail "$path line $number: unparsed: $line"
+      continue
+    }
+    dict set spares $name [list $master $role]
+  }
+  close $channel
+  if {[dict size $spares] == 0} {
+    fail "$path: lists no spare cell"
+  }
+  return $spares
 }
 
 # die outline, and the core as the plan draws it: the die less the level's core margin. A DEF only
@@ -73,16 +102,28 @@ proc outline {block} {
     die_area $die_area core_area $core_area core_width $core_width core_height $core_height
 }
 
-# cells by kind and threshold voltage
-proc count_cells {block} {
-  set counts [dict create standard 0 fill 0 decap 0 tap 0 macro 0 SL 0 L 0 R 0 \
-    cell_area 0.0 macro_area 0.0 masters {}]
+# cells by kind and threshold voltage. Spares and their ties count in the utilization, as placed cells, but
+# not in the threshold-voltage shares, so that the spares of the main threshold voltage cannot dilute them.
+# Decaps, fillers and taps count in neither.
+proc count_cells {block spares} {
+  set counts [dict create standard 0 spare 0 tie 0 fill 0 decap 0 tap 0 macro 0 SL 0 L 0 R 0 \
+    cell_area 0.0 spare_area 0.0 macro_area 0.0 masters {}]
+  set found {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     set type [$master getType]
     set size [expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
-    if {[$master isBlock]} {
+    if {[dict exists $spares [$inst getName]]} {
+      lassign [dict get $spares [$inst getName]] listed role
+      if {$listed ne $name} {
+        fail "[$block getName]: spare [$inst getName] is a $name, the list gives $listed"
+      }
+      dict set found [$inst getName] 1
+      dict incr counts $role
+      dict set counts cell_area [expr {[dict get $counts cell_area] + $size}]
+      dict set counts spare_area [expr {[dict get $counts spare_area] + $size}]
+    } elseif {[$master isBlock]} {
       dict incr counts macro
       dict set counts macro_area [expr {[dict get $counts macro_area] + $size}]
       dict lappend counts masters $name
@@ -100,6 +141,15 @@ proc count_cells {block} {
       fail "[$block getName]: [$inst getName] is a $name of class $type, which is not counted"
     }
   }
+  set missing {}
+  foreach name [dict keys $spares] {
+    if {![dict exists $found $name]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0} {
+    fail "[$block getName]: [llength $missing] listed spare cells are not placed, for example [lindex $missing 0]"
+  }
   return $counts
 }
 
@@ -114,12 +164,14 @@ proc report_level {level counts shape} {
     [dict get $shape core_width] [dict get $shape core_height] [dict get $shape core_area]]
   puts [format "%-10s %d standard cells: SLVT %.2f%%, LVT %.2f%%, RVT %.2f%%" $level $standard \
     [share [dict get $counts SL] $standard] [share [dict get $counts L] $standard] [share [dict get $counts R] $standard]]
+  puts [format "%-10s spares apart from the shares: %d spare cells and %d tie cells" $level \
+    [dict get $counts spare] [dict get $counts tie]]
   puts [format "%-10s not counted: %d fill, %d decap, %d tap" $level \
     [dict get $counts fill] [dict get $counts decap] [dict get $counts tap]]
   set used [expr {[dict get $counts cell_area] + [dict get $counts macro_area]}]
   if {[dict get $shape core_area] > 0} {
-    puts [format "%-10s utilization %.2f%% (cells %.1f um2, %d macros %.1f um2)" $level \
-      [share $used [dict get $shape core_area]] [dict get $counts cell_area] \
+    puts [format "%-10s utilization %.2f%% (cells %.1f um2 with %.1f um2 of spares, %d macros %.1f um2)" $level \
+      [share $used [dict get $shape core_area]] [dict get $counts cell_area] [dict get $counts spare_area] \
       [dict get $counts macro] [dict get $counts macro_area]]
   }
   if {$standard == 0} {
@@ -132,6 +184,7 @@ proc report_level {level counts shape} {
 
 # slice, then the top with its copies of the slice
 set levels {}
+set spare_lists [dict create slice [read_spares $slice_spares] top [read_spares $top_spares]]
 foreach {role path} [list slice $slice_layout top $top_layout] {
   if {![load_layout $path]} {
     continue
@@ -139,7 +192,7 @@ foreach {role path} [list slice $slice_layout top $top_layout] {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set name [$block getName]
-  dict set levels $role [dict create name $name counts [count_cells $block] shape [outline $block]]
+  dict set levels $role [dict create name $name counts [count_cells $block [dict get $spare_lists $role]] shape [outline $block]]
   report_level $name [dict get $levels $role counts] [dict get $levels $role shape]
   ord::clear
 }
@@ -160,13 +213,15 @@ if {[dict exists $levels slice] && [dict exists $levels top]} {
       [dict get $levels top name] [share $spine_used $spine_area] $spine_used $spine_area]
   }
   set unit [dict create]
-  foreach key {standard SL L R fill decap tap} {
+  foreach key {standard SL L R spare tie fill decap tap} {
     dict set unit $key [expr {[dict get $top $key] + $copies * [dict get $slice $key]}]
   }
   set standard [dict get $unit standard]
   set slvt [share [dict get $unit SL] $standard]
   puts [format "unit       %d standard cells (top and %d slices): SLVT %.2f%%, LVT %.2f%%, RVT %.2f%%" \
     $standard $copies $slvt [share [dict get $unit L] $standard] [share [dict get $unit R] $standard]]
+  puts [format "unit       spares apart from the shares: %d spare cells and %d tie cells" \
+    [dict get $unit spare] [dict get $unit tie]]
   puts [format "unit       not counted: %d fill, %d decap, %d tap" \
     [dict get $unit fill] [dict get $unit decap] [dict get $unit tap]]
   if {$standard == 0} {
@@ -177,12 +232,13 @@ if {[dict exists $levels slice] && [dict exists $levels top]} {
 }
 
 # starting utilization of the slice, from the synthesized netlist before any buffering. The flops that the
-# scan stage swaps count at the area of their scan twin, as the outline was sized with them.
+# scan stage swaps count at the area of their scan twin, as the outline was sized with them, and the listed
+# spares, which the placement stage adds, at the area of their masters.
 if {[load_layout $start_layout]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set db [ord::get_db]
-  set counts [count_cells $block]
+  set counts [count_cells $block {}]
   set shape [outline $block]
   set scan_area [dict get $counts cell_area]
   foreach inst [$block getInsts] {
@@ -197,19 +253,29 @@ if {[load_layout $start_layout]} {
     }
     set scan_area [expr {$scan_area + (double([$twin getWidth]) * [$twin getHeight] - double([$master getWidth]) * [$master getHeight]) / ($dbu * $dbu)}]
   }
+  set spare_area 0.0
+  dict for {name entry} [dict get $spare_lists slice] {
+    set master [$db findMaster [lindex $entry 0]]
+    if {$master eq "NULL"} {
+      fail "spare $name: no master [lindex $entry 0]"
+      continue
+    }
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
   set core_area [dict get $shape core_area]
   set macro_area [dict get $counts macro_area]
   if {[dict get $counts standard] == 0 || $core_area <= 0} {
     fail "$start_layout: no standard cell or no core"
   } else {
     set netlist_share [share [expr {[dict get $counts cell_area] + $macro_area}] $core_area]
-    set start [share [expr {$scan_area + $macro_area}] $core_area]
-    puts [format "start      %s: %d cells, %.1f um2 as synthesized (%.2f%%), %.1f um2 with scan flops, macros %.1f um2, core %.3f x %.3f um" \
-      [$block getName] [dict get $counts standard] [dict get $counts cell_area] $netlist_share $scan_area $macro_area \
-      [dict get $shape core_width] [dict get $shape core_height]]
-    puts [format "start      utilization %.2f%%" $start]
+    set start [share [expr {$scan_area + $spare_area + $macro_area}] $core_area]
+    puts [format "start      %s: %d cells, %.1f um2 as synthesized (%.2f%%), %.1f um2 with scan flops, spares %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+      [$block getName] [dict get $counts standard] [dict get $counts cell_area] $netlist_share $scan_area $spare_area \
+      $macro_area [dict get $shape core_width] [dict get $shape core_height]]
+    puts [format "start      utilization %.2f%% with the spares, %.2f%% without" $start \
+      [share [expr {$scan_area + $macro_area}] $core_area]]
     if {abs($start - $start_target) > $start_tolerance} {
-      fail [format "start: utilization %.2f%% is more than %.0f point from %.0f%%" $start $start_tolerance $start_target]
+      fail [format "start: utilization %.2f%% is more than %.1f point from %.0f%%" $start $start_tolerance $start_target]
     }
   }
   ord::clear

@@ -54,29 +54,66 @@ if {$scan_chain_limit > 400} {
   fail "settings: scan chain limit $scan_chain_limit is over 400"
 }
 
-# utilization: standard cells and macros over the core, less the notch at the top
+# spare cells and their ties by instance, from the list that the island placement wrote
+set spare_path [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : "build/$level/spare_cells.txt"}]
+set spares {}
+if {![file isfile $spare_path]} {
+  fail "spares: $spare_path: no such file"
+} else {
+  set channel [open $spare_path]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) -?[0-9]+\.[0-9]+ -?[0-9]+\.[0-9]+ [0-9]+ (spare|tie) \S+$} $line -> name master role]} {
+      fail "spares: $spare_path line $number: unparsed: $line"
+      continue
+    }
+    dict set spares $name [list $master $role]
+  }
+  close $channel
+  if {[dict size $spares] == 0} {
+    fail "spares: $spare_path lists no spare cell"
+  }
+}
+
+# utilization: standard cells, spares among them, and macros over the core, less the notch at the top.
+# Fillers and decaps are spacers, so they do not count.
 set die [$block getDieArea]
 set core_area [expr {([um [$die dx]] - 2 * $core_margin) * ([um [$die dy]] - 2 * $core_margin)}]
 if {$level eq "aou"} {
   set core_area [expr {$core_area - $notch_width * $notch_height}]
 }
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros {}
+set decaps 0
+set spares_found {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[dict exists $spares [$inst getName]]} {
+    dict set spares_found [$inst getName] [$master getName]
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {![$master isFiller]} {
+  } elseif {[$master isFiller]} {
+    if {[string match DECAP* [$master getName]]} {
+      incr decaps
+    }
+  } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 lassign [dict get $target utilization] low high
-set text [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  [expr {100 * $utilization}] $cell_area $macro_area $core_area]
+set text [format "utilization %.1f%% (cells %.0f um2 with %d spares of %.0f um2, macros %.0f um2, core %.0f um2, %d decaps not counted)" \
+  [expr {100 * $utilization}] $cell_area [dict size $spares_found] $spare_area $macro_area $core_area $decaps]
 if {$utilization < $low || $utilization > $high} {
   fail "$text, outside [expr {100 * $low}] to [expr {100 * $high}]%"
 } else {
@@ -302,9 +339,25 @@ foreach net {VDD VSS} {
   }
 }
 
+# every listed spare placed, as the master that the list gives
+set missing {}
+dict for {name entry} $spares {
+  if {![dict exists $spares_found $name]} {
+    lappend missing $name
+  } elseif {[dict get $spares_found $name] ne [lindex $entry 0]} {
+    fail "spares: $name is a [dict get $spares_found $name], the list gives [lindex $entry 0]"
+  }
+}
+if {[llength $missing] > 0} {
+  fail "spares: [llength $missing] listed spare cells are not placed, for example [lindex $missing 0]"
+} elseif {[dict size $spares] > 0} {
+  pass "spares: [dict size $spares] listed spare and tie cells placed as listed"
+}
+
 # scan: every flop but the reset synchronizers' swapped, chains within limit and domain
 set plain 0
 set scan_flops 0
+set scan_names {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQN* $master] && ![regexp {sync_(meta|stable|delay|reset_n|open)} [$inst getName]]} {
@@ -312,6 +365,7 @@ foreach inst [$block getInsts] {
   }
   if {[string match SDFH* $master]} {
     incr scan_flops
+    dict set scan_names [$inst getName] 1
   }
 }
 if {$plain > 0} {
@@ -343,9 +397,41 @@ proc clock_port {net} {
   return ""
 }
 
+# scan inputs and ports that a net reaches through the buffers that repair put on it
+proc scan_loads {net} {
+  set loads {}
+  set ports {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend loads $inst
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  list $loads $ports
+}
+
 set chain_count 0
 set longest 0
 set broken 0
+set chained {}
 dict for {clock ports} $scan_chains {
   lassign $ports first count
   for {set chain $first} {$chain < $first + $count} {incr chain} {
@@ -353,27 +439,29 @@ dict for {clock ports} $scan_chains {
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set length 0
     set domains {}
-    set seen {}
-    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
-      dict set seen [$net getName] 1
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI"} {
-          incr length
-          dict set domains [clock_port [[$inst findITerm CLK] getNet]] 1
-          set next [[$inst findITerm QN] getNet]
-        } elseif {$pin eq "A" && [string match {BUF*} [[$inst getMaster] getName]]} {
-          # repair buffers on the way
-          set buffered [[$inst findITerm Y] getNet]
-        }
+    set ends {}
+    while {$net ne "NULL"} {
+      lassign [scan_loads $net] loads ends
+      if {[llength $loads] != 1} {
+        break
       }
-      if {$next eq "NULL" && [info exists buffered]} {
-        set next $buffered
+      set inst [lindex $loads 0]
+      if {[dict exists $chained [$inst getName]]} {
+        fail "scan: chain $chain meets [$inst getName] a second time"
+        incr broken
+        break
       }
-      unset -nocomplain buffered
-      set net $next
+      incr length
+      dict set chained [$inst getName] $chain
+      dict set domains [clock_port [[$inst findITerm CLK] getNet]] 1
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {[llength $loads] > 1} {
+      fail "scan: chain $chain forks into [llength $loads] scan inputs after $length flops"
+      incr broken
+    } elseif {$length > 0 && "scan_out\[$chain\]" ni $ends} {
+      fail "scan: chain $chain ends after $length flops without reaching scan_out\[$chain\]"
+      incr broken
     }
     incr chain_count
     set longest [expr {max($longest, $length)}]
@@ -392,6 +480,41 @@ dict for {clock ports} $scan_chains {
 }
 if {$broken == 0} {
   pass "scan: $chain_count chains, the longest $longest flops"
+}
+
+# every scan flop on a chain or a listed spare flop, which is clocked but never stitched
+set spare_flops {}
+dict for {name entry} $spares {
+  if {[lindex $entry 1] eq "spare" && [string match SDFH* [lindex $entry 0]]} {
+    dict set spare_flops $name 1
+  }
+}
+set stitched_spares {}
+dict for {name chain} $chained {
+  if {[dict exists $spare_flops $name]} {
+    lappend stitched_spares "$name (chain $chain)"
+  }
+}
+set off_chain {}
+foreach name [dict keys $scan_names] {
+  if {![dict exists $chained $name] && ![dict exists $spare_flops $name]} {
+    lappend off_chain $name
+  }
+}
+if {[llength $stitched_spares] > 0} {
+  fail "scan: [llength $stitched_spares] listed spare flops are on a chain, for example [lindex $stitched_spares 0]"
+}
+if {[llength $off_chain] > 0} {
+  fail "scan: [llength $off_chain] scan flops are on no chain and not listed as spares, for example [lindex $off_chain 0]"
+}
+set placed_spares 0
+foreach name [dict keys $spare_flops] {
+  if {[dict exists $scan_names $name]} {
+    incr placed_spares
+  }
+}
+if {[llength $stitched_spares] == 0 && [llength $off_chain] == 0} {
+  pass "scan: $scan_flops scan flops, [dict size $chained] on the chains and $placed_spares listed spare flops"
 }
 
 if {[llength $failures] > 0} {

@@ -65,12 +65,21 @@ clock-levels: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/clocks_$(corner)/line
 	$(call flat_summary,$(addprefix clocks_,$(FLAT_CORNERS)),$(FLAT_DIR)/clock_levels.txt)
 
 # each check must fail on its bad input: a clk period that no path meets, slice parasitics of the clock net
-# alone, and one slice copy slower than the rest
-flat-timing-bad: $(call flat_inputs,slow)
+# alone, and one slice copy slower than the rest. The decap case times the same short period on a slice
+# netlist with a decap line, which must be left out and must not stop the run before its own verdict.
+flat-timing-bad: $(call flat_inputs,slow) tests/cases/flat_decap_line.sed
 	@$(call flat_run,$(call flat_env,slow) MODE=func SDC=tests/cases/flat_tight_func.sdc,scripts/flat_timing.tcl,$(FLAT_DIR)/bad_timing,bad timing)
 	@grep -qs 'setup -.* FAIL$$' $(FLAT_DIR)/bad_timing/line.txt || { echo "flat timing passed a clk period that no path meets"; exit 1; }
 	@$(call flat_run,$(call flat_env,slow) MODE=func SDC=constraints/aou_func.sdc BLOCK_SPEF=tests/cases/flat_clock_net_only.spef,scripts/flat_timing.tcl,$(FLAT_DIR)/bad_parasitics,bad parasitics)
 	@grep -qs 'drivers without parasitics:' $(FLAT_DIR)/bad_parasitics/run.log || { echo "flat timing passed slice nets without parasitics"; exit 1; }
+	@mkdir -p $(FLAT_DIR)/bad_decap
+	@sed -f tests/cases/flat_decap_line.sed $(SLICE_DIR)/final.v > $(FLAT_DIR)/bad_decap/aou_slice_decap.v
+	@! cmp -s $(SLICE_DIR)/final.v $(FLAT_DIR)/bad_decap/aou_slice_decap.v || { echo "flat_decap_line.sed changes nothing"; exit 1; }
+	@$(call flat_run,$(call flat_env,slow) MODE=func SDC=tests/cases/flat_tight_func.sdc \
+	  BLOCK_NETLIST=$(FLAT_DIR)/bad_decap/aou_slice_decap.v,scripts/flat_timing.tcl,$(FLAT_DIR)/bad_decap,bad decap)
+	@grep -qs 'left out of $(FLAT_DIR)/bad_decap/aou_slice_decap.v: .* [1-9][0-9]* decaps$$' $(FLAT_DIR)/bad_decap/run.log \
+	  || { echo "flat timing did not leave the decap line out of the slice netlist"; exit 1; }
+	@grep -qs 'setup -.* FAIL$$' $(FLAT_DIR)/bad_decap/line.txt || { echo "flat timing stopped on a decap line before its verdict"; exit 1; }
 
 clock-levels-bad: $(call flat_inputs,slow)
 	@$(call flat_run,$(call flat_env,slow) MODE=func SDC=tests/cases/flat_slow_slice_func.sdc,scripts/clock_levels.tcl,$(FLAT_DIR)/bad_clocks,bad clocks)

@@ -31,17 +31,21 @@ if {$block ne ""} {
   require_file $::env(BLOCK_SPEF)
 }
 
-# fillers and taps have no timing view, so each netlist is linked from a copy without them
+# fillers, taps and decaps have no timing view, so each netlist is linked from a copy without them
 proc read_timing_netlist {netlist name} {
   set channel [open $netlist]
   set text [read $channel]
   close $channel
-  set dropped [regsub -all -line {^ *(FILLER|TAPCELL)\w* \S+ \(\);\n} $text {} text]
+  set dropped {}
+  foreach kind {FILLER TAPCELL DECAP} {
+    dict set dropped $kind [regsub -all -line "^ *$kind\\w* \\S+ \\(\\);\n" $text {} text]
+  }
   set copy [file join $::out $name.v]
   set channel [open $copy w]
   puts -nonewline $channel $text
   close $channel
-  puts "flat timing: $dropped fill and tap cells left out of $netlist"
+  puts "flat timing: left out of $netlist: [dict get $dropped FILLER] fillers, [dict get $dropped TAPCELL] taps,\
+    [dict get $dropped DECAP] decaps"
   read_verilog $copy
 }
 

@@ -22,14 +22,17 @@ ir-feeds:
 ir-levels:
 	tclsh scripts/ir_levels.tcl
 
-# each bad case must fail, and for the reason that it was written for
+# each bad case must fail, and for the reason that it was written for. The SLVT case lists one RVT cell of
+# each level as a spare, which must leave the shares, so the unit is 78% SLVT and not 64%.
 cell-share-bad:
 	@mkdir -p $(LEVELS_DIR)
 	@if BLOCK_LEF=tests/cases/levels_slvt_slice.lef TOP_LAYOUT=tests/cases/levels_slvt_top.def \
 	  SLICE_LAYOUT=tests/cases/levels_slvt_slice.def SLICE_START=tests/cases/levels_slvt_slice.def \
+	  SLICE_SPARES=tests/cases/levels_slvt_slice_spares.txt TOP_SPARES=tests/cases/levels_slvt_top_spares.txt \
 	  $(PNR) scripts/cell_share.tcl > $(LEVELS_DIR)/cell_share_bad.log 2>&1; then \
-	  echo "cell-share-bad: the check passed a unit of 64% SLVT"; exit 1; fi
-	@grep 'FAIL unit: SLVT share' $(LEVELS_DIR)/cell_share_bad.log
+	  echo "cell-share-bad: the check passed a unit of 78% SLVT"; exit 1; fi
+	@grep '^unit       spares apart from the shares: 5 spare cells and 0 tie cells$$' $(LEVELS_DIR)/cell_share_bad.log
+	@grep '^FAIL unit: SLVT share 78.26% is over 32%$$' $(LEVELS_DIR)/cell_share_bad.log
 
 ir-levels-bad:
 	@mkdir -p $(LEVELS_DIR)

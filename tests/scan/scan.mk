@@ -43,7 +43,8 @@ scan-sim-aou: $(SCAN_COMMON_INPUTS) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) $(
 # Each case is a sed script on a copy of the routed slice, simulated against the description of the
 # unedited slice. Its comments name the chains that must fail, and the target passes only when exactly
 # those fail, with the failure text where one is given. A case may name a flop by its place in the
-# description (@chain 5 flop 4@). The cases that must stop the description itself run first.
+# description (@chain 5 flop 4@). The cases that must stop the description itself run first, and a case
+# with a setup error must stop the simulation's setup with that error.
 SCAN_BAD_CASES := $(sort $(wildcard tests/cases/scan_*.sed))
 
 scan-sim-bad: scan-description-bad $(SCAN_COMMON_INPUTS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_DESCRIPTION) \
@@ -57,11 +58,21 @@ scan-sim-bad: scan-description-bad $(SCAN_COMMON_INPUTS) $(SCAN_SLICE_NETLIST) $
 	  mkdir -p $$dir; \
 	  chains=$$(sed -n 's/^# failing chains: //p' $$case); \
 	  failure=$$(sed -n 's/^# failure: //p' $$case); \
-	  test -n "$$chains" || { echo "$$case names no failing chain"; exit 1; }; \
+	  setup_error=$$(sed -n 's/^# setup error: //p' $$case); \
+	  test -n "$$chains$$setup_error" || { echo "$$case names no failing chain"; exit 1; }; \
 	  $(SCAN_SETUP) --description $(SCAN_SLICE_DESCRIPTION) --resolve-case $$case > $$dir/case.sed || exit 1; \
 	  sed -f $$dir/case.sed $(SCAN_SLICE_NETLIST) > $$dir/aou_slice.v || exit 1; \
 	  if cmp -s $(SCAN_SLICE_NETLIST) $$dir/aou_slice.v; then echo "$$case changes nothing in $(SCAN_SLICE_NETLIST)"; exit 1; fi; \
 	\
+	  if [ -n "$$setup_error" ]; then \
+	    if $(SCAN_SETUP) --netlist $$dir/aou_slice.v --description $(SCAN_SLICE_DESCRIPTION) --out $$dir 2> $$dir/error.log; then \
+	      echo "$$case: the setup accepted the edited netlist"; exit 1; \
+	    fi; \
+	    cat $$dir/error.log; \
+	    grep -qF "$$setup_error" $$dir/error.log || { echo "$$case: the setup did not report '$$setup_error'"; exit 1; }; \
+	    echo "scan: $$name stops the setup as expected"; \
+	    continue; \
+	  fi; \
 	  $(SCAN_SETUP) --netlist $$dir/aou_slice.v --description $(SCAN_SLICE_DESCRIPTION) --out $$dir || exit 1; \
 	  if $(call scan_run,$$dir) > $$dir/report.txt; then \
 	    echo "$$case: the simulation passed the edited netlist"; exit 1; \

@@ -22,6 +22,7 @@ KIT_SUFFIX = "_ASAP7_75t_R"
 INSTANCE_LINE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 CASE_FLOP = re.compile(r"@chain (\d+) flop (\d+)@")
+SCAN_FLOPS = ("SDFH", "SDFL")
 
 
 class SetupError(Exception):
@@ -43,6 +44,28 @@ def read_description(path):
     except (ValueError, KeyError, TypeError) as error:
         raise SetupError(f"{path}: cannot read the scan description ({error})")
     return level, chains
+
+
+# every scan flop of a netlist is on a chain of its description or is one of the description's spare flops,
+# which stay off the chains with the reason that the description gives
+def check_spare_flops(netlist, scan_flops, description_path):
+    try:
+        description = json.loads(read_text(description_path))
+        chained = {element["flop"] for chain in description["chains"] for element in chain["elements"]
+                   if "flop" in element}
+        spares = {spare["flop"] for spare in description["spare_flops"]}
+        reason = description["spare_reason"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise SetupError(f"{description_path}: cannot read the chains and spare flops ({error})")
+    unlisted = sorted(scan_flops - chained - spares)
+    if unlisted:
+        raise SetupError(f"{netlist}: {len(unlisted)} scan flops are on no chain of {description_path} and not "
+                         f"listed as spares, for example {unlisted[0]}")
+    missing = sorted(spares - scan_flops)
+    if missing:
+        raise SetupError(f"{netlist}: {len(missing)} spare flops of {description_path} are no scan flops of the "
+                         f"netlist, for example {missing[0]}")
+    print(f"scan setup: {description['level']}, {len(spares)} spare flops on no chain. {reason}")
 
 
 # a case names flops by their place in the description, written here as the netlist spells them
@@ -69,6 +92,7 @@ def read_netlist(path):
     ports = []
     masters = collections.Counter()
     empty = set()
+    scan_flops = set()
     module = None
     with open(path, encoding="utf-8", errors="replace") as handle:
         for line in handle:
@@ -87,9 +111,11 @@ def read_netlist(path):
                 masters[match.group(1)] += 1
                 if match.group(3).strip().startswith(")"):
                     empty.add(match.group(1))
+                if match.group(1).startswith(SCAN_FLOPS):
+                    scan_flops.add(match.group(2).lstrip("\\"))
     if module is None or not ports:
         raise SetupError(f"{path}: no module header")
-    return module, ports, masters, empty
+    return module, ports, masters, empty, scan_flops
 
 
 # the kit ships models of the regular threshold voltage only, so the others get renamed copies
@@ -135,10 +161,10 @@ def main():
         if not os.path.isfile(path):
             raise SetupError(f"missing input {path}")
     os.makedirs(args.out, exist_ok=True)
-    level, ports, masters, empty = read_netlist(args.netlist)
+    level, ports, masters, empty, scan_flops = read_netlist(args.netlist)
     netlists = [args.netlist]
     if args.block:
-        block_module, _, block_masters, block_empty = read_netlist(args.block_netlist)
+        block_module, _, block_masters, block_empty, block_scan_flops = read_netlist(args.block_netlist)
         if block_module != args.block:
             raise SetupError(f"{args.block_netlist} holds {block_module}, not {args.block}")
         masters.update(block_masters)
@@ -170,6 +196,12 @@ def main():
         expected[port] = {"owner": owner, "chain": index, "clock": chain["clock"], "length": chain["length"],
                           "invert": int(chain["inverted"])}
     clocks = sorted({chain["clock"] for chain in expected.values()})
+    check_spare_flops(args.netlist, scan_flops, args.description)
+    if args.block:
+        blocks = json.loads(read_text(args.description)).get("blocks", {})
+        if args.block not in blocks:
+            raise SetupError(f"{args.description} names no description of {args.block}")
+        check_spare_flops(args.block_netlist, block_scan_flops, blocks[args.block])
     for clock in clocks:
         if not any(name == clock and direction == "input" for direction, name, _ in ports):
             raise SetupError(f"{level}: the description's clock {clock} is not an input of the netlist")
