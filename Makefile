@@ -122,7 +122,7 @@ early-aou: $(TOP_NETLIST)
 # what every landing runs; .ci/run runs three of these side by side, the longest first, and each
 # writes to a folder of its own
 ci: bench-late function-aou early-aou early-aou_slice equiv-placed-aou_slice \
-  check-floorplan function-aou_slice reset-sim reset-sim-bad reset-sim-netlist
+  check-floorplan check-floorplan-bad function-aou_slice reset-sim reset-sim-bad reset-sim-netlist
 
 function-aou_slice:
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
@@ -130,16 +130,16 @@ function-aou_slice:
 function-aou:
 	$(SIGNOFF) run signoff/aou.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
-# whole sign-off of each level, outside ci
+# whole sign-off of each level with the release bars, outside ci
 # the project's own checks of what sign-off does not measure follow the two runs, whose drop reports
 # ir-levels reads
 signoff: signoff-aou_slice signoff-aou flat-timing clock-levels clock-slew scan-sim reset-sim cell-share cell-classes ir-feeds ir-levels \
   bench-late bench-bad
 
 signoff-aou_slice: layout-aou_slice
-	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS) --release
 
 signoff-aou: signoff-aou_slice layout-aou
-	$(SIGNOFF) run signoff/aou.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/aou.toml -j $(SIGNOFF_JOBS) --release
 
 all: synth flow
