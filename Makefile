@@ -134,7 +134,7 @@ function-aou:
 # the project's own checks of what sign-off does not measure follow the two runs, whose drop reports
 # ir-levels reads
 signoff: signoff-aou_slice signoff-aou flat-timing clock-levels clock-slew scan-sim reset-sim cell-share cell-classes ir-feeds ir-levels \
-  bench-late bench-bad
+  bench-late bench-late-sim bench-bad
 
 signoff-aou_slice: layout-aou_slice
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(SIGNOFF_JOBS) --release

@@ -9,14 +9,6 @@ fabric, the last-level cache, the CXL link and an AHB-Lite master, and checks
 every response against a reference model. A run ends with ``BENCH PASS`` or
 ``BENCH FAIL`` as its last line.
 
-Release 1.3 has two versions of the bench. The bench in the checkout's
-``tb/`` is that of release 1.2 and runs on the frozen design (commit
-``19793c1``). The patch of ECO 1 (``eco/aou_eco1.patch``) changes the bench
-together with ``aou_ahb_regs`` in a copy of the checkout
-(``build/eco1/src``), and the ECO's sign-off, late-resolution runs and reset
-simulations use that copy. The patched bench keeps every check of release
-1.2. What it adds is marked ECO 1 below.
-
 Testbench
 ---------
 
@@ -148,13 +140,13 @@ open.
    * - registers
      - Values and OKAY or ERROR responses are as the interface specification
        gives them.
-   * - ERROR response (ECO 1)
+   * - ERROR response
      - At every ``hclk`` edge with ``hresetn`` high, a cycle with
        ``ahb_hresp`` 1 and ``ahb_hreadyout`` 1 must follow one with
        ``ahb_hresp`` 1 and ``ahb_hreadyout`` 0, and every such first cycle
        must be followed by that second cycle. The bench prints the number of
        ERROR responses it judged.
-   * - access time (ECO 1)
+   * - access time
      - The ``hclk`` cycles from the edge that takes the address phase to the
        edge at which ``ahb_hreadyout`` is seen high are those of the
        interface specification (AHB-Lite target), where the bench measures
@@ -164,30 +156,30 @@ The access time is checked on a WINDOW write in the reset run, a BIAS read
 in the crossing run, a refused BIAS write in the errors run and two accesses
 during the 150-cycle core reset of the reset run. One cycle more is accepted
 only when the record of the reply toggle shows that its first stage resolved
-late during the access. A late request toggle adds no cycle. The runs
-measured 9 cycles for an OKAY access and for an ERROR from the reply, 10 for
-either with the reply toggle held late (seen only without the crossing
-paths' bound), and 3 for an access during a core reset.
+late during the access. A late request toggle adds no cycle. In release 1.3
+the runs measured 9 cycles for an OKAY access and for an ERROR from the
+reply, 10 for either with the reply toggle held late (seen only without the
+crossing paths' bound), and 3 for an access during a core reset. The 10 and
+11 cycles of an ERROR that JUDGE decides on a core reset follow from the
+states and are not measured.
 
 An ERROR response that completes in one cycle is the bad input of the
-ERROR response check. ``make bench-bad`` in the copy (``make -C
-build/eco1/src bench-bad`` once ``make eco-copy`` has made it) copies
-``rtl/aou_ahb_regs.sv`` into its build folder, edits TAKE and JUDGE so that
-they raise ``ahb_hreadyout`` together with ``ahb_hresp``, builds the design's
-own bench with that copy in Verilator and runs ``+test=errors``. It passes
-only when the run prints the check's own message, "AHB-Lite ERROR response
-without a first cycle of hresp 1 and hreadyout 0". It was run once and
-caught the bad input. Its build takes 10 minutes, so it is part of neither
-``make ci`` nor ``make signoff``.
+ERROR response check. ``make bench-bad`` copies ``rtl/aou_ahb_regs.sv`` into
+its build folder, edits TAKE and JUDGE so that they raise ``ahb_hreadyout``
+together with ``ahb_hresp``, builds the design's own bench with that copy in
+Verilator and runs ``+test=errors``. It passes only when the run prints the
+check's own message, "AHB-Lite ERROR response without a first cycle of hresp
+1 and hreadyout 0". Its build takes about 10 minutes, so ``make signoff``
+runs it and CI does not.
 
 STATUS is read on the ``hclk`` side behind a synchronizer, so a request
 accepted up to three ``hclk`` cycles before the first STATUS read that shows
 MBIST done is not counted as accepted during MBIST. In the late-resolution
 runs the allowance is four cycles, because a status bit can reach the second
-stage one edge later. The ECO 1 bench prints by how many ``hclk`` cycles the
+stage one edge later. The bench prints by how many ``hclk`` cycles the
 first request accepted after MBIST came ahead of the last STATUS read without
-done. With ECO 1 the allowance held in every run, and the worst case was 3.2
-cycles, without the bound.
+done. In the late-resolution runs of release 1.3 the allowance held in every
+run, and the worst case was 3.2 cycles, without the bound.
 
 During a bias, window or MBIST update the bench accepts either path for an
 atomic accepted between the start of the AHB write and the read of STATUS
@@ -272,9 +264,14 @@ outputs at the first three ``clk`` edges are not judged (the power-up case).
 A STATUS read taken at edge h+2 is judged only when the record shows that the
 reply bits changed at edge h resolved at their first edge, because the record
 does not say which bit was late. The monitor judges at each rising edge,
-before the edge takes effect, in processes without delays. A process that
-waited on a clock edge between two delays missed one edge in Verilator when
-another process woke in the same time step.
+before the edge takes effect, in processes without delays. It reads a record
+at a later edge than the one at which the late stage wrote it, never in the
+same time step. The simulator may run the stage's process before or after the
+monitor's, and the package keeps the latest change of each crossing and the
+one before it, so the record is found in either order. A process that waited
+on a clock edge between two delays missed one edge in Verilator when another
+process woke in the same time step. ``make bench-late-sim`` makes both passes
+of the late-resolution runs and the monitor's bad inputs in the simulator.
 
 The monitor cannot see the AHB-Lite address decode close at edge 3 of a fall
 of ``hresetn``, because the bus interface is then already held in reset by
@@ -346,10 +343,10 @@ covers.
        low in 150-cycle stretches. Host atomics from all four slices with one
        credit every 6 cycles and at most 4 held. Then 48 host atomics from
        each slice at once with credits to spare, and the same at full rate
-       with random response ready. With ECO 1 a last phase follows, in which
-       each port sends 40 atomics to distinct device words of its own slice
-       while that slice's cache port holds ready low for 80 cycles, so that
-       the cache reads wait in the slice and leave one at a time.
+       with random response ready. In a last phase each port sends 40
+       atomics to distinct device words of its own slice while that slice's
+       cache port holds ready low for 80 cycles, so that the cache reads
+       wait in the slice and leave one at a time.
      - No loss or duplicate under back-pressure and starved credits. While
        every slice still has 24 or more host atomics waiting, any eight
        header beats in a row carry atomics of all four slices, as the
@@ -408,9 +405,9 @@ covers.
        each on the port of its slice and no D2H pair, and the atomic on the
        next bit makes one D2H pair. BIAS then reads back as written.
 
-       With ECO 1 the WINDOW write that measures the crossing and a BIAS
-       write and a WINDOW read during the 150-cycle reset are held to their
-       access times.
+       The WINDOW write that measures the crossing and a BIAS write and a
+       WINDOW read during the 150-cycle reset are held to their access
+       times.
      - R6, R7, R8, S6, resets
    * - ``+test=crossing``
      - Both resets at minimum length from time zero with two requests
@@ -422,10 +419,10 @@ covers.
        ``hresetn`` in every ``hclk`` cycle of a WINDOW read and of a WINDOW
        write, at four ``hclk`` phases. ``hresetn`` right after an MBIST_CTRL
        start write and in its address phase. Each case runs under the
-       resolutions of the first stages that the table below gives. With
-       ECO 1, ``rst_n`` also falls in each ``clk`` cycle of a refused BIAS
-       write, and two BIAS reads measure the access time, the second with
-       the reply toggle held one edge late.
+       resolutions of the first stages that the table below gives.
+       ``rst_n`` also falls in each ``clk`` cycle of a refused BIAS write,
+       and two BIAS reads measure the access time, the second with the reply
+       toggle held one edge late.
      - the outcomes of Reset and crossing cases below, and that no access
        is left without a response, no atomic is lost or answered twice and
        no register write is replayed after a reset
@@ -439,8 +436,7 @@ covers.
        window, and register accesses of every refused kind.
      - REQUEST_ERROR and DATA_ERROR rules, and refused writes change nothing.
        Each update completes and the words answer OK once their error
-       returns stop. With ECO 1 a refused BIAS write is held to its access
-       time.
+       returns stop. A refused BIAS write is held to its access time.
      - R9, register errors
    * - ``+test=random +seed=1``, ``+seed=2``
      - All ports to device and host pages, random ready and latency on every
@@ -507,55 +503,45 @@ which matches a request toggle of 0.
      - Holds, early and with both reset stages late.
    * - A WINDOW read waiting for its reply when ``rst_n`` falls, 0.6 ``clk``
        cycles before or 0.05 after its request toggle leaves, at four
-       ``hclk`` phases, with the toggle at 1 or 0 before the read. With
-       ECO 1 a BIAS write with a nonzero value comes before the read, so that
-       a reply data bit held late shows.
+       ``hclk`` phases, with the toggle at 1 or 0 before the read. A BIAS
+       write with a nonzero value comes before the read, so that a reply
+       data bit held late shows.
      - ERROR, never OKAY
      - crossing
      - Holds early, and with ``core_up`` late where it can be (accesses
        started on both kinds of ``hclk`` edge, the fall up to 0.95 ``clk``
-       cycles before the toggle leaves). Release 1.2 without the bound, with
-       ``core_up`` late, answers OKAY in some reads (listed miss). ECO 1 holds
-       in both passes, also with the reply data late and with ``core_up`` and
-       the reply data late.
+       cycles before the toggle leaves), in both passes, also with the reply
+       data late and with ``core_up`` and the reply data late.
    * - ``rst_n`` in each ``clk`` cycle of a BIAS read, from its address phase
-       to its response (cycles 0 to 21 in release 1.2, 0 to 26 with ECO 1),
-       at four ``hclk`` phases
+       to its response (cycles 0 to 26), at four ``hclk`` phases
      - ERROR where the core cannot answer (the first 8 cycles), elsewhere
        ERROR or OKAY with the register's value. A read started in the first
        ``hclk`` cycle after the release answers ERROR. BIAS then reads 0.
      - crossing
      - Holds early, with ``core_up`` late and with the reply's data bits
-       late. Release 1.2 without the bound answers OKAY where ERROR is
-       required with ``core_up`` late, and OKAY with the previous reply's
-       data with the data bits late and the toggle early (listed miss). ECO 1
-       holds in both passes, also with ``core_up`` and the reply data late.
+       late, in both passes, also with ``core_up`` and the reply data late.
    * - ``rst_n`` in each ``clk`` cycle of a BIAS write
      - The response as for the read. Once the AHB-Lite side has seen the
        release, BIAS reads 0 and STATUS bit 2 is clear, so the write is not
        carried out after the reset.
      - crossing
      - Holds early, with ``core_up`` late and with the request's data bits
-       late. Release 1.2 without the bound answers OKAY where ERROR is
-       required with ``core_up`` late (listed miss). ECO 1 holds in both
-       passes.
+       late, in both passes.
    * - ``rst_n`` in each ``clk`` cycle 0 to 29 of a BIAS write refused
        because an update is busy, the update started by a BIAS write in the
        bias clear. The last cases fall after the response, so they are a
        refused write without a reset.
      - ERROR in every case
-     - crossing (ECO 1)
+     - crossing
      - Holds in both passes with the reply data late, and with ``core_up``
        and the reply data late.
-   * - ``hresetn`` in each ``hclk`` cycle of a WINDOW read (cycles 0 to 9 in
-       release 1.2, 0 to 11 with ECO 1)
+   * - ``hresetn`` in each ``hclk`` cycle of a WINDOW read (cycles 0 to 11)
      - No response, or OKAY with the window, never ERROR. A WINDOW read
        sampled at the first ``hclk`` edge after the release answers OKAY
        with the window.
      - crossing
      - Holds early, with ``ahb_up`` late and with the request's data bits
-       late. No response in cycles 0 to 7 and OKAY in 8 and 9 in release
-       1.2, no response in cycles 0 to 9 and OKAY in 10 and 11 with ECO 1.
+       late. No response in cycles 0 to 9 and OKAY in 10 and 11.
    * - ``hresetn`` in each ``hclk`` cycle of a WINDOW write
      - No response, or OKAY. The write is carried out or dropped, and
        carried out when answered OKAY. The read at the first ``hclk`` edge
@@ -585,28 +571,24 @@ which matches a request toggle of 0.
        edges
      - ERROR for the writes, OKAY with the register's value for the reads
      - crossing
-     - Holds early and with the reply's data bits late. Release 1.2 without
-       the bound returns the BIAS read's data on WINDOW reads and answers
-       OKAY to some refused writes (listed miss). ECO 1 holds in both
-       passes.
+     - Holds early and with the reply's data bits late, in both passes.
    * - Both resets together in traffic, ``rst_n`` in each cycle of a WINDOW
        write and ``hresetn`` in each ``hclk`` cycle of it, ``rst_n`` held 150
        cycles with register accesses, BIAS writes across the bias clear
      - as the Runs table gives
      - reset
-     - Holds with every first stage at random. Release 1.2 without the
-       bound returns wrong data on register reads (listed miss). ECO 1 holds
-       in both passes.
+     - Holds with every first stage at random, in both passes.
 
-The listed misses all come from the reply crossing of release 1.2 without
-the bound, for the cause that Late resolution below gives. They stay in the
-checkout's ``tb/pending`` because the frozen design keeps them. ECO 1 removes
-their cause, and its patch empties the copy's ``tb/pending``.
+The last column gives what the late-resolution runs of release 1.3 showed on
+the same RTL and bench. ``tb/pending`` is empty, so every case must hold in
+both passes. Release 1.2, which completed an access in the cycle of the
+toggle match, failed 16 of the 43 runs without the bound (Late resolution
+below).
 
 The design review of ECO 1 (case C1) asked for three cases, which the
-crossing run of the ECO 1 bench covers: the refused BIAS write above, an
-errored read and a WINDOW read under ``rst_n``, the last two in existing
-groups with new resolutions. The errored read is the BIAS read with ``rst_n``
+crossing run covers: the refused BIAS write above, an errored read and a
+WINDOW read under ``rst_n``, the last two in existing groups with new
+resolutions. The errored read is the BIAS read with ``rst_n``
 falling where the core cannot answer. The core never sets a reply error on a
 read, so a read under core reset is the only read that errors through the
 reply. Each case of the three groups runs with the reply's data and error
@@ -698,10 +680,10 @@ return of an integer atomic and 9 for that of an FP32 add. Under contention
 in the stream the FP32 add Y takes 9 cycles, 8 where its fill is bypassed to
 its read, and 10 where its fill reaches the slice in the cycle of its issue
 decision. All twelve runs pass in Verilator (``make bench-verilator`` with
-the twelve runs of the design description), in 12.3 s together, of which the
-crossing run takes 3.2 s. In the ECO 1 copy they pass in 15.6 s, of which the
-crossing run takes 7.7 s. On the RTL before the host-forward read port was
-shared in turns, the host rate was 333 and the workload run failed.
+the twelve runs of the design description), in 15.6 s together in release
+1.3, of which the crossing run takes 7.7 s. On the RTL before the
+host-forward read port was shared in turns, the host rate was 333 and the
+workload run failed.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -715,16 +697,15 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off measures line and branch coverage over the runs above and draws a
-sample of mutants from the RTL, for the frozen top in ``signoff/aou.toml``
-and for the ECO top in ``signoff/aou_eco1.toml`` (``make function-aou-eco1``,
-with the copy's RTL and bench).
+sample of mutants from the RTL (``make function-aou``). Every score must be
+at least release 1.3's.
 
 .. list-table:: Top level
    :header-rows: 1
 
    * - figure
      - release 1.2
-     - ECO 1
+     - release 1.3
    * - lines covered
      - 99.72%
      - 99.72% (1,446 of 1,450)
@@ -736,29 +717,27 @@ with the copy's RTL and bench).
      - 28 of 30
    * - mutants caught, control sample
      - 19 of 20 (2 equivalent)
-     - 18 of 20
+     - 18 of 20 (1 equivalent)
 
-The release 1.2 figures are those of its release run
-(``runs/release_1_2.rst``). The two branches that ECO 1 leaves uncovered are
-default arms of case statements in ``aou_ahb_regs.sv`` and
-``aou_mbist_seq.sv`` that no state value reaches.
+The figures are those of the release runs (``runs/release_1_2.rst``,
+``runs/release_1_3.rst``), release 1.3's on the top with the reply rule that
+the RTL now has. The two branches left uncovered are default arms of case
+statements in ``aou_ahb_regs.sv`` and ``aou_mbist_seq.sv`` that no state
+value reaches.
 
 The two survivors of the whole sample are the inverted clock at one hazard
 entry's word register and ``ahb_up_launch`` stuck at 1, as in release 1.2.
-The ECO's sample also drew a mutant in the cache-read queue of
+The release 1.3 sample also drew a mutant in the cache-read queue of
 ``u_slice_ne`` (mutant 11), which survived every run until the last phase of
 the backpressure run was added and is caught by it now.
 
-The control sample of ECO 1 catches one mutant fewer than release 1.2's.
-Its survivors are the end-of-step condition of the top engine's fail bits,
-which survives in release 1.2 as well, and ``bias_done_seen_low`` stuck at 1.
-The mutant check proved the second one equivalent on release 1.2 in 10.6 s,
-but the proof ran out of time on the patched top, so it counts as a survivor
-there. No test can catch an equivalent mutant. The ECO's sign-off
-configuration therefore doubles the tools' time-outs (``patience = 2``) so
-that the proof can finish. Until a run with the longer time-outs proves it,
-the ECO misses its target that every mutant score be at least release 1.2's.
-The release run will show whether the proof finishes.
+The control sample of release 1.3 catches one mutant fewer than release
+1.2's. Its survivors are the end-of-step condition of the top engine's fail
+bits, which survives in release 1.2 as well, and ``bias_done_seen_low``
+stuck at 1. The mutant check proved the second one equivalent on release 1.2
+in 10.6 s. On the top of release 1.3 the proof ran out of time, in CI and
+in the release run alike, even with the tools' time-outs doubled, so the
+mutant counts as a survivor there. No test can catch an equivalent mutant.
 
 Mutants without a visible effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -810,8 +789,8 @@ the check's bars.
      - The done pulse of a slice lasts one cycle and reaches the control
        block six cycles after the update starts to wait for it, so the flag
        is already set whenever the pulse is seen. The mutant check proves it
-       equivalent on release 1.2, and counts it as a survivor on the ECO 1
-       top when the proof runs out of time.
+       equivalent, and counts it as a survivor when the proof runs out of
+       time.
    * - ``aou_top_bist.sv``, fail bits of the host-forward macros
      - the end-of-step condition always true for the fail bits alone
      - The fail bit of the macro under test then follows the engine's
@@ -885,8 +864,8 @@ no bound, and ``+late_resolution=0`` turns the stage off.
      - acknowledge toggle, error flag, read data, four status bits (30)
 
 The bench prints, ahead of its verdict, for each crossing the number of
-changed bits resolved at the first edge and one edge late. The ECO 1 bench
-also counts, for each crossing, the edges at which its toggle was held one
+changed bits resolved at the first edge and one edge late. It also
+counts, for each crossing, the edges at which its toggle was held one
 edge late and those at which the toggle took its change at the first edge
 while a bit that changed with it was held, and for the reply crossing the
 edges at which its toggle was taken at the first edge while ``core_up`` was
@@ -911,17 +890,14 @@ prints each run's verdict and counts and fails when a run fails that
 ``tb/pending`` does not list under the key ``late/RUN`` (first pass) or
 ``late-unbounded/RUN`` (second pass), when a listed run passes, when a row
 names no run, when a run prints no counts, or when over all runs a crossing
-lacks a change resolved at the first edge or one resolved late. The results
-are given in the run record Late resolution of the synchronizer first
-stages. ``make bench-late-eco1`` runs the same in the ECO 1 copy, with the
-copy's bench, bench script and ``tb/pending``. ``make ci`` runs both.
-``make signoff`` runs the frozen one itself and the copy's through
-``eco1-copy-checks``, which also runs the four-state reset simulation on the
-copy's RTL and netlist.
+lacks a change resolved at the first edge or one resolved late.
+``tb/pending`` is empty, so all 43 runs must pass in both passes. ``make ci``
+and ``make signoff`` run it. The results are given in the run record Late
+resolution of the synchronizer first stages.
 
-On release 1.2 every run passes with the bound, 43 of 43. Without it 27 of
-43 pass, and the 16 that fail, all on the reply crossing, are listed misses
-under ``late-unbounded/``. The core sets its reply data one ``clk``
+The reply rule of ``aou_ahb_regs`` comes from these runs. On release 1.2
+every run passed with the bound, 43 of 43, and without it 16 of 43 failed,
+all on the reply crossing. The core sets its reply data one ``clk``
 cycle before the reply toggle, and its down flag (``core_up_launch``) falls
 one ``clk`` cycle before the core reset returns the toggle to 0. A ``clk``
 cycle is less than an ``hclk`` period, so the data or the down flag and the
@@ -937,14 +913,14 @@ therefore correct only while the bound holds, which sign-off's timing checks
 in every mode. The request crossing sets its data one ``hclk`` cycle ahead
 of its toggle, more than a ``clk`` period, and holds in both passes.
 
-ECO 1 removes the dependence on the bound. ``aou_ahb_regs`` no longer
-completes an access in the cycle in which WAIT sees the toggles match. TAKE
-takes ``reply_rdata`` and ``reply_error`` at the next ``hclk`` edge and
-answers ERROR, through the ERROR state, for a reply that carries an error.
-JUDGE tests ``core_up`` one edge later and completes OKAY, or ERROR through
-the ERROR state. A bit that changed a ``clk`` cycle ahead of the toggle and
-resolved one edge late is then taken, and the copy's bench passes 43 of 43
-runs in both passes with no listed failure.
+``aou_ahb_regs`` therefore does not complete an access in the cycle in which
+WAIT sees the toggles match. TAKE takes ``reply_rdata`` and ``reply_error``
+at the next ``hclk`` edge and answers ERROR, through the ERROR state, for a
+reply that carries an error. JUDGE tests ``core_up`` one edge later and
+completes OKAY, or ERROR through the ERROR state. A bit that changed a
+``clk`` cycle ahead of the toggle and resolved one edge late is then taken.
+In release 1.3, where the same change was made as ECO 1, all 43 runs passed
+in both passes (``runs/eco1.rst``).
 
 In the simulator the reset monitor's record check ("no record of the ready
 change at its first ``hclk`` edge") fails the reset and crossing runs when
@@ -1019,32 +995,20 @@ Running
        runs every run with them
    * - ``make bench-late-bad``
      - the reset run with each bad input of the reset monitor
-   * - ``make bench-late-eco1``
-     - ``make bench-late`` in the ECO 1 copy
-   * - ``make function-aou-eco1``
-     - sign-off's bench, coverage and mutant checks of the ECO top, on the
-       copy's RTL and bench
    * - ``make bench-bad``
-     - in the ECO 1 copy only, the design's own bench on an
-       ``aou_ahb_regs`` that ends ERROR in one cycle
+     - the design's own bench on an ``aou_ahb_regs`` that ends ERROR in one
+       cycle, which must fail
 
 ``BENCH_RUNS`` selects runs by name, for example
 ``BENCH_RUNS="test=reset test=random,seed=2"``. The simulator command is set
-in ``tools/``. Logs are written to ``build/bench/``, and in the ECO 1 copy to
-``build/eco1/src-build/bench/``.
-
-``make bench-bad`` is run by hand only, because its build takes 10 minutes,
-so neither ``make ci`` nor ``make signoff`` runs it. The frozen design's
-bench has neither the ERROR response check nor the access-time checks, so
-sign-off's runs of the frozen levels make neither.
+in ``tools/``. Logs are written to ``build/bench/``.
 
 Checks on the netlists and layouts
 ----------------------------------
 
 Sign-off runs the testbench on the RTL and on the netlists. The project's
-own checks below cover what it does not judge. Each was seen to
-fail on a bad input kept in ``tests/cases/``, through the ``-bad`` target
-beside it.
+own checks below cover what it does not judge. Each must fail on a bad
+input kept in ``tests/cases/``, through the ``-bad`` target beside it.
 
 .. list-table::
    :header-rows: 1
@@ -1063,6 +1027,13 @@ beside it.
        ``reset-sim-netlist`` runs the same on the synthesized netlists
      - a response valid without its reset, a request ready open in reset,
        a slice that never ends its bias clear, an unknown netlist flop
+   * - ``make reset-starts``
+     - the reset run on the final netlist of each level, the slice's in all
+       four copies, from random starts 1 to 45, with fill, tap and decap
+       cells left out of the netlist. Every start must pass, and the count
+       of starts that took a request at ``clk`` edges 1 to 3 is reported
+     - a slice netlist whose response valid flop has its D tied high, from
+       two starts
    * - ``make scan-sim``
      - a pseudo-random stream shifted through every chain of the routed
        netlists of both levels in shift mode, the top's slice chains through
@@ -1072,7 +1043,8 @@ beside it.
        output, with no unknown bit after the flush
      - an open scan input, a skipped flop, two swapped scan inputs, a wrong
        stitch count, a chain that reaches no scan input, each named by its
-       place in a chain
+       place in a chain, a scan flop on no chain and not on the spare list,
+       a spare flop dropped from the list
    * - ``make flat-timing``, ``make clock-levels``
      - setup and hold of the routed top and its four slice copies read as one
        netlist, each level extracted at the slow and the fast corner, in
@@ -1080,16 +1052,19 @@ beside it.
        and the skew between registers joined through a slice pin against the
        30 ps of the slice budgets
      - a ``clk`` period that no path meets, slice parasitics of the clock
-       net alone, one slice copy derated by 30%
+       net alone, one slice copy derated by 30%, a slice netlist with a
+       decap line, which must be left out before the run's own verdict
    * - ``make cell-share``, ``make ir-levels``
-     - the SLVT share of all cells of the unit (at most 32%), each level's
-       outline and utilization, the slice's starting utilization (54% within
-       one point); the drop of each level against its share and of both
-       together against 3%, from sign-off's drop reports, with each slice
-       copy's drop taken under that copy's own feed points (``make
-       ir-feeds``)
-     - a unit of 64% SLVT cells, a top that drops 2.1% at a slice copy, a
-       slice that drops 1.2% under the east copies' feed points
+     - the SLVT share of all cells of the unit (at most 32%), with spares
+       and their tie cells left out of the shares, each level's outline and
+       utilization with spares counted, the slice's starting utilization
+       with its spares (54% within half a point); the drop of each level
+       against its share and of both together against 3%, from sign-off's
+       drop reports, with each slice copy's drop taken under that copy's own
+       feed points (``make ir-feeds``)
+     - a unit of 78% SLVT cells with one RVT cell of each level listed as a
+       spare, a top that drops 2.1% at a slice copy, a slice that drops 1.2%
+       under the east copies' feed points
    * - ``make clock-slew``
      - the transition at every pin of each clock tree (ports, buffers,
        clock gates, register, macro and slice copy clock pins) on the final
@@ -1097,17 +1072,35 @@ beside it.
        mode, one corner a session, against the constraints' clock-path limit
      - a limit of 10 ps, constraints without a clock-path limit
    * - ``make cell-classes``
-     - every placed cell of each level in one class, hold buffers by the
+     - every placed cell of each level in one class, spares and their tie
+       cells by the level's spare list, decaps apart, hold buffers by the
        path they repair, and every placement repair cell by the net it
-       repairs
-     - a cell of no known kind, a placement repair cell whose input is cut
+       repairs. ``make cell-classes-stage`` makes the same count on the
+       placed layouts
+     - a cell of no known kind, a placement repair cell whose input is cut,
+       a spare list that disagrees with the layout, a missing spare list
+   * - ``make netlist-change``
+     - the synthesized netlists against those of release 1.2's RTL with the
+       same settings: the slice byte for byte, the top by the fan-in cone of
+       every register, output port and macro input outside ``u_ahb_regs``
+     - a copy of the top with one gate outside ``u_ahb_regs`` changed, which
+       must fail on exactly the register behind it
 
-The reset simulation and its bad inputs run in CI. The others read routed
-layouts and the reports of whole sign-off runs, so they run in
-``make signoff``, after the sign-off of both levels. ``make signoff`` then
-runs the layout checks again on the ECO 1 top (``eco1-checks``) and the
-reset simulations of RTL and netlist in the ECO 1 copy
-(``eco1-copy-checks``).
+The reset simulation and its bad inputs run in CI. The layout checks read
+routed layouts and the reports of whole sign-off runs, so they run in
+``make signoff``, after the sign-off of both levels. ``make reset-starts``
+reads the final netlists of a finished build, and ``make netlist-change``
+synthesizes the RTL of release 1.2 for its reference. Both are run by hand.
+
+The slice's netlist is byte for byte that of release 1.2. The top's is not
+confined to ``u_ahb_regs``. Synthesis maps the flat top again when one
+module changes, so the cones of 3,640 registers, 143 output ports and 234
+macro inputs outside ``u_ahb_regs`` are mapped anew (32,967 cells before,
+32,993 after). Synthesis is deterministic, the RTL changed only in
+``aou_ahb_regs.sv``, and sign-off's ``rtl`` and ``equiv`` checks prove the
+final netlists against the RTL, so the function outside ``u_ahb_regs`` is
+unchanged. The structural comparison of the top stays a listed miss in
+``signoff/pending``.
 
 At power-up, before the first ``clk`` edges carry the held reset into its
 synchronizer, the fabric ports' ready outputs show the power-up values of
@@ -1134,12 +1127,13 @@ been taken at the first edge and the reset had ended them. The same run
 passed from 44 other starts on that netlist (seeds 2 to 45) and from 30 on
 the slice netlist of release 1.0 (seeds 16 to 45). The present reset run
 passed sign-off's gate-level runs on both levels' netlists, and from random
-starts 1 to 45 on the final netlists of both levels
-(``runs/power_up_reset.rst``). The four-state reset simulation allows an
-unknown output up to the third edge, so it does not see requests taken
-there.
+starts 1 to 45 on the final netlists of both levels of release 1.2
+(``runs/power_up_reset.rst``), which ``make reset-starts`` now repeats. The
+four-state reset simulation allows an unknown output up to the third edge,
+so it does not see requests taken there.
 
 The hand-off generators (``pin-order``, ``scan-description``,
-``mbist-description``, ``port-budgets``, ``unit-views``) and the standalone
-read of the written constraints (``handoff-constraints-check``) each fail on
-the bad inputs of their ``-bad`` targets.
+``spare-lists``, ``mbist-description``, ``port-budgets``, ``unit-views``)
+and the standalone read of the written constraints
+(``handoff-constraints-check``) each fail on the bad inputs of their
+``-bad`` targets.

@@ -264,8 +264,9 @@ whose TAKE and JUDGE end ERROR in one cycle (``make bench-bad`` in the copy,
 0"). That target is not part of ``make ci`` or ``make signoff``, because its
 build takes 10 minutes.
 
-In the simulator the reset monitor's record check fails the reset and
+In the simulator the reset monitor's record check failed the reset and
 crossing runs with the late stage, with the release 1.2 bench and RTL as
-well, from a race between the monitor and the late stage at the same edge
-that Verilator does not show. The late-resolution runs were made in
-Verilator only, and the race is not fixed.
+well. The monitor read the late stage's record in the time step in which the
+stage wrote it, an order that the language leaves open. Release 2.0 reads it
+one edge later, and the runs pass in both simulators
+(``runs/reset_monitor_race.rst``).

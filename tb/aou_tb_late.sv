@@ -126,9 +126,7 @@ module aou_tb_late_stage #(
       first_cycle[crossing] = (first_cycle.exists(crossing) ? first_cycle[crossing] : 0) + $countones(changed & ~late);
       one_late[crossing] = (one_late.exists(crossing) ? one_late[crossing] : 0) + $countones(late);
       changes[crossing] = (changes.exists(crossing) ? changes[crossing] : 0) + 1;
-      change_time[crossing] = $realtime;
-      change_late[crossing] = late != 0;
-      change_eligible[crossing] = eligible != 0;
+      note_change(crossing, $realtime, late != 0, eligible != 0);
       note_edge(crossing, $realtime, 64'(changed), 64'(late), WIDTH);
     end
     delayed = late;

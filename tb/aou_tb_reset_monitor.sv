@@ -61,19 +61,17 @@ module aou_tb_reset_monitor (
     return note;
   endfunction
 
-  // the first stage's record of the change first seen at edge_time
+  // The first stage's record of the change first seen at edge_time. Read it at a later edge than
+  // edge_time, because the stage writes it at that edge in a process of its own.
   function automatic bit recorded_late(string crossing, realtime edge_time, output bit known);
     bit late;
     known = 1'b1;
     if (!aou_tb_sync_pkg::late_present) return 1'b0;
     if (fault == "record_missing" || fault == {crossing, "_record_missing"}
-        || !aou_tb_sync_pkg::change_time.exists(crossing)
-        || aou_tb_sync_pkg::change_time[crossing] < edge_time - 0.0005
-        || aou_tb_sync_pkg::change_time[crossing] > edge_time + 0.0005) begin
+        || !aou_tb_sync_pkg::record_at(crossing, edge_time, late)) begin
       known = 1'b0;
       return 1'b0;
     end
-    late = aou_tb_sync_pkg::change_late[crossing];
     if (fault == "late_as_early") late = 1'b0;
     return late;
   endfunction
@@ -189,6 +187,8 @@ module aou_tb_reset_monitor (
   longint hclk_edges = 0;
   realtime hclk_edge_time = 0.0;
   longint ready_hclk_edge = -1;
+  realtime ready_hclk_time = -1.0;
+  bit ready_record_due = 1'b0;
   bit ready_hclk_late = 1'b0;
   bit ready_hclk_known = 1'b0;
   realtime ready_seen_time = -1.0;
@@ -229,24 +229,24 @@ module aou_tb_reset_monitor (
     end
 
     // The first hclk edge after the request ports opened is the previous one or this one, since the opening
-    // is known one clk edge after it. A record that a later change has replaced tells nothing.
+    // is known one clk edge after it.
     if (ready_rise_time >= 0.0 && ready_seen_time != ready_rise_time
         && ($realtime > ready_rise_time || hclk_edge_time > ready_rise_time)) begin
-      realtime first_time;
       ready_seen_time = ready_rise_time;
       ready_hclk_edge = (hclk_edge_time > ready_rise_time) ? hclk_edges : hclk_edges + 1;
-      first_time = (hclk_edge_time > ready_rise_time) ? hclk_edge_time : $realtime;
+      ready_hclk_time = (hclk_edge_time > ready_rise_time) ? hclk_edge_time : $realtime;
       ready_hclk_late = 1'b0;
-      ready_hclk_known = 1'b1;
-      if (aou_tb_sync_pkg::late_present) begin
-        bit known;
-        ready_hclk_late = recorded_late("reply", first_time, known);
-        ready_hclk_known = known;
-        if (!known && (fault == "record_missing" || fault == "reply_record_missing"
-                       || !aou_tb_sync_pkg::change_time.exists("reply")
-                       || aou_tb_sync_pkg::change_time["reply"] < first_time - 0.0005))
-          fail("reset monitor: no record of the ready change at its first hclk edge");
-      end
+      ready_hclk_known = 1'b0;
+      ready_record_due = 1'b1;
+    end
+
+    // reply record of that edge, once it is a previous one
+    if (ready_record_due && hclk_edges >= ready_hclk_edge) begin
+      bit known;
+      ready_record_due = 1'b0;
+      ready_hclk_late = recorded_late("reply", ready_hclk_time, known);
+      ready_hclk_known = known;
+      if (!known) fail("reset monitor: no record of the ready change at its first hclk edge");
       if (fault == "early_as_late") ready_hclk_late = 1'b1;
     end
 

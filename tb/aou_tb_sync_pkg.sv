@@ -39,6 +39,11 @@ package aou_tb_sync_pkg;
   bit change_eligible [string];
   bit change_late [string];
 
+  // The change before the latest one. A reader at the edge after a change may run before or after the
+  // stage at that edge, and finds its record in one of the two.
+  realtime previous_time [string];
+  bit previous_late [string];
+
   // edges at which a crossing's toggle, its top bit, was held one edge late, and edges at which it took a
   // change at its first edge while a bit that changed with it was held
   longint toggle_late [string];
@@ -76,6 +81,34 @@ package aou_tb_sync_pkg;
 
   function automatic resolve_t resolve_of(string crossing);
     return resolve.exists(crossing) ? resolve[crossing] : RESOLVE_RANDOM;
+  endfunction
+
+  function automatic void note_change(string crossing, realtime now, bit late, bit eligible);
+    if (change_time.exists(crossing)) begin
+      previous_time[crossing] = change_time[crossing];
+      previous_late[crossing] = change_late[crossing];
+    end
+    change_time[crossing] = now;
+    change_late[crossing] = late;
+    change_eligible[crossing] = eligible;
+  endfunction
+
+  // the record of the change that the first stage saw at edge_time, if it is one of the last two
+  function automatic bit record_at(string crossing, realtime edge_time, output bit late);
+    late = 1'b0;
+    if (change_time.exists(crossing) && same_edge(change_time[crossing], edge_time)) begin
+      late = change_late[crossing];
+      return 1'b1;
+    end
+    if (previous_time.exists(crossing) && same_edge(previous_time[crossing], edge_time)) begin
+      late = previous_late[crossing];
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit same_edge(realtime first, realtime second);
+    return first > second - 0.0005 && first < second + 0.0005;
   endfunction
 
   function automatic bit last_change_late(string crossing);

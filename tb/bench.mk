@@ -4,7 +4,7 @@ BENCH_DIR ?= build/bench
 BENCH_RUNS ?=
 LATE_SEEDS ?= 2 3 4
 
-.PHONY: bench bench-verilator bench-late bench-late-bad bench-bad bench-sim bench-random bench-ref
+.PHONY: bench bench-verilator bench-late bench-late-bad bench-late-sim bench-bad bench-sim bench-random bench-ref
 
 bench: bench-ref bench-verilator
 
@@ -20,6 +20,13 @@ bench-late:
 # each check of the reset monitor on a bad input; passes only when every one fails
 bench-late-bad:
 	BENCH_DIR=$(BENCH_DIR) BENCH_THREADS=$(or $(BENCH_THREADS),4) tb/run_bench.sh late-bad
+
+# bench-late and bench-late-bad in the simulator, which compiles at each run and wakes the processes of one
+# edge in another order than Verilator
+bench-late-sim:
+	BENCH_DIR=$(BENCH_DIR) BENCH_THREADS=$(or $(BENCH_THREADS),4) SIM_CMD="$(SIM_CMD)" LATE_SEEDS="$(LATE_SEEDS)" LATE_MODE=1 tb/run_bench.sh late-sim $(BENCH_RUNS)
+	BENCH_DIR=$(BENCH_DIR) BENCH_THREADS=$(or $(BENCH_THREADS),4) SIM_CMD="$(SIM_CMD)" LATE_SEEDS="$(LATE_SEEDS)" LATE_MODE=2 tb/run_bench.sh late-sim $(BENCH_RUNS)
+	BENCH_DIR=$(BENCH_DIR) BENCH_THREADS=$(or $(BENCH_THREADS),4) SIM_CMD="$(SIM_CMD)" tb/run_bench.sh late-bad-sim
 
 # the design's own bench on a copy of the RTL with one-cycle ERROR responses, made in BENCH_DIR; passes only
 # when the check of two-cycle ERROR responses fails on it

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: tb/run_bench.sh verilator|late|late-bad|bad|sim|random|ref [RUN...], a RUN written as test=random,seed=2
+# usage: tb/run_bench.sh verilator|late|late-bad|late-sim|late-bad-sim|bad|sim|random|ref [RUN...], a RUN written as
+# test=random,seed=2
 set -u
 cd "$(dirname "$0")/.."
 
@@ -50,10 +51,40 @@ build_kept() {
   fi
 }
 
-# the bench with the late-resolution stage
+# The bench with the late-resolution stage, built once by Verilator or compiled at each run by the simulator.
+# The simulator runs on every CPU that it is allowed, and is held to BENCH_THREADS of them.
 late_dir="$bench_dir/late"
+late_tool=verilator
+case $mode in
+  late-sim|late-bad-sim)
+    late_tool=simulator
+    mode=${mode%-sim}
+    ;;
+esac
 build_late() {
-  build_kept "$late_dir" "${sources[@]}" tb/aou_tb_late.sv
+  if [ "$late_tool" = verilator ]; then
+    build_kept "$late_dir" "${sources[@]}" tb/aou_tb_late.sv
+    return
+  fi
+  if [ -z "${SIM_CMD:-}" ]; then
+    echo "SIM_CMD is not set: the simulator command comes from tools/"
+    exit 1
+  fi
+  local threads=${BENCH_THREADS:-4}
+  [ "$threads" -gt 4 ] && threads=4
+  sim_cpus=$(python3 -c "import os; print(','.join(map(str, sorted(os.sched_getaffinity(0))[:$threads])))")
+}
+
+# one run of the late-resolution bench into LOG
+run_late() {
+  local log=$1
+  shift
+  if [ "$late_tool" = verilator ]; then
+    timeout 300 "$late_dir/aou_tb" "$@" > "$log" 2>&1
+  else
+    # shellcheck disable=SC2086
+    timeout 300 taskset -c "$sim_cpus" $SIM_CMD "${cells[@]}" "${sources[@]}" tb/aou_tb_late.sv "$@" > "$log" 2>&1
+  fi
 }
 
 failures=0
@@ -103,6 +134,7 @@ case $mode in
       2) prefix=late-unbounded ;;
       *) echo "LATE_MODE is 1 or 2, not $late_mode"; exit 1 ;;
     esac
+    [ "$late_tool" = simulator ] && prefix=sim-$prefix
     build_late
 
     # runs without a seed of their own are repeated for each of LATE_SEEDS, and the directed run of the
@@ -145,7 +177,7 @@ case $mode in
       log="$bench_dir/${prefix}_$name.log"
       start=$(date +%s.%N)
       # shellcheck disable=SC2086
-      timeout 300 "$late_dir/aou_tb" $plusargs +late_resolution="$late_mode" +period_ns=1 > "$log" 2>&1
+      run_late "$log" $plusargs +late_resolution="$late_mode" +period_ns=1
       seconds=$(echo "$(date +%s.%N) - $start" | bc)
       total=$(echo "$total + $seconds" | bc)
 
@@ -210,11 +242,12 @@ case $mode in
     build_late
     caught=0
     cases=0
+    log_prefix=late_bad
+    [ "$late_tool" = simulator ] && log_prefix=sim_late_bad
     while IFS='|' read -r check fault setting message; do
-      log="$bench_dir/late_bad_${fault}_$setting.log"
-      if [ ! -s "$log" ] || [ "$log" -ot "$late_dir/aou_tb" ]; then
-        timeout 300 "$late_dir/aou_tb" +test=reset +reset_monitor_fault="$fault" +late_resolution="$setting" \
-          +period_ns=1 > "$log" 2>&1
+      log="$bench_dir/${log_prefix}_${fault}_$setting.log"
+      if [ "$late_tool" = simulator ] || [ ! -s "$log" ] || [ "$log" -ot "$late_dir/aou_tb" ]; then
+        run_late "$log" +test=reset +reset_monitor_fault="$fault" +late_resolution="$setting" +period_ns=1
       fi
       cases=$((cases + 1))
       if grep -q "^ERROR.*reset monitor: $message" "$log"; then
