@@ -647,10 +647,10 @@ and error flag at the next ``hclk`` edge, when every bit that changed before
 the toggle has reached its second stage even if its first stage resolved one
 edge late, and answers ERROR at once for a reply that carries an error. One
 edge later it tests ``core_up`` and completes the access, with ERROR if the
-core went into reset. A core-side access therefore takes two ``hclk`` cycles
-more than in release 1.2 (9 instead of 7 for OKAY), and every ERROR keeps its
-two cycles (AHB-Lite target in the interface document). This is ECO 1, made
-on the routed top of release 1.2 (RTL freeze).
+core went into reset. In ``aou_ahb_regs`` these are the states TAKE and
+JUDGE, which follow WAIT. Every ERROR passes through the ERROR state, so it
+keeps its two cycles. The access times are given in the interface document
+(AHB-Lite target).
 
 While the core is in reset the AHB-Lite side answers every core-side access
 with ERROR. While the AHB-Lite side is in reset the core side ignores the
@@ -1133,7 +1133,9 @@ drives the next ``SI``, so a chain inverts at every flop.
 The top's ``scan_in`` and ``scan_out`` are 125 bits wide (``[124:0]``). Chain
 c of slice s is ``scan_in[20s + c]`` to ``scan_out[20s + c]``, connected
 straight to the slice's pins, so slice s takes bits [20s+19:20s]. All four
-copies use the master's chain order, so mirroring changes no chain.
+copies use the master's chain order, so mirroring changes no chain. The
+spare flops that the layout adds for metal-only fixes are clocked but stay
+out of the chains (floorplan document, Spare cells).
 
 The counts follow from the current netlists. The slice's 6,845 flops and the
 top's 14,287 on ``clk`` give longest chains of 343 and 325 flops, at least 14%
@@ -1213,7 +1215,8 @@ the layouts of runs ``aou_slice_route_20`` and ``aou_route_31``).
 The top logic is twice the plan's estimate because its registers are spent
 in the host forward, the cache port registers, the fabric ports and the
 response steering (First synthesis, in the run records). The classes and
-their causes are given in the floorplan document (Cells as placed).
+their causes are given in the floorplan document (Cells as placed), which
+also counts the spare cells and decaps that release 2.0 adds.
 
 Floorplan
 ---------
@@ -1259,17 +1262,19 @@ The RTL is frozen at commit ``ab0f609``. Every later change to ``rtl/`` needs
 a reason from a sign-off report, a design review or a failing test, and that
 reason is given in the change.
 
-Release 1.2 (commit ``19793c1``) is the frozen design of the layouts. ECO 1
-changes ``aou_ahb_regs`` alone, by the patch ``eco/aou_eco1.patch`` that the
-build applies to a copy of the checkout, and by an ECO stage on the routed
-top (``eco/``). The reason is the reply crossing's dependence on its path
-bound, found by the late-resolution runs (``runs/late_resolution.rst``). The
-slices and every other module keep the released RTL and layout.
+Release 2.0 changes ``aou_ahb_regs`` alone, so that the AHB-Lite side takes
+the reply one ``hclk`` edge after the toggles match and tests ``core_up`` one
+edge later (Registers and crossing). The reason is the late-resolution runs
+of release 1.2, in which 16 of the 43 runs failed on the reply crossing
+without the crossing paths' 500 ps bound (``runs/late_resolution.rst``), and
+the record of ECO 1, which made the same change on the routed top of release
+1.2 for release 1.3 and passed all 43 runs with and without the bound
+(``runs/eco1.rst``).
 
 The outline of each level at the freeze is measured on the routed layouts by
 the project's cell-share script. Utilization is standard-cell and macro area
-over core area, with fill and tap cells left out. Sign-off holds each level to
-its die and core area from here on.
+over core area, with spare cells counted and fill, decap and tap cells left
+out. Sign-off holds each level to its die and core area from here on.
 
 .. list-table::
    :header-rows: 1

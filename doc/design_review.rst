@@ -387,3 +387,92 @@ faults, fixed as below.
        late-resolution runs use the copy's bench script.
      - ``make bench-late`` on the frozen design and ``make bench-late-eco1``
        on the copy, both in ``make ci`` and ``make signoff``
+
+From release 2.0 the change is part of the RTL and ``tb/pending`` is empty.
+C1 is covered by the crossing run of ``make bench-late`` with and without
+the bound and by ``make bench-bad``, which ``make signoff`` runs. C2 and C3
+concerned the ECO stage and the patched copy, and no longer arise.
+
+Review of release 2.0: spare cells, decaps and the reply rule in the RTL
+------------------------------------------------------------------------
+
+Release 2.0 builds new layouts of both levels with islands of spare cells
+and decap cells, and carries the reply rule of ECO 1 in ``aou_ahb_regs``
+itself. The plan was reviewed against the requirements and the design as
+built, through an ordinary build of each level with islands and decaps, reads
+and writes on the changed RTL, scan shift and MBIST with spare flops, the
+mirrored copies, post-route repair with decaps in place, and the cell,
+utilization, power and drop budgets. The review found five faults, fixed as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - An ``SDFHx1`` in an island with CLK, D, SI and SE tied low is an
+       unclocked register. The scan stitcher traces its clock to a tie cell
+       and stops, and the placement stage's clock check, early sign-off,
+       ``constrained``, the clock-slew check and CI's equivalence proof fail
+       at both levels.
+     - high
+     - A spare flop's CLK joins the clock net of its domain before the tree
+       is built (``clk``, or ``hclk`` in top islands within 30 um of the
+       ``hclk`` pin), so it is an ordinary sink of the tree. D, SI and SE
+       stay tied low. The scan stitcher leaves spare flops out of the chains
+       by the level's spare list, and the floorplan check fails a spare flop
+       on a chain.
+     - CI's placement flow and early sign-off; the whole sign-off of both
+       levels
+   * - D2
+     - The lock held every file of ``rtl/`` and ``flow/``, and the release
+       changes ``rtl/aou_ahb_regs.sv`` and the flow scripts, so ``lock``
+       fails.
+     - medium
+     - The lock holds the limits, ``constraints/``, every RTL file but
+       ``aou_ahb_regs.sv``, and the floorplan, power-grid and track scripts,
+       and is renewed at the release.
+     - ``lock`` in the release 2.0 run (``runs/release_2_0.rst``)
+   * - D3
+     - Release 1.1 placed 154,880 standard cells against the bound of
+       155,000, and the changed cones of ``aou_ahb_regs`` add 17. Every
+       slice cell counts four times, so 26 more cells a slice (0.09%) give
+       155,001, while a new placement moves the count by a thousand or
+       more.
+     - medium
+     - Spare cells and their tie cells form their own class, taken from the
+       spare list and not from a name pattern, and decaps are counted
+       apart. The count by class is made at the first placement with
+       islands, and a class over its release 1.1 figure is recovered at its
+       cause before routing.
+     - ``make cell-classes`` on the placed and the final layouts
+   * - D4
+     - The kit has no Liberty view of its decap cells. A decap written in
+       ``final.v`` like a filler (``DECAPx10_ASAP7_75t_R name ();``) stops
+       ``link_design -no_black_boxes`` in flat timing and in the clock-level
+       check, which dropped only fillers and taps.
+     - low
+     - Every script that links a final netlist for timing drops decaps with
+       the fillers and taps.
+     - ``make flat-timing`` and its bad case, a slice netlist with a decap
+       line
+   * - D5
+     - The standard-cell power and drop figures were release 1.1's and would
+       have stayed so while the cells changed.
+     - medium
+     - Standard-cell power, total power and the static drop of each level
+       and of both added are measured again on the new layouts, with spares
+       and decaps in place.
+     - the release 2.0 run's ``power`` and ``ir`` checks, and ``make
+       ir-levels``
+
+The review also worked through the slice's starting utilization with 1.5%
+spares (54.15 to 54.25%), the change of ``aou_ahb_regs`` (no flop added, the
+two-cycle ERROR kept), the islands of the mirrored copies (pin and chain
+order unchanged), the load of one tie cell per island, and the room left in
+hold buffers, SLVT share and static drop, and found them sound.

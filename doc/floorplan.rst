@@ -326,6 +326,76 @@ cut pitch of 0.34 by 0.08 um and the stacked vias to M8 and M9 a pitch of
 0.114 um, because the default via arrays break the cut spacing there. Signals
 route on M1 to M7.
 
+Spare cells
+-----------
+
+Each level carries spare cells for metal-only fixes, placed by
+``flow/common/spare_cells.tcl`` in the place stage, before global placement,
+as fixed cells. The spares are about 1.5% of the level's synthesized cells,
+all of the main threshold voltage, RVT (21,179 of the slice's 24,034
+synthesized cells).
+
+Spares stand in islands of one mix: two each of ``INVx2``, ``BUFx2``,
+``NAND2x1`` and ``NOR2x1`` for polarity, drive and simple gates, one each of
+``AO21x1``, ``OAI21x1`` and ``XOR2x1`` for selects and compares, and one
+``SDFHx1``, the design's scan flop, for a state bit. A ``TIELOx1`` ties
+every input of the island low, 23 pins in all, and every output is open.
+The lower row holds the flop, the XOR, the OAI and the tie cell
+(1.350 + 0.648 + 0.432 + 0.162 um) and the upper row the other eight gates
+(0.432 + 0.540 + 0.648 + 0.648 + 0.324 um), so an island fills exactly
+2.592 um of two abutting rows (0.54 um), 1.40 um2.
+
+The number of islands is the share times the synthesized cells, over 12. The
+islands stand on an even grid over the core, each at the nearest free stretch
+of two abutting rows within half a pitch of its grid point. Placed cells
+(taps, and macros with their 1.08 um halo), blockages (the hold bands at
+the macro pin edges) and a band of 5 um around every signal pin are not
+free. The script starts at the pitch that spreads the wanted islands over
+the core and narrows it in steps of 0.5% until enough grid points find a
+place, so the pitch is the widest that gives the share. In the slice 24,027
+cells stand unplaced when the islands go in, so 30 islands are wanted, and
+the pitch narrows from 19.30 um to 18.63 um. Its grid has 6 by 6 points, of
+which the four over the target store and the bias table find no place.
+
+On a full grid no row site is farther than one pitch (Manhattan) from an
+island centre. Islands moved beside macros and grid points with no place
+lengthen that, so the stage stops when a row site lies farther than the
+level's limit, 24 um in the slice and 30 um in the sparser top. At the slow
+corner 24 um of signal wire is about 0.8 kohm and 4 fF, a few picoseconds on
+the path that a fix changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``aou_slice``
+     - ``aou``
+   * - islands at the pitch
+     - 32 at 18.63 um
+     - 44 at 24.34 um, one flop on ``hclk``
+   * - spare cells and share of the synthesized cells
+     - 384, 1.60%
+     - 528, 1.60% of 32,984
+   * - farthest row site from an island centre
+     - 22.8 um, beside the bias table (limit 24 um)
+     - 27.6 um, at the south edge beside the notch (limit 30 um)
+
+The slice's islands add 44.8 um2, 0.40 point of its core, so its starting
+utilization moves from 53.8% to about 54.2%, within half a point of 54%.
+The four copies carry the master's islands, mirrored with the copy.
+
+A spare flop's ``CLK`` joins the clock net of its domain before the tree is
+built, ``clk``, or ``hclk`` for a top island within 30 um of the ``hclk``
+pin, where the AHB-Lite registers sit. The tree then reaches it as an
+ordinary sink, so every clock check sees a clocked register, and the slice's
+tree gets 32 more sinks. The flop is set ``dont_touch`` after the tree. The
+other spares, the tie cells and the tie nets are ``dont_touch`` from the
+start, so no repair, resizing or buffer removal touches them. The stage
+writes every spare with its master, place, island, role and clock to
+``build/<level>/spare_cells.txt``. The scan stitcher reads that list and
+leaves spare flops out of the chains, and the cell count, the cell share and
+the floorplan check take spares from it, not from their names.
+
 Clock tree
 ----------
 
@@ -444,6 +514,68 @@ block at the north edge.
      - 93 (1,124)
      - 1,165 (5,323)
 
+Decoupling capacitance
+----------------------
+
+The clock network (tree buffers, clock gates and the flops' clock pins) draws
+its charge at each rising edge, faster than the bumps and the package can
+answer, so each level's decap target is that charge held to a droop of 10% of
+VDD (70 mV). The charge per cycle is the power over VDD and the clock
+frequency, taken from sign-off's power of release 1.3 on the workload run
+(``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``aou_slice``
+     - ``aou``
+   * - clock tree, flops, clock gates
+     - 2.25 + 5.65 + 0.05 = 7.95 mW
+     - 3.62 + 8.21 + 0.10 = 11.93 mW
+   * - charge per cycle at 0.7 V and 1 GHz
+     - 11.4 pC
+     - 17.0 pC
+   * - target at 70 mV
+     - 163 pF
+     - 243 pF
+   * - standard cells, internal and switching
+     - 34.7 mW
+     - 33.3 mW
+   * - charge per cycle
+     - 49.6 pC
+     - 47.6 pC
+   * - capacitance for that charge at 70 mV
+     - 0.71 nF
+     - 0.68 nF
+   * - decap placed
+     - 10,060 cells, 27.2 pF
+     - 22,693 cells, 60.6 pF
+
+``flow/common/decaps.tcl`` places the kit's ``DECAPx10`` to ``DECAPx1``
+(RVT) at the end of the clock stage, after the tree and hold repair, so that
+it takes no room that they need, and before global routing, so that the
+router sees them. Gaps within 3 um of a clock buffer or clock gate come first,
+then gaps with four flops or more within 3 um, then the rest, until the
+target is reached. Each gap is filled from its left end, widest cell first,
+to at most half its width, so that post-route repair finds room in every
+gap.
+
+The kit has no Liberty view of its decap cells, so their capacitance is
+estimated. Each pair of fingers counts as the gate of an ``INVx1``, 0.62 fF at
+the typical corner by the kit's Liberty. ``DECAPx10`` has 10 nmos and 10 pmos
+fingers of 3 fins by the kit's cell netlists, so about 6.2 fF on 0.32 um2,
+19 fF per um2. For the same reason the decaps' leakage is not in the power
+figures.
+
+Half of the free rows cannot hold the targets. About 4,600 um2 of the
+slice's rows is free after the clock stage, some 1,000 um2 of it in the hold
+bands, so half of the rest holds at most about 35 pF. On-die decap therefore
+covers at most about a fifth of the clock edge's charge and 5% of a whole
+cycle's. The rest is left to the package, its decap and the bumps. The
+block's own intrinsic capacitance, of its wells and of the gates that do not
+switch, is not counted, and no dynamic drop analysis is run.
+
 Cells as placed
 ---------------
 
@@ -459,6 +591,11 @@ rest, which the plan left out. Hold buffers were cut from 17,147 to 9,819 in
 release 1.0 (``runs/hold_buffers.rst``) and to 1,537 in release 1.1
 (``runs/port_hold.rst``), and placement repair from 7,996 to 4,017
 (``runs/placement_repair.rst``).
+
+From release 2.0 the count has a class of spare cells and one of their tie
+cells, both taken from the level's spare list, and counts decaps apart, like
+fillers. Release 1.1's bounds of 155,000 placed standard cells and 3,000 hold
+buffers in the unit apply to the other cells.
 
 Every cell of the class of slew, capacitance and fanout repair at placement
 belongs to a buffer tree, which is followed back through buffers and
@@ -789,11 +926,12 @@ Routing
 The slice routes signals on M2 to M6, and the top on M2 to M7. Clock nets
 use M4 and above. Global routing is repaired once more for setup and hold
 against its own wires, and detailed routing starts only when the global route
-has no overflow. After detailed routing every gap in the rows gets a plain
-filler of its threshold voltage (``FILLER*`` and ``FILLERxp5*``). No decap
-cell is added, because one placed after routing can break spacing to the
-wires. The database and DEF are written before parasitics are extracted,
-since extraction drops the router's patches.
+has no overflow. After detailed routing every gap that the decaps left gets a
+plain filler of its threshold voltage (``FILLER*`` and ``FILLERxp5*``).
+Decaps go in before routing (Decoupling capacitance), because one placed
+after routing can break spacing to the wires. The database and DEF are
+written before parasitics are extracted, since extraction drops the router's
+patches.
 
 The GDS of each level is merged by KLayout from the final DEF. The
 platform's cell layouts replace their LEF abstracts, and the top takes the
@@ -968,8 +1106,9 @@ connected or a supply net is split. ``make check-floorplan`` then holds the
 placed slice, and ``make check-floorplan-aou`` the placed top, to this
 document: utilization, macro orientation and keep-out, row length, the side
 and layer of every pin and the pins per um of each edge, the supply pin layer,
-the routing layers of the settings, the scan flop swap and the length and
-clock of every chain. ``tests/cases/floorplan_bad_slice.def`` is a slice that
+the routing layers of the settings, the scan flop swap, the length and
+clock of every chain, every listed spare placed as its listed master, and no
+spare flop on a chain. ``tests/cases/floorplan_bad_slice.def`` is a slice that
 breaks most of these rules, and the check must fail on it.
 ``tests/cases/unmatched_slice.sdc`` adds a line that names a missing port to
 the slice's constraints, and the placement stage must stop on it.

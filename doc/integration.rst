@@ -15,10 +15,8 @@ Hand-off views
 
 Every view is built by make from a clean checkout and the installed tools.
 Outputs are written under ``build/``, which is not part of the repository,
-and ``make handoff`` gathers them by level in ``build/handoff/``. The views of
-release 1.1 are those built from commit ``90332d6``, whose whole sign-off
-passed at both levels (``runs/release_1_1.rst``). Those of release 1.0 are
-built from commit ``79b8237`` (``runs/release_1_0.rst``).
+and ``make handoff`` gathers them by level in ``build/handoff/``. The
+releases are listed under Revisions below.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +42,8 @@ built from commit ``79b8237`` (``runs/release_1_0.rst``).
    * - SDC for ``func``, ``shift`` and ``mbist``, written from the final layout
      - ``aou_slice``, ``aou``
      - ``handoff-constraints``
-   * - released database (the ECO stage's output) beside its DEF
+   * - released database (written by the flow's final repair stage) beside
+       its DEF
      - ``aou_slice``, ``aou``
      - ``layout-aou_slice``, ``layout-aou``
    * - pin order, in edge order, and the slice's pins in each copy
@@ -63,24 +62,9 @@ built from commit ``79b8237`` (``runs/release_1_0.rst``).
        the budgets
      - ``aou``
      - ``unit-views``
-
-Release 1.3 is the top of release 1.2 changed by ECO 1 on its routed
-database. The chip takes the unit's top from ``build/handoff-eco1/aou/``: the
-database, DEF, GDS, netlist and SPEF of the ECO (``layout-aou-eco1``), its
-LEF and Liberty views, pin order, scan description and the SDC written from
-its final layout (``handoff-eco1``, which ``make handoff`` builds after the
-frozen views). The slice views in ``build/handoff/aou_slice/`` and the unit's
-MBIST description, port budgets and notch-cut LEF in ``build/handoff/aou/``
-stay those of release 1.2, because the ECO keeps the slices, the ports, the
-pins, the outline, the scan chains and every placed cell of the top. The
-top's own views in ``build/handoff/aou/`` remain the frozen design's and
-must not be mixed with the ECO's.
-
-At the AHB-Lite port the ECO changes only the number of wait states of a
-core-side register access: 9 ``hclk`` cycles for an OKAY access instead of 7,
-with every ERROR still two cycles long (interface document, AHB-Lite target).
-A bus master or software that times out a register access must allow 11
-cycles. Port timing, budgets and every other port are unchanged.
+   * - spare cells with master, place, orientation, island and clock
+     - ``aou_slice`` (master), ``aou`` (own islands and every slice copy's)
+     - ``spare-lists``
 
 Each Liberty view is written in a session of its own corner, from the
 constraints without their ``set_driving_cell`` lines, so that no view carries
@@ -106,8 +90,8 @@ the layouts of runs ``aou_slice_route_20`` and ``aou_route_31``
      - sign-off's DRC deck on a sample of windows, and LVS against the
        database, at both levels
    * - routed DEF and database
-     - sign-off's placement, macro, grid and routing checks, and the ECO
-       stage's count of router markers (none)
+     - sign-off's placement, macro, grid and routing checks, and the final
+       repair stage's count of router markers (none)
    * - netlist
      - sign-off's equivalence with the synthesized netlist and with the RTL,
        the testbench on the final netlist, and the scan shift simulation
@@ -130,10 +114,10 @@ the layouts of runs ``aou_slice_route_20`` and ``aou_route_31``
    * - unit Liberty
      - the slow view's port timing against the port budgets
        (``make unit-views``)
-   * - pin order, scan and MBIST descriptions, port budgets
+   * - pin order, scan and MBIST descriptions, spare lists, port budgets
      - generated from the final layouts and netlists, and stopped by a
-       missing or inconsistent input; the scan shift simulation reads the
-       scan description
+       missing or inconsistent input, such as a spare cell away from its
+       listed place; the scan shift simulation reads the scan description
 
 The unit's fast and typical Liberty views and the slice's typical view were
 written by the same script as the slow views, and were not checked further.
@@ -454,6 +438,14 @@ slice has cleared its bias table (``make reset-sim``). Every page is host bias
 after a core reset and after MBIST, so software must set the device-bias pages
 again through the BIAS register.
 
+Register access
+---------------
+
+An access to a core-side register crosses into ``clk`` and back. It takes 9
+``hclk`` cycles when it completes OKAY and at most 11 (interface document,
+AHB-Lite target), and every ERROR response takes two cycles. A bus master or
+software that times out a register access must allow 11 cycles.
+
 MBIST
 -----
 
@@ -532,8 +524,8 @@ Scan
 Scan uses full-scan mux-D flops (``SDFHx*``) on every flop except the ten
 reset synchronizer flops, five on each clock (``sync_meta``, ``sync_stable``,
 ``sync_delay``, ``sync_reset_n`` and ``sync_open`` in ``u_core_reset`` and
-``u_ahb_reset``). Chains are cut by clock domain, and no chain crosses a slice
-boundary.
+``u_ahb_reset``), and the spare flops (Spare cells below). Chains are cut by
+clock domain, and no chain crosses a slice boundary.
 
 .. list-table:: Chain map
    :header-rows: 1
@@ -591,6 +583,65 @@ In test mode each reset synchronizer passes its pin straight through, and
 every clock gate is held open by ``scan_en`` during shift. The ``hclk`` chain
 shifts on ``hclk``, so both clocks must pulse during shift.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only fixes. They stand in islands of
+twelve spares and one ``TIELOx1``, all of the main threshold voltage
+(``_ASAP7_75t_R``). Every input of an island, the spare flop's D, SI and SE
+included, is tied low through the island's tie cell, and every output is
+open. The islands are placed as fixed cells before global placement, and the
+released database marks the spares, the tie cells and the tie nets
+``dont_touch``.
+
+.. list-table:: Island
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``INVx2``
+     - 2
+   * - ``BUFx2``
+     - 2
+   * - ``NAND2x1``
+     - 2
+   * - ``NOR2x1``
+     - 2
+   * - ``AO21x1``
+     - 1
+   * - ``OAI21x1``
+     - 1
+   * - ``XOR2x1``
+     - 1
+   * - ``SDFHx1``
+     - 1
+   * - ``TIELOx1`` (tie cell)
+     - 1
+
+The floorplan document gives the number and spread of each level's islands
+(Spare cells).
+
+``make spare-lists`` writes the lists that the hand-off carries.
+``aou_slice_spare_cells.txt`` gives the slice's spares at the master's
+coordinates, and ``aou_spare_cells.txt`` gives the top's own islands and
+those of each slice copy at the top's coordinates. Each line names the
+instance, its master, the lower-left corner of its placed outline, its
+orientation, its island, its role (spare or tie) and, for a flop, its clock.
+The four copies carry the master's islands at the copy's place and
+orientation, and a fix inside the slice master changes all four copies.
+
+A fix reconnects the inputs of the spares that it uses from the island's tie
+net to the new signals, routes their outputs to the new loads, and lifts
+``dont_touch`` from those cells. Unused spares stay tied.
+
+A spare flop is clocked as an ordinary sink of its domain's tree. Its CLK was
+joined to ``clk``, or to ``hclk`` in top islands within 30 um of the ``hclk``
+pin, before the tree was built, and the clock column of the list names the
+domain. The flop is in no scan chain. A fix that uses one connects D and
+leaves SI and SE tied low, so the flop stays out of every chain and is not
+scanned. Adding it to a chain means restitching that chain and writing the
+scan description again.
+
 Supply and feed points
 ----------------------
 
@@ -637,6 +688,23 @@ power-sources`` writes into the sign-off configuration. A sparser array has
 not been analysed and needs a new drop run. The drop inside each slice copy comes on top and is
 included in the figures of the floorplan document (Power).
 
+Decoupling capacitance
+----------------------
+
+Decap cells (``DECAPx10`` to ``DECAPx1``, ``_ASAP7_75t_R``) fill part of the
+gaps in the rows of both levels, first beside the clock buffers and clock
+gates, then among clusters of flops, each gap to at most half its width. The
+floorplan document derives each level's target from the charge that the
+clock network draws at each rising edge, and gives the capacitance placed
+(Decoupling capacitance). The capacitance is an estimate, because the kit has
+no Liberty view of its decap cells, and for the same reason their leakage is
+not in the power figures.
+
+On-die decap in a slice covers at most about a fifth of the clock edge's
+charge and 5% of the charge that a whole cycle switches. The rest must come
+from the package's decap and the bumps. No dynamic drop analysis has been
+run.
+
 Known limits
 ------------
 
@@ -647,3 +715,32 @@ Known limits
   were not checked.
 * The GDS holds the SRAM masters as empty cells, because the kit ships no
   layout for them.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - built from
+     - change seen by the chip
+   * - 1.0
+     - commit ``79b8237`` (``runs/release_1_0.rst``)
+     - first release
+   * - 1.1
+     - commit ``90332d6`` (``runs/release_1_1.rst``)
+     - new layouts of both levels
+   * - 1.2
+     - commit ``19793c1`` (``runs/release_1_2.rst``)
+     - layouts equal to release 1.1's. The power-up case of the core reset
+       and the rule for the fabric side (Clocks and resets) are stated.
+   * - 1.3
+     - commit ``b6c75ea`` (``runs/release_1_3.rst``)
+     - the top of release 1.2 changed by ECO 1 on its routed database. An
+       OKAY core-side register access takes 9 ``hclk`` cycles instead of 7.
+   * - 2.0
+     - the release 2.0 run (``runs/release_2_0.rst``)
+     - new layouts of both levels with spare cells and decaps, and the
+       register access of release 1.3 in the RTL. Outline, pins, port
+       budgets and constraints are those of release 1.1.

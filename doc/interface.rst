@@ -382,38 +382,29 @@ if the reply carries an error. Otherwise it judges the access one ``hclk`` edge
 later still: ERROR if the core is in reset by then, or OKAY with the data
 taken. Every ERROR response takes two cycles, the first with ``ahb_hresp`` 1
 and ``ahb_hreadyout`` 0. This holds with any synchronizer first stage
-resolving one edge late, whatever the delay of the crossing paths. It is the
-unit as changed by ECO 1. Release 1.2 completed the access in the cycle in
-which the toggles matched, and was correct only while the crossing paths met
-their bound of 500 ps.
+resolving one edge late, whatever the delay of the crossing paths.
 
 .. list-table:: Access time in ``hclk`` cycles, from the edge that takes the address phase to the edge at which ``ahb_hreadyout`` is seen high
    :header-rows: 1
 
    * - access
-     - ECO 1
-     - ECO 1, reply toggle resolving late
-     - release 1.2
+     - reply toggle at its first edge
+     - reply toggle one edge late
    * - ID, STATUS
-     - 2
      - 2
      - 2
    * - core-side register, core in reset at the address phase (ERROR)
      - 3
      - 3
-     - 3
    * - core-side register, OKAY
      - 9
      - 10
-     - 7
    * - core-side register, error in the reply (ERROR)
      - 9
      - 10
-     - 8
    * - core-side register, core reset after the reply (ERROR)
      - 10
      - 11
-     - not separate
 
 The shortest core-side access is 3 cycles and the longest 11. A core reset
 while the target waits for the reply ends the access with ERROR as soon as the
