@@ -133,7 +133,7 @@ function-aou:
 # whole sign-off of each level with the release bars, outside ci
 # the project's own checks of what sign-off does not measure follow the two runs, whose drop reports
 # ir-levels reads
-signoff: signoff-aou_slice signoff-aou flat-timing clock-levels clock-slew scan-sim reset-sim cell-share cell-classes ir-feeds ir-levels \
+signoff: signoff-aou_slice signoff-aou flat-timing clock-levels clock-slew scan-sim reset-sim reset-sim-final reset-starts cell-share cell-classes ir-feeds ir-levels \
   bench-late bench-late-sim bench-bad
 
 signoff-aou_slice: layout-aou_slice

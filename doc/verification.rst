@@ -1024,7 +1024,9 @@ input kept in ``tests/cases/``, through the ``-bad`` target beside it.
        (first ``hclk`` edge for AHB-Lite), and closed while it lasts. It
        runs at five phases between the clocks, with ``hclk`` rising 0.05 to
        0.9 ns after a ``clk`` edge, and fails when one of them fails.
-       ``reset-sim-netlist`` runs the same on the synthesized netlists
+       ``reset-sim-netlist`` runs the same on the synthesized netlists, and
+       ``reset-sim-final`` on the final netlists of both levels, with their
+       fill, tap and decap cells left out; the netlist case stands for both
      - a response valid without its reset, a request ready open in reset,
        a slice that never ends its bias clear, an unknown netlist flop
    * - ``make reset-starts``
@@ -1032,8 +1034,8 @@ input kept in ``tests/cases/``, through the ``-bad`` target beside it.
        four copies, from random starts 1 to 45, with fill, tap and decap
        cells left out of the netlist. Every start must pass, and the count
        of starts that took a request at ``clk`` edges 1 to 3 is reported
-     - a slice netlist whose response valid flop has its D tied high, from
-       two starts
+     - a slice netlist whose flop of response data bit 9 has its D tied
+       high, from two starts
    * - ``make scan-sim``
      - a pseudo-random stream shifted through every chain of the routed
        netlists of both levels in shift mode, the top's slice chains through

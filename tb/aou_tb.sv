@@ -217,6 +217,7 @@ module aou_tb;
   int reset_edges;
   bit reset_seen;
   realtime core_release_time;
+  int power_up_taken = 0;
 
   // raised valid and its data
   logic [3:0] held_response_valid;
@@ -248,6 +249,7 @@ module aou_tb;
       end
       for (int port = 0; port < 4; port++) begin
         if (fab_req_valid[port] && fab_req_ready[port]) begin
+          if (edge_number <= 3) power_up_taken++;
           void'(requests[port].pop_front());
           presenting[port] = 1'b0;
         end
@@ -1305,6 +1307,7 @@ module aou_tb;
     // three of which the power-up state can take, and link credits at exactly 8 cycles
     host.credit_total = 2;
     power_up(4, data, resp);
+    $display("FIGURE power_up_requests_taken %0d", power_up_taken);
     if (resp != AHB_OKAY || data != ID_VALUE)
       fail($sformatf("ID read in the first cycle after the fabric reset: response %0d data %h", resp, data));
     for (int poll = 0; poll < 40; poll++) begin

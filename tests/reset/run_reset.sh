@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tests/reset/run_reset.sh rtl|bad|netlist
+# usage: tests/reset/run_reset.sh rtl|bad|netlist|final
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -158,6 +158,32 @@ case $mode in
     apply_case tests/cases/reset_netlist_rsp_valid.sed build/synth/aou/aou.v "$bad_top" || exit 1
     expect_caught reset_netlist_rsp_valid unknown "$out/reset_netlist_rsp_valid/netlist.log" \
       rtl/aou_pkg.sv build/synth/aou_slice/aou_slice.v "$bad_top"
+    exit $?
+    ;;
+
+  final)
+    # the routed netlists without their port-less fill, tap and decap cells, with LVT and SLVT cells on
+    # renamed copies of the RVT models; the bad case of the netlist mode stands for this mode too
+    mkdir -p "$out/final"
+    finals=()
+    for level in aou_slice aou; do
+      require "build/$level/final.v" || exit 1
+      sed -E '/^ *(FILLER|TAPCELL|DECAP)\w* \S+ \(\);$/d' "build/$level/final.v" > "$out/final/$level.v"
+      finals+=("$out/final/$level.v")
+    done
+    require rtl/aou_pkg.sv "${bench[@]}" || exit 1
+    for vt in L SL; do
+      models="$out/final/cells_$vt.v"
+      : > "$models"
+      for cell_file in "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; do
+        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$cell_file" >> "$models"
+      done
+      cells+=(-v "$models")
+    done
+    options+=("${netlist_options[@]}")
+
+    echo "final netlists"
+    each_phase final/final rtl/aou_pkg.sv "${finals[@]}"
     exit $?
     ;;
 
