@@ -739,6 +739,22 @@ in 10.6 s. On the top of release 1.3 the proof ran out of time, in CI and
 in the release run alike, even with the tools' time-outs doubled, so the
 mutant counts as a survivor there. No test can catch an equivalent mutant.
 
+The slice's control sample contains the tail pointer of the cache write
+queue in ``aou_slice_egress.sv``, with ``write_push`` stuck at 1 as the
+condition of its advance. The tail then moves in every cycle, and a write
+that waits for a cache credit can leave from another slot. In release 1.3
+``+test=random +seed=2`` caught it, because its random cache ready happened
+to queue 20 writes in ``u_slice_sw``. The reply rule of release 2.0 changed
+the timing of the register writes that set up the run, and every later
+random draw moved with it. No run then queued more than three writes in any
+slice, and the mutant survived. The backpressure run now catches it in a
+directed phase ahead of its last one. Each port sends 16 integer adds to
+distinct lines of its own slice while its cache port is ready in one cycle
+of two (ports 0 and 2) or of three (ports 1 and 3), so the results wait for
+credits in a write queue that has stood empty. The cache port model checks
+that every write of the phase carries the word and result of exactly one of
+these atomics.
+
 Mutants without a visible effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

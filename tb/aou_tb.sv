@@ -1012,6 +1012,39 @@ module aou_tb;
     wait_drained();
     for (int port = 0; port < 4; port++) response_ready_percent[port] = 100;
 
+    // Atomics on distinct lines while each cache port is ready in one cycle of two or three. The slice is
+    // short of cache credits, so most results wait in its write queue, which has stood empty for a while.
+    // Each write must carry the word and result of exactly one of these atomics.
+    cycles(60);
+    for (int port = 0; port < 4; port++) begin
+      caches[port].ready_period = 2 + port % 2;
+      caches[port].writes_listed = 1'b1;
+      for (int index = 0; index < 16; index++) begin
+        logic [47:0] address;
+        logic [63:0] operand;
+        address = address_of(BASE, port, 1, 64 + 8 * index);
+        operand = random_operand(OP_ADD);
+        caches[port].listed_writes[address[47:3]] = memory_read(address[47:3]) + operand;
+        send(port, index % 8, OP_ADD, address, operand, 0);
+      end
+    end
+    wait_drained();
+    for (int waited = 0; waited < 200; waited++) begin
+      int left;
+      left = 0;
+      for (int port = 0; port < 4; port++) left += caches[port].listed_writes.size();
+      if (left == 0) break;
+      cycles(1);
+    end
+    for (int port = 0; port < 4; port++) begin
+      foreach (caches[port].listed_writes[word])
+        fail($sformatf("cache port %0d: no write of %h to word %h", port, caches[port].listed_writes[word],
+                       {word, 3'b000}));
+      caches[port].listed_writes.delete();
+      caches[port].writes_listed = 1'b0;
+      caches[port].ready_period = 0;
+    end
+
     // distinct device words of each port's own slice while that slice's cache port holds ready low, so
     // that cache reads wait in the slice and leave one by one
     for (int port = 0; port < 4; port++) begin

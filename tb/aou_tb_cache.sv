@@ -22,8 +22,13 @@ package aou_tb_cache_pkg;
     int latency_max;
     bit any_order;
     int ready_percent;
+    int ready_period;
     bit hold;
     int error_returns[logic [44:0]];
+
+    // writes that a directed phase expects, each exactly once
+    bit writes_listed;
+    logic [63:0] listed_writes[logic [44:0]];
 
     // state
     cache_return_t pending[$];
@@ -46,7 +51,9 @@ package aou_tb_cache_pkg;
       latency_max = 16;
       any_order = 1'b0;
       ready_percent = 100;
+      ready_period = 0;
       hold = 1'b0;
+      writes_listed = 1'b0;
       reads = 0;
       writes = 0;
       reset();
@@ -89,6 +96,7 @@ package aou_tb_cache_pkg;
       if (data[LRQ_WR]) begin
         check_word(data[LRQ_WR_WORD +: 25], "write");
         word = board.cache_word(data[LRQ_WR_WORD +: 25]);
+        if (writes_listed) check_listed_write(word, data[LRQ_WR_DATA +: 64]);
         memory_write(word, data[LRQ_WR_DATA +: 64]);
         writes++;
       end
@@ -120,6 +128,18 @@ package aou_tb_cache_pkg;
       end
     endfunction
 
+    function void check_listed_write(logic [44:0] word, logic [63:0] value);
+      if (!listed_writes.exists(word)) begin
+        fail($sformatf("cache port %0d: write of %h to word %h, which has no result left to write", port, value,
+                       {word, 3'b000}));
+        return;
+      end
+      if (value != listed_writes[word])
+        fail($sformatf("cache port %0d: write of %h to word %h, whose atomic's result is %h", port, value,
+                       {word, 3'b000}, listed_writes[word]));
+      listed_writes.delete(word);
+    endfunction
+
     // outputs for the next edge
     function void drive(longint next_edge);
       int chosen;
@@ -143,7 +163,8 @@ package aou_tb_cache_pkg;
       end else begin
         return_data = {1'b0, 7'd0, 64'h5a5a5a5a5a5a5a5a};
       end
-      ready = !hold && ($urandom_range(99) < ready_percent);
+      if (ready_period > 0) ready = !hold && (next_edge % ready_period == 0);
+      else ready = !hold && ($urandom_range(99) < ready_percent);
     endfunction
   endclass
 
