@@ -448,9 +448,13 @@ below.
      - Spare cells and their tie cells form their own class, taken from the
        spare list and not from a name pattern, and decaps are counted
        apart. The count by class is made at the first placement with
-       islands, and a class over its release 1.1 figure is recovered at its
-       cause before routing.
+       islands and on the final layouts. Placement repair came out 25 cells
+       over release 1.1 in the slice and 68 in the top at placement, spread
+       over many nets by one to four cells each, so no single cause was
+       found and it was not recovered. The unit holds 154,936 standard
+       cells and 1,357 hold buffers, within both bounds.
      - ``make cell-classes`` on the placed and the final layouts
+       (``runs/spares_decaps_1.rst``)
    * - D4
      - The kit has no Liberty view of its decap cells. A decap written in
        ``final.v`` like a filler (``DECAPx10_ASAP7_75t_R name ();``) stops

@@ -1035,19 +1035,20 @@ pins and bring VSS at the slices down to 1.81%.
    * - ``aou``
      - 2.0%
      - 1.64%
-     - 1.78%
+     - 1.76%
      - host-forward macros (VDD), ``u_slice_sw`` (VSS)
    * - both levels added
      - 3%
-     - 2.27%
-     - 2.57%
+     - 2.25%
+     - 2.55%
      - slice cells in ``u_slice_ne`` (VDD), ``u_slice_sw`` (VSS)
 
-The figures come from the whole sign-off runs of the slice
-(``aou_slice_route_9``) and of the top (``aou_route_18``), the slice's drop
+The figures come from the whole ``make signoff`` of release 2.0 (runs
+``aou_slice_route_24`` and ``aou_route_35``, ``runs/release_2_0.rst``), with
+spares and decaps in place: sign-off's drop check of each level, the slice's
 check with the east copies' feed points, and ``make ir-levels`` on their
-reports (``runs/ir_feeds_1.rst``). The whole ``make signoff`` of runs
-``aou_slice_route_10`` and ``aou_route_19`` gave the same figures. ``make ir-levels`` adds the top's drop at
+reports. Release 1.0 (runs ``aou_slice_route_9`` and ``aou_route_18``,
+``runs/ir_feeds_1.rst``) read 2.27% and 2.57% for both levels added. ``make ir-levels`` adds the top's drop at
 each slice copy to the slice's drop under that copy's feed points and holds
 the sum to 3%. The macro powers are the specification's estimates, so every drop is
 an estimate too.

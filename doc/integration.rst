@@ -78,8 +78,8 @@ How the views were checked
 --------------------------
 
 Each view was checked by sign-off or by one of the project's own checks on
-the layouts of runs ``aou_slice_route_20`` and ``aou_route_31``
-(``runs/release_1_1.rst``).
+the layouts of runs ``aou_slice_route_24`` and ``aou_route_35``
+(``runs/release_2_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ same pin in all three modes of a level, except for ``clk`` in the top's
 ``shift`` file (see Shift mode below). The budgets are setup budgets, and
 setup is signed off at the slow corner, so the slow corner's pin is the one
 written. The figures below come from the clean read of the ``func`` files on
-the layouts of runs ``aou_slice_route_20`` and ``aou_route_31``, where every
+the layouts of runs ``aou_slice_route_24`` and ``aou_route_35``, where every
 register is clocked.
 
 .. list-table:: Reference pins and mean clock arrival, slow and fast corner
@@ -242,44 +242,40 @@ register is clocked.
      - pin less mean, fast (ps)
    * - ``aou_slice``
      - ``clk``
-     - ``u_ingress.buffer_match[4][2]$_DFF_P_/CLK``
-     - 178.480
-     - +0.002
-     - 111.954
-     - -1.835
+     - ``u_issue.q1_old[16]$_DFF_P_/CLK``
+     - 170.498
+     - -0.001
+     - 107.997
+     - +0.089
    * - ``aou``
      - ``clk``
-     - ``u_rsp_steering.g_buffer[1].g_entry[2].entry_data[41]$_DFF_P_/CLK``
-     - 304.313
-     - +0.023
-     - 193.399
-     - -1.634
-   * - ``aou``, ``shift`` only
-     - ``clk``
-     - ``g_fabric[3].u_port.filled[2]$_SDFF_PP0_/CLK``
-     - 304.313
-     - -0.002
-     - 193.399
-     - -0.150
+     - ``g_fabric[0].u_port.request_slice[2]$_DFF_P_/CLK``
+     - 311.525
+     - +0.026
+     - 189.676
+     - -5.614
    * - ``aou``
      - ``hclk``
-     - ``u_ahb_regs.address[5]$_DFFE_PP_/CLK``
-     - 100.626
-     - +0.005
-     - 62.646
-     - +0.205
+     - ``u_reg_crossing.u_reply_sync.first_stage[29]$_DFF_P_/CLK``
+     - 104.218
+     - 0.000
+     - 64.884
+     - -0.157
 
-At the fast corner the written pin lies up to 1.9 ps from that corner's
-mean, so a hold check at the fast corner against these files can differ by
-that much from sign-off's, which picks its pin at each corner.
+At the fast corner the top's written ``clk`` pin lies 5.6 ps ahead of that
+corner's mean, so a hold check at the fast corner against these files can
+differ by that much from sign-off's, which picks its pin at each corner. In
+the top's ``shift`` file the same pin gets a rising edge, so it serves all
+three modes.
 
 Sign-off reads the source constraints at each corner on its own extraction
 and picks its reference pin there, so its pins differ from the written ones.
-Every clock, side, edge and figure of the 1,554 port delays of the slice and
-the 5,113 of the top equals sign-off's at the same corner, in every mode. At
-the slow corner the written pins lie 0.388 ps (slice), 0.006 ps (top,
-``clk``) and 0.094 ps (top, ``hclk``) later than sign-off's own pins in the
-clean read.
+Every clock, side, edge and figure of the 3,108 port delays of the slice and
+the 10,228 of the top (minimum and maximum counted apart) equals sign-off's
+at the same corner, in every mode. At the slow corner the written pins lie
+0.068 ps later (slice), 0.548 ps earlier (top, ``clk``) and 0.111 ps earlier
+(top, ``hclk``) than sign-off's own pins in the clean read, and at the fast
+corner the top's ``clk`` pin lies 6.8 ps earlier.
 
 Shift mode
 ~~~~~~~~~~
@@ -290,8 +286,8 @@ conditions ``(ENA) + (!ENA * SE)`` and ``(!ENA * !SE)``. OpenSTA drops the
 arc without a condition wherever one of the conditions holds, so with
 ``scan_en`` held at 1 a register behind a clock gate gets no rising edge in
 a read with the kit's views. In the ``shift`` mode that is 10,616 of the
-14,420 ``clk`` registers of the top and 3,256 of the 6,845 registers of the
-slice. The layout tool's timer keeps the arc, and so does sign-off, which
+14,463 ``clk`` registers of the top and 3,256 of the 6,877 of the slice,
+spare flops counted. The layout tool's timer keeps the arc, and so does sign-off, which
 reads every mode with its own copies of the kit's sequential views, in which
 the falling arc has lost its condition ``(ENA) + (!ENA * SE)``.
 
@@ -299,22 +295,14 @@ Where a mode holds the ``SE`` pin of a clock gate at 1 and the usual
 reference pin sits behind that gate, the port delays of that clock count
 instead from the register nearest the mean that no clock gate feeds. It is
 chosen in the same session, at the slow corner, against the mean of every
-register. Only ``clk`` in the top's ``shift`` file is affected, and its
-port delays count from ``g_fabric[3].u_port.filled[2]$_SDFF_PP0_/CLK``.
-``hclk`` has no clock gate, and no clock gate feeds the slice's pin, so the
-other ``shift`` files count from the same pins as ``func``.
-
-Only the reference pin differs, so every figure of the top's ``shift`` file
-equals sign-off's at the slow and at the fast corner. Sign-off counts them
-from the same pins as in ``func``, ``u_host_forward.g_host_rsp[3].response[65]$_DFF_P_/CLK``
-at the slow corner and ``g_fabric[3].u_port.g_waiting[1].entry_data[28]$_DFF_P_/CLK``
-at the fast corner, both behind clock gates. In the clean read of the top's
-``func`` file the written ``shift`` pin lies 0.019 ps earlier than
-sign-off's slow pin and 0.402 ps later than its fast pin. In the clean read
-of the ``shift`` file itself, sign-off's pins get no rising edge and the mean
-counts only the 3,804 registers that no clock gate feeds. There the written
-pin lies 0.267 ps before that mean at the slow corner and 0.049 ps after it
-at the fast corner.
+register. In release 2.0 the usual pin of every file, the top's
+``g_fabric[0].u_port.request_slice[2]$_DFF_P_/CLK`` among them, is fed by no
+clock gate, so every ``shift`` file counts from the same pins as ``func``.
+Sign-off counts from pins of its own, some behind clock gates, which in the
+clean read of the top's ``shift`` file get no rising edge, and the mean then
+counts only the 3,847 registers that no clock gate feeds. There the written
+pin lies 0.458 ps after that mean at the slow corner and 4.8 ps before it at
+the fast corner.
 
 With the kit's views the chip's own shift timing leaves every path to or
 from a register behind a clock gate untimed. In the top these paths start at
@@ -338,7 +326,7 @@ that read, and the read reports how many it leaves out. It needs sign-off's
 constraints of a whole run in ``build/signoff/`` (``CONSTRAINT_SIGNOFF_DIR``),
 and ``make handoff-constraints-bad`` runs it on the cases in
 ``tests/cases/``. All twelve reads pass on the layouts of runs
-``aou_slice_route_20`` and ``aou_route_31`` with sign-off's constraints of
+``aou_slice_route_24`` and ``aou_route_35`` with sign-off's constraints of
 the release run.
 
 Clocks and resets
@@ -371,12 +359,12 @@ Clocks and resets
 Both clocks have an uncertainty of 30 ps for setup and 8 ps for hold. Each
 clock pin drives one ``BUFx16f_ASAP7_75t_R`` next to the pin. The unit was
 timed with a ``BUFx4_ASAP7_75t_R`` driving each pin, which gives a transition
-of at most 19.5 ps at the pins at the slow corner, 13.2 ps at the typical and
-9.9 ps at the fast corner (``make clock-slew``, run ``aou_route_31``). The
+of at most 19.9 ps at the pins at the slow corner, 13.4 ps at the typical and
+10.1 ps at the fast corner (``make clock-slew``, run ``aou_route_35``). The
 chip's clock must reach the pins no slower than that. Inside the unit every
 pin of both trees stays under the clock-path limit of 60 ps.
 
-.. list-table:: Insertion delay from the clock pin to the register clock pins, flat over both levels (``make clock-levels``, runs ``aou_slice_route_20`` and ``aou_route_31``)
+.. list-table:: Insertion delay from the clock pin to the register clock pins, flat over both levels (``make clock-levels``, runs ``aou_slice_route_24`` and ``aou_route_35``)
    :header-rows: 1
 
    * - clock
@@ -386,24 +374,24 @@ pin of both trees stays under the clock-path limit of 60 ps.
      - maximum (ps)
    * - ``clk``
      - slow
-     - 298.5
-     - 311.7
-     - 322.4
+     - 299.7
+     - 319.6
+     - 329.8
    * - ``clk``
      - fast
-     - 186.7
-     - 193.9
-     - 201.6
+     - 182.1
+     - 196.0
+     - 205.2
    * - ``hclk``
      - slow
-     - 100.1
-     - 100.6
-     - 101.0
+     - 103.6
+     - 104.2
+     - 104.8
    * - ``hclk``
      - fast
-     - 60.7
-     - 62.6
-     - 63.3
+     - 64.3
+     - 64.9
+     - 65.4
 
 The chip's tree balances the ``clk`` pin against its other sinks by the mean
 insertion delay. The port budgets already count from the mean arrival at the
@@ -549,7 +537,7 @@ clock domain, and no chain crosses a slice boundary.
 
 ``scan_in`` and ``scan_out`` are 125 bits wide. The chain lengths are those of
 the final layouts (6,845 flops in a slice, 14,415 on ``clk`` and 138 on
-``hclk`` in the top, runs ``aou_slice_route_20`` and ``aou_route_31``). The
+``hclk`` in the top, runs ``aou_slice_route_24`` and ``aou_route_35``). The
 scan description (``make scan-description``) lists every chain with its
 ports, clock, edge, length, polarity and flops in shift order.
 The floorplan check fails any chain of more than 400 flops or of two clocks,
