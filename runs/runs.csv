@@ -73,3 +73,5 @@ aou_route_33,aou,routed (whole sign-off from a clean checkout: SIGNOFF PASS),40.
 aou_eco1_2,aou (ECO 1),routed (ECO stage on aou_route_33; whole sign-off with the release bars from a clean checkout: SIGNOFF PASS),40.6,0.0,2.7,0,0,,commit b6c75ea; release 1.3; DEF netlist and SPEF equal to aou_eco1_1; frozen judged; 156 added 100 removed 0 moved 0 resized 390 nets rerouted; coverage 99.72/99.65; mutants 28 of 30 and 18 of 20; record 24 of 24; 221.4 mW
 aou_slice_route_23,aou_slice,routed (first build with spare islands and decaps; whole sign-off: every check passed but record),52.3,0.0,1.5,0,0,4492,release 2.0 development build; 32 islands 384 spares; 10060 decaps 27.2 pF; fill seed for the routed repair's hold round; 27495 standard cells; record failed on the moved setup slack and a new bench figure and was renewed
 aou_route_34,aou,routed (first build with spare islands and decaps; whole sign-off: every check passed but levels),46.4,0.0,1.5,0,0,8159,release 2.0 development build on aou_slice_route_23; 44 islands 528 spares; 22693 decaps 60.6 pF; unit 154936 standard cells 1357 hold buffers; 222.1 mW; levels failed on the slice run's record; figures recorded
+aou_slice_route_24,aou_slice,routed (whole sign-off with the release bars from a clean checkout: SIGNOFF PASS),52.3,0.0,1.5,0,0,4492,commit c73794c; release 2.0; DEF netlist and spare list equal to aou_slice_route_23; 32 islands 384 spares 10060 decaps; coverage 100/100; mutants 30 of 30 and 19 of 20; record 24 of 24; 45.96 mW
+aou_route_35,aou,routed (whole sign-off with the release bars from a clean checkout: SIGNOFF PASS),46.4,0.0,1.5,0,0,8159,commit c73794c; release 2.0; DEF netlist and spare list equal to aou_route_34; 44 islands 528 spares 22693 decaps; unit 154936 standard cells 1357 hold buffers; coverage 99.72/99.65; mutants 28 of 30 and 18 of 20; record 25 of 25; 222.1 mW; reset starts 45 of 45 at both levels
