@@ -20,8 +20,9 @@ cells.
 Release 2.0 is a new set of base layers for both levels, from commit
 `c73794c`. A whole `make signoff THREADS=4 SIGNOFF_JOBS=8` from a clean
 checkout gave SIGNOFF PASS for `aou_slice` and `aou` with sign-off's release
-bars, `lock` passing against the locked limits, and every own check passing
+bars, `lock` passing against the locked limits, and every own check of `make signoff` passing
 (runs `aou_slice_route_24` and `aou_route_35`, `runs/release_2_0.rst`).
+Later commits change only documents, run records and the layout pictures.
 
 Figures below come from that run: sign-off's report of each level, and the
 project's own checks named in the table. Timing through the SRAM macros, the
