@@ -254,12 +254,22 @@ The head of the buffer is accepted two cycles after its arrival, when its bias
 bit has come back. A head is device bias when it is in the window, its bias
 bit is 1 and it is no request error. Every other head, including one outside
 the window, is host bias unless it is a request error. Acceptance stalls only
-on a full stream queue, or on a device-bias head that needs a new entry while
-no entry is free or the read queue of egress is full. A device-bias head that
-matches an entry joins it, and one that matches none allocates the entry that
-the hazard table has chosen and sends its cache read at once, so that the
-read overlaps the time the atomic spends in its queue. The accepted atomic is
-written to its stream queue in the next cycle.
+on a full stream queue, on a device-bias head that matches an entry in error,
+or on a device-bias head that needs a new entry while no entry is free or the
+read queue of egress is full. A device-bias head that matches an entry joins
+it, and one that matches none allocates the entry that the hazard table has
+chosen and sends its cache read at once, so that the read overlaps the time
+the atomic spends in its queue. The accepted atomic is written to its stream
+queue in the next cycle.
+
+An entry in error takes no new holder. A head that matches one waits until
+the entry is freed, which its holders do as they issue with DATA_ERROR, and
+then allocates a new entry with a new cache read of its word. The error bit
+is set at edge 2 after the edge that loads the cache return register in the
+top, and ingress accepts an atomic no earlier than at edge 6 after its
+fabric port has accepted it (see Latency), so every atomic accepted at its
+fabric port at or after the edge at which the error return is taken gets a
+read of its own.
 
 Bias table
 ~~~~~~~~~~
@@ -600,8 +610,9 @@ counter holds at least two credits, and sends the header beat and the data
 beat in consecutive cycles. The data beat is taken into a register of its own
 in the header beat's cycle. The sender and the read-out of answered entries
 share the macros' read port. The sender reads at most every second cycle,
-because a request takes two link beats, and the read-out takes the cycles
-between, so both run at one atomic every two cycles. With all traffic host
+because a request takes two link beats. It has the port whenever it can
+read, and the read-out takes the cycles between, so both run at one atomic
+every two cycles. With all traffic host
 bias and the link returning a credit every cycle, the unit carries 500 host
 atomics per 1,000 cycles (``host_atomics_per_kcycle``), the link's rate. The
 credit counter is 8 bits wide, restarts at zero at every core reset and
@@ -618,13 +629,22 @@ priority on the operand macro's write port. The staging arbiter grants no
 write in the cycle in which a response waits in the port register, so the
 buffer never waits and no H2D response is lost.
 
-Each cycle the first answered entry of each slice whose fabric port has a free
-host response register is registered, and one slice is picked in round-robin
-order. The picked entry's header and operand rows are read into the host
-response register of its fabric port (one per port). When response steering
-takes the response from that register at edge r, the entry is freed at edge
-r+1, and the ``host_credit`` pulse of its slice is driven from edge r+2. A
-per-slice counter sends at most one pulse per cycle.
+Each fabric port has a host response register and one waiting place behind
+it, and a read-out is started only while the read-outs in flight to the port
+and the responses held for it number fewer than two. Each cycle the first
+answered entry of each slice whose port is not taken by read-outs in flight
+is registered, including an entry whose H2D response writes its operand row
+in that cycle. In the next cycle one of these slices is picked in round-robin
+order, passing over an entry that was read out in the cycle before and an
+entry whose port has no place left, so the pick is never stale. The
+round-robin order moves on only when the pick is read out. The picked entry's
+header and operand rows are read into the response register of its fabric
+port, or into the waiting place when the register is still full, at the
+third edge after the read's cycle. So one port can take a read-out every two
+cycles. When
+response steering takes the response from the register at edge r, the entry
+is freed at edge r+1, and the ``host_credit`` pulse of its slice is driven
+from edge r+2. A per-slice counter sends at most one pulse per cycle.
 
 Registers and crossing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -17,6 +17,7 @@ module aou_cxl_tracking
   output logic [SLICES-1:0][3:0] free_slot,
 
   input  logic [PORTS-1:0] port_free,
+  input  logic [PORTS-1:0] port_reserved,
   output logic pick_valid,
   output logic [5:0] pick_index,
   output logic [1:0] pick_port,
@@ -37,7 +38,9 @@ module aou_cxl_tracking
   logic [ENTRIES-1:0] answered;
   logic [ENTRIES-1:0] error;
   logic [ENTRIES-1:0][1:0] port;
+  logic [ENTRIES-1:0] arriving;
   logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] candidate_error;
   logic [SLICES-1:0] slice_has_candidate;
   logic [SLICES-1:0][3:0] slice_first;
   logic [SLICES-1:0][1:0] slice_first_port;
@@ -52,6 +55,9 @@ module aou_cxl_tracking
   logic [SLICES-1:0][3:0] first_slot;
   logic [SLICES-1:0][1:0] first_port;
   logic [SLICES-1:0] first_error;
+  logic [SLICES-1:0] first_usable;
+  logic last_read_valid;
+  logic [5:0] last_read_index;
 
   // link response port register, then a buffer that takes the operand write port a cycle later,
   // so that the staging write decision already knows of it
@@ -131,10 +137,14 @@ module aou_cxl_tracking
     end
   end
 
-  // answered entries whose fabric port can take a read-out
+  // answered entries, and the one being answered in this cycle, whose fabric port is not reserved by
+  // read-outs in flight. A full host response register is taken as free, because response steering
+  // most often takes it in this cycle; the pick checks again.
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      candidate[index] = answered[index] && port_free[port[index]];
+      arriving[index] = h2d_write_valid && h2d_write_tag == 6'(index) && busy[index];
+      candidate[index] = (answered[index] || arriving[index]) && !port_reserved[port[index]];
+      candidate_error[index] = arriving[index] ? h2d_buffer[H2D_STATUS +: 2] != 2'b00 : error[index];
     end
   end
 
@@ -149,13 +159,15 @@ module aou_cxl_tracking
           slice_has_candidate[slice] = 1'b1;
           slice_first[slice] = 4'(slot);
           slice_first_port[slice] = port[slice * HOST_ENTRIES_PER_SLICE + slot];
-          slice_first_error[slice] = error[slice * HOST_ENTRIES_PER_SLICE + slot];
+          slice_first_error[slice] = candidate_error[slice * HOST_ENTRIES_PER_SLICE + slot];
         end
       end
     end
   end
 
-  // the first candidate of each slice is registered, then one slice is picked round robin
+  // the first candidate of each slice is registered, and one slice is picked round robin in the next
+  // cycle. A registered candidate that was read out in the cycle before, or whose port has taken a
+  // read-out since, is passed over, so that the pick is never stale.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= '0;
@@ -167,33 +179,44 @@ module aou_cxl_tracking
     first_error <= slice_first_error;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_read_valid <= 1'b0;
+    end else begin
+      last_read_valid <= readout_issue;
+    end
+    last_read_index <= pick_index;
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first_usable[slice] = first_valid[slice] && port_free[first_port[slice]] &&
+                            !(last_read_valid && last_read_index == {2'(slice), first_slot[slice]});
+    end
+  end
+
   aou_top_arbiter #(
     .REQUESTERS(SLICES)
   ) u_pick_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(first_valid),
-    .advance(1'b1),
+    .request(first_usable),
+    .advance(readout_issue),
     .grant(slice_grant)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pick_valid <= 1'b0;
-    end else begin
-      pick_valid <= |first_valid;
+  always_comb begin
+    pick_index = '0;
+    pick_port = '0;
+    pick_error = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pick_index = pick_index | ({6{slice_grant[slice]}} & {2'(slice), first_slot[slice]});
+      pick_port = pick_port | ({2{slice_grant[slice]}} & first_port[slice]);
+      pick_error = pick_error | (slice_grant[slice] & first_error[slice]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (slice_grant[slice]) begin
-        pick_index <= {2'(slice), first_slot[slice]};
-        pick_port <= first_port[slice];
-        pick_error <= first_error[slice];
-      end
-    end
-  end
+  assign pick_valid = |first_usable;
 
   // host-forward credits, one pulse a cycle for each slice
   always_comb begin

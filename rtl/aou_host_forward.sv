@@ -65,10 +65,8 @@ module aou_host_forward
   logic credit_in;
   logic [7:0] credits;
   logic sender_want;
-  logic readout_want;
   logic sender_read;
   logic readout_read;
-  logic prefer_readout;
   logic send_stage1;
   logic send_stage2;
   logic send_stage3;
@@ -92,7 +90,7 @@ module aou_host_forward
   logic [1:0] read_port2;
   logic read_error1;
   logic read_error2;
-  logic [PORTS-1:0] host_pending;
+  logic [PORTS-1:0] port_reserved;
   logic [PORTS-1:0][5:0] host_entry;
   logic [PORTS-1:0] release_valid;
 
@@ -259,6 +257,7 @@ module aou_host_forward
     .alloc_port(stage_selected[SRQ_PORT +: 2]),
     .free_slot(free_slot),
     .port_free(port_free),
+    .port_reserved(port_reserved),
     .pick_valid(pick_valid),
     .pick_index(pick_index),
     .pick_port(pick_port),
@@ -320,26 +319,12 @@ module aou_host_forward
     end
   end
 
-  // a request takes two link beats, so the sender reads at most every second cycle and the read-out
-  // takes the cycles between
+  // a request takes two link beats, so the sender reads at most every second cycle. It has the read
+  // port whenever it can send, and the read-out takes the cycles between.
   assign sender_want = |send_request && credits >= 8'd2 && !send_stage1;
-  // the pick is two cycles old and may name an entry read out in either cycle before
-  assign readout_want = pick_valid && port_free[pick_port]
-                        && !(read_stage1 && read_index1 == pick_index)
-                        && !(read_stage2 && read_index2 == pick_index);
-  assign sender_read = sender_want && !(readout_want && prefer_readout);
-  assign readout_read = readout_want && !sender_read;
+  assign sender_read = sender_want;
+  assign readout_read = pick_valid && !sender_read;
   assign read_address = sender_read ? send_index : pick_index;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefer_readout <= 1'b0;
-    end else if (sender_read) begin
-      prefer_readout <= 1'b1;
-    end else if (readout_read) begin
-      prefer_readout <= 1'b0;
-    end
-  end
 
   // credit counter, restarted by every core reset
   always_ff @(posedge clk) begin
@@ -422,50 +407,77 @@ module aou_host_forward
     read_error2 <= read_error1;
   end
 
+  // each fabric port has a host response register and one place behind it, so that read-outs for one
+  // port can follow every two cycles. A read-out is started only when its port has a place for it
+  // counting the read-outs in flight, so a landing response never finds both full.
   for (genvar port = 0; port < PORTS; port++) begin : g_host_rsp
+
+    logic landing;
+    logic head_from_next;
+    logic land_in_head;
+    logic land_in_next;
+    logic [1:0] in_flight;
+    logic next_valid;
+    logic head_clk;
+    logic next_clk;
+    logic [5:0] entry_index;
+    logic [FRS_PORT-1:0] response;
+    logic [5:0] next_index;
+    logic [FRS_PORT-1:0] next_response;
+    logic [FRS_PORT-1:0] landed;
+
+    assign landing = read_stage2 && read_port2 == port;
+    assign head_from_next = host_rsp_grant[port] && next_valid;
+    assign land_in_head = landing && !next_valid && (!host_rsp_valid[port] || host_rsp_grant[port]);
+    assign land_in_next = landing && !land_in_head;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         host_rsp_valid[port] <= 1'b0;
-        host_pending[port] <= 1'b0;
+        next_valid <= 1'b0;
+        in_flight <= '0;
       end else begin
-        if (readout_read && pick_port == port) begin
-          host_pending[port] <= 1'b1;
-        end else if (read_stage2 && read_port2 == port) begin
-          host_pending[port] <= 1'b0;
-        end
-        if (read_stage2 && read_port2 == port) begin
-          host_rsp_valid[port] <= 1'b1;
-        end else if (host_rsp_grant[port]) begin
-          host_rsp_valid[port] <= 1'b0;
-        end
+        in_flight <= in_flight + 2'(readout_read && pick_port == port) - 2'(landing);
+        host_rsp_valid[port] <= head_from_next || land_in_head || (host_rsp_valid[port] && !host_rsp_grant[port]);
+        next_valid <= land_in_next || (next_valid && !host_rsp_grant[port]);
       end
     end
 
-    logic response_clk;
-    logic [5:0] entry_index;
-    logic [FRS_PORT-1:0] response;
+    assign landed = {read_error2 ? ST_DATA_ERROR : ST_OK,
+                     header_row[SRQ_OPCODE +: 4],
+                     header_row[SRQ_STREAM +: 3],
+                     header_row[SRQ_ID +: 9],
+                     read_error2 ? 64'd0 : operand_row};
 
     aou_clock_gate u_gate (
       .clk(clk),
-      .enable(read_stage2 && read_port2 == port),
+      .enable(head_from_next || land_in_head),
       .test_enable(scan_en),
-      .gated_clk(response_clk)
+      .gated_clk(head_clk)
     );
 
-    always_ff @(posedge response_clk) begin
-      entry_index <= read_index2;
-      response <= {read_error2 ? ST_DATA_ERROR : ST_OK,
-                   header_row[SRQ_OPCODE +: 4],
-                   header_row[SRQ_STREAM +: 3],
-                   header_row[SRQ_ID +: 9],
-                   read_error2 ? 64'd0 : operand_row};
+    always_ff @(posedge head_clk) begin
+      entry_index <= head_from_next ? next_index : read_index2;
+      response <= head_from_next ? next_response : landed;
+    end
+
+    aou_clock_gate u_next_gate (
+      .clk(clk),
+      .enable(land_in_next),
+      .test_enable(scan_en),
+      .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      next_index <= read_index2;
+      next_response <= landed;
     end
 
     assign host_entry[port] = entry_index;
     // the entry's slice goes with the response, for the in-flight count
     assign host_rsp_data[port] = {entry_index[5:4], response};
-    assign port_free[port] = !host_rsp_valid[port] && !host_pending[port];
+    assign port_free[port] = 3'(in_flight) + 3'(host_rsp_valid[port]) + 3'(next_valid) < 3'd2;
+    assign port_reserved[port] = 3'(in_flight) + 3'(next_valid) >= 3'd2;
     assign release_valid[port] = host_rsp_grant[port];
 
   end

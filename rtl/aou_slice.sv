@@ -125,6 +125,9 @@ module aou_slice
   logic [ROW_W-1:0]          cache_read_row;
   logic [OFFSET_W-1:0]       cache_read_word;
   logic                      ingress_empty;
+  logic [HAZ_ENTRIES-1:0]    entry_ready;
+  logic [HAZ_ENTRIES-1:0]    entry_error;
+  logic [HAZ_ENTRIES-1:0]    entry_held;
 
   aou_slice_ingress u_ingress (
     .clk(clk),
@@ -144,6 +147,7 @@ module aou_slice
     .alloc_entry(alloc_entry),
     .alloc_row(alloc_row),
     .entry_select(entry_select),
+    .entry_error(entry_error),
     .alloc_valid(alloc_valid),
     .alloc_word(alloc_word),
     .join_valid(join_valid),
@@ -197,9 +201,6 @@ module aou_slice
   logic                   issue_release;
   logic [HAZ_ENTRIES-1:0] issue_entry;
   logic                   issue_write;
-  logic [HAZ_ENTRIES-1:0] entry_ready;
-  logic [HAZ_ENTRIES-1:0] entry_error;
-  logic [HAZ_ENTRIES-1:0] entry_held;
   logic                   hazard_empty;
 
   aou_hazard_table u_hazard (

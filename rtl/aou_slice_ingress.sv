@@ -22,6 +22,7 @@ module aou_slice_ingress
   input  logic [HAZ_ENTRIES-1:0]      alloc_entry,
   input  logic [ROW_W-1:0]            alloc_row,
   input  logic [HAZ_ENTRIES-1:0]      entry_select,
+  input  logic [HAZ_ENTRIES-1:0]      entry_error,
   output logic                        alloc_valid,
   output logic [OFFSET_W-1:0]         alloc_word,
   output logic                        join_valid,
@@ -181,6 +182,7 @@ module aou_slice_ingress
   logic head_device;
   logic head_host;
   logic head_needs_entry;
+  logic head_entry_error;
   logic [STREAM_W-1:0] head_stream;
   logic accept;
 
@@ -203,8 +205,12 @@ module aou_slice_ingress
   assign head_host = !head_request_error && !head_device;
   assign head_needs_entry = head_device && head_match == '0;
 
-  // stall only on a full queue, no free entry or no room for the cache read
-  assign accept = head_valid && head_bias_known && !queue_full[head_stream] &&
+  // an entry whose fill came back with the error bit takes no new holder. The head waits until the
+  // entry is freed and then allocates a new one, so that its word is read again.
+  assign head_entry_error = head_device && (head_match & entry_error) != '0;
+
+  // stall only on a full queue, an entry in error, no free entry or no room for the cache read
+  assign accept = head_valid && head_bias_known && !queue_full[head_stream] && !head_entry_error &&
                   (!head_needs_entry || (alloc_ready && read_space));
 
   assign alloc_valid = accept && head_needs_entry;
