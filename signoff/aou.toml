@@ -130,7 +130,7 @@ reason = "the request toggle and its data cross bit by bit through two-flop sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.ack_*", "u_control.ports_ready*", "u_control.update_*", "u_mbist_seq.*"]
+from = ["u_control.ack_*", "u_control.ports_ready*", "u_control.update_busy", "u_mbist_seq.busy", "u_mbist_seq.done"]
 reason = "the reply toggle, its data and the status bits cross bit by bit through two-flop synchronizers, the data set one clk cycle ahead of the toggle"
 
 [[inserted]]
@@ -144,22 +144,46 @@ workload = "test=workload"
 
 [[allow]]
 what = "constant_output"
-names = ["fab0_rsp_data", "fab1_rsp_data", "fab2_rsp_data", "fab3_rsp_data"]
+names = [
+  "fab0_rsp_data[82]", "fab0_rsp_data[83]", "fab0_rsp_data[84]", "fab0_rsp_data[85]", "fab0_rsp_data[86]", "fab0_rsp_data[87]", "fab0_rsp_data[88]",
+  "fab0_rsp_data[89]", "fab0_rsp_data[90]", "fab0_rsp_data[91]", "fab0_rsp_data[92]", "fab0_rsp_data[93]", "fab0_rsp_data[94]", "fab0_rsp_data[95]",
+  "fab1_rsp_data[82]", "fab1_rsp_data[83]", "fab1_rsp_data[84]", "fab1_rsp_data[85]", "fab1_rsp_data[86]", "fab1_rsp_data[87]", "fab1_rsp_data[88]",
+  "fab1_rsp_data[89]", "fab1_rsp_data[90]", "fab1_rsp_data[91]", "fab1_rsp_data[92]", "fab1_rsp_data[93]", "fab1_rsp_data[94]", "fab1_rsp_data[95]",
+  "fab2_rsp_data[82]", "fab2_rsp_data[83]", "fab2_rsp_data[84]", "fab2_rsp_data[85]", "fab2_rsp_data[86]", "fab2_rsp_data[87]", "fab2_rsp_data[88]",
+  "fab2_rsp_data[89]", "fab2_rsp_data[90]", "fab2_rsp_data[91]", "fab2_rsp_data[92]", "fab2_rsp_data[93]", "fab2_rsp_data[94]", "fab2_rsp_data[95]",
+  "fab3_rsp_data[82]", "fab3_rsp_data[83]", "fab3_rsp_data[84]", "fab3_rsp_data[85]", "fab3_rsp_data[86]", "fab3_rsp_data[87]", "fab3_rsp_data[88]",
+  "fab3_rsp_data[89]", "fab3_rsp_data[90]", "fab3_rsp_data[91]", "fab3_rsp_data[92]", "fab3_rsp_data[93]", "fab3_rsp_data[94]", "fab3_rsp_data[95]"
+]
 reason = "bits 95 to 82 of a fabric response are reserved and driven 0"
 
 [[allow]]
 what = "constant_output"
-names = ["llc0_req_data", "llc1_req_data", "llc2_req_data", "llc3_req_data"]
+names = [
+  "llc0_req_data[123]", "llc0_req_data[124]", "llc0_req_data[125]", "llc1_req_data[123]", "llc1_req_data[124]", "llc1_req_data[125]",
+  "llc2_req_data[123]", "llc2_req_data[124]", "llc2_req_data[125]", "llc3_req_data[123]", "llc3_req_data[124]", "llc3_req_data[125]"
+]
 reason = "bits 125 to 123 of a cache request are reserved and driven 0"
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr", "ahb_hwdata"]
+names = [
+  "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]",
+  "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]",
+  "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]",
+  "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+  "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"
+]
 reason = "only address bits 7 to 0 select a register, the fabric decodes the rest, and only data bits 31 and 19 to 0 are register fields"
 
 [[allow]]
 what = "unread_input"
-names = ["h2d_rsp_data"]
+names = [
+  "h2d_rsp_data[72]", "h2d_rsp_data[73]", "h2d_rsp_data[74]", "h2d_rsp_data[75]", "h2d_rsp_data[76]", "h2d_rsp_data[77]",
+  "h2d_rsp_data[78]", "h2d_rsp_data[79]", "h2d_rsp_data[80]", "h2d_rsp_data[81]", "h2d_rsp_data[82]", "h2d_rsp_data[83]",
+  "h2d_rsp_data[84]", "h2d_rsp_data[85]", "h2d_rsp_data[86]", "h2d_rsp_data[87]", "h2d_rsp_data[88]", "h2d_rsp_data[89]",
+  "h2d_rsp_data[90]", "h2d_rsp_data[91]", "h2d_rsp_data[92]", "h2d_rsp_data[93]", "h2d_rsp_data[94]", "h2d_rsp_data[95]"
+]
 reason = "bits 95 to 72 of an H2D response are reserved"
 
 [[allow]]
