@@ -186,20 +186,16 @@ Exceptions
        shift mode is 2500 ps. An input delay of 0 on ``clk`` gives the first
        stage a clocked start point, so that no endpoint is left
        unconstrained.
-   * - ``set_max_delay -ignore_clock_latency`` from ``hresetn`` to ``clk``,
-       with ``set_false_path -hold``
-     - top, all modes
-     - The fabric reset is released in step with ``hclk`` and keeps the
-       AHB-Lite budget. It reaches ``clk`` only through the test-mode bypass
-       of its synchronizer into the synchronizer of the other domain, so that
-       path is bounded to one ``hclk`` period, like a crossing.
    * - ``set_max_delay -ignore_clock_latency 500`` between ``clk`` and
        ``hclk`` both ways, with ``set_false_path -hold``
      - top, all modes
      - Every bit of the register crossing passes its own two-flop
        synchronizer, and the data bits are set one source cycle (at least
        1000 ps) ahead of their toggle. A bound of half that keeps the data
-       ahead of the toggle at the far side.
+       ahead of the toggle at the far side. The fabric reset keeps the
+       AHB-Lite budget and needs no exception of its own, because it reaches
+       ``clk`` only through the ``hclk`` flop ``u_reg_crossing.ahb_up_launch``,
+       which this bound covers.
    * - ``set_case_analysis``
      - both levels, all modes
      - The test controls and the MBIST select are static in each mode, as

@@ -188,8 +188,12 @@ Fabric response ports
 
 Every accepted request gets exactly one response, on the response port of the
 same number as the request port that carried it. DATA_ERROR means that the
-cache returned its word with the error bit set, or that the host answered
-with a status other than OK. An atomic with DATA_ERROR writes nothing.
+host answered with a status other than OK, or that the cache returned the
+word with the error bit set. A cache return with the error bit gives
+DATA_ERROR to the atomics of its word that waited for that read. An atomic
+accepted at its fabric port at or after the edge at which the return is taken
+at the cache port gets a read of its own. An atomic with DATA_ERROR writes
+nothing.
 
 Responses of one port may be returned in any order. Requests are accepted in
 order on each port.
@@ -302,12 +306,14 @@ Link layer channels
 
 A host atomic is sent on the D2H request channel as two beats in consecutive
 cycles, the header beat first. Each beat uses one credit, and the unit starts
-a pair only when it holds two. Each cycle in which ``d2h_req_credit`` is high
-gives one credit. The credit counter restarts at zero at every core reset and
-saturates at 255, so a credit given while it holds 255 is lost. The link layer
-must not give the first credit earlier than 8 ``clk`` cycles after ``rst_n`` is
-released, since the unit's reset synchronizer holds the counter in reset for
-up to 5 ``clk`` edges after the release.
+a pair only when it holds two. A pair takes its two credits from the counter
+three ``clk`` edges before its header beat transfers. Each cycle in which
+``d2h_req_credit`` is high gives one credit. The credit counter restarts at
+zero at every core reset and saturates at 255, so a credit given while it
+holds 255 is lost. The link layer must not give the first credit earlier than
+8 ``clk`` cycles after ``rst_n`` is released, since the unit's reset
+synchronizer holds the counter in reset for up to 5 ``clk`` edges after the
+release.
 
 .. list-table:: D2H header beat
    :header-rows: 1
@@ -396,6 +402,10 @@ resolving one edge late, whatever the delay of the crossing paths.
    * - core-side register, core in reset at the address phase (ERROR)
      - 3
      - 3
+   * - size other than word, no register, or write to a read-only register
+       (ERROR)
+     - 3
+     - 3
    * - core-side register, OKAY
      - 9
      - 10
@@ -427,13 +437,16 @@ target sees ``core_up`` low.
      - STATUS
      - RO
      - hclk
-     - bit 0 core in reset, bit 1 ready (ports open), bit 2 update busy, bit
-       3 MBIST busy, bit 4 MBIST done
+     - bit 0 core in reset, bit 1 ready, the request ports open (clear from a
+       core reset until its bias clear has ended and during MBIST, set during
+       an update), bit 2 update busy, bit 3 MBIST busy, bit 4 MBIST done
    * - 0x08
      - WINDOW
      - RW
      - clk
-     - bits [19:0]: window base, address bits [47:28]; reset 0
+     - bits [19:0]: window base, address bits [47:28]; reset 0. A read
+       returns the base in use, so a written base reads back once its update
+       is applied
    * - 0x0c
      - BIAS
      - RW
@@ -631,22 +644,25 @@ edge on the ``clk`` side.
 A core reset alone ends every atomic in flight without a response, clears the
 registers WINDOW, BIAS, MBIST_FAIL and D2H_CREDITS, STATUS bit 4 and every
 bias. The cache ports and the link layer are reset with it, so no return or
-H2D response crosses it. During a core reset, and until the AHB-Lite side has
-seen its release, every access to a core-side register gets an ERROR
-response, while ID and STATUS answer normally.
+H2D response crosses it. The core reset also drops every cache write that has
+not yet transferred at its cache port, including the writes of atomics already
+answered, so such a word keeps its earlier value. During a core reset, and
+until the AHB-Lite side has seen its release, every access to a core-side
+register gets an ERROR response, while ID and STATUS answer normally.
 
 A fabric reset alone ends the AHB-Lite transfer in progress without a
 response. A write of that transfer that had already taken effect in the core
-is kept, otherwise it is dropped, so its register must be read back. An update
-or MBIST run already started goes on to its end, and atomics are not
-disturbed.
+is kept, otherwise it is dropped, so its register must be read back once
+STATUS bit 2 is clear. An update or MBIST run already started goes on to its
+end, and atomics are not disturbed.
 
 The AHB-Lite target leaves reset at the first ``hclk`` edge at which
 ``hresetn`` is high, so a transfer may start in the first cycle after the
 release. Until the rest of the ``hclk`` logic has left its synchronized reset
 (edge 5, or 6 when the first synchronizer stage resolves late), the target
-holds such a transfer with ``ahb_hreadyout`` low and then completes it as
-usual.
+holds such a transfer with ``ahb_hreadyout`` low. It then completes the
+transfer as usual, judged as if its address phase fell at the edge that lets
+it through, so a write that completes OKAY takes effect.
 
 Slice partition pins
 --------------------
