@@ -346,12 +346,18 @@ covers.
        with random response ready. In a last phase each port sends 40
        atomics to distinct device words of its own slice while that slice's
        cache port holds ready low for 80 cycles, so that the cache reads
-       wait in the slice and leave one at a time.
+       wait in the slice and leave one at a time. After a core reset, with
+       every page host bias and a link credit in every cycle, each port
+       sends atomics of every opcode and stream back to back to random
+       pages of its own slice, while the host answers each atomic exactly 5
+       cycles after its data beat, and then 1 to 100 cycles after it in
+       random order.
      - No loss or duplicate under back-pressure and starved credits. While
        every slice still has 24 or more host atomics waiting, any eight
        header beats in a row carry atomics of all four slices, as the
-       round-robin write port of the host-forward queue gives.
-     - R3, S5
+       round-robin write port of the host-forward queue gives. Both answer
+       timings carry the link's rate (figures below).
+     - R3, S5, E1
    * - ``+test=bias``
      - Eight bias flips of one page while four ports send to eight of its
        words, four window writes with traffic in both windows, pages 213 and
@@ -433,10 +439,18 @@ covers.
        read of 40 words per slice with a 40-cycle cache, so that every hazard
        entry ends on an error. Then a bias update on every slice and clean
        traffic on the same words. Host error status, atomics outside the
-       window, and register accesses of every refused kind.
+       window, and register accesses of every refused kind. Last, a single
+       error return on a busy word: port 0 sends 100 adds of 1 to it, one
+       every second cycle, and then ports 2 and 3 send adds of 1 to another
+       word, each every one to three cycles for 3,000 cycles.
      - REQUEST_ERROR and DATA_ERROR rules, and refused writes change nothing.
        Each update completes and the words answer OK once their error
-       returns stop. A refused BIAS write is held to its access time.
+       returns stop. A refused BIAS write is held to its access time. On the
+       busy words, every atomic accepted at or after the edge at which the
+       error return is taken at the cache port answers OK, the word is read
+       from the cache again, and the OK answers return the word's value
+       before the phase plus 0, 1, 2 and so on, each once and rising in the
+       acceptance order of each port.
      - R9, register errors
    * - ``+test=random +seed=1``, ``+seed=2``
      - All ports to device and host pages, random ready and latency on every
@@ -640,6 +654,18 @@ judged from the figures.
      - responses on all ports per 1,000 cycles, every page host bias
      - at least 490
      - 500
+   * - ``host_atomics_per_kcycle_answer_5``
+     - backpressure
+     - D2H pairs per 1,000 cycles, every page host bias, the host answering
+       5 cycles after each data beat
+     - at least 499
+     - 500
+   * - ``host_atomics_per_kcycle_answer_1_100``
+     - backpressure
+     - the same with answers 1 to 100 cycles after the data beat, in random
+       order
+     - at least 499
+     - 500
    * - ``single_stream_atomics_per_kcycle``
      - workload
      - responses on all ports per 1,000 cycles, distinct words, stream 0
@@ -684,6 +710,17 @@ the twelve runs of the design description), in 15.6 s together in release
 1.3, of which the crossing run takes 7.7 s. On the RTL before the
 host-forward read port was shared in turns, the host rate was 333 and the
 workload run failed.
+
+The two host rates of the backpressure run count the pairs that the link
+takes over 3,000 cycles, after 800 cycles of warm-up. Responses are not
+counted there, because with answers in random order a few of them fall on
+the other side of the window's ends, and in one seed of four that took the
+count below the bar. A window of 3,000 cycles can hold one pair fewer than
+the link's 1,500, so the bar is 499. On the RTL of release 2.0 the two
+rates measure 466 and 397 to 402 (seeds 1 to 4), and in the errors run
+every atomic accepted from the error return on gets DATA_ERROR (87 of 87
+from port 0, 2,962 of 2,962 from ports 2 and 3) and the word is not read
+again, so both runs fail there.
 
 Fault injection
 ~~~~~~~~~~~~~~~

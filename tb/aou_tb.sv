@@ -956,6 +956,7 @@ module aou_tb;
 
   // back-pressure and link credits
   task automatic run_backpressure();
+    int rate;
     start_unit();
     set_device_pages(2, BASE);
     host.delay_min = 1;
@@ -1054,6 +1055,57 @@ module aou_tb;
     end
     cycles(80);
     for (int port = 0; port < 4; port++) caches[port].hold = 1'b0;
+    wait_drained();
+
+    // host rate after a core reset, so every page is host bias, with a link credit in every cycle
+    core_reset(16, 0.0);
+    wait_ports_open(core_release_time);
+    host.credit_limit = 255;
+    measure_host_rate(5, 5, rate);
+    $display("FIGURE host_atomics_per_kcycle_answer_5 %0d", rate);
+    measure_host_rate(1, 100, rate);
+    $display("FIGURE host_atomics_per_kcycle_answer_1_100 %0d", rate);
+    host.credit_limit = 32;
+    host.delay_min = 4;
+    host.delay_max = 40;
+  endtask
+
+  // host atomics back to back from every port to its own slice
+  task automatic measure_host_rate(input int delay_min, input int delay_max, output int rate);
+    longint first_edge;
+    longint first_pairs;
+    longint pairs;
+    longint answered;
+    host.delay_min = delay_min;
+    host.delay_max = delay_max;
+    for (int cycle = 0; cycle < 3800; cycle++) begin
+      if (cycle == 800) begin
+        first_edge = edge_number + 1;
+        first_pairs = host.pairs;
+      end
+      for (int port = 0; port < 4; port++) begin
+        while (requests[port].size() < 2) begin
+          logic [3:0] opcode;
+          opcode = 4'($urandom_range(OP_FADD));
+          send(port, $urandom_range(7), opcode,
+               address_of(20'($urandom()), port, $urandom_range(16383), $urandom_range(511)),
+               random_operand(opcode), random_word());
+        end
+      end
+      cycles(1);
+    end
+
+    // Pairs are counted at the link, because responses to answers in random order stray over the window's
+    // ends by a few either way. A window of 3,000 cycles can hold one pair fewer than the link's 1,500.
+    pairs = host.pairs - first_pairs;
+    answered = board.count_responses(first_edge, first_edge + 3000);
+    rate = int'(pairs * 1000 / 3000);
+    $display("NOTE %0d D2H pairs and %0d responses in 3000 cycles with answers %0d to %0d cycles after the data beat",
+             pairs, answered, delay_min, delay_max);
+    if (rate < 499)
+      fail($sformatf("host path: %0d atomics per kcycle with answers %0d to %0d cycles late, below 499", rate,
+                     delay_min, delay_max));
+    wait_drained();
   endtask
 
   // bias and window updates under traffic
@@ -2168,6 +2220,7 @@ module aou_tb;
     longint seen;
     longint toggle_late_before;
     logic [47:0] address;
+    logic [63:0] start_value;
     start_unit();
     set_device_pages(2, BASE);
 
@@ -2282,6 +2335,103 @@ module aou_tb;
     reg_expect(REG_STATUS, 32'h0000001e, 32'h00000002);
     for (int port = 0; port < 4; port++) send_random(port, 0, address_of(BASE, 3, 0, 70), 1'b1);
     for (int port = 0; port < 4; port++) send_random(port, 0, address_of(BASE, 3, 7, 70), 1'b1);
+    wait_drained();
+
+    // one error return on a busy word, adds of 1 from port 0 every second cycle
+    address = address_of(BASE, 1, 0, 200);
+    start_value = memory_read(address[47:3]);
+    board.kept_words[address[47:3]] = 1'b1;
+    caches[1].error_returns[address[47:3]] = 1;
+    for (int index = 0; index < 100; index++) send(0, 0, OP_ADD, address, 64'd1, 0, int'(index > 0));
+    wait_drained();
+    check_after_error(1, address[47:3], start_value);
+
+    // the same from ports 2 and 3, each sending every one to three cycles for 3,000 cycles
+    address = address_of(BASE, 2, 0, 201);
+    start_value = memory_read(address[47:3]);
+    board.kept_words[address[47:3]] = 1'b1;
+    caches[2].error_returns[address[47:3]] = 1;
+    for (int port = 2; port < 4; port++) begin
+      int gap;
+      for (int spent = 0; spent < 3000; spent += gap) begin
+        gap = $urandom_range(3, 1);
+        send(port, 0, OP_ADD, address, 64'd1, 0, gap - 1);
+      end
+    end
+    wait_drained();
+    check_after_error(2, address[47:3], start_value);
+  endtask
+
+  // An error return answers only the atomics that waited for its read. One accepted at or after the edge
+  // at which the return is taken needs a read of its own and must answer OK, and one accepted earlier may
+  // answer either way.
+  task automatic check_after_error(input int slice, input logic [44:0] word, input logic [63:0] start_value);
+    answer_t kept[$];
+    answer_t answers[longint];
+    longint error_edge;
+    longint last_step[4];
+    bit seen[longint];
+    int early;
+    int late;
+    int late_errors;
+    int good;
+    longint first_late_error;
+
+    if (!caches[slice].error_edges.exists(word)) begin
+      fail($sformatf("word %h: no error return was taken", {word, 3'b000}));
+      return;
+    end
+    error_edge = caches[slice].error_edges[word];
+    kept = board.kept_answers[word];
+    foreach (kept[index]) answers[kept[index].serial] = kept[index];
+
+    // status by acceptance edge
+    early = 0;
+    late = 0;
+    late_errors = 0;
+    good = 0;
+    first_late_error = -1;
+    foreach (answers[serial]) begin
+      if (answers[serial].status == ST_OK) good++;
+      if (answers[serial].accept_edge < error_edge) begin
+        early++;
+      end else begin
+        late++;
+        if (answers[serial].status != ST_OK) begin
+          late_errors++;
+          if (first_late_error < 0) first_late_error = answers[serial].accept_edge;
+        end
+      end
+    end
+    $display("word %h: error return at edge %0d, last read at edge %0d", {word, 3'b000}, error_edge,
+             caches[slice].read_edges[word]);
+    $display("word %h: %0d atomics accepted before the error return, %0d from its edge on, %0d answered OK",
+             {word, 3'b000}, early, late, good);
+    if (late == 0) fail($sformatf("word %h: no atomic accepted after its error return", {word, 3'b000}));
+    if (late_errors != 0)
+      fail($sformatf("word %h: DATA_ERROR for %0d of %0d atomics accepted from the error return on, first at edge %0d",
+                     {word, 3'b000}, late_errors, late, first_late_error));
+    if (caches[slice].read_edges[word] <= error_edge)
+      fail($sformatf("word %h: no cache read after the error return at edge %0d", {word, 3'b000}, error_edge));
+
+    // The OK answers of the adds must return start_value plus 0 to good - 1, each once and rising in the
+    // acceptance order of each port.
+    foreach (last_step[port]) last_step[port] = -1;
+    foreach (answers[serial]) begin
+      int port;
+      longint step;
+      if (answers[serial].status != ST_OK) continue;
+      port = answers[serial].port;
+      step = longint'(answers[serial].old_value - start_value);
+      if (step < 0 || step >= good || seen.exists(step) || step <= last_step[port]) begin
+        fail($sformatf("word %h: OK answer on port %0d accepted at edge %0d returned %h, out of the chain from %h",
+                       {word, 3'b000}, port, answers[serial].accept_edge, answers[serial].old_value,
+                       start_value));
+        break;
+      end
+      seen[step] = 1'b1;
+      last_step[port] = step;
+    end
   endtask
 
   // Register crossing with the first stages of the reply crossing directed: the data bits of

@@ -39,6 +39,8 @@ package aou_tb_cache_pkg;
     logic [6:0] return_tag;
     logic [44:0] return_word;
     longint return_edges[logic [44:0]];
+    longint read_edges[logic [44:0]];
+    longint error_edges[logic [44:0]];
     longint reads;
     longint writes;
     longint last_read_edge;
@@ -81,6 +83,7 @@ package aou_tb_cache_pkg;
       if (return_valid) begin
         last_return_edge = edge_now;
         return_edges[return_word] = edge_now;
+        if (return_data[71]) error_edges[return_word] = edge_now;
         tags.delete(int'(return_tag));
         return_valid = 1'b0;
       end
@@ -125,6 +128,7 @@ package aou_tb_cache_pkg;
         pending.push_back(entry);
         reads++;
         last_read_edge = edge_now;
+        read_edges[word] = edge_now;
       end
     endfunction
 

@@ -43,6 +43,14 @@ package aou_tb_pkg;
     bit forwarded;
   } atomic_t;
 
+  typedef struct {
+    longint serial;
+    int port;
+    longint accept_edge;
+    logic [1:0] status;
+    logic [63:0] old_value;
+  } answer_t;
+
   class scoreboard;
     atomic_t open[int];
     order_model order;
@@ -56,6 +64,10 @@ package aou_tb_pkg;
     longint answered;
     longint response_edges[$];
     longint word_response_edge[logic [44:0]];
+
+    // answers of chosen words, kept for a directed check
+    bit kept_words[logic [44:0]];
+    answer_t kept_answers[logic [44:0]][$];
 
     // bias and window as the reference sees them
     bit device_page[logic [15:0]];
@@ -181,6 +193,16 @@ package aou_tb_pkg;
         return;
       end
       inflight[word]--;
+
+      if (kept_words.exists(word)) begin
+        answer_t answer;
+        answer.serial = atomic.serial;
+        answer.port = port;
+        answer.accept_edge = atomic.accept_edge;
+        answer.status = status;
+        answer.old_value = data[63:0];
+        kept_answers[word].push_back(answer);
+      end
 
       if (status == ST_REQUEST_ERROR || status == 2'd3)
         fail($sformatf("port %0d id %0d address %h: status %0d on a valid request", port, id, atomic.address,
