@@ -202,5 +202,13 @@ figure = "bench_host_atomics_per_kcycle"
 min = 490
 
 [[goal]]
+figure = "bench_host_atomics_per_kcycle_answer_5"
+min = 499
+
+[[goal]]
+figure = "bench_host_atomics_per_kcycle_answer_1_100"
+min = 499
+
+[[goal]]
 figure = "bench_stream_return_latency_cycles"
 max = 10
