@@ -1291,6 +1291,17 @@ the record of ECO 1, which made the same change on the routed top of release
 1.2 for release 1.3 and passed all 43 runs with and without the bound
 (``runs/eco1.rst``).
 
+Release 2.1 changes ``aou_slice_ingress`` and ``aou_slice``, so that an entry
+in error takes no new holder (Ingress), and ``aou_host_forward`` and
+``aou_cxl_tracking``, so that the read-out finds an answered entry in every
+cycle between two sends (Host forward, CXL.cache tracking). The reasons are
+two faults seen at the unit's ports in RTL simulation with legal input: one
+cache error return failed every later atomic on a busy word, and the host
+rate fell to 466 per 1,000 cycles with answers 5 cycles late and to about 400
+with answers 1 to 100 cycles late in random order
+(``runs/error_entry_host_rate.rst``). Outlines, pins, macros, the power grid
+and the flow stay as in release 2.0.
+
 The outline of each level at the freeze is measured on the routed layouts by
 the project's cell-share script. Utilization is standard-cell and macro area
 over core area, with spare cells counted and fill, decap and tap cells left
