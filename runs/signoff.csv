@@ -19,7 +19,7 @@ aou,exceptions,14
 aou,hold_slack_ns,0.005253
 aou,max_delays_ns,4
 aou,period_ns,1
-aou,power_mw,39.0794
+aou,power_mw,222.481
 aou,setup_slack_ns,0.032974
 aou,synth_cells,33983
 aou,timed_endpoints,97729
