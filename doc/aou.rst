@@ -613,8 +613,11 @@ share the macros' read port. The sender reads at most every second cycle,
 because a request takes two link beats. It has the port whenever it can
 read, and the read-out takes the cycles between, so both run at one atomic
 every two cycles. With all traffic host
-bias and the link returning a credit every cycle, the unit carries 500 host
-atomics per 1,000 cycles (``host_atomics_per_kcycle``), the link's rate. The
+bias, spread over the four slices, and the link returning a credit every
+cycle, the unit carries 500 host atomics per 1,000 cycles
+(``host_atomics_per_kcycle``), the link's rate. Host traffic on fewer slices
+is bound by their 16 entries each, which at the link's rate cover a round
+trip of only 32 cycles. The
 credit counter is 8 bits wide, restarts at zero at every core reset and
 saturates at 255.
 

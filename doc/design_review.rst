@@ -480,3 +480,75 @@ spares (54.15 to 54.25%), the change of ``aou_ahb_regs`` (no flop added, the
 two-cycle ERROR kept), the islands of the mirrored copies (pin and chain
 order unchanged), the load of one tie cell per island, and the room left in
 hold buffers, SLVT share and static drop, and found them sound.
+
+Review of release 2.1: the error entry and the host read-out
+-------------------------------------------------------------
+
+Release 2.1 changes the slice's ingress, so that an entry in error takes no
+new holder, and the top's host read-out, so that it finds an answered entry
+in every cycle between two sends. One reviewer read the requirements, the
+specification and the change, and worked it through cycle by cycle in the
+testbench with cases of its own: error returns in a row, on two words, with
+FP32 adds, behind a full stream queue, during a bias update, MBIST and a core
+reset, and host traffic on one, two, three and four slices with answers 1 to
+100 cycles late. The review read an earlier draft of the top's change, and
+its host cases were run again on the released RTL (``f3eec8d``), whose
+figures are given below. It found three faults, all in the host read-out and
+none in the slice. None is mended in this release, which repairs the two
+faults at the ports and nothing else, so each stands open in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - Inside a slice the read-out takes the lowest answered slot, and freed
+       slots are refilled lowest first, so a high slot can wait as long as
+       traffic goes on. Ports k to slice k with answers 1 to 100 cycles late:
+       an answered entry waited 581 cycles in 3,000 and 1,123 in 50,000 on
+       the released RTL (632 in 3,000 on release 2.0, and over 50,000 cycles
+       with one port on release 2.0).
+     - medium
+     - None in this release. The policy is that of release 2.0. A search that
+       starts one slot after the slot last read out gave at most 99 cycles
+       in the review's scratch copy with no loss of rate, and the testbench
+       should bound the read-out wait.
+     - the review's host cases; open item of the README
+   * - V2
+     - The link's rate of 500 host atomics per 1,000 cycles holds when host
+       traffic is spread over the four slices. All host traffic on one slice
+       gave 223 per 1,000 cycles with answers 1 to 100 cycles late and 451
+       with answers 1 to 10, and three slices gave 491 with answers 1 to
+       100, because a slice's 16 entries cover a round trip of about 32
+       cycles at that rate.
+     - medium
+     - The specification states the condition (Host forward). Sharing the
+       64 entries among the slices is left for a later release.
+     - the backpressure run (four ports on four slices); the review's host
+       cases
+   * - V3
+     - Each slice registers one candidate. When it is passed over (read out
+       in the cycle before, or its port just taken) the slice offers none in
+       that cycle, so with all host traffic on one slice read-out cycles are
+       lost (184 in 3,000 with answers 1 to 10 cycles late).
+     - low
+     - None in this release. Registering the first two candidates of each
+       slice is the proposed change.
+     - the review's host cases
+
+The review also found to hold: the port rule of an error return, whose
+margin is three edges (an atomic accepted four edges before the return got
+DATA_ERROR, and one accepted three edges before or later got OK); that every
+holder of an entry in error was accepted before the waiting head and issue
+never waits on ingress, so the entry always frees and updates, MBIST and
+resets only wait for that drain; that a word never has two entries; that
+holders in error write nothing, so the write before a later read is kept;
+the one-cycle look-back of the pick, the round robin between slices, and
+host error status through the pick; and, at placement in a scratch build,
+the new pick path into the macros' read address at +113 ps against the
+sender's +54 ps before the change.
