@@ -439,10 +439,13 @@ covers.
        read of 40 words per slice with a 40-cycle cache, so that every hazard
        entry ends on an error. Then a bias update on every slice and clean
        traffic on the same words. Host error status, atomics outside the
-       window, and register accesses of every refused kind. Last, a single
+       window, and register accesses of every refused kind. Then a single
        error return on a busy word: port 0 sends 100 adds of 1 to it, one
        every second cycle, and then ports 2 and 3 send adds of 1 to another
-       word, each every one to three cycles for 3,000 cycles.
+       word, each every one to three cycles for 3,000 cycles. Last, 48 host
+       atomics, one every 6 cycles, which the host answers with status 1
+       after 12 cycles, so that each answer is read out in the cycle of its
+       H2D write.
      - REQUEST_ERROR and DATA_ERROR rules, and refused writes change nothing.
        Each update completes and the words answer OK once their error
        returns stop. A refused BIAS write is held to its access time. On the
@@ -450,7 +453,8 @@ covers.
        error return is taken at the cache port answers OK, the word is read
        from the cache again, and the OK answers return the word's value
        before the phase plus 0, 1, 2 and so on, each once and rising in the
-       acceptance order of each port.
+       acceptance order of each port. Each of the 48 host atomics answers
+       DATA_ERROR.
      - R9, register errors
    * - ``+test=random +seed=1``, ``+seed=2``
      - All ports to device and host pages, random ready and latency on every
@@ -706,8 +710,8 @@ return of an integer atomic and 9 for that of an FP32 add. Under contention
 in the stream the FP32 add Y takes 9 cycles, 8 where its fill is bypassed to
 its read, and 10 where its fill reaches the slice in the cycle of its issue
 decision. All twelve runs pass in Verilator (``make bench-verilator`` with
-the twelve runs of the design description), in 15.6 s together in release
-1.3, of which the crossing run takes 7.7 s. On the RTL before the
+the twelve runs of the design description), in 24.4 s together in release
+2.1, of which the crossing run takes 10.7 s. On the RTL before the
 host-forward read port was shared in turns, the host rate was 333 and the
 workload run failed.
 

@@ -2360,6 +2360,50 @@ module aou_tb;
     end
     wait_drained();
     check_after_error(2, address[47:3], start_value);
+
+    // host status 1 at a low rate, so that each answer is read out in the cycle of its H2D write, when its
+    // status comes from the H2D register and not from the entry
+    host.error_status = 1;
+    host.delay_min = 12;
+    host.delay_max = 12;
+    for (int slice = 0; slice < 4; slice++) begin
+      address = address_of(BASE, slice, 9, 90);
+      host.error_words[address[47:3]] = 1'b1;
+      board.kept_words[address[47:3]] = 1'b1;
+    end
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 12; index++)
+        send(port, index % 8, OP_ADD, address_of(BASE, (port + index) % 4, 9, 90), 64'd1, 0,
+             index == 0 ? 6 * port : 23);
+    wait_drained();
+    check_host_status_one();
+    host.error_status = 0;
+    host.delay_min = 4;
+    host.delay_max = 40;
+  endtask
+
+  task automatic check_host_status_one();
+    logic [47:0] address;
+    int count;
+    int wrong;
+    count = 0;
+    wrong = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      address = address_of(BASE, slice, 9, 90);
+      foreach (board.kept_answers[address[47:3]][index]) begin
+        count++;
+        if (board.kept_answers[address[47:3]][index].status != ST_DATA_ERROR) begin
+          wrong++;
+          if (wrong == 1)
+            fail($sformatf("word %h: host status 1 answered with status %0d on port %0d, accepted at edge %0d",
+                           address, board.kept_answers[address[47:3]][index].status,
+                           board.kept_answers[address[47:3]][index].port,
+                           board.kept_answers[address[47:3]][index].accept_edge));
+        end
+      end
+    end
+    $display("host status 1: %0d atomics, %0d not answered DATA_ERROR", count, wrong);
+    if (count != 48) fail($sformatf("host status 1: %0d of 48 atomics answered", count));
   endtask
 
   // An error return answers only the atomics that waited for its read. One accepted at or after the edge

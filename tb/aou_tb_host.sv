@@ -20,6 +20,7 @@ package aou_tb_host_pkg;
     int delay_min;
     int delay_max;
     bit error_words[logic [44:0]];
+    int error_status;
 
     // state
     real release_time;
@@ -44,6 +45,7 @@ package aou_tb_host_pkg;
       credit_total = -1;
       delay_min = 4;
       delay_max = 40;
+      error_status = 0;
       pairs = 0;
       release_time = 0.0;
       reset();
@@ -110,7 +112,8 @@ package aou_tb_host_pkg;
       old_value = memory_read(word);
       status = 2'd0;
       if (error_words.exists(word)) begin
-        status = 2'($urandom_range(3, 1));
+        // 0 draws a bad status from 1 to 3
+        status = error_status != 0 ? 2'(error_status) : 2'($urandom_range(3, 1));
         old_value = ~old_value;
         board.note_error_return(word);
       end else begin
