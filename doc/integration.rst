@@ -364,7 +364,7 @@ of at most 19.9 ps at the pins at the slow corner, 13.4 ps at the typical and
 chip's clock must reach the pins no slower than that. Inside the unit every
 pin of both trees stays under the clock-path limit of 60 ps.
 
-.. list-table:: Insertion delay from the clock pin to the register clock pins, flat over both levels (``make clock-levels``, runs ``aou_slice_route_24`` and ``aou_route_35``)
+.. list-table:: Insertion delay from the clock pin to the register clock pins, flat over both levels (``make clock-levels``, runs ``aou_slice_route_26`` and ``aou_route_37``)
    :header-rows: 1
 
    * - clock
@@ -374,24 +374,24 @@ pin of both trees stays under the clock-path limit of 60 ps.
      - maximum (ps)
    * - ``clk``
      - slow
-     - 299.7
-     - 319.6
-     - 329.8
+     - 330.4
+     - 341.2
+     - 347.8
    * - ``clk``
      - fast
-     - 182.1
-     - 196.0
-     - 205.2
+     - 192.2
+     - 202.8
+     - 210.6
    * - ``hclk``
      - slow
-     - 103.6
-     - 104.2
-     - 104.8
+     - 116.4
+     - 117.3
+     - 117.8
    * - ``hclk``
      - fast
-     - 64.3
-     - 64.9
-     - 65.4
+     - 68.6
+     - 70.0
+     - 70.5
 
 The chip's tree balances the ``clk`` pin against its other sinks by the mean
 insertion delay. The port budgets already count from the mean arrival at the
@@ -536,8 +536,8 @@ clock domain, and no chain crosses a slice boundary.
      - 138
 
 ``scan_in`` and ``scan_out`` are 125 bits wide. The chain lengths are those of
-the final layouts (6,845 flops in a slice, 14,415 on ``clk`` and 138 on
-``hclk`` in the top, runs ``aou_slice_route_24`` and ``aou_route_35``). The
+the final layouts (6,845 flops in a slice, 14,771 on ``clk`` and 138 on
+``hclk`` in the top, runs ``aou_slice_route_26`` and ``aou_route_37``). The
 scan description (``make scan-description``) lists every chain with its
 ports, clock, edge, length, polarity and flops in shift order.
 The floorplan check fails any chain of more than 400 flops or of two clocks,
@@ -732,3 +732,13 @@ Revisions
      - new layouts of both levels with spare cells and decaps, and the
        register access of release 1.3 in the RTL. Outline, pins, port
        budgets and constraints are those of release 1.1.
+   * - 2.1
+     - the release 2.1 run (``runs/release_2_1.rst``)
+     - new layouts of both levels for the repaired RTL (error return on a
+       busy word, host read-out). Outline, pins, port budgets and
+       constraints are unchanged. The insertion delays rose by about 20 ps
+       on ``clk`` and 13 ps on ``hclk``. The reference pins, mean arrivals,
+       clock pin transitions and shift-mode counts given above are those of
+       the release 2.0 layouts. The written constraints of the hand-off pick
+       their pins on the new layouts, and those figures were not copied
+       here.

@@ -75,3 +75,7 @@ aou_slice_route_23,aou_slice,routed (first build with spare islands and decaps; 
 aou_route_34,aou,routed (first build with spare islands and decaps; whole sign-off: every check passed but levels),46.4,0.0,1.5,0,0,8159,release 2.0 development build on aou_slice_route_23; 44 islands 528 spares; 22693 decaps 60.6 pF; unit 154936 standard cells 1357 hold buffers; 222.1 mW; levels failed on the slice run's record; figures recorded
 aou_slice_route_24,aou_slice,routed (whole sign-off with the release bars from a clean checkout: SIGNOFF PASS),52.3,0.0,1.5,0,0,4492,commit c73794c; release 2.0; DEF netlist and spare list equal to aou_slice_route_23; 32 islands 384 spares 10060 decaps; coverage 100/100; mutants 30 of 30 and 19 of 20; record 24 of 24; 45.96 mW
 aou_route_35,aou,routed (whole sign-off with the release bars from a clean checkout: SIGNOFF PASS),46.4,0.0,1.5,0,0,8159,commit c73794c; release 2.0; DEF netlist and spare list equal to aou_route_34; 44 islands 528 spares 22693 decaps; unit 154936 standard cells 1357 hold buffers; coverage 99.72/99.65; mutants 28 of 30 and 18 of 20; record 25 of 25; 222.1 mW; reset starts 45 of 45 at both levels
+aou_slice_route_25,aou_slice,routed (repaired RTL; development build; record renewed by a partial run and then a whole sign-off: SIGNOFF PASS),39.5,0.0,1.8,0,0,4497,release 2.1 development build; an entry in error takes no new holder; 24418 synthesized cells; 32 islands 384 spares; 45.85 mW
+aou_route_36,aou,routed (repaired RTL; development build; record renewed by partial runs; structure and crossings with the narrowed entries passed),33.0,0.0,5.3,0,0,8507,release 2.1 development build on aou_slice_route_25; read-out with two places a port; 33983 synthesized cells; 222.48 mW with the slice copies counted
+aou_slice_route_26,aou_slice,routed (whole sign-off with the release bars from a clean checkout: SIGNOFF PASS),39.5,0.0,1.8,0,0,4497,commit 0888285 moved to e02c2df before the top's sign-off; release 2.1; coverage 100/100; mutants 30 of 30 and 19 of 20; record 26 of 26; 45.85 mW
+aou_route_37,aou,routed (whole sign-off with the release bars from a clean checkout: SIGNOFF PASS),33.0,0.0,5.3,0,0,8507,commit e02c2df; release 2.1; coverage 99.72/99.65; mutants 27 of 30 and 19 of 20 (survivors 4 25 29 96); record 27 of 27; 222.5 mW
